@@ -1,0 +1,1 @@
+# Jarrah-FDE reference model
