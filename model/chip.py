@@ -2,6 +2,7 @@
 
 from collections import deque
 
+from . import fde
 from .fde import Partition, sat, rnd
 
 QAM_NAMES = ("QPSK", "16-QAM", "64-QAM", "256-QAM")
@@ -149,7 +150,7 @@ class Carrier:
 class Chip:
     """Lanes A and B with their streams 0, 1 and 2, 3; outputs recorded per stream."""
 
-    def __init__(self, width=12, output_shift=None, twiddle=None):
+    def __init__(self, width=fde.FFT_WIDTH, output_shift=None, twiddle=None):
         self.partitions = [Partition(width, twiddle=twiddle, output_shift=output_shift) for _ in range(4)]
         self.carriers = [Carrier(self.partitions[0], self.partitions[1]),
                          Carrier(self.partitions[2], self.partitions[3])]

@@ -7,6 +7,8 @@ import numpy as np
 POINTS = 256
 OVERLAP = 64
 NEW_SAMPLES = 192
+# Transform word length, set by the trial synthesis
+FFT_WIDTH = 11
 LATENCY = 291
 OUTPUT_DELAY = 100
 TAP_BITS = 24
@@ -130,7 +132,7 @@ def bit_length(values):
 class Partition:
     """One fde_stream, sample by sample, with errors returned per output sample."""
 
-    def __init__(self, width=12, twiddle=None, output_shift=None):
+    def __init__(self, width=FFT_WIDTH, twiddle=None, output_shift=None):
         self.width = width
         self.output_shift = width - 8 - OUTPUT_HEADROOM if output_shift is None else output_shift
         self.twiddle = twiddle if twiddle is not None else twiddles(width)

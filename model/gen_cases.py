@@ -491,7 +491,7 @@ CASES = {
 }
 
 
-def build(name, width=12, headroom=fde.OUTPUT_HEADROOM, skip=0):
+def build(name, width=fde.FFT_WIDTH, headroom=fde.OUTPUT_HEADROOM, skip=0):
     seed, function, title = CASES[name]
     builder = CaseBuilder(name, title, seed, width, headroom)
     if skip:
@@ -505,7 +505,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Generate the testbench vectors from the reference model.")
     parser.add_argument("cases", nargs="*", default=list(CASES), help="cases to generate (default: all)")
     parser.add_argument("--out", default=OUTPUT_DIR, help="output directory")
-    parser.add_argument("--width", type=int, default=12, help="FFT_WIDTH")
+    parser.add_argument("--width", type=int, default=fde.FFT_WIDTH, help="FFT_WIDTH")
     parser.add_argument("--headroom", type=int, default=fde.OUTPUT_HEADROOM, help="output headroom bits")
     parser.add_argument("--quiet", action="store_true", help="omit the error power table")
     args = parser.parse_args(argv)

@@ -2,6 +2,7 @@
 
 import os
 
+from . import fde
 from .chip import (Chip, CHIP_BITS, CHIP_CONFIG, CHIP_STATUS, PARTITION_BITS, PARTITION_CONFIG, PARTITION_STATUS,
                    RING_BITS, RING_ORDER, field_mask, pack_fields, ring_image, to_signed, unpack_symbol)
 
@@ -45,7 +46,7 @@ def field(word, layout, name, signed=False):
     return to_signed(value, bits) if signed else value
 
 
-def replay(directory, name, width=12, output_shift=None, twiddle=None, corrupt_output=False, skip=0):
+def replay(directory, name, width=fde.FFT_WIDTH, output_shift=None, twiddle=None, corrupt_output=False, skip=0):
     """Run one case's files through a fresh model; returns a list of mismatch descriptions.
 
     With skip = j the first j symbols of each lane are dropped and the k<j> output files are compared."""
