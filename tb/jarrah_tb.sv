@@ -1,0 +1,1108 @@
+// Jarrah-FDE chip testbench
+`timescale 1ns/1ps
+
+module jarrah_tb;
+
+  import bench_pkg::*;
+
+  // Reset lengths and timing rules
+  // RST_N is held for two core cycles, because the specification still leaves its minimum length open
+  // and every flop that it clears is cleared asynchronously.
+  localparam real RST_N_MIN_NS = 14.544;
+  localparam int DRAIN_CYCLES = 100;
+  localparam int TAP_COMMAND_CYCLES = 2400;
+  localparam int EXPECT_DEPTH = 4096;
+  localparam int SCRIPT_DEPTH = 4096;
+  localparam int CANDIDATES = 3;
+  localparam string CASE_DIR = "tests/cases/";
+
+  // Pads
+  logic        CORE_CLK = 1'b0;
+  logic        RST_N = 1'b0;
+  logic        RXCLK_A;
+  logic [4:0]  RXDATA_A;
+  logic        RXFRAME_A;
+  logic        RXCLK_B;
+  logic [4:0]  RXDATA_B;
+  logic        RXFRAME_B;
+  logic        TXCLK;
+  logic [15:0] TXDATA;
+  logic        TXVALID;
+  logic        RING_CLK;
+  logic        RING_DIN;
+  logic        RING_UPDATE;
+  logic        RING_DOUT;
+  logic        TEST_MODE;
+  logic        SCAN_EN;
+  logic [7:0]  SCAN_IN;
+  logic [7:0]  SCAN_OUT;
+
+  jarrah_chip dut (
+    .CORE_CLK    (CORE_CLK),
+    .RST_N       (RST_N),
+    .RXCLK_A     (RXCLK_A),
+    .RXDATA_A    (RXDATA_A),
+    .RXFRAME_A   (RXFRAME_A),
+    .RXCLK_B     (RXCLK_B),
+    .RXDATA_B    (RXDATA_B),
+    .RXFRAME_B   (RXFRAME_B),
+    .TXCLK       (TXCLK),
+    .TXDATA      (TXDATA),
+    .TXVALID     (TXVALID),
+    .RING_CLK    (RING_CLK),
+    .RING_DIN    (RING_DIN),
+    .RING_UPDATE (RING_UPDATE),
+    .RING_DOUT   (RING_DOUT),
+    .TEST_MODE   (TEST_MODE),
+    .SCAN_EN     (SCAN_EN),
+    .SCAN_IN     (SCAN_IN),
+    .SCAN_OUT    (SCAN_OUT)
+  );
+
+  rx_lane_driver u_lane_a (
+    .rxclk   (RXCLK_A),
+    .rxdata  (RXDATA_A),
+    .rxframe (RXFRAME_A)
+  );
+
+  rx_lane_driver u_lane_b (
+    .rxclk   (RXCLK_B),
+    .rxdata  (RXDATA_B),
+    .rxframe (RXFRAME_B)
+  );
+
+  ring_host u_ring (
+    .ring_clk    (RING_CLK),
+    .ring_din    (RING_DIN),
+    .ring_update (RING_UPDATE),
+    .ring_dout   (RING_DOUT)
+  );
+
+  tx_monitor u_tx (
+    .core_clk (CORE_CLK),
+    .rst_n    (RST_N),
+    .txclk    (TXCLK),
+    .txdata   (TXDATA),
+    .txvalid  (TXVALID)
+  );
+
+  // Core clock, stoppable
+  real core_period_ns = 7.272;
+  bit core_stopped = 1'b0;
+  longint core_cycle = 0;
+
+  initial begin
+    CORE_CLK = 1'b0;
+    forever begin
+      wait (!core_stopped);
+      #(core_period_ns / 2.0);
+      CORE_CLK = 1'b1;
+      #(core_period_ns / 2.0);
+      CORE_CLK = 1'b0;
+    end
+  end
+
+  always @(posedge CORE_CLK)
+    core_cycle++;
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(posedge CORE_CLK);
+  endtask
+
+  // Watchdog
+  real deadline_us = 2000.0;
+
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > deadline_us * 1000.0) begin
+        check(1'b0, $sformatf("watchdog: run still busy at %0.1f us", deadline_us));
+        finish_run();
+      end
+    end
+  end
+
+  function automatic void finish_run();
+    $display("%0.3f us checks %0d failures %0d", $realtime / 1000.0, checks, failures);
+    if (failures == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void progress(input string message);
+    $display("%0.3f us %s", $realtime / 1000.0, message);
+  endfunction
+
+  // Output scoreboard
+
+  localparam int CHECKING = 0;
+  localparam int DRAINING = 1;
+  localparam int SILENT = 2;
+  localparam int IGNORED = 3;
+
+  logic [47:0] expected [4][CANDIDATES][EXPECT_DEPTH];
+  int expected_count [4][CANDIDATES];
+  bit [CANDIDATES-1:0] candidates [4];
+  bit [CANDIDATES-1:0] present [4];
+  int stream_mode [4] = '{SILENT, SILENT, SILENT, SILENT};
+  int out_index [4];
+  int base_sent [4];
+  int symbol_limit [2];
+  longint drain_end [4];
+  longint out_cycle [4][EXPECT_DEPTH];
+  int output_total [4];
+
+  function automatic int lane_sent(input int stream);
+    return stream < 2 ? u_lane_a.sent_count : u_lane_b.sent_count;
+  endfunction
+
+  // Check one new sample of one stream at the TX pads
+  function automatic void take_sample(input int stream, input logic [15:0] word);
+    bit [CANDIDATES-1:0] remaining;
+    int first;
+    output_total[stream]++;
+    if (stream_mode[stream] == IGNORED)
+      return;
+    if (stream_mode[stream] == DRAINING && core_cycle > drain_end[stream])
+      stream_mode[stream] = SILENT;
+    if (stream_mode[stream] == SILENT) begin
+      check(1'b0, $sformatf("stream %0d sample %h released while its carrier is in reset or idle", stream, word));
+      return;
+    end
+    if (stream_mode[stream] == CHECKING)
+      check(lane_sent(stream) - base_sent[stream] >= LATENCY_SAMPLES + 1 + out_index[stream],
+            $sformatf("stream %0d output %0d released after only %0d symbols since reset", stream, out_index[stream],
+                      lane_sent(stream) - base_sent[stream]));
+    remaining = candidates[stream];
+    first = -1;
+    for (int offset = 0; offset < CANDIDATES; offset++) begin
+      if (remaining[offset] && first < 0)
+        first = offset;
+      if (remaining[offset] && (out_index[stream] >= expected_count[stream][offset] ||
+                                expected[stream][offset][out_index[stream]][15:0] != word))
+        remaining[offset] = 1'b0;
+    end
+    if (first < 0)
+      check(1'b0, $sformatf("stream %0d output %0d: %h has no expected value", stream, out_index[stream], word));
+    else if (remaining == 0)
+      check(1'b0, $sformatf("stream %0d output %0d: TX word %h, expected %h (offset %0d)", stream, out_index[stream], word,
+                            out_index[stream] < expected_count[stream][first] ? expected[stream][first][out_index[stream]][15:0] : 16'hxxxx, first));
+    else begin
+      check(1'b1, "");
+      candidates[stream] = remaining;
+    end
+    if (out_index[stream] < EXPECT_DEPTH)
+      out_cycle[stream][out_index[stream]] = core_cycle;
+    out_index[stream]++;
+  endfunction
+
+  always @(u_tx.frame_seq) begin
+    for (int stream = 0; stream < 4; stream++)
+      if (u_tx.frame_flags[stream])
+        take_sample(stream, u_tx.frame_words[stream]);
+  end
+
+  // Start a stream's expected sequence from its first output
+  function automatic void restart_stream(input int stream);
+    stream_mode[stream] = CHECKING;
+    out_index[stream] = 0;
+    candidates[stream] = present[stream];
+    base_sent[stream] = lane_sent(stream);
+  endfunction
+
+  function automatic void silence_stream(input int stream, input int mode);
+    stream_mode[stream] = mode;
+    drain_end[stream] = core_cycle + DRAIN_CYCLES;
+  endfunction
+
+  // Outputs a stream still owes, given the symbols it was sent
+  function automatic bit stream_complete(input int stream);
+    if (stream_mode[stream] != CHECKING)
+      return 1'b1;
+    for (int offset = 0; offset < CANDIDATES; offset++)
+      if (candidates[stream][offset] && out_index[stream] >= stream_target(stream, offset))
+        return 1'b1;
+    return candidates[stream] == 0;
+  endfunction
+
+  function automatic int stream_target(input int stream, input int offset);
+    int target;
+    target = expected_count[stream][offset];
+    if (symbol_limit[stream / 2] > 0 && symbol_limit[stream / 2] - LATENCY_SAMPLES - offset < target)
+      target = symbol_limit[stream / 2] - LATENCY_SAMPLES - offset;
+    return target < 0 ? 0 : target;
+  endfunction
+
+  task automatic wait_lanes_idle();
+    while (!(u_lane_a.idle() && u_lane_b.idle()))
+      #20;
+  endtask
+
+  // Wait for every expected output, then check the counts and the carrier pairs
+  task automatic finish_outputs();
+    longint start;
+    bit done;
+    wait_lanes_idle();
+    start = core_cycle;
+    done = 1'b0;
+    while (!done && core_cycle - start < 20000) begin
+      @(posedge CORE_CLK);
+      done = stream_complete(0) && stream_complete(1) && stream_complete(2) && stream_complete(3);
+    end
+    wait_cycles(200);
+    for (int stream = 0; stream < 4; stream++) begin
+      if (stream_mode[stream] == CHECKING) begin
+        bit matched;
+        matched = 1'b0;
+        for (int offset = 0; offset < CANDIDATES; offset++)
+          if (candidates[stream][offset] && out_index[stream] == stream_target(stream, offset))
+            matched = 1'b1;
+        check(matched, $sformatf("stream %0d delivered %0d outputs, expected %0d", stream, out_index[stream],
+                                 stream_target(stream, 0)));
+      end
+    end
+    for (int carrier = 0; carrier < 2; carrier++)
+      if (stream_mode[2 * carrier] == CHECKING && stream_mode[2 * carrier + 1] == CHECKING)
+        check((candidates[2 * carrier] & candidates[2 * carrier + 1]) != 0,
+              $sformatf("carrier %0d streams start at different symbols (%b, %b)", carrier,
+                        candidates[2 * carrier], candidates[2 * carrier + 1]));
+    progress($sformatf("outputs checked: %0d %0d %0d %0d", out_index[0], out_index[1], out_index[2], out_index[3]));
+  endtask
+
+  // Ring access
+
+  logic [RING_BITS-1:0] config_image;
+  longint tap_command_cycle = -100000;
+
+  function automatic bit has_tap_command(input logic [RING_BITS-1:0] image);
+    for (int stream = 0; stream < 4; stream++)
+      if (image[stream_base(stream) + TAP_CMD +: 2] != 2'd0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Keep a configuration image free of commands and clears
+  function automatic logic [RING_BITS-1:0] plain(input logic [RING_BITS-1:0] image);
+    for (int stream = 0; stream < 4; stream++) begin
+      image[stream_base(stream) + TAP_CMD +: 2] = 2'd0;
+      image[stream_base(stream) + STATUS_CLEAR] = 1'b0;
+    end
+    image[CHIP_BASE + CHIP_STATUS_CLEAR] = 1'b0;
+    return image;
+  endfunction
+
+  // Transfer, leaving a running tap command its 2,400 core cycles before the next update
+  task automatic ring_transfer(input logic [RING_BITS-1:0] image, output logic [RING_BITS-1:0] seen,
+                               input bit keep_status = 1'b1);
+    longint transfer_cycles;
+    transfer_cycles = longint'((RING_BITS + 1) * u_ring.period_ns / core_period_ns);
+    while (core_cycle + transfer_cycles < tap_command_cycle + TAP_COMMAND_CYCLES)
+      @(posedge CORE_CLK);
+
+    // Start at once when the status waiting at RING_DOUT is not wanted
+    if (!keep_status)
+      u_ring.realign();
+    u_ring.transfer(image, seen);
+    if (has_tap_command(image))
+      tap_command_cycle = core_cycle;
+  endtask
+
+  task automatic ring_write(input logic [RING_BITS-1:0] image);
+    logic [RING_BITS-1:0] seen;
+    ring_transfer(image, seen, 1'b0);
+  endtask
+
+  // Read the status loaded by one update, in the transfer that follows
+  task automatic read_status(output logic [RING_BITS-1:0] status);
+    logic [RING_BITS-1:0] seen;
+    ring_transfer(config_image, seen, 1'b0);
+    ring_transfer(config_image, status);
+  endtask
+
+  function automatic string ring_bit_name(input int position);
+    if (position >= CHIP_BASE)
+      return $sformatf("chip bit %0d", position - CHIP_BASE);
+    for (int stream = 0; stream < 4; stream++)
+      if (position >= stream_base(stream) && position < stream_base(stream) + 72)
+        return $sformatf("stream %0d bit %0d", stream, position - stream_base(stream));
+    return "?";
+  endfunction
+
+  // Compare RING_DOUT bits under a mask
+  function automatic void check_ring(input logic [RING_BITS-1:0] seen, input logic [RING_BITS-1:0] wanted,
+                                     input logic [RING_BITS-1:0] mask, input string what);
+    logic [RING_BITS-1:0] wrong;
+    int first;
+    wrong = (seen ^ wanted) & mask;
+    first = -1;
+    for (int position = RING_BITS - 1; position >= 0; position--)
+      if (wrong[position])
+        first = position;
+    check(wrong == 0, $sformatf("%s: RING_DOUT %s is %b, expected %b (%0d bits differ)", what,
+                                first >= 0 ? ring_bit_name(first) : "", first >= 0 ? seen[first] : 1'b0,
+                                first >= 0 ? wanted[first] : 1'b0, $countones(wrong)));
+    for (int stream = 0; stream < 4; stream++)
+      if (wrong[stream_base(stream) +: 72] != 0)
+        $display("    stream %0d segment read %h, expected %h under mask %h", stream, seen[stream_base(stream) +: 72],
+                 wanted[stream_base(stream) +: 72], mask[stream_base(stream) +: 72]);
+    if (wrong[CHIP_BASE +: 32] != 0)
+      $display("    chip segment read %h, expected %h under mask %h", seen[CHIP_BASE +: 32], wanted[CHIP_BASE +: 32],
+               mask[CHIP_BASE +: 32]);
+  endfunction
+
+  // Check the sticky error bits of every segment
+  function automatic void check_clean_status(input logic [RING_BITS-1:0] status, input string what);
+    logic [RING_BITS-1:0] mask;
+    mask = '0;
+    mask[CHIP_BASE + OVERFLOW_A] = 1'b1;
+    mask[CHIP_BASE + OVERFLOW_B] = 1'b1;
+    mask[CHIP_BASE + FRAME_ERROR_A] = 1'b1;
+    mask[CHIP_BASE + FRAME_ERROR_B] = 1'b1;
+    mask[CHIP_BASE + 6 +: 4] = 4'hF;
+    mask[CHIP_BASE + PAIR_MISMATCH_A] = 1'b1;
+    mask[CHIP_BASE + PAIR_MISMATCH_B] = 1'b1;
+    for (int stream = 0; stream < 4; stream++)
+      mask[stream_base(stream)] = 1'b1;
+    check_ring(status, '0, mask, what);
+  endfunction
+
+  function automatic int block_count(input logic [RING_BITS-1:0] status, input int stream);
+    return status[stream_base(stream) + TAP_BIN +: 8];
+  endfunction
+
+  // Taps
+
+  logic [47:0] taps [1024];
+  bit taps_present;
+
+  function automatic logic [RING_BITS-1:0] tap_command(input logic [RING_BITS-1:0] image, input int stream,
+                                                        input logic [1:0] command, input int bin,
+                                                        input logic [47:0] value);
+    image[stream_base(stream) + TAP_CMD +: 2] = command;
+    image[stream_base(stream) + TAP_BIN +: 8] = 8'(bin);
+    image[stream_base(stream) + TAP_I +: 24] = value[47:24];
+    image[stream_base(stream) + TAP_Q +: 24] = value[23:0];
+    return image;
+  endfunction
+
+  // Load a case's taps: a fill with each stream's common value, then the bins that differ
+  task automatic load_taps(input bit [3:0] streams);
+    logic [47:0] fill [4];
+    logic [RING_BITS-1:0] image;
+    bit any;
+    check(taps_present, "LOAD_TAPS without a taps file");
+    for (int stream = 0; stream < 4; stream++)
+      fill[stream] = common_tap(stream);
+    image = config_image;
+    for (int stream = 0; stream < 4; stream++)
+      if (streams[stream])
+        image = tap_command(image, stream, 2'd3, 0, fill[stream]);
+    ring_write(image);
+    for (int bin = 0; bin < 256; bin++) begin
+      image = config_image;
+      any = 1'b0;
+      for (int stream = 0; stream < 4; stream++)
+        if (streams[stream] && taps[256 * stream + bin] != fill[stream]) begin
+          image = tap_command(image, stream, 2'd1, bin, taps[256 * stream + bin]);
+          any = 1'b1;
+        end
+      if (any)
+        ring_write(image);
+    end
+    wait_cycles(TAP_COMMAND_CYCLES);
+    progress($sformatf("taps loaded for streams %b", streams));
+  endtask
+
+  // Read one bin of every stream in the mask and compare with the wanted taps
+  task automatic read_taps(input bit [3:0] streams, input int bin [4], input logic [47:0] wanted [4],
+                           input string what);
+    logic [RING_BITS-1:0] image;
+    logic [RING_BITS-1:0] status;
+    logic [RING_BITS-1:0] mask;
+    logic [RING_BITS-1:0] expect_image;
+    image = config_image;
+    mask = '0;
+    expect_image = '0;
+    for (int stream = 0; stream < 4; stream++)
+      if (streams[stream]) begin
+        image = tap_command(image, stream, 2'd2, bin[stream], 48'd0);
+        mask[stream_base(stream) + 6] = 1'b1;
+        mask[stream_base(stream) + TAP_I +: 48] = '1;
+        expect_image[stream_base(stream) + TAP_I +: 24] = wanted[stream][47:24];
+        expect_image[stream_base(stream) + TAP_Q +: 24] = wanted[stream][23:0];
+      end
+    ring_write(image);
+    progress($sformatf("tap read taken at lane A symbol %0d, lane B symbol %0d since reset",
+                       u_lane_a.sent_count - base_sent[0], u_lane_b.sent_count - base_sent[2]));
+    read_status(status);
+    check_ring(status, expect_image, mask, what);
+  endtask
+
+  // Cases and their scripts
+
+  logic [991:0] script [SCRIPT_DEPTH];
+  int script_length;
+  int script_pc;
+  string case_name;
+
+  task automatic load_expected(input string file_name, input int stream, input int offset);
+    logic [47:0] words [EXPECT_DEPTH];
+    int count;
+    count = count_words(file_name);
+    present[stream][offset] = count >= 0;
+    expected_count[stream][offset] = count < 0 ? 0 : count;
+    check(count <= EXPECT_DEPTH, $sformatf("%s holds more than %0d outputs", file_name, EXPECT_DEPTH));
+    if (count > 0 && count <= EXPECT_DEPTH) begin
+      $readmemh(file_name, words, 0, count - 1);
+      for (int index = 0; index < count; index++)
+        expected[stream][offset][index] = words[index];
+    end
+  endtask
+
+  task automatic load_case(input string name);
+    int count;
+    case_name = name;
+    progress($sformatf("case %s", name));
+    script_length = count_words({CASE_DIR, name, "_script.hex"});
+    check(script_length > 0 && script_length <= SCRIPT_DEPTH, $sformatf("script of case %s is missing", name));
+    if (script_length > 0 && script_length <= SCRIPT_DEPTH)
+      $readmemh({CASE_DIR, name, "_script.hex"}, script, 0, script_length - 1);
+    else
+      script_length = 0;
+    script_pc = 0;
+
+    u_lane_a.restart();
+    u_lane_b.restart();
+    if (count_words({CASE_DIR, name, "_rxa.hex"}) >= 0)
+      u_lane_a.load({CASE_DIR, name, "_rxa.hex"});
+    else
+      u_lane_a.symbol_count = 0;
+    if (count_words({CASE_DIR, name, "_rxb.hex"}) >= 0)
+      u_lane_b.load({CASE_DIR, name, "_rxb.hex"});
+    else
+      u_lane_b.symbol_count = 0;
+
+    count = count_words({CASE_DIR, name, "_taps.hex"});
+    taps_present = count == 1024;
+    if (taps_present)
+      $readmemh({CASE_DIR, name, "_taps.hex"}, taps);
+    else
+      check(count < 0, $sformatf("taps of case %s hold %0d words, not 1024", name, count));
+
+    for (int stream = 0; stream < 4; stream++) begin
+      load_expected($sformatf("%s%s_s%0d.hex", CASE_DIR, name, stream), stream, 0);
+      load_expected($sformatf("%s%s_k1_s%0d.hex", CASE_DIR, name, stream), stream, 1);
+      load_expected($sformatf("%s%s_k2_s%0d.hex", CASE_DIR, name, stream), stream, 2);
+      check(present[stream][0], $sformatf("expected outputs of stream %0d of case %s are missing", stream, name));
+      restart_stream(stream);
+    end
+    symbol_limit[0] = 0;
+    symbol_limit[1] = 0;
+  endtask
+
+  // The configuration of a case's first RING operation
+  function automatic logic [RING_BITS-1:0] first_config();
+    for (int index = 0; index < script_length; index++)
+      if (script[index][991:984] == OP_RING)
+        return plain(script[index][959:640]);
+    check(1'b0, $sformatf("case %s has no RING operation", case_name));
+    return default_config();
+  endfunction
+
+  // Queue symbols, cut to the run's limit
+  task automatic send_lane(input int lane, input int count);
+    if (lane == 0) begin
+      if (symbol_limit[0] > 0 && u_lane_a.next_symbol + count > symbol_limit[0])
+        count = symbol_limit[0] - u_lane_a.next_symbol;
+      u_lane_a.send(count);
+    end else begin
+      if (symbol_limit[1] > 0 && u_lane_b.next_symbol + count > symbol_limit[1])
+        count = symbol_limit[1] - u_lane_b.next_symbol;
+      u_lane_b.send(count);
+    end
+  endtask
+
+  // Run the script from where it stands; optionally stop at the first WAIT_SENT
+  task automatic run_script(input bit stop_at_wait_sent);
+    logic [991:0] word;
+    logic [7:0] op;
+    int argument;
+    logic [RING_BITS-1:0] image;
+    logic [RING_BITS-1:0] wanted;
+    logic [RING_BITS-1:0] mask;
+    logic [RING_BITS-1:0] seen;
+    while (script_pc < script_length) begin
+      word = script[script_pc];
+      op = word[991:984];
+      argument = int'(word[983:960]);
+      image = word[959:640];
+      wanted = word[639:320];
+      mask = word[319:0];
+      if (stop_at_wait_sent && (op == OP_WAIT_SENT || op == OP_END))
+        return;
+      script_pc++;
+      case (op)
+        OP_RING: begin
+          config_image = plain(image);
+          ring_transfer(image, seen, mask != 0);
+          check_ring(seen, wanted, mask, $sformatf("%s script line %0d", case_name, script_pc));
+        end
+        OP_SEND_A: send_lane(0, argument);
+        OP_SEND_B: send_lane(1, argument);
+        OP_WAIT_SENT: wait_lanes_idle();
+        OP_WAIT: wait_cycles(argument);
+        OP_LOAD_TAPS: load_taps(4'hF);
+        OP_END: finish_outputs();
+        8'h10, 8'h11, 8'h12, 8'h13:
+          check(expected_count[op[1:0]][0] == argument,
+                $sformatf("stream %0d file holds %0d outputs, script expects %0d", op[1:0],
+                          expected_count[op[1:0]][0], argument));
+        default: check(1'b0, $sformatf("%s script line %0d: unknown operation %h", case_name, script_pc, op));
+      endcase
+    end
+  endtask
+
+  // Resets
+
+  function automatic logic [RING_BITS-1:0] default_config();
+    logic [RING_BITS-1:0] image;
+    image = '0;
+    image[CHIP_BASE + FIFO_AF_A +: 4] = 4'd6;
+    image[CHIP_BASE + FIFO_AF_B +: 4] = 4'd6;
+    return image;
+  endfunction
+
+  // Assert RST_N for a length, then release it a fraction of a core period after a core edge
+  task automatic pulse_rst_n(input real hold_ns, input real phase);
+    RST_N = 1'b0;
+    for (int stream = 0; stream < 4; stream++)
+      silence_stream(stream, SILENT);
+    #(hold_ns);
+    @(posedge CORE_CLK);
+    #(phase * core_period_ns);
+    RST_N = 1'b1;
+    config_image = default_config();
+    tap_command_cycle = -100000;
+  endtask
+
+  task automatic power_up();
+    TEST_MODE = 1'b0;
+    SCAN_EN = 1'b0;
+    SCAN_IN = 8'd0;
+    u_lane_a.running = 1'b1;
+    u_lane_b.running = 1'b1;
+    pulse_rst_n(RST_N_MIN_NS + 200.0, real'($urandom % 1000) / 1000.0);
+    progress("RST_N released");
+  endtask
+
+  function automatic logic [RING_BITS-1:0] set_carrier_reset(input logic [RING_BITS-1:0] image,
+                                                              input bit [1:0] carriers, input bit value);
+    if (carriers[0])
+      image[CHIP_BASE + CARRIER_RESET_A] = value;
+    if (carriers[1])
+      image[CHIP_BASE + CARRIER_RESET_B] = value;
+    return image;
+  endfunction
+
+  task automatic carrier_reset_assert(input bit [1:0] carriers);
+    config_image = set_carrier_reset(config_image, carriers, 1'b1);
+    ring_write(config_image);
+    for (int carrier = 0; carrier < 2; carrier++)
+      if (carriers[carrier]) begin
+        silence_stream(2 * carrier, DRAINING);
+        silence_stream(2 * carrier + 1, DRAINING);
+      end
+    progress($sformatf("carrier reset %b asserted", carriers));
+  endtask
+
+  // Release, and send the lane from its first symbol in the first cycle after the update
+  task automatic carrier_reset_release(input bit [1:0] carriers, input bit restart);
+    config_image = set_carrier_reset(config_image, carriers, 1'b0);
+    ring_write(config_image);
+    if (restart) begin
+      if (carriers[0]) begin
+        u_lane_a.restart();
+        u_lane_a.abort();
+        send_lane(0, u_lane_a.symbol_count);
+        restart_stream(0);
+        restart_stream(1);
+      end
+      if (carriers[1]) begin
+        u_lane_b.restart();
+        u_lane_b.abort();
+        send_lane(1, u_lane_b.symbol_count);
+        restart_stream(2);
+        restart_stream(3);
+      end
+    end
+    progress($sformatf("carrier reset %b released", carriers));
+  endtask
+
+  // Replace one carrier's fields of an image by those of another
+  function automatic logic [RING_BITS-1:0] merge_carrier(input logic [RING_BITS-1:0] image,
+                                                          input logic [RING_BITS-1:0] source, input int carrier);
+    image[CHIP_BASE + carrier] = source[CHIP_BASE + carrier];
+    image[CHIP_BASE + 2 + 8 * carrier +: 8] = source[CHIP_BASE + 2 + 8 * carrier +: 8];
+    image[CHIP_BASE + 18 + 2 * carrier +: 2] = source[CHIP_BASE + 18 + 2 * carrier +: 2];
+    image[CHIP_BASE + 22 + 4 * carrier +: 4] = source[CHIP_BASE + 22 + 4 * carrier +: 4];
+    image[stream_base(2 * carrier) +: 72] = source[stream_base(2 * carrier) +: 72];
+    image[stream_base(2 * carrier + 1) +: 72] = source[stream_base(2 * carrier + 1) +: 72];
+    return image;
+  endfunction
+
+  function automatic logic [RING_BITS-1:0] random_image();
+    logic [RING_BITS-1:0] image;
+    for (int word = 0; word < RING_BITS / 32; word++)
+      image[32 * word +: 32] = $urandom;
+    return image;
+  endfunction
+
+  // Random configuration and traffic, left running
+  task automatic random_state();
+    for (int stream = 0; stream < 4; stream++)
+      stream_mode[stream] = IGNORED;
+    config_image = random_image();
+    ring_write(config_image);
+    config_image = plain(config_image);
+    u_lane_a.send_junk(50 + $urandom % 300);
+    u_lane_b.send_junk(50 + $urandom % 300);
+    #(1000.0 * ($urandom % 20));
+  endtask
+
+  // The most common tap of a stream, and its other bins
+  function automatic logic [47:0] common_tap(input int stream);
+    logic [47:0] fill;
+    int best;
+    best = 0;
+    fill = taps[256 * stream];
+    for (int bin = 0; bin < 256; bin += 8) begin
+      int count;
+      count = 0;
+      for (int other = 0; other < 256; other++)
+        if (taps[256 * stream + other] == taps[256 * stream + bin])
+          count++;
+      if (count > best) begin
+        best = count;
+        fill = taps[256 * stream + bin];
+      end
+    end
+    return fill;
+  endfunction
+
+  function automatic int distinct_bin(input int stream, input int which);
+    int found;
+    logic [47:0] fill;
+    fill = common_tap(stream);
+    found = 0;
+    for (int bin = 0; bin < 256; bin++)
+      if (taps[256 * stream + bin] != fill) begin
+        if (found == which)
+          return bin;
+        found++;
+      end
+    return which;
+  endfunction
+
+  // Read back, before block 2, one loaded bin per stream
+  task automatic read_loaded_taps(input int which, input string what);
+    int bin [4];
+    logic [47:0] wanted [4];
+    real sample_ns;
+    sample_ns = 4.0 * u_lane_a.period_ns;
+    wait (u_lane_a.sent_count - base_sent[0] >= 200);
+    while (u_lane_a.sent_count - base_sent[0] + u_ring.update_eta_ns() / sample_ns < 300)
+      #(u_ring.period_ns);
+    for (int stream = 0; stream < 4; stream++) begin
+      bin[stream] = distinct_bin(stream, which);
+      wanted[stream] = taps[256 * stream + bin[stream]];
+    end
+    read_taps(4'hF, bin, wanted, what);
+  endtask
+
+  // Runs
+
+  // Whole case from power-up
+  task automatic test_case(input string name);
+    power_up();
+    load_case(name);
+    run_script(1'b0);
+  endtask
+
+  // Nominal rates on four streams, and the block period at the TX pads
+  task automatic test_workload();
+    int worst;
+    bit enough;
+    deadline_us = 8000.0;
+    test_case("workload");
+    worst = 0;
+    enough = 1'b1;
+    for (int stream = 0; stream < 4; stream++) begin
+      if (out_index[stream] > 16 * 192) begin
+        longint cycles;
+        cycles = out_cycle[stream][16 * 192] - out_cycle[stream][0];
+        if (int'((cycles + 8) / 16) > worst)
+          worst = int'((cycles + 8) / 16);
+      end else begin
+        enough = 1'b0;
+      end
+    end
+    check(enough, "workload gave fewer than 16 whole blocks on some stream");
+    if (enough)
+      $display("FIGURE block_cycles %0d", worst);
+  endtask
+
+  // Each reset alone in mid-traffic, with an access in the first cycle after it
+  task automatic test_resets();
+    logic [RING_BITS-1:0] status;
+    int sent;
+    deadline_us = 3000.0;
+    power_up();
+    load_case("replay");
+    u_lane_b.hold_queue = 1'b1;
+    run_script(1'b1);
+
+    // Carrier A
+    wait (u_lane_a.sent_count >= 500);
+    carrier_reset_assert(2'b01);
+    load_taps(4'b0011);
+    carrier_reset_release(2'b01, 1'b1);
+    read_status(status);
+    check_clean_status(status, "status after carrier reset A");
+
+    // Carrier B while carrier A runs
+    wait (u_lane_a.sent_count - base_sent[0] >= 200);
+    u_lane_b.hold_queue = 1'b0;
+    wait (u_lane_b.sent_count >= 600);
+    carrier_reset_assert(2'b10);
+    load_taps(4'b1100);
+    carrier_reset_release(2'b10, 1'b1);
+    read_status(status);
+    check_clean_status(status, "status after carrier reset B");
+    finish_outputs();
+
+    // RST_N while both lanes run
+    for (int stream = 0; stream < 4; stream++)
+      stream_mode[stream] = IGNORED;
+    sent = u_lane_b.sent_count;
+    u_lane_a.send_junk(400);
+    u_lane_b.send_junk(400);
+    wait (u_lane_b.sent_count - sent >= 100);
+    pulse_rst_n(RST_N_MIN_NS, real'($urandom % 1000) / 1000.0);
+    progress("RST_N pulsed in mid-traffic");
+    u_lane_a.restart();
+    u_lane_b.restart();
+    u_lane_a.abort();
+    u_lane_b.abort();
+    u_lane_a.send_junk(193);
+    u_lane_b.send_junk(193);
+    u_ring.realign();
+    read_status(status);
+    check_clean_status(status, "status loaded 16 us after RST_N");
+    wait_lanes_idle();
+    wait_cycles(200);
+    read_status(status);
+    check_clean_status(status, "status after 193 symbols from RST_N");
+    for (int stream = 0; stream < 4; stream++)
+      check(block_count(status, stream) == 1,
+            $sformatf("stream %0d counts %0d blocks after 193 symbols sent from the first RXCLK edge after RST_N",
+                      stream, block_count(status, stream)));
+
+    // Whole case after RST_N
+    pulse_rst_n(RST_N_MIN_NS, real'($urandom % 1000) / 1000.0);
+    load_case("replay");
+    run_script(1'b0);
+  endtask
+
+  // Minimum-length resets, alone and together, from random states
+  task automatic test_reset_min();
+    logic [RING_BITS-1:0] replay_config;
+    deadline_us = 4000.0;
+    power_up();
+    load_case("replay");
+    for (int kind = 0; kind < 5; kind++) begin
+      random_state();
+      case (kind)
+        0, 4: begin
+          if (kind == 4) begin
+            config_image = set_carrier_reset(config_image, 2'b11, 1'b1);
+            ring_write(config_image);
+          end
+          #(1000.0 * ($urandom % 5));
+          pulse_rst_n(RST_N_MIN_NS, real'($urandom % 1000) / 1000.0);
+          progress($sformatf("RST_N pulse of %0.0f ns%s", RST_N_MIN_NS, kind == 4 ? " over carrier resets" : ""));
+          u_lane_a.restart();
+          u_lane_b.restart();
+          wait_lanes_idle();
+          load_case("replay");
+          symbol_limit[0] = 400;
+          symbol_limit[1] = 400;
+          run_script(1'b0);
+        end
+        default: begin
+          bit [1:0] carriers;
+          logic [RING_BITS-1:0] seen;
+          carriers = kind == 1 ? 2'b01 : kind == 2 ? 2'b10 : 2'b11;
+          for (int stream = 0; stream < 4; stream++)
+            stream_mode[stream] = IGNORED;
+
+          // Clear the sticky bits that one shift moves onto the carrier reset bits
+          config_image[CHIP_BASE + FIFO_AF_A +: 4] = 4'd8;
+          config_image[CHIP_BASE + FIFO_AF_B +: 4] = 4'd8;
+          config_image[CHIP_BASE + CHIP_STATUS_CLEAR] = 1'b1;
+          ring_write(config_image);
+          config_image[CHIP_BASE + CHIP_STATUS_CLEAR] = 1'b0;
+
+          // Stop the reset lanes, then hold the carrier reset for two RING_CLK cycles
+          if (carriers[0])
+            u_lane_a.restart();
+          if (carriers[1])
+            u_lane_b.restart();
+          u_ring.transfer_quick(set_carrier_reset(config_image, carriers, 1'b1), seen);
+          progress($sformatf("carrier reset %b for two RING_CLK cycles", carriers));
+          config_image = set_carrier_reset(config_image, carriers, 1'b0);
+
+          // Configure, load and replay the reset carriers
+          replay_config = first_config();
+          for (int carrier = 0; carrier < 2; carrier++)
+            if (carriers[carrier])
+              config_image = merge_carrier(config_image, replay_config, carrier);
+          ring_write(config_image);
+          load_taps({{2{carriers[1]}}, {2{carriers[0]}}});
+          for (int carrier = 0; carrier < 2; carrier++)
+            if (carriers[carrier]) begin
+              symbol_limit[carrier] = 400;
+              restart_stream(2 * carrier);
+              restart_stream(2 * carrier + 1);
+              candidates[2 * carrier] = 3'b001;
+              candidates[2 * carrier + 1] = 3'b001;
+              send_lane(carrier, 400);
+            end
+          finish_outputs();
+        end
+      endcase
+    end
+  endtask
+
+  // RST_N released in every beat of a lane transfer and at random core phases
+  task automatic test_release_phases();
+    logic [RING_BITS-1:0] status;
+    deadline_us = 3000.0;
+    power_up();
+    for (int beat = 0; beat < 8; beat++) begin
+      int sent;
+      sent = u_lane_a.sent_count;
+      u_lane_a.send_junk(40);
+      u_lane_b.send_junk(40);
+      wait (u_lane_a.sent_count - sent > 4);
+      RST_N = 1'b0;
+      for (int stream = 0; stream < 4; stream++)
+        silence_stream(stream, SILENT);
+      #(RST_N_MIN_NS);
+      @(u_lane_a.started_count);
+      #(u_lane_a.period_ns / 4.0 + beat * u_lane_a.period_ns / 2.0 + real'($urandom % 1000) / 1000.0 * core_period_ns);
+      RST_N = 1'b1;
+      config_image = default_config();
+      u_lane_a.restart();
+      u_lane_b.restart();
+      u_lane_a.send_junk(194);
+      u_lane_b.send_junk(194);
+      u_ring.realign();
+      wait_lanes_idle();
+      wait_cycles(200);
+      read_status(status);
+      check_clean_status(status, $sformatf("status after RST_N released in beat %0d", beat));
+      for (int stream = 0; stream < 4; stream++)
+        check(block_count(status, stream) == 1,
+              $sformatf("stream %0d counts %0d blocks after RST_N released in beat %0d", stream,
+                        block_count(status, stream), beat));
+    end
+    for (int round = 0; round < 2; round++) begin
+      pulse_rst_n(RST_N_MIN_NS + $urandom % 100, real'($urandom % 1000) / 1000.0);
+      progress("RST_N released at a random core phase");
+      load_case("replay");
+      symbol_limit[0] = 400;
+      symbol_limit[1] = 400;
+      run_script(1'b0);
+    end
+  endtask
+
+  // Ring configuration and tap access during traffic
+  task automatic test_ring();
+    logic [RING_BITS-1:0] status;
+    logic [RING_BITS-1:0] image;
+    int bin [4];
+    logic [47:0] wanted [4];
+    deadline_us = 3000.0;
+    power_up();
+    load_case("replay");
+    run_script(1'b1);
+
+    // Rewrite loaded taps and read them back before the first update, which starts near sample 483
+    u_ring.realign();
+    image = config_image;
+    for (int stream = 0; stream < 4; stream++) begin
+      bin[stream] = distinct_bin(stream, 0);
+      wanted[stream] = taps[256 * stream + bin[stream]];
+      image = tap_command(image, stream, 2'd1, bin[stream], wanted[stream]);
+    end
+    ring_write(image);
+    read_taps(4'hF, bin, wanted, "tap read during traffic");
+
+    // Rewrite the configuration and read status while the taps adapt
+    for (int round = 0; round < 3; round++) begin
+      ring_write(config_image);
+      read_status(status);
+      check_clean_status(status, $sformatf("status during traffic, round %0d", round));
+    end
+    finish_outputs();
+
+    // Write new taps and read them back
+    for (int round = 0; round < 2; round++) begin
+      image = config_image;
+      for (int stream = 0; stream < 4; stream++) begin
+        bin[stream] = $urandom % 256;
+        wanted[stream] = {$urandom, $urandom} & 48'hFFFF_FFFF_FFFF;
+        image = tap_command(image, stream, 2'd1, bin[stream], wanted[stream]);
+      end
+      ring_write(image);
+      read_taps(4'hF, bin, wanted, $sformatf("tap read-back after write %0d", round));
+    end
+  endtask
+
+  // FIFO thresholds, overflow and a stopped lane
+  task automatic test_fifo();
+    logic [RING_BITS-1:0] status;
+    logic [RING_BITS-1:0] mask;
+    logic [RING_BITS-1:0] wanted;
+    int mark [4];
+    deadline_us = 4000.0;
+    test_case("fifo");
+
+    pulse_rst_n(RST_N_MIN_NS, real'($urandom % 1000) / 1000.0);
+    load_case("replay");
+    run_script(1'b1);
+
+    // Stop RXCLK_A for 20 us
+    wait (u_lane_a.sent_count - base_sent[0] >= 250);
+    u_lane_a.stopped = 1'b1;
+    #1000;
+    stream_mode[0] = SILENT;
+    stream_mode[1] = SILENT;
+    for (int stream = 0; stream < 4; stream++)
+      mark[stream] = out_index[stream];
+    #20000;
+    check(out_index[2] - mark[2] >= 200 && out_index[3] - mark[3] >= 200,
+          $sformatf("carrier B gave %0d and %0d outputs while RXCLK_A stood", out_index[2] - mark[2],
+                    out_index[3] - mark[3]));
+    stream_mode[0] = CHECKING;
+    stream_mode[1] = CHECKING;
+    u_lane_a.stopped = 1'b0;
+    progress("RXCLK_A restarted after 20 us");
+
+    // Stop CORE_CLK with empty FIFOs and send eight symbols and six to drop on each lane
+    wait (u_lane_a.sent_count - base_sent[0] >= 600 && u_lane_b.sent_count - base_sent[2] >= 600);
+    u_lane_a.hold_queue = 1'b1;
+    u_lane_b.hold_queue = 1'b1;
+    wait (!u_lane_a.busy && !u_lane_b.busy);
+    wait_cycles(100);
+    core_stopped = 1'b1;
+    mark[0] = u_lane_a.sent_count;
+    mark[2] = u_lane_b.sent_count;
+    u_lane_a.insert_junk(8, 6);
+    u_lane_b.insert_junk(8, 6);
+    u_lane_a.hold_queue = 1'b0;
+    u_lane_b.hold_queue = 1'b0;
+    wait (u_lane_a.sent_count - mark[0] >= 14 && u_lane_b.sent_count - mark[2] >= 14);
+    core_stopped = 1'b0;
+    progress("CORE_CLK restarted after both FIFOs overflowed");
+    finish_outputs();
+
+    // Overflow flags set, then cleared
+    read_status(status);
+    mask = '0;
+    wanted = '0;
+    mask[CHIP_BASE +: 2] = 2'b11;
+    wanted[CHIP_BASE +: 2] = 2'b11;
+    mask[CHIP_BASE + FRAME_ERROR_A] = 1'b1;
+    mask[CHIP_BASE + FRAME_ERROR_B] = 1'b1;
+    mask[CHIP_BASE + PAIR_MISMATCH_A] = 1'b1;
+    mask[CHIP_BASE + PAIR_MISMATCH_B] = 1'b1;
+    check_ring(status, wanted, mask, "status after overflow");
+    status = config_image;
+    status[CHIP_BASE + CHIP_STATUS_CLEAR] = 1'b1;
+    ring_write(status);
+    read_status(status);
+    check_clean_status(status, "status after status_clear");
+  endtask
+
+  // Taps read back before block 2, from power-up and after a carrier reset
+  task automatic test_review1();
+    deadline_us = 3000.0;
+    power_up();
+    load_case("replay");
+    run_script(1'b1);
+    read_loaded_taps(0, "taps before block 2 after power-up");
+    finish_outputs();
+
+    carrier_reset_assert(2'b11);
+    load_taps(4'hF);
+    carrier_reset_release(2'b11, 1'b1);
+    read_loaded_taps(1, "taps before block 2 after carrier reset");
+    finish_outputs();
+  endtask
+
+  // Ring clock started after RST_N, then a full ring write and read-back
+  task automatic test_ring_start();
+    logic [RING_BITS-1:0] image;
+    logic [RING_BITS-1:0] seen;
+    deadline_us = 3000.0;
+    u_ring.running = 1'b0;
+    power_up();
+    #(1000.0 + $urandom % 2000);
+    u_ring.realign();
+    u_ring.running = 1'b1;
+    progress("RING_CLK started");
+    image = plain(random_image());
+    image = set_carrier_reset(image, 2'b11, 1'b0);
+    u_ring.shift_only(image, seen);
+    u_ring.transfer(image, seen);
+    check_ring(seen, image, '1, "first ring image read back");
+    load_case("taps");
+    run_script(1'b0);
+  endtask
+
+  initial begin
+    string test;
+    int seed;
+    RST_N = 1'b0;
+    TEST_MODE = 1'b0;
+    SCAN_EN = 1'b0;
+    SCAN_IN = 8'd0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    u_ring.running = test != "ring_start";
+    progress($sformatf("test %s, core clock %0.3f ns", test, core_period_ns));
+    case (test)
+      "workload": test_workload();
+      "resets": test_resets();
+      "reset_min": test_reset_min();
+      "release_phases": test_release_phases();
+      "ring": test_ring();
+      "fifo": test_fifo();
+      "review1": test_review1();
+      "ring_start": test_ring_start();
+      "creset", "creset_b", "qpsk", "fixed": begin
+        deadline_us = 8000.0;
+        test_case(test);
+      end
+      default: check(1'b0, $sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
