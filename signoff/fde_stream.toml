@@ -1,0 +1,75 @@
+# Equalizer partition sign-off
+
+include = "signoff/fde_stream.limits.toml"
+design = "designs/fde_stream.json"
+
+[files]
+synth = "build/fde_stream/synth.v"
+odb = "build/fde_stream/final.odb"
+gds = "build/fde_stream/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fde_stream.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fde_stream.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Port budgets against the mean clock arrival
+# Both sides register at the boundary, so the chip side gets most of the period.
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+against = "mean"
+
+[[timing.port]]
+name = "ring_*"
+input_ns = [0.1, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+against = "mean"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis and the chains are stitched on the placed design"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node/update_toggle_q"]
+reason = "the ring update toggle enters the core domain through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node/shadow_q"]
+reason = "the shadow copy loads the core configuration only on a change of the synchronized update toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tap_access/*", "u_sequencer/*"]
+to = ["u_ring_node/shift_q"]
+reason = "status is sampled by the ring update edge while the host holds the ring, and the host leaves two RING_CLK cycles between updates, so every field is quasi-static then"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "RST_N is asserted asynchronously and released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the tester drives every flop's reset straight from the pin"
