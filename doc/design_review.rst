@@ -1,0 +1,79 @@
+=============
+Design review
+=============
+
+Before design work began, the plan was checked by working concrete cases through it. Each fault below
+was shown with a failing case and fixed in the plan. The last four rows come from a second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 30 24
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - After RST_N or a carrier reset, frame 0 ran ``E`` and ``U`` on halves that no block had written and overwrote the loaded taps before ``M(1)`` read them. The output port also released 287 words of unwritten memory, which the XPIC sliced and adapted on.
+     - serious
+     - Blocks are counted from reset, ``E`` and ``U`` run only for blocks that arrived whole after it, ``eq_valid`` stays low until the first output, and the XPIC adapts only on valid pairs.
+     - ``review1`` run (random power-up memory, tap read-back before the first update, carrier reset of both)
+   * - Each partition synchronized RST_N itself. A release within about 1 ns of a core edge let ``u_stream0`` leave reset one cycle before ``u_stream1``, so the XPIC paired samples of different symbols until a carrier reset.
+     - serious
+     - The chip holds ``srst`` of all four partitions from one register until after its own core reset releases, and the slot counter and sequencer restart on ``srst``.
+     - ``release_phases`` run, on RTL and netlist
+   * - A carrier reset cleared the partitions' configuration copies, so ring writes and tap commands sent during it were refused and the carrier came back on defaults while RING_DOUT showed the new values.
+     - serious
+     - Configuration copies and the tap command logic are reset by RST_N alone, and tap commands are served during ``srst``.
+     - ``creset`` and ``creset_b`` runs
+   * - A host that started RING_CLK after RST_N lost the first two bits to the ring's reset synchronizer, and every field landed two bits off.
+     - minor
+     - The ring shift registers have no reset.
+     - ``ring_start`` run
+   * - An error write and the read of its odd partner could address the same bank word in one cycle on the two ports, which the macro does not resolve and its model hides.
+     - minor
+     - Each output word is read once and the odd sample waits in a register. ``bank_ram`` asserts that its ports never address one word in one cycle while one writes.
+     - the ``bank_ram`` assertion in every run
+   * - Butterfly writes issued one write latency before the service slot still held the write port in the slot cycle.
+     - minor
+     - The service slot is defined per port.
+     - frame schedule of the specification, ``workload`` run on four streams
+   * - With the RX test muxes in the south, RXCLK_A and RXCLK_B travelled about 2.6 and 6.4 mm, giving 2.6 to 4.2 ns of insertion against 2.5 ns.
+     - serious
+     - Each lane's test mux stands beside its RXCLK pad, the TX mux in the north and the ring mux in the south.
+     - lane table, clock insertion at both corners
+   * - The input pad's fall is 0.55 to 0.68 ns slower than its rise at the slow corner (0.25 to 0.42 ns at fast), so a rising and a falling input cannot meet the 0.4 ns spread however the routes match.
+     - serious
+     - Spread is measured per transition direction, and the rise-to-fall difference is carried in the capture margin and reported beside the spread.
+     - lane table at both corners
+   * - The SRAM inputs need about 1.0 ns of hold at the slow corner and a register beside the macro gives about 0.33 ns, so about 750 hold cells per partition were missing from the estimate.
+     - minor
+     - The estimate counts them, and the SRAM clock pins may be advanced within the skew share.
+     - hold at both corners, cell counts in the run table
+   * - An outline sized from the first synthesis reaches about 55.6% once scan flops, hold cells and clock buffers are placed.
+     - minor
+     - The outline is sized for the placed design (1,500 by 1,250 um).
+     - utilization script
+   * - A partition skew share of 0.25 ns is below the 270 to 330 ps that the tree builder reaches with gated branches.
+     - minor
+     - Skew is shared as 0.35 ns in the partition and 0.45 ns at the chip.
+     - flat skew script at both corners
+   * - The TX window held only if TXCLK's inverter was a balanced leaf of the TX registers' tree, and the plan did not place it.
+     - minor
+     - The inverter sits among the TX output registers as a leaf of ``tx_div_clk``'s tree.
+     - lane table, TX launch margin at both corners
+   * - Scan capture between clock domains was untimed in both modes (asynchronous in ``func``, SCAN_EN held high in ``shift``). Each domain's tree delays the core clock differently in capture, so Gray pointers, FIFO data and ring shadows raced on hold.
+     - serious
+     - SCAN_EN is left free in mode ``shift``, so these paths are timed with the core clock on every tree and get hold repair.
+     - shift-mode timing at both corners in sign-off
+   * - No minimum interval between samples was stated. Lowering the almost-empty threshold popped the backlog on consecutive cycles, which lost samples in the partition (one service slot in eight) and overflowed the TX queues.
+     - serious
+     - At least 10 core cycles separate ``smp_valid`` pulses, enforced in ``lane_reader``, and both thresholds are defined.
+     - ``fifo`` run, thresholds changed in traffic
+   * - After an overflow, H and V could be dropped on different RXCLK edges because each read pointer crosses separately, pairing H of one symbol with V of the next until a carrier reset.
+     - serious
+     - The lane makes one write decision for both FIFOs, both entries or neither.
+     - ``fifo`` run, overflow on both lanes
+   * - Follows from the minimum sample interval. At 10 cycles per sample the 96 samples before the first output gave too few cycles for the forward, multiply, inverse and copy passes.
+     - plan change
+     - The first output goes with the 100th sample after its block, and the latency is 291 samples instead of 287.
+     - ``workload`` run, frame schedule of the specification
