@@ -83,7 +83,7 @@
       "+test=creset +seed=8",
       "+test=creset_b +seed=9",
       "+test=ring_start +seed=10",
-      "+test=qpsk +seed=11",
+      "+test=limits +seed=11",
       "+test=fixed +seed=12"
     ]
   },

@@ -455,6 +455,25 @@ def case_creset_b(builder):
     tap_reads(builder, [[11], [12], [13], [14]])
 
 
+def case_limits(builder):
+    settings = builder.settings
+    count = 4 * NEW_SAMPLES + LATENCY
+    builder.carrier(0, 2, count=count)
+    # both components of the tone bin of block 0 land just inside the gradient copy's negative limit on stream 2
+    builder.carrier(1, 1, count=count, tone=(30.5 * np.exp(np.deg2rad(315) * 1j), 33 / 256))
+    # mu_shift 31 rounds every lane A step to zero, so E and U run and the taps stay put
+    configure(builder, (2, 1), (0, settings["xstep"]), (1,) * 4, (31, 31, 6, 6))
+    flat = builder.flat_tap()
+    builder.ring(streams={0: {"command": ("fill", 0, (5 * flat, -4 * flat))},
+                          1: {"command": ("fill", 0, (flat, flat // 2))},
+                          2: {"command": ("fill", 0, (flat, 0))},
+                          3: {"command": ("fill", 0, (flat, 0))}})
+    builder.send(0, count)
+    builder.send(1, count)
+    builder.wait_sent((0, 1))
+    tap_reads(builder, [[0], [7], [33], [33]])
+
+
 def case_replay(builder, skip=0):
     settings = builder.settings
     builder.carrier(0, 2, count=REPLAY_SYMBOLS, mild=True)
@@ -488,6 +507,8 @@ CASES = {
     "creset_b": (7, case_creset_b, "Carrier B reset after a stop at sample 192m+191, lane A running"),
     "replay": (8, case_replay, "Base for the testbench reset runs: 64-QAM and 16-QAM, LMS and XPIC adapting, "
                "fill taps with two distinct bins, fifo_af = 7"),
+    "limits": (9, case_limits, "Product and gradient copy limits: lane A with large flat taps and zero LMS steps, "
+               "lane B 16-QAM with a strong tone and LMS adapting, tap read-back"),
 }
 
 

@@ -83,7 +83,8 @@ package bench_pkg;
   localparam logic [7:0] OP_LOAD_TAPS = 8'h06;
   localparam logic [7:0] OP_END = 8'hFF;
 
-  // Samples before the first output after a reset
+  // Samples before the first output after a reset, and new samples per block
   localparam int LATENCY_SAMPLES = 291;
+  localparam int NEW_SAMPLES = 192;
 
 endpackage

@@ -392,7 +392,15 @@ module jarrah_tb;
     logic [47:0] fill [4];
     logic [RING_BITS-1:0] image;
     bit any;
+    bit [1:0] parked;
     check(taps_present, "LOAD_TAPS without a taps file");
+
+    // Stop the clocks of idle lanes during a long load, as a front end without traffic may
+    parked = {u_lane_b.idle() && !u_lane_b.stopped, u_lane_a.idle() && !u_lane_a.stopped};
+    if (streams != 4'hF)
+      parked = 2'b00;
+    u_lane_a.stopped = u_lane_a.stopped | parked[0];
+    u_lane_b.stopped = u_lane_b.stopped | parked[1];
     for (int stream = 0; stream < 4; stream++)
       fill[stream] = common_tap(stream);
     image = config_image;
@@ -412,6 +420,14 @@ module jarrah_tb;
         ring_write(image);
     end
     wait_cycles(TAP_COMMAND_CYCLES);
+
+    // Restart the parked clocks well ahead of the next symbol
+    if (parked[0])
+      u_lane_a.stopped = 1'b0;
+    if (parked[1])
+      u_lane_b.stopped = 1'b0;
+    if (parked != 2'b00)
+      #(10.0 * u_lane_a.period_ns);
     progress($sformatf("taps loaded for streams %b", streams));
   endtask
 
@@ -446,6 +462,7 @@ module jarrah_tb;
   int script_length;
   int script_pc;
   string case_name;
+  bit status_stale = 1'b0;
 
   task automatic load_expected(input string file_name, input int stream, input int offset);
     logic [47:0] words [EXPECT_DEPTH];
@@ -545,6 +562,10 @@ module jarrah_tb;
       script_pc++;
       case (op)
         OP_RING: begin
+          // Skip the status compare after transfers that the script does not know of
+          if (status_stale)
+            mask = '0;
+          status_stale = 1'b0;
           config_image = plain(image);
           ring_transfer(image, seen, mask != 0);
           check_ring(seen, wanted, mask, $sformatf("%s script line %0d", case_name, script_pc));
@@ -1053,6 +1074,84 @@ module jarrah_tb;
     finish_outputs();
   endtask
 
+  // The fill value that a case's script writes into one stream
+  function automatic logic [47:0] script_fill(input int stream);
+    for (int index = 0; index < script_length; index++)
+      if (script[index][991:984] == OP_RING && script[index][640 + stream_base(stream) + TAP_CMD +: 2] == 2'd3)
+        return {script[index][640 + stream_base(stream) + TAP_I +: 24], script[index][640 + stream_base(stream) + TAP_Q +: 24]};
+    check(1'b0, $sformatf("case %s fills no taps of stream %0d", case_name, stream));
+    return '0;
+  endfunction
+
+  // Start a ring write whose update lands at a lane A sample number since the last restart
+  task automatic ring_write_at(input logic [RING_BITS-1:0] image, input int sample);
+    real sample_ns;
+    real transfer_ns;
+    sample_ns = 4.0 * u_lane_a.period_ns;
+    transfer_ns = (RING_BITS + 1) * u_ring.period_ns;
+    while (real'(u_lane_a.sent_count - base_sent[0]) + transfer_ns / sample_ns < real'(sample))
+      #(u_ring.period_ns);
+    ring_write(image);
+  endtask
+
+  // Carrier A reset in the middle of each pass, then a tap read while U(0) runs
+  // Lane A adapts with mu_shift 31, which rounds every step to zero, so the passes run and the taps stay put.
+  task automatic test_limits();
+    int pass_offset [5] = '{14, 42, 68, 116, 155};
+    string pass_name [5] = '{"F", "M", "I", "E", "U"};
+    logic [RING_BITS-1:0] status;
+    int bin [4];
+    logic [47:0] wanted [4];
+    load_case("limits");
+    run_script(1'b1);
+    for (int pass = 0; pass < 5; pass++) begin
+      int block;
+      int sample;
+      block = 1 + $urandom % 2;
+      sample = NEW_SAMPLES * (block + 1) + pass_offset[pass] + int'($urandom % 13) - 6;
+      ring_write_at(set_carrier_reset(config_image, 2'b01, 1'b1), sample);
+      config_image = set_carrier_reset(config_image, 2'b01, 1'b1);
+      silence_stream(0, DRAINING);
+      silence_stream(1, DRAINING);
+      progress($sformatf("carrier reset A at lane A sample %0d, in %s of frame %0d", u_lane_a.sent_count - base_sent[0],
+                         pass_name[pass], block));
+      // Stop the lane before the release and restart it once the lane has surely left reset,
+      // because this case has no skipped-symbol variants
+      u_lane_a.restart();
+      u_lane_a.abort();
+      carrier_reset_release(2'b01, 1'b0);
+      wait_cycles(200);
+      send_lane(0, u_lane_a.symbol_count);
+      restart_stream(0);
+      restart_stream(1);
+    end
+
+    // Read stream 0 and 1 taps while U(0) holds the tap RAM
+    for (int stream = 0; stream < 4; stream++) begin
+      bin[stream] = 40 + 70 * stream;
+      wanted[stream] = script_fill(stream);
+    end
+    ring_write_at(tap_command(tap_command(config_image, 0, 2'd2, bin[0], 48'd0), 1, 2'd2, bin[1], 48'd0),
+                  2 * NEW_SAMPLES + pass_offset[4]);
+    progress($sformatf("tap read taken at lane A sample %0d", u_lane_a.sent_count - base_sent[0]));
+    read_status(status);
+    begin
+      logic [RING_BITS-1:0] mask;
+      logic [RING_BITS-1:0] expect_image;
+      mask = '0;
+      expect_image = '0;
+      for (int stream = 0; stream < 2; stream++) begin
+        mask[stream_base(stream) + 6] = 1'b1;
+        mask[stream_base(stream) + TAP_I +: 48] = '1;
+        expect_image[stream_base(stream) + TAP_I +: 24] = wanted[stream][47:24];
+        expect_image[stream_base(stream) + TAP_Q +: 24] = wanted[stream][23:0];
+      end
+      check_ring(status, expect_image, mask, "tap read during U(0)");
+    end
+    status_stale = 1'b1;
+    run_script(1'b0);
+  endtask
+
   // Ring clock started after RST_N, then a full ring write and read-back
   task automatic test_ring_start();
     logic [RING_BITS-1:0] image;
@@ -1096,7 +1195,13 @@ module jarrah_tb;
       "fifo": test_fifo();
       "review1": test_review1();
       "ring_start": test_ring_start();
-      "creset", "creset_b", "qpsk", "fixed": begin
+      "limits": begin
+        deadline_us = 3000.0;
+        test_case("qpsk");
+        pulse_rst_n(RST_N_MIN_NS, real'($urandom % 1000) / 1000.0);
+        test_limits();
+      end
+      "creset", "creset_b", "fixed": begin
         deadline_us = 8000.0;
         test_case(test);
       end
