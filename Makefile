@@ -130,19 +130,29 @@ signoff-$(1): final-$(1)
 	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1)
 
 # Write each timing view in a session of its own
-# With several corners loaded, every view gets the slow corner's clock-to-output.
-views-$(1): final-$(1)
-	@for corner in fast slow; do \
-		echo "== $$$$corner views of $(1)"; \
-		$$(call orfs,$(1)) do-generate_abstract CORNERS=$$$$corner || exit 1; \
+# With several corners loaded, every view gets the slow corner's clock-to-output. The views come from the
+# placed database, so they are estimates without a clock tree or routing, and no GDS is copied yet.
+# Without a tree the clock port drives every register on one net, and the views would give its wire delay
+# (5.6 to 18.6 ns at the slow corner) as clock insertion. The insertion is zeroed, so the views time the
+# registers against an ideal clock like the chip's own registers at placement.
+# A block's config names no typical Liberty, so the typical list is its slow list with the corner renamed;
+# the value is passed unexpanded and ORFS expands it against the block's own SLOW_LIB_FILES.
+views-$(1): $(BUILD)/$(1)/views/$(1).lef
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/placed.odb
+	@mkdir -p $(BUILD)/$(1)/views
+	@for corner in slow typ fast; do \
+		echo "== $$$$corner views of $(1) from placement"; \
+		$$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$$$corner \
+			'TYP_LIB_FILES=$$$$(subst slow_1p08V_125C,typ_1p20V_25C,$$$$(SLOW_LIB_FILES))' \
+			> $(BUILD)/$(1)/views/$$$$corner.log 2>&1 || { tail -20 $(BUILD)/$(1)/views/$$$$corner.log; exit 1; }; \
 		mkdir -p $(BUILD)/$(1)/views/$$$$corner; \
-		cp $(call results,$(1))/$(1).lib $(BUILD)/$(1)/views/$$$$corner/$(1).lib; \
-		cp $(call results,$(1))/$(1).lef $(BUILD)/$(1)/views/$(1).lef; \
+		{ echo "/* Clock tree paths set to zero by the views rule of the Makefile */"; \
+			perl -0pe 's/(_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\(")[^"]+("\);\s+\}\s+cell_fall\(scalar\) \{\s+values\(")[^"]+/$$$${1}0.0$$$${2}0.0/g' \
+			$(call results,$(1))/$(1)_$$$$corner.lib; } > $(BUILD)/$(1)/views/$$$$corner/$(1).lib; \
 	done
-	cp $(call results,$(1))/6_final.v $(BUILD)/$(1)/views/$(1).v
-	cp $(call results,$(1))/6_final.spef $(BUILD)/$(1)/views/$(1).spef 2>/dev/null || true
-	cp $(call results,$(1))/6_final.sdc $(BUILD)/$(1)/views/$(1).sdc
-	cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).gds
+	cp $(call results,$(1))/3_place.sdc $(BUILD)/$(1)/views/$(1).sdc
+	cp $(call results,$(1))/$(1).lef $$@
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
@@ -177,3 +187,22 @@ views: $(addprefix views-,$(BLOCKS))
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(BLOCKS)) $(BUILD)/signoff-early $(BUILD)/signoff
+
+# The test command of the README
+# The floorplan check runs once more with a planted fault and must fail then.
+.PHONY: ci
+ci:
+	@echo "== reference model self-test"
+	python3 -m model.selftest
+	@echo "== lock, design, bench, coverage and mutants"
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(TOP)
+	@echo "== partition through global placement, early sign-off of every level"
+	$(MAKE) --no-print-directory ci-place
+	@echo "== partition floorplan and scan targets"
+	STAGE_DB=$(BUILD)/$(PARTITION)/placed.odb openroad -exit -no_init -threads $(NUM_CORES) tools/check_partition_floorplan.tcl
+	@if CHECK_FAULT=orientation STAGE_DB=$(BUILD)/$(PARTITION)/placed.odb \
+		openroad -exit -no_init -threads $(NUM_CORES) tools/check_partition_floorplan.tcl > $(BUILD)/ci/planted.log 2>&1; then \
+		echo "FAIL: the floorplan check passed a planted fault"; exit 1; \
+	else \
+		grep -c '^FAIL' $(BUILD)/ci/planted.log | sed 's/^/floorplan check with a planted fault: /; s/$$/ failures, as intended/'; \
+	fi

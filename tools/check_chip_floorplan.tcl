@@ -174,11 +174,19 @@ set units [lsort -decreasing -command {apply {{a b} {
 }}} $units]
 set inside {}
 set total {}
+set repeaters {}
 foreach inst [$block getInsts] {
   set path [string map {\\ {}} [$inst getName]]
   foreach entry $units {
     lassign $entry unit key box
     if {[string match "$unit/*" $path]} {
+      # Count the repair buffers apart
+      # repair_design and repair_timing name their buffers into the driver's unit, and the ones on a wire
+      # to another area lie along that wire by design.
+      if {[regexp {^(wire|fanout|rebuffer|split|load_slew|max_cap|max_length|hold)[0-9]+$} [file tail $path]]} {
+        dict incr repeaters $unit
+        break
+      }
       lassign [centre [$inst getBBox]] x y
       lassign $box left bottom right top
       dict incr total $unit
@@ -198,7 +206,8 @@ foreach entry [lsort -index 0 $units] {
   }
   set count [expr {[dict exists $inside $unit] ? [dict get $inside $unit] : 0}]
   set percent [expr {100.0 * $count / [dict get $total $unit]}]
-  set message "$unit: [format %.1f $percent]% of [dict get $total $unit] cells in its area ($key)"
+  set buffers [expr {[dict exists $repeaters $unit] ? [dict get $repeaters $unit] : 0}]
+  set message "$unit: [format %.1f $percent]% of [dict get $total $unit] cells in its area ($key), $buffers repair buffers apart"
   if {$percent < $share} {
     fail $message
   } else {

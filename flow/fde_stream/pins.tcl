@@ -12,8 +12,9 @@ set middle [expr { $die_height / 2.0 }]
 pins_on_side left {smp_valid smp_i* smp_q*} [expr { $middle - 150 }] [expr { $middle + 150 }]
 
 # Put the clock in the middle of the center band side
+# The location is the pin's centre, so it sits half a pin width inside the edge to stay within the die.
 place_pin -pin_name core_clk -layer $::env(IO_PLACER_H) \
-  -location [list [ord::dbu_to_microns [$die xMax]] $middle] -pin_size {0.3 0.6}
+  -location [list [expr { [ord::dbu_to_microns [$die xMax]] - 0.15 }] $middle] -pin_size {0.3 0.6}
 
 # Put equalized samples, errors, reset, ring and scan on the center band side
 # The tap RAM sits in the middle of that edge, so the ports go above and below it.

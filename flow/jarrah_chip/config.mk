@@ -31,9 +31,9 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 
 # Floorplan
 # The chip flow notes derive the die: pad ring 320 um deep, the core ring in a 35 um gap, two partitions across
-# with 80 um lane strips and a 250 um centre band, two partitions up with a 40 um channel and 85 um bands.
-export DIE_AREA = 0 0 4100 3500
-export CORE_AREA = 355 355 3745 3145
+# with 80 um lane strips and a 250 um centre band, two partitions up with a 40 um channel and 87 um bands.
+export DIE_AREA = 0 0 4140 3700
+export CORE_AREA = 355 355 3785 3345
 export FOOTPRINT_TCL = $(CHIP_FLOW)/pad.tcl
 export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO = 5 5
@@ -55,6 +55,7 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/units.tcl
 export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/place.tcl
 
 # Clock tree

@@ -221,8 +221,8 @@ puts "floorplan: clock muxes at their entries: $muxes"
 
 # Leave the chip units unfenced
 # Fences beside fixed partitions make the global placer count the partitions into every region, which then
-# has no free area and diverges (GPL-0302, GPL-0304). The units follow their fixed pad cells and partition pins,
-# and tools/check_chip_floorplan.tcl holds them to their strips and bands.
+# has no free area and diverges (GPL-0302, GPL-0304). units.tcl moves the units into their strips and bands after
+# global placement instead, and tools/check_chip_floorplan.tcl checks them there.
 
 # Skip the macro placer
 # Every macro is fixed above, and rtl_macro_placer counts the pad cells as movable logic and stops (MPL-0065).
