@@ -760,11 +760,18 @@ module jarrah_tb;
     worst = 0;
     enough = 1'b1;
     for (int stream = 0; stream < 4; stream++) begin
+      // Average over every start sample, so the 10-cycle frame grid of the TX pads averages out
       if (out_index[stream] > 16 * 192) begin
         longint cycles;
-        cycles = out_cycle[stream][16 * 192] - out_cycle[stream][0];
-        if (int'((cycles + 8) / 16) > worst)
-          worst = int'((cycles + 8) / 16);
+        longint spans;
+        cycles = 0;
+        spans = 0;
+        for (int first = 0; first + 16 * 192 < out_index[stream]; first++) begin
+          cycles += out_cycle[stream][first + 16 * 192] - out_cycle[stream][first];
+          spans++;
+        end
+        if (int'((cycles + 8 * spans) / (16 * spans)) > worst)
+          worst = int'((cycles + 8 * spans) / (16 * spans));
       end else begin
         enough = 1'b0;
       end
