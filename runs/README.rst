@@ -49,4 +49,23 @@ which no run has reached yet. The records beside this file give the cause and fi
      - not routed
      - not run
      - core 2,069,550, cells and macros 50.6%
-CHIP_ROWS
+   * - ``jarrah_chip_place`` on a stand-in partition
+     - 874d396
+     - jarrah_chip
+     - global placement
+     - core_clk +0.018, txclk -3.64
+     - -61.8
+     - not read
+     - not routed
+     - not run
+     - die 4100 x 3500
+   * - ``jarrah_chip_place``
+     - 3766d96
+     - jarrah_chip
+     - global placement
+     - core_clk -0.056, txclk -3.64 (ideal), shift +3.78
+     - -62.0 (txclk)
+     - not read
+     - not routed
+     - not run
+     - die 4140 x 3700
