@@ -157,6 +157,9 @@ endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
+# The top is synthesized against the partition's views
+$(BUILD)/$(TOP)/synth.sum: $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
+
 # Constraints and taps before routing
 # The partition is judged on its placed database, the top on its netlist until it is placed.
 early-$(PARTITION): $(BUILD)/$(PARTITION)/placed.odb
