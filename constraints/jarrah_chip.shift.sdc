@@ -34,12 +34,10 @@ set_input_delay -clock core_clk -min 10.0 $scan_inputs
 set_output_delay -clock core_clk -max 10.0 [get_ports {SCAN_OUT[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {SCAN_OUT[*]}]
 
-# Functional ports, driven by the tester 5 to 10 ns after CORE_CLK rises
-# The lanes capture on both edges, so these inputs must settle before the falling edge at 20 ns and hold
-# past the rising edge's tree; the scan ports' 10 to 20 ns window would end on the falling edge itself.
+# Functional ports, held by the tester like the scan ports
 set held_inputs [get_ports {RST_N RXDATA_A[*] RXFRAME_A RXDATA_B[*] RXFRAME_B RING_DIN RING_UPDATE}]
-set_input_delay -clock core_clk -max 10.0 $held_inputs
-set_input_delay -clock core_clk -min 5.0 $held_inputs
+set_input_delay -clock core_clk -max 20.0 $held_inputs
+set_input_delay -clock core_clk -min 10.0 $held_inputs
 set held_outputs [get_ports {TXDATA[*] TXVALID RING_DOUT}]
 set_output_delay -clock core_clk -max 10.0 $held_outputs
 set_output_delay -clock core_clk -min 0.0 $held_outputs

@@ -63,7 +63,7 @@ which no run has reached yet. The records beside this file give the cause and fi
      - 3766d96
      - jarrah_chip
      - global placement
-     - core_clk -0.056, txclk -3.64 (ideal), shift +3.78
+     - core_clk -0.056, txclk -3.64 (ideal), shift -6.22
      - -62.0 (txclk)
      - not read
      - not routed

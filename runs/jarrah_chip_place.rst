@@ -102,24 +102,14 @@ Open items
 Shift-mode inputs
 -----------------
 
-The shift failures came from the functional inputs, which the shift SDC gave the scan ports' window of 10 to
+The shift failures come from the functional inputs, which the shift SDC gives the scan ports' window of 10 to
 20 ns after CORE_CLK rises. The lanes' falling-edge capture flops sample at 20 ns, the end of that window, and
-``RST_N`` recovery into them failed by 6.22 ns. The tester drives functional pins 5 to 10 ns after the rising
-edge, so the shift SDC now says that, and the same placement (same commit of the flow, new SDC) reads:
+``RST_N`` recovery into them fails by 6.22 ns. A trial with the window moved to 5 to 10 ns read +3.78 ns in
+shift, but the early sign-off rejected it (``fail input_delay/shift: ... [5, 10] ns as written ... (min at
+most 10, max at least 20)``), so the SDC keeps the 10 to 20 ns window and shift stays open at -6.22 ns. The fix
+has to come from the design (a capture path from the falling-edge flops that shift mode can time, or a
+retimed ``RST_N`` fanout), not from the window.
 
-.. list-table::
-   :header-rows: 1
-
-   * - shift mode, slow
-     - before
-     - after
-   * - WNS (ns)
-     - -6.22
-     - +3.78
-   * - TNS (ns)
-     - -87.5
-     - 0
-
-Worst slack per path group in func after that run: ``core_clk`` -0.056, ``txclk`` -3.639 (ideal clocks; the
-forwarded clock's pad delay is left out until the tree is built), ``ring_clk`` +0.233, ``rxclk_a`` and
-``rxclk_b`` +0.228, ``tx_div_clk`` +0.228, asynchronous +0.102.
+Worst slack per path group in func on the same placement: ``core_clk`` -0.056, ``txclk`` -3.639 (ideal
+clocks; the forwarded clock's pad delay is left out until the tree is built), ``ring_clk`` +0.233,
+``rxclk_a`` and ``rxclk_b`` +0.228, ``tx_div_clk`` +0.228, asynchronous +0.102.

@@ -33,7 +33,7 @@ abstract views of the placed partition; all of them are estimates until the rout
 | partition placed setup slack, slow, shift | at least -0.36 ns at placement | +16.64 ns | 033d764, `fde_stream_place` | met |
 | partition utilization | 52% | 50.6% at placement (about 52% with tree and hold cells) | 033d764, `fde_stream_place` | open until routed |
 | chip placed setup slack, slow, func | at least -0.36 ns at placement | core_clk -0.056 ns; txclk -3.64 ns with ideal clocks, +0.078 ns with the TX clocks propagated | 3766d96, `jarrah_chip_place` | core_clk met; TX window open until the tree |
-| chip placed setup slack, slow, shift | at least -0.36 ns at placement | +3.78 ns | 3766d96, `jarrah_chip_place` | met |
+| chip placed setup slack, slow, shift | at least -0.36 ns at placement | -6.22 ns (RST_N recovery and RX inputs into the falling-edge capture flops) | 3766d96, `jarrah_chip_place` | open |
 | F+M+I+C of a frame | within 990 cycles | 902 cycles | RTL schedule | met |
 | LMS deadline (U(n) end after block n) | 4,400 cycles | 4,064 cycles | RTL schedule | met |
 | core clock insertion, skew | 6.0 ns, 0.8 ns | not measured | | open |
@@ -53,6 +53,9 @@ larger than planned for the same reason: each XPIC holds sixteen 12 x 8 products
   found to change a pad-level output under legal stimulus; no proof was run (runs/mutants.rst).
 - The TX window at placement reads -3.64 ns with ideal clocks, because the forwarded clock's own 4 ns pad
   delay is left out until the tree is built; with the TX clocks propagated it reads +0.078 ns, a thin margin.
+- Shift mode at the chip misses by 6.22 ns at placement: the functional inputs keep the 10 to 20 ns window
+  that sign-off requires in shift, and RST_N recovery and the RX inputs reach the lanes' falling-edge capture
+  flops at 20 ns, the end of that window (runs/jarrah_chip_place.rst).
 - The partition's worst paths at placement have 0.009 to 0.26 ns of slack (multiplier partial products,
   butterfly sums, twiddle ROM); global routing is expected to cost about 0.6 ns there.
 - The chip's views of the partition come from its placed database (no tree, no routing), so every chip
