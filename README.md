@@ -99,5 +99,7 @@ Yosys with read_slang, Verilator, OpenROAD, KLayout and Python 3 with NumPy.
 | `make views` | the partition's abstract views, one corner per session |
 | `make signoff` | every level to GDS and the full sign-off (not yet complete) |
 
+`make ci` took 13 minutes from a clean checkout on four threads (commit c1fadad), ending `ci: 5 passed, 0 failed`.
+
 `build/` holds all results; make it a link to a folder outside the checkout if you want results to
 survive a fresh checkout. A stage is redone when the content of one of its inputs changes.
