@@ -439,8 +439,10 @@ module jarrah_chip (
   (* keep *) sg13g2_IOPadIOVdd u_pad_west_iovdd0 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_west_iovss0 ();
 
-  // Leave the scan outputs to the scan stitching
-  assign scan_out = '0;
+  // Chain the scan ports through the partitions
+  // Chain c ends in chain c mod 2 of partition c/2. The flow puts a segment of the chip's own flops ahead
+  // of each partition's scan input.
+  assign scan_out = {stream_scan_out[3], stream_scan_out[2], stream_scan_out[1], stream_scan_out[0]};
 
   // Generate clocks and resets
   clock_ctrl u_clock_ctrl (
@@ -500,6 +502,7 @@ module jarrah_chip (
   rx_lane u_rx_lane_a (
     .rxclk              (rxclk_a),
     .rx_rst_n           (rx_a_rst_n),
+    .test_mode          (test_mode),
     .rx_data            (rx_data_a),
     .rx_frame           (rx_frame_a),
     .fifo_af            (fifo_af_a),
@@ -572,6 +575,7 @@ module jarrah_chip (
   rx_lane u_rx_lane_b (
     .rxclk              (rxclk_b),
     .rx_rst_n           (rx_b_rst_n),
+    .test_mode          (test_mode),
     .rx_data            (rx_data_b),
     .rx_frame           (rx_frame_b),
     .fifo_af            (fifo_af_b),
@@ -649,7 +653,7 @@ module jarrah_chip (
     .srst        (srst_a),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (2'b00),
+    .scan_in     (scan_in[1:0]),
     .scan_out    (stream_scan_out[0]),
     .smp_valid   (smp_valid[0]),
     .smp_i       (smp_i[0]),
@@ -672,7 +676,7 @@ module jarrah_chip (
     .srst        (srst_a),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (2'b00),
+    .scan_in     (scan_in[3:2]),
     .scan_out    (stream_scan_out[1]),
     .smp_valid   (smp_valid[1]),
     .smp_i       (smp_i[1]),
@@ -695,7 +699,7 @@ module jarrah_chip (
     .srst        (srst_b),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (2'b00),
+    .scan_in     (scan_in[5:4]),
     .scan_out    (stream_scan_out[2]),
     .smp_valid   (smp_valid[2]),
     .smp_i       (smp_i[2]),
@@ -718,7 +722,7 @@ module jarrah_chip (
     .srst        (srst_b),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (2'b00),
+    .scan_in     (scan_in[7:6]),
     .scan_out    (stream_scan_out[3]),
     .smp_valid   (smp_valid[3]),
     .smp_i       (smp_i[3]),

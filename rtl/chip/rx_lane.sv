@@ -3,6 +3,7 @@
 module rx_lane (
   input  logic        rxclk,
   input  logic        rx_rst_n,
+  input  logic        test_mode,
   input  logic [4:0]  rx_data,
   input  logic        rx_frame,
   input  logic [3:0]  fifo_af,
@@ -20,6 +21,8 @@ module rx_lane (
 
   logic [5:0]  capture_rise_q;
   logic [5:0]  capture_fall_q;
+  logic        rxclk_n;
+  logic        fall_clk;
   logic [3:0]  fifo_af_sync;
   logic [9:0]  pair;
   logic        frame_even;
@@ -47,7 +50,19 @@ module rx_lane (
     end
   end
 
-  always_ff @(negedge rxclk or negedge rx_rst_n) begin
+  // Clock the odd beats on the rising edge in test mode
+  // Scan shift and capture then use one edge, and inputs held until late in the tester cycle still reach
+  // these flops a full cycle before they capture.
+  assign rxclk_n = ~rxclk;
+
+  clock_mux u_fall_clk_mux (
+    .clk0    (rxclk_n),
+    .clk1    (rxclk),
+    .select  (test_mode),
+    .clk_out (fall_clk)
+  );
+
+  always_ff @(posedge fall_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       capture_fall_q <= '0;
     end else begin
