@@ -6,8 +6,12 @@ SHELL := /bin/bash
 
 export FLOW_ROOT := $(CURDIR)
 export FLOW_HOME ?= /opt/orfs/flow
-export NUM_CORES := 4
+# Pin the thread count
+# Placement and routing repeat exactly only at a fixed count.
+override NUM_CORES := 8
+export NUM_CORES
 export TMPDIR := /tmp
+VIEWS_FROM ?= placed
 
 BUILD := $(FLOW_ROOT)/build
 BLOCKS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
@@ -16,8 +20,12 @@ TOP := jarrah_chip
 
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_fde_stream := $(RTL_COMMON) $(sort $(wildcard rtl/fde_stream/*.sv))
-RTL_jarrah_chip := $(RTL_COMMON) $(sort $(wildcard rtl/chip/*.sv)) $(wildcard build/fde_stream/views/*/* build/fde_stream/views/*.lef)
+RTL_jarrah_chip := $(RTL_COMMON) $(sort $(wildcard rtl/chip/*.sv)) $(wildcard build/fde_stream/views/*/*.lib build/fde_stream/views/*.lef)
 LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
+LIBRARY_FLOORPLAN := flow/lib/setup.tcl flow/lib/tracks.tcl
+LIBRARY_PLACE := $(LIBRARY_FLOORPLAN) flow/lib/place_repair.tcl
+LIBRARY_CTS := $(LIBRARY_PLACE) flow/lib/shift_hold.tcl
+LIBRARY_ROUTE := $(LIBRARY_CTS) flow/lib/fastroute.tcl
 
 .PHONY: all early ci-place signoff views clean FORCE
 all: $(addprefix place-,$(BLOCKS))
@@ -26,7 +34,7 @@ all: $(addprefix place-,$(BLOCKS))
 # $(1) block, then the ORFS targets
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs \
-	BLOCK_SDC=$(FLOW_ROOT)/constraints/$(1).func.sdc NUM_CORES=$(NUM_CORES)
+	BLOCK_SDC=$(FLOW_ROOT)/constraints/$(1).flow.sdc NUM_CORES=$(NUM_CORES)
 
 results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 
@@ -46,7 +54,7 @@ endef
 define block_rules
 # Synthesis
 $(BUILD)/$(1)/synth.sum: FORCE
-	$$(call write_sum,$(1),$(RTL_$(1)) constraints/$(1).func.sdc,$$(call config_upto,$(1),Floorplan))
+	$$(call write_sum,$(1),$(RTL_$(1)) constraints/$(1).*.sdc,$$(call config_upto,$(1),Floorplan))
 
 $(BUILD)/$(1)/synth.odb: $(BUILD)/$(1)/synth.sum
 	@echo "== synthesis of $(1)"
@@ -60,7 +68,7 @@ $(BUILD)/$(1)/synth.odb: $(BUILD)/$(1)/synth.sum
 
 # Floorplan, macros, scan flops and power grid
 $(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.odb FORCE
-	$$(call write_sum,$(1),$(BUILD)/$(1)/synth.v flow/$(1)/*.tcl constraints/$(1).func.sdc $(LIBRARY),$$(call config_upto,$(1),Placement))
+	$$(call write_sum,$(1),$(BUILD)/$(1)/synth.v flow/$(1)/*.tcl constraints/$(1).*.sdc $(LIBRARY_FLOORPLAN),$$(call config_upto,$(1),Placement))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 	@echo "== floorplan of $(1)"
@@ -71,12 +79,12 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 
 # Restore the source constraints for placement
 # scan_replace swaps the flops' pins, and OpenSTA then writes the exceptions that named them without their -to.
-	cp constraints/$(1).func.sdc $(call results,$(1))/2_1_floorplan.sdc
-	cp constraints/$(1).func.sdc $(call results,$(1))/2_floorplan.sdc
+	cp constraints/$(1).flow.sdc $(call results,$(1))/2_1_floorplan.sdc
+	cp constraints/$(1).flow.sdc $(call results,$(1))/2_floorplan.sdc
 
 # Placement through global placement, repair and legalisation
 $(BUILD)/$(1)/placed.sum: $(BUILD)/$(1)/floorplan.odb FORCE
-	$$(call write_sum,$(1),$(BUILD)/$(1)/floorplan.odb flow/$(1)/*.tcl constraints/$(1).*.sdc $(LIBRARY),$$(call config_upto,$(1),Clock tree))
+	$$(call write_sum,$(1),$(BUILD)/$(1)/floorplan.odb flow/$(1)/*.tcl constraints/$(1).*.sdc $(LIBRARY_PLACE),$$(call config_upto,$(1),Clock tree))
 
 $(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/placed.sum
 	@echo "== placement of $(1)"
@@ -98,25 +106,59 @@ $(BUILD)/$(1)/reports/placed.png: $(BUILD)/$(1)/placed.odb flow/lib/picture.tcl
 		openroad -no_init -gui -exit $(FLOW_ROOT)/flow/lib/picture.tcl > picture.log 2>&1
 	@test -s $$@
 
-# Clock tree, routing and finishing
-$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/placed.odb
+# Clock tree with timing repair on the built tree
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/placed.odb FORCE
+	$$(call write_sum,$(1),$(BUILD)/$(1)/placed.odb flow/$(1)/*.tcl constraints/$(1).*.sdc $(LIBRARY_CTS),$$(call config_upto,$(1),Routing))
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 	@echo "== clock tree of $(1)"
 	$$(call orfs,$(1)) do-cts > $(BUILD)/$(1)/cts.log 2>&1 || { tail -40 $(BUILD)/$(1)/cts.log; exit 1; }
-	@grep -E '^(Error|ERROR|\[ERROR)' $(BUILD)/$(1)/cts.log || true
+	@grep -E '^(Error|ERROR|\[ERROR)|^ +final \|' $(BUILD)/$(1)/cts.log || true
+	@test -s $(call results,$(1))/4_cts.odb
+	@for corner in fast slow; do \
+		STAGE_DB=$(call results,$(1))/4_cts.odb TIMING_CORNER=$$$$corner SHIFT_SDC=$(FLOW_ROOT)/constraints/$(1).shift.sdc \
+			PARTITION_VIEWS=$(BUILD)/$(PARTITION)/views \
+			openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_ROOT)/flow/lib/shift_hold.tcl \
+			>> $(BUILD)/$(1)/cts.log 2>&1 || { tail -20 $(BUILD)/$(1)/cts.log; exit 1; }; \
+	done
+	@grep '^shift_hold:' $(BUILD)/$(1)/cts.log
 	cp $(call results,$(1))/4_cts.odb $$@
 
-$(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/cts.odb
+# Global and detailed routing with antenna repair
+$(BUILD)/$(1)/routed.sum: $(BUILD)/$(1)/cts.odb FORCE
+	$$(call write_sum,$(1),$(BUILD)/$(1)/cts.odb flow/$(1)/*.tcl constraints/$(1).*.sdc $(LIBRARY_ROUTE),$$(call config_upto,$(1),Finishing))
+
+$(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/routed.sum
 	@echo "== routing of $(1)"
 	$$(call orfs,$(1)) do-route > $(BUILD)/$(1)/route.log 2>&1 || { tail -40 $(BUILD)/$(1)/route.log; exit 1; }
-	@grep -E '^(Error|ERROR|\[ERROR)' $(BUILD)/$(1)/route.log || true
+	@grep -E '^(Error|ERROR|\[ERROR)|^ +final \||Total +[0-9]+ +[0-9]+ |Number of violations = [0-9]+\.$$$$' $(BUILD)/$(1)/route.log | tail -8 || true
+	@test -s $(call results,$(1))/5_route.odb
 	cp $(call results,$(1))/5_route.odb $$@
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/routed.odb
+# Fill cells, final report and the flow's GDS
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/routed.odb FORCE
+	$$(call write_sum,$(1),$(BUILD)/$(1)/routed.odb flow/$(1)/*.tcl flow/$(1)/*.py constraints/$(1).*.sdc $(LIBRARY),cat flow/$(1)/config.mk)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
 	@echo "== finishing of $(1)"
-	$$(call orfs,$(1)) do-finish > $(BUILD)/$(1)/finish.log 2>&1 || { tail -40 $(BUILD)/$(1)/finish.log; exit 1; }
+	$$(call orfs,$(1)) do-finish do-gds > $(BUILD)/$(1)/finish.log 2>&1 || { tail -40 $(BUILD)/$(1)/finish.log; exit 1; }
 	@grep -E '^(Error|ERROR|\[ERROR)' $(BUILD)/$(1)/finish.log || true
-	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+	@test -s $(call results,$(1))/6_final.gds
+	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/flow.gds
+	cp $(call results,$(1))/6_final.spef $(BUILD)/$(1)/final.spef
+	cp $(call results,$(1))/6_final.sdc $(BUILD)/$(1)/final.sdc
 	cp $(call results,$(1))/6_final.odb $$@
+
+$(BUILD)/$(1)/reports/routed.png: $(BUILD)/$(1)/final.odb flow/lib/picture.tcl
+	@mkdir -p $$(@D)
+	cd $(BUILD)/$(1)/reports && STAGE_DB=$$< PICTURE=$$@ ROUTED=1 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -gui -exit $(FLOW_ROOT)/flow/lib/picture.tcl > picture_routed.log 2>&1
+	@test -s $$@
+
+$(BUILD)/$(1)/reports/final_timing_%.rpt: $(BUILD)/$(1)/final.odb constraints/$(1).func.sdc flow/lib/timing.tcl
+	@mkdir -p $$(@D)
+	cd $(BUILD)/$(1)/reports && STAGE_DB=$$< BLOCK=$(1) REPORT=$$@ TIMING_CORNER=$$* \
+		openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_ROOT)/flow/lib/timing.tcl 2>&1 | tee final_timing_$$*.log | grep -E '^(wns|tns|worst|corner|Error)'
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) timing-$(1) picture-$(1) early-$(1) final-$(1) signoff-$(1) views-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.odb
@@ -124,35 +166,71 @@ floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/placed.odb $(BUILD)/$(1)/reports/placed_timing.rpt
 timing-$(1): $(BUILD)/$(1)/reports/placed_timing.rpt
 picture-$(1): $(BUILD)/$(1)/reports/placed.png
-final-$(1): $(BUILD)/$(1)/final.odb
+final-$(1): $(BUILD)/$(1)/final.gds
 
+# The signed-off GDS
+# A block's own script adds shapes that live only in the GDS (seal ring, fill); without one it is the flow's.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(wildcard flow/$(1)/gds.py)
+	@if [ -f flow/$(1)/gds.py ]; then \
+		echo "== GDS of $(1) with seal ring and fill"; \
+		PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+			-r flow/$(1)/gds.py -rd input=$(BUILD)/$(1)/flow.gds -rd output=$$@.new \
+			> $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }; \
+		mv $$@.new $$@; \
+	else \
+		cp $(BUILD)/$(1)/flow.gds $$@; \
+	fi
+
+# Sign-off of one level
+# A verdict other than PASS is recorded and reported by the signoff target, so that every level still runs.
 signoff-$(1): final-$(1)
-	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1)
+	-signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) $(RECORD) > $(BUILD)/signoff-$(1).log 2>&1
+	@tail -3 $(BUILD)/signoff-$(1).log
 
 # Write each timing view in a session of its own
-# With several corners loaded, every view gets the slow corner's clock-to-output. The views come from the
-# placed database, so they are estimates without a clock tree or routing, and no GDS is copied yet.
-# Without a tree the clock port drives every register on one net, and the views would give its wire delay
-# (5.6 to 18.6 ns at the slow corner) as clock insertion. The insertion is zeroed, so the views time the
-# registers against an ideal clock like the chip's own registers at placement.
+# With several corners loaded, every view gets the slow corner's clock-to-output. VIEWS_FROM=placed writes them
+# from placement, for CI and the early sign-off of the top: without a tree the clock port drives every register on
+# one net, so the clock insertion is zeroed and the registers are timed against an ideal clock like the top's own.
+# VIEWS_FROM=final writes them from the routed block with its extracted wires and propagated tree, in a work
+# folder of their own and from constraints without set_driving_cell, which would add the clock port's driver
+# to every arc. The GDS that the top merges is then the block's own.
 # A block's config names no typical Liberty, so the typical list is its slow list with the corner renamed;
 # the value is passed unexpanded and ORFS expands it against the block's own SLOW_LIB_FILES.
 views-$(1): $(BUILD)/$(1)/views/$(1).lef
 
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/placed.odb
-	@mkdir -p $(BUILD)/$(1)/views
-	@for corner in slow typ fast; do \
-		echo "== $$$$corner views of $(1) from placement"; \
-		$$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$$$corner \
+$(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/$(VIEWS_FROM).odb FORCE
+	$$(call write_sum,$(1),$(BUILD)/$(1)/$(VIEWS_FROM).odb,echo $(VIEWS_FROM))
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.sum
+	@rm -rf $(BUILD)/$(1)/views && mkdir -p $(BUILD)/$(1)/views
+	@if [ $(VIEWS_FROM) = final ]; then \
+		work=$(BUILD)/$(1)/views/orfs; stage=6_final; source=$$$$work/results/ihp-sg13g2/$(1)/base; \
+		mkdir -p $$$$source; \
+		cp $(BUILD)/$(1)/final.odb $$$$source/6_final.odb; \
+		cp $(BUILD)/$(1)/final.spef $$$$source/6_final.spef; \
+		grep -v '^set_driving_cell' $(BUILD)/$(1)/final.sdc > $$$$source/6_final.sdc; \
+	else \
+		work=$(BUILD)/$(1)/orfs; stage=3_place; source=$(call results,$(1)); \
+	fi; \
+	for corner in slow typ fast; do \
+		echo "== $$$$corner views of $(1) from $(VIEWS_FROM)"; \
+		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+			WORK_HOME=$$$$work NUM_CORES=$(NUM_CORES) do-generate_abstract ABSTRACT_SOURCE=$$$$stage CORNERS=$$$$corner \
 			'TYP_LIB_FILES=$$$$(subst slow_1p08V_125C,typ_1p20V_25C,$$$$(SLOW_LIB_FILES))' \
 			> $(BUILD)/$(1)/views/$$$$corner.log 2>&1 || { tail -20 $(BUILD)/$(1)/views/$$$$corner.log; exit 1; }; \
 		mkdir -p $(BUILD)/$(1)/views/$$$$corner; \
-		{ echo "/* Clock tree paths set to zero by the views rule of the Makefile */"; \
-			perl -0pe 's/(_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\(")[^"]+("\);\s+\}\s+cell_fall\(scalar\) \{\s+values\(")[^"]+/$$$${1}0.0$$$${2}0.0/g' \
-			$(call results,$(1))/$(1)_$$$$corner.lib; } > $(BUILD)/$(1)/views/$$$$corner/$(1).lib; \
-	done
-	cp $(call results,$(1))/3_place.sdc $(BUILD)/$(1)/views/$(1).sdc
-	cp $(call results,$(1))/$(1).lef $$@
+		if [ $(VIEWS_FROM) = final ]; then \
+			{ echo "/* Written from the routed block by the views rule of the Makefile */"; \
+				cat $$$$source/$(1)_$$$$corner.lib; } > $(BUILD)/$(1)/views/$$$$corner/$(1).lib; \
+		else \
+			{ echo "/* Clock tree paths set to zero by the views rule of the Makefile */"; \
+				perl -0pe 's/(_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\(")[^"]+("\);\s+\}\s+cell_fall\(scalar\) \{\s+values\(")[^"]+/$$$${1}0.0$$$${2}0.0/g' \
+				$$$$source/$(1)_$$$$corner.lib; } > $(BUILD)/$(1)/views/$$$$corner/$(1).lib; \
+		fi; \
+	done; \
+	cp $$$$source/$$$$stage.sdc $(BUILD)/$(1)/views/$(1).sdc; \
+	if [ $(VIEWS_FROM) = final ]; then cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).gds; fi; \
+	cp $$$$source/$(1).lef $$@
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
@@ -184,9 +262,30 @@ ci-place: place-$(PARTITION) early
 		grep '^check_place' $$log; \
 	done
 
-signoff: $(addprefix signoff-,$(BLOCKS))
+# Full sign-off from a clean checkout
+# Every level is built to GDS with the partition's views from its routed database, then judged in order, and
+# the project's own checks run on the results. The target fails unless every level says SIGNOFF PASS and every
+# own check passes, after all have run.
+signoff:
+	$(MAKE) --no-print-directory VIEWS_FROM=final signoff-$(PARTITION)
+	$(MAKE) --no-print-directory VIEWS_FROM=final views-$(PARTITION) signoff-$(TOP)
+	-$(MAKE) --no-print-directory -k own-checks
+	@fail=0; for block in $(PARTITION) $(TOP); do \
+		verdict=$$(tail -1 $(BUILD)/signoff-$$block.log); echo "$$block: $$verdict"; \
+		case "$$verdict" in "SIGNOFF PASS"*) ;; *) fail=1 ;; esac; \
+	done; \
+	grep -h -E ': (PASS|FAIL)' $(BUILD)/checks/*.log 2>/dev/null || { echo "own checks: no result"; fail=1; }; \
+	if grep -q -h -E ': FAIL' $(BUILD)/checks/*.log 2>/dev/null; then fail=1; fi; \
+	exit $$fail
 
 views: $(addprefix views-,$(BLOCKS))
+
+# The project's own checks
+# Each fragment adds its targets to OWN_CHECKS and writes its log under build/checks.
+OWN_CHECKS :=
+-include $(sort $(wildcard tools/*.mk))
+.PHONY: own-checks
+own-checks: $(OWN_CHECKS)
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(BLOCKS)) $(BUILD)/signoff-early $(BUILD)/signoff

@@ -12,9 +12,11 @@ create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.22 [get_clocks ring_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 
-# Hold test mode low
-# It only bypasses the reset synchronizers for scan, and it is static in functional operation.
+# Hold the test ports low
+# Test mode only bypasses the reset synchronizers for scan, and the tester holds scan enable low outside
+# shifting, so both are static in functional operation. Shift and capture paths are timed in mode shift.
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -52,12 +54,6 @@ set_input_delay {*}$ring_outside -max 4.5 [get_ports {scan_in[0]}]
 set_input_delay {*}$ring_outside -min 0.1 [get_ports {scan_in[0]}]
 set_output_delay {*}$ring_outside -max 4.5 [get_ports {scan_out[0]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[0]}]
-
-# Bound scan enable at the ring flops
-# Scan enable is driven against the core clock, and it changes only while shifting, when both clock ports carry
-# CORE_CLK, so its delay into the ring domain is only bounded here.
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
 
 # Bound the asynchronous reset
 # RST_N is asserted asynchronously and released through the synchronizers, so only its delay to them is bounded.

@@ -9,7 +9,7 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 CELL_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
-export SDC_FILE = $(FLOW_ROOT)/constraints/fde_stream.func.sdc
+export SDC_FILE = $(FLOW_ROOT)/constraints/fde_stream.flow.sdc
 export SKIP_REPORT_METRICS = 1
 
 # Views of both corners, SRAMs included
@@ -32,7 +32,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 7272
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# Core of 1,500 x 1,380 um for 52% of the placed design; the derivation is in the flow notes.
+# Core of 1,500 x 1,380 um for 52% of the placed design, as the specification derives it.
 export DIE_AREA = 0 0 1509.6 1387.26
 export CORE_AREA = 4.8 3.78 1504.8 1383.48
 export MAKE_TRACKS = $(FLOW_ROOT)/flow/lib/tracks.tcl
@@ -47,6 +47,11 @@ export MACRO_PLACE_HALO = 40 40
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 
 # Placement
+# Sign-off extracts with 12% more capacitance than the flow's nominal rules, which cost the first routed
+# partition 0.24 ns of setup, 2.74 ns slews against 2.51 and an SRAM output at 76 fF against 64.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0.25
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/pins.tcl
 export POST_RESIZE_TCL = $(FLOW_ROOT)/flow/lib/place_repair.tcl
@@ -60,7 +65,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.08
-export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+# The stock global and detailed routing, with the layer adjustments of FASTROUTE_TCL.
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

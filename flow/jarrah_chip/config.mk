@@ -3,7 +3,6 @@
 export DESIGN_NAME = jarrah_chip
 export DESIGN_NICKNAME = jarrah_chip
 export PLATFORM = ihp-sg13g2
-export NUM_CORES ?= 4
 
 CHIP_FLOW := $(FLOW_ROOT)/flow/jarrah_chip
 export PARTITION_VIEWS ?= $(FLOW_ROOT)/build/fde_stream/views
@@ -21,7 +20,7 @@ export ADDITIONAL_GDS = $(PARTITION_VIEWS)/fde_stream.gds
 # Synthesis
 # The partition comes in as its Liberty cell, so its RTL and SRAMs stay out.
 export VERILOG_FILES = $(sort $(wildcard $(FLOW_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(FLOW_ROOT)/rtl/chip/*.sv))
-export SDC_FILE = $(FLOW_ROOT)/constraints/jarrah_chip.func.sdc
+export SDC_FILE = $(FLOW_ROOT)/constraints/jarrah_chip.flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -38,6 +37,7 @@ export FOOTPRINT_TCL = $(CHIP_FLOW)/pad.tcl
 export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO = 5 5
 export PDN_TCL = $(CHIP_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(CHIP_FLOW)/scan.tcl
 export MAKE_TRACKS = $(FLOW_ROOT)/flow/lib/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_ROOT)/flow/lib/fastroute.tcl
 export MAX_ROUTING_LAYER = Metal5
@@ -47,11 +47,16 @@ export CHIP_PARTITION_HALO = 5
 export CHIP_LANE_A_UNITS = u_rx_lane_a u_fifo_a_h u_fifo_a_v u_lane_reader_a u_clock_ctrl/u_rx_a_rst_sync
 export CHIP_LANE_B_UNITS = u_rx_lane_b u_fifo_b_h u_fifo_b_v u_lane_reader_b u_clock_ctrl/u_rx_b_rst_sync
 export CHIP_CENTER_UNITS = u_xpic_a u_xpic_b
-export CHIP_NORTH_UNITS = u_tx_formatter
+export CHIP_NORTH_UNITS = u_tx_formatter u_clock_ctrl/u_tx_rst_sync
 export CHIP_SOUTH_UNITS = u_clock_ctrl u_chip_config
 
 # Placement
 export DONT_BUFFER_PORTS = 1
+export PARTITION_DB = $(FLOW_ROOT)/build/fde_stream/placed.odb
+# Sign-off extracts with 12% more capacitance than the flow's nominal rules.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0.25
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
@@ -62,3 +67,13 @@ export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/place.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(CHIP_FLOW)/clock_tree.tcl
+export POST_CTS_TCL = $(CHIP_FLOW)/clock.tcl
+export HOLD_SLACK_MARGIN = 0.08
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/antenna.tcl
+
+# Finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -100,3 +100,6 @@ foreach entry [lsort -index 0 $units] {
   puts "units: $unit moved $number of $total cells into its area"
 }
 estimate_parasitics -placement
+
+# Stitch the scan chains on the placed units
+source $::env(FLOW_ROOT)/flow/jarrah_chip/scan_chains.tcl

@@ -50,13 +50,38 @@ set sdc $::env(FLOW_ROOT)/constraints/$::env(BLOCK).func.sdc
 if { [info exists ::env(TIMING_SDC)] } {
   set sdc $::env(TIMING_SDC)
 }
+
+# Propagate clocks once a tree exists
+set has_tree 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match clkbuf_* [$inst getName]] } {
+    set has_tree 1
+    break
+  }
+}
+if { $has_tree } {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
 
-# Estimate wires from placement
-estimate_parasitics -placement
+# Estimate wires from placement, or extract the routed ones
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getWire] != "NULL" } {
+    set routed 1
+    break
+  }
+}
+if { $routed } {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set wires "extracted"
+} else {
+  estimate_parasitics -placement
+  set wires "placement estimate"
+}
 
 # Report
-puts "corner $corner, constraints [file tail $sdc]"
+puts "corner $corner, constraints [file tail $sdc], wires $wires, clock tree $has_tree"
 slow_corner_report $::env(REPORT)
 set stream [open $::env(REPORT) a]
 puts $stream "\ncheck_setup:"

@@ -441,8 +441,10 @@ module jarrah_chip (
 
   // Chain the scan ports through the partitions
   // Chain c ends in chain c mod 2 of partition c/2. The flow puts a segment of the chip's own flops ahead
-  // of each partition's scan input.
-  assign scan_out = {stream_scan_out[3], stream_scan_out[2], stream_scan_out[1], stream_scan_out[0]};
+  // of each partition's scan input. The outputs are held low outside shifting, so the 10 pF pads don't
+  // follow the chains' last flops in functional operation.
+  assign scan_out = {stream_scan_out[3], stream_scan_out[2], stream_scan_out[1], stream_scan_out[0]}
+                  & {8{scan_en}};
 
   // Generate clocks and resets
   clock_ctrl u_clock_ctrl (
