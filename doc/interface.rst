@@ -42,7 +42,9 @@ Chip pads
    ===============  ===  =====  ==============  ===============================================
 
 The RX clocks, the ring clock and the core clock are asynchronous to one another. Hold TEST_MODE and
-SCAN_EN low in functional operation.
+SCAN_EN low in functional operation. SCAN_OUT is held low while SCAN_EN is low, so the scan outputs stay
+quiet in functional operation and in the capture cycles of a scan test. In test mode the lanes capture
+both beats on the rising edge of CORE_CLK.
 
 
 Partition ports

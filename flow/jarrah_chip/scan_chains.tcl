@@ -28,7 +28,35 @@ proc scan_clock_root {net} {
   }
 }
 
+# Tell whether a net carries scan enable, through buffers from the SCAN_EN pad
+proc scan_is_enable {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [$driver getMaster]
+    if {[$master isPad]} {
+      set pad_net [[$driver findITerm pad] getNet]
+      return [expr {$pad_net ne "NULL" && [$pad_net getBTerms] ne "" &&
+        [[lindex [$pad_net getBTerms] 0] getName] eq "SCAN_EN"}]
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # Find the scan elements that a net feeds, through buffers and inverters
+# The chip's scan outputs pass a gate that holds them low while SCAN_EN is low, which shift sees as a buffer.
 # An element is {kind object inverted}: a flop's SCD, a latch's D, a block's scan input, a scan output pad or port.
 proc scan_loads {net inverted} {
   set loads {}
@@ -57,6 +85,14 @@ proc scan_loads {net inverted} {
       lappend loads [list flop $inst $inverted]
     } elseif {$pin eq "D" && [$master findMTerm GATE_N] ne "NULL"} {
       lappend loads [list latch $inst $inverted]
+    } elseif {[regexp {^sg13g2_(and2|nand2)_} [$master getName] -> kind]} {
+      set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
+      if {$other ne "NULL" && [scan_is_enable [$other getNet]]} {
+        set output [$inst findITerm [expr {$kind eq "and2" ? "X" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend loads {*}[scan_loads [$output getNet] [expr {$kind eq "nand2" ? !$inverted : $inverted}]]
+        }
+      }
     } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} [$master getName] -> kind]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
