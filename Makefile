@@ -283,7 +283,18 @@ views: $(addprefix views-,$(BLOCKS))
 # The project's own checks
 # Each fragment adds its targets to OWN_CHECKS and writes its log under build/checks.
 OWN_CHECKS :=
+SCAN_PARTITION_DB ?= $(BUILD)/$(PARTITION)/final.odb
+SCAN_CHIP_DB ?= $(BUILD)/$(TOP)/final.odb
 -include $(sort $(wildcard tools/*.mk))
+
+# Flush every chain of both levels on the final databases
+OWN_CHECKS += check-scan-shift
+.PHONY: check-scan-shift
+check-scan-shift:
+	@mkdir -p $(BUILD)/checks
+	@$(MAKE) --no-print-directory scan-shift > $(BUILD)/checks/scan-shift.log 2>&1; status=$$?; \
+		grep -E '^scan-shift' $(BUILD)/checks/scan-shift.log || echo "scan-shift: FAIL (no verdict)"; exit $$status
+
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 
