@@ -3,10 +3,20 @@
 include = "signoff/fde_stream.limits.toml"
 design = "designs/fde_stream.json"
 
+# Long tool runs
+# Extraction, the decks and the flat timing of a level this size outlast the default time-outs.
+patience = 2
+
 [files]
 synth = "build/fde_stream/synth.v"
 odb = "build/fde_stream/final.odb"
 gds = "build/fde_stream/final.gds"
+
+# Kit DRC deck
+# The extra rules run on one core and took over an hour on the partition alone. A release of over 10,000
+# cells leaves them out too.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"

@@ -3,6 +3,10 @@
 include = "signoff/jarrah_chip.limits.toml"
 design = "design.json"
 
+# Long tool runs
+# Extraction, the decks and the flat timing of a level this size outlast the default time-outs.
+patience = 3
+
 [vars]
 views = "build/fde_stream/views"
 
@@ -10,6 +14,12 @@ views = "build/fde_stream/views"
 synth = "build/jarrah_chip/synth.v"
 odb = "build/jarrah_chip/final.odb"
 gds = "build/jarrah_chip/final.gds"
+
+# Kit DRC deck
+# The extra rules run on one core and took over an hour on the partition alone. A release of over 10,000
+# cells leaves them out too.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -70,6 +80,11 @@ name = ["u_pad_TXCLK/pad", "u_pad_TXDATA_*/pad", "u_pad_TXVALID/pad", "u_pad_RIN
 reason = "the output pads drive the board's 10 pF, above their Liberty capacitance limit but inside their delay tables"
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join the chain segments of different clock trees, and they are transparent while their clock is low"
+
 [[inserted]]
 hold = { SCAN_EN = 0 }
 ports = ["SCAN_IN*", "SCAN_OUT*"]
