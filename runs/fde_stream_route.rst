@@ -1,0 +1,73 @@
+First routed partition
+======================
+
+The partition was taken from placement through the clock tree, global and detailed routing and
+finishing on eight threads, twice, before the full sign-off run. Both runs used the RTL of commit
+be69310 and the flow as it then stood, and neither is the run that the README's table reports.
+
+Run 1: routing without sign-off
+-------------------------------
+
+The first pass routed cleanly (no global-route overflow, no router marker after the third detailed
+pass) in 33 minutes from placement. The finishing step wrote no GDS, because the flow's finish target
+does not stream it; the Makefile now calls ``do-gds`` after ``do-finish``.
+
+Setup was read at the slow corner with one corner loaded and extracted wires. Every failing path
+started at ``scan_en``::
+
+   Startpoint: scan_en (input port clocked by core_clk)
+   Endpoint: u_ring_node/shift_q[63]$_DFF_P_            -0.230   slack (VIOLATED)
+   Endpoint: u_engine_gate/u_icg                        -0.149   slack (VIOLATED)
+   Endpoint: u_engine/out_data_q[0][29]$_SDFF_PN0_      +0.249   slack (MET)
+
+The functional constraints timed scan enable from a 4.5 ns input delay so that the flow would buffer its
+net, and its bound into the ring flops left the tree 2.8 ns. Scan enable is held low in functional
+operation, so the functional mode now sets it by case analysis, and a flow-only constraints file
+(``fde_stream.flow.sdc``) times it from 2.0 ns for the flow's repair. Mode ``shift`` judges it against
+the tester's window.
+
+Run 2: routing with a routed-stage repair, and the sign-off
+-----------------------------------------------------------
+
+The second pass added a hold repair on the extracted wires after detailed routing. ``signoff run`` on
+the result passed 23 of 28 checks. The failures, with their causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause and fix
+   * - routing
+     - 8,905 Min_Area markers on Metal2, 596 on Metal3, 148 on Metal4
+     - The repair's ``extract_parasitics`` dropped the router's patches before the database was
+       written. The routed-stage repair was removed. The flow's own margins now cover what it did.
+   * - slack, setup
+     - -0.224 ns at the slow corner in mode ``func``, 10 endpoints
+       (``u_multiplier/valid_q[0]`` to ``u_tap_access/read_im[16]``)
+     - Sign-off extracts with 12% more capacitance than the flow's nominal rules. The flow now repairs
+       setup to a 0.25 ns margin.
+   * - slack, hold
+     - -1.306 ns in mode ``shift``, 66 endpoints
+       (``u_ring_node/shadow_q[24]`` to ``u_ring_node/config_q[24]``)
+     - In test mode both clock ports carry CORE_CLK, and the ring tree is about 1.3 ns shorter than the
+       core tree. The flow SDC swaps the functional mode's hold exemption on the ring crossings for a zero
+       minimum delay, and a shift-mode hold repair now follows the clock tree at each corner.
+   * - electrical
+     - slew 2.74 ns against 2.51 at ``u_bank3/b_data_q[25]``, 76.5 fF against 64 on
+       ``u_bank2/u_sram/A_DOUT[7]``
+     - The same capacitance difference. Placement repair now keeps 20% slew and capacitance margins.
+   * - structure
+     - ``scan_out[0]`` and ``scan_out[1]`` have two drivers
+     - The RTL drives the scan outputs low through a buffer, and scan stitching added the last flop as a
+       second driver. The stitching script now removes the buffer and its tie cell.
+
+Passed on this database: lock, design, size, antenna, placement, equiv, crossings, bench, parasitics,
+corners, grid, constrained, clocks, exceptions, sdc, coverage, macros, lvs, gatesim, rtl, mutants,
+power and ir. The DRC deck, with its extra rules, had not finished after more than an hour on one core;
+the sign-off configurations now leave the extra rules out, as a release of more than 10,000 cells does.
+
+Figures of run 2 that the next run must hold: partition core clock insertion 1.70 to 2.17 ns at the slow
+corner (from the routed Liberty view), which uses most of the plan's 2.2 ns. The clock tree holds 1,486
+cells of 52,454 um2, 981 of them ``sg13g2_buf_16``, against the 6,000 um2 that the core size allowed
+for. The routed partition is therefore at 54.2% utilization against the 52% target.
