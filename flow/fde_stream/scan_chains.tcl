@@ -9,23 +9,36 @@ report_dft_plan
 execute_dft_plan
 
 # Drop the RTL's tie on the scan outputs
-# The RTL drives scan_out low through a buffer until the chains exist, and execute_dft_plan adds the last flop
-# of each chain as a second driver of the port's net.
+# The RTL drives scan_out low until the chains exist. execute_dft_plan gives each port a new net from the
+# chain's last flop, and the old net keeps the port's name and its tie, so the written netlist drove the
+# port twice.
 set block [ord::get_db_block]
 foreach index {0 1} {
-  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
-  foreach iterm [$net getITerms] {
+  set name "scan_out\[$index\]"
+  set port_net [[$block findBTerm $name] getNet]
+  set old_net [$block findNet $name]
+  if { $old_net == "NULL" || $old_net == $port_net } {
+    continue
+  }
+  foreach iterm [$old_net getITerms] {
     set inst [$iterm getInst]
-    if { ![$iterm isOutputSignal] || [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+    if { ![$iterm isOutputSignal] } {
       continue
+    }
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^sg13g2_(tie|buf)} $master] } {
+      utl::error FLW 3 "scan_chains.tcl: $name is also driven by [$inst getName] ($master)"
     }
     set input [$inst findITerm A]
     set tie_net [expr { $input == "NULL" ? "NULL" : [$input getNet] }]
-    puts "scan_chains.tcl: removing [$inst getName] ([[$inst getMaster] getName]) from scan_out\[$index\]"
+    puts "scan_chains.tcl: removing [$inst getName] ($master) from the old net of $name"
     odb::dbInst_destroy $inst
     if { $tie_net != "NULL" && [llength [$tie_net getITerms]] == 1 } {
       odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
       odb::dbNet_destroy $tie_net
     }
+  }
+  if { [llength [$old_net getITerms]] == 0 } {
+    odb::dbNet_destroy $old_net
   }
 }
