@@ -22,10 +22,10 @@ RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_fde_stream := $(RTL_COMMON) $(sort $(wildcard rtl/fde_stream/*.sv))
 RTL_jarrah_chip := $(RTL_COMMON) $(sort $(wildcard rtl/chip/*.sv)) $(wildcard build/fde_stream/views/*/*.lib build/fde_stream/views/*.lef)
 LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
-LIBRARY_FLOORPLAN := flow/lib/setup.tcl flow/lib/tracks.tcl
+LIBRARY_FLOORPLAN := flow/lib/setup.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl
 LIBRARY_PLACE := $(LIBRARY_FLOORPLAN) flow/lib/place_repair.tcl
 LIBRARY_CTS := $(LIBRARY_PLACE) flow/lib/shift_hold.tcl
-LIBRARY_ROUTE := $(LIBRARY_CTS) flow/lib/fastroute.tcl
+LIBRARY_ROUTE := $(LIBRARY_CTS)
 
 .PHONY: all early ci-place signoff views clean FORCE
 all: $(addprefix place-,$(BLOCKS))
