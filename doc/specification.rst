@@ -616,6 +616,26 @@ between clock domains (Gray pointers, FIFO data, ring shadows and the status cro
 timed with the core clock on every tree and get hold repair like any other path. Each domain's tree
 delays the core clock differently in capture, so these paths would race if they were left untimed.
 
+In test mode each lane's odd-beat capture flops take the rising edge of their clock through a clock
+mux beside the lane, so every flop of the chip shifts and captures on one edge, and inputs that the
+tester holds until late in its cycle still reach those flops a full cycle ahead of capture. SCAN_OUT
+is held low while SCAN_EN is low, so the 10 pF scan output pads stay quiet in functional operation.
+
+.. table:: Scan chains
+
+   ==========  ======================================  =========================  ==============
+   chains      chip segment                            partition chain            length
+   ==========  ======================================  =========================  ==============
+   0, 2, 4, 6  706 chip flops each, by clock tree,     chain 0 (ring_clk), 140    846
+               with a lockup latch at each change of
+               tree and before the partition
+   1, 3, 5, 7  one chip flop and a lockup latch        chain 1 (core_clk), 3,589  3,590
+   ==========  ======================================  =========================  ==============
+
+The partition's core chain sets the shift length of 3,590 cycles, so the chip's 2,828 flops all go on
+the even chains. Each synchronizer's first stage is stitched directly ahead of its second stage, so no
+segment ends on it.
+
 
 Normal operation
 ================
@@ -1030,4 +1050,11 @@ cells each, for the chip's. Counts at the width that is built come from the run 
 RTL freeze
 ==========
 
-RTL freeze is not yet declared.
+The RTL is frozen as of the first full pass to GDS (commit 55eeaf3, the RTL that the first run of
+``make signoff`` built). A later change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, given in its commit.
+
+The partition's outline is held as a goal of its own. Its die is 1,509.60 by 1,387.26 um
+(2,094,208 um2) and its core 1,500.00 by 1,379.70 um (2,069,550 um2), which gives 52% utilization for the
+placed design of the size table above. The first routed partition measured 54.4%, because its clock tree
+is built of large buffers, so the tree is to shrink to the outline and not the outline to grow.

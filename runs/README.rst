@@ -3,8 +3,12 @@ Runs
 ====
 
 Each row is one run that decided something. Figures at placement rest on ideal clocks and placement
-parasitics, so they are estimates; hold, overflow and DRC are read from the clock tree and routing on,
-which no run has reached yet. The records beside this file give the cause and fix of each.
+parasitics, so they are estimates; routed figures are sign-off's at the slow corner unless the row says
+otherwise. The records beside this file give the cause and fix of each. The clean run is one
+``make signoff`` from a clean checkout of 003a5cf; its partition stages ran on that commit, and the
+chip-side fixes up to 52a5390 (scan trace through the output gate, scan data paths out of the flow's
+functional timing, the chip's global routing reserve, DRC extra rules left out) were pulled into the
+checkout before the chip stages ran.
 
 .. list-table::
    :header-rows: 1
@@ -67,5 +71,45 @@ which no run has reached yet. The records beside this file give the cause and fi
      - -62.0 (txclk)
      - not read
      - not routed
+     - not run
+     - die 4140 x 3700
+   * - ``fde_stream_route`` run 1
+     - be69310 + flow
+     - fde_stream
+     - routed, no GDS
+     - -0.230 (scan_en; own timing script, one corner)
+     - not read
+     - not read
+     - 0
+     - 0 router markers
+     - core 2,069,550
+   * - ``fde_stream_route`` run 2, sign-off
+     - be69310 + flow
+     - fde_stream
+     - GDS, ``signoff run``
+     - -0.224
+     - -1.79
+     - -1.306 (shift)
+     - 0
+     - 9,649 Min_Area (patches dropped); deck not finished
+     - utilization 54.2%
+   * - clean run, partition
+     - 003a5cf
+     - fde_stream
+     - GDS, ``signoff run --record``
+     - +0.143
+     - 0
+     - +0.006 (fast)
+     - 0
+     - 0 (main rules)
+     - cells 670,561, utilization 54.4%
+   * - ``jarrah_chip`` route trials
+     - 55eeaf3 to 52a5390
+     - jarrah_chip
+     - global route
+     - not read
+     - not read
+     - not read
+     - 1,346, then 69, then 0
      - not run
      - die 4140 x 3700

@@ -16,6 +16,13 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 
+# Show the signal wires of a routed stage
+if { [info exists ::env(ROUTED)] } {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
+
 # Highlight the SRAM wrappers' registers and the engine
 # Each group gets its own colour, so the registers can be seen beside their macro's pins.
 set groups {u_bank0/ 0 u_bank1/ 1 u_bank2/ 2 u_bank3/ 3 u_taps/ 4 u_engine/ 5}

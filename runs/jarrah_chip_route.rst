@@ -1,0 +1,44 @@
+Chip route trials
+=================
+
+The chip was taken through its clock tree and global routing in a work folder of its own, on views of
+the routed partition, to find what stops the flow before the clean run reached the chip. Each trial
+stopped on something, and the fix went into the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - stopped on
+     - cause and fix
+   * - stock clock tree
+     - ``antenna.tcl``: ``can't read "count"``
+     - The hook is sourced inside a procedure, so its counters must be global (``::diode_count``).
+   * - stock clock tree, diodes fixed
+     - global routing still overflowing after two rounds of 30 extra iterations
+     - Overflow of 1,346 at 8% use, in the north band around the TX formatter and along routes around the
+       partitions. The partition's reserve (0.65 on Metal2, 0.5 on Metal3) left no detour in the
+       channels. A test with 0.3, 0.2 and 0.1 routed with none, and the chip got its own
+       ``fastroute.tcl``.
+   * - designed clock trees
+     - placement: ``u_stream0 scan_out[0] does not reach SCAN_OUT[0]``
+     - The scan outputs now pass a gate that holds them low outside shifting (``nand2`` and ``inv``).
+       The chain trace passes an AND or NAND whose other input is the SCAN_EN pad's net.
+   * - designed clock trees
+     - repair after the tree stalled at -8.418 ns on ``u_chip_config/u_ring_node/shadow_q[13]/SCD``
+     - With scan enable free in the flow's constraints, every scan data input was timed at the core
+       period across trees. The flow's constraints now leave the scan data inputs and the lockup latches
+       to mode shift, as the functional mode does by holding scan enable low.
+   * - designed clock trees
+     - ``GRT-0116``: overflow 69 (43 on Metal4), in the north band and the west strip
+     - The trees' double-width rule takes tracks there. With 0.15, 0.1 and 0.05 the test route had none
+       at 6% use. ORFS sets the adjustments at the floorplan and keeps them in the database, so the
+       Makefile now counts them as a floorplan input.
+
+The shift-mode hold repair after the tree took the chip from -0.173 ns to +0.081 ns at the fast corner
+with 46 buffers, and found nothing to repair at the slow corner (+0.270 ns).
+
+The trees' own report, one corner loaded, slow: core insertion 4.95 ns (pad 0.42, trunk 1.54, H 0.70,
+partition 1.70 to 2.29), skew over the die 0.60 ns with the partitions by their views, lane capture
+flops at 1.15 to 2.35 ns, the TXCLK inverter within 0.04 ns of the output registers. Sign-off's figures
+replace these once the clean run's chip sign-off ends.

@@ -7,67 +7,65 @@ the modem FPGA, in IHP SG13G2 at 137.5 MHz. One hardened partition, `fde_stream`
 times in the chip level `jarrah_chip`, which holds the pad ring, lane capture, FIFOs, XPIC, output lane
 and configuration ring.
 
-![fde_stream after global placement](runs/fde_stream_placed.png)
+![fde_stream after routing](runs/fde_stream_routed.png)
 
-The partition after global placement (run `fde_stream_place`): banks along the north and south edges
-with their pins facing the band, the tap RAM at the band's east end, the engine in green.
+The routed partition (`make signoff` from a clean checkout of 003a5cf): banks along the north and south
+edges with their pins facing the band, the tap RAM at the band's east end, the engine in dark green.
 
-The design is **not signed off**. Both levels have been taken through global placement only; clock
-trees, routing, GDS and the full `signoff run` are the next stage of work.
+The design is **not signed off**. Both levels are built to GDS by `make signoff`, and `signoff run` ends
+in SIGNOFF FAIL at the partition with the misses listed below and in `signoff/pending`. The chip's figures
+are added as its run completes.
 
 ## Targets and results
 
-Each figure names the commit of the tree that made it and the run record under runs/.
-Figures from placement rest on ideal clocks and placement parasitics, and the chip's figures on
-abstract views of the placed partition; all of them are estimates until the routed sign-off.
+Each figure names the commit of the tree that made it and its run. "Clean run" is one `make signoff`
+from a clean checkout of 003a5cf, whose partition stages no later commit changed before they ran; the
+chip stages ran after the chip-side fixes up to 52a5390 were pulled into that checkout (runs/README.rst).
+Figures from placement rest on ideal clocks and placement parasitics and are estimates.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| block period per stream (bench_block_cycles) | at most 2,112 cycles | 2,112 | cfd5009, `signoff --only lock,design,bench` | met |
-| bench runs on RTL, chip and partition configurations | all pass | 12 of 12 in each | cfd5009, `signoff --only lock,design,bench` | met |
-| line and branch coverage | at least 90% | 99.0% lines, 98.4% branches | 7d27a6a, `signoff --only coverage` | met |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | abf1e94, `signoff --only mutants`, runs/mutants.rst | open, in signoff/pending |
-| partition cells at first synthesis | 18,000 planned | 37,841 (35,587 without buffers and ties) at FFT_WIDTH 11 | 033d764, `fde_stream_place` | planned size corrected |
-| chip's own cells | 12,000 planned | 18,481 with 80 pads (trial synthesis, Yosys and ABC) | 855235b | planned size corrected |
-| partition placed setup slack, slow, func | at least -0.36 ns at placement | +0.009 ns, TNS 0 | 033d764, `fde_stream_place` | met |
-| partition placed setup slack, slow, shift | at least -0.36 ns at placement | +16.64 ns | 033d764, `fde_stream_place` | met |
-| partition utilization | 52% | 50.6% at placement (about 52% with tree and hold cells) | 033d764, `fde_stream_place` | open until routed |
-| chip placed setup slack, slow, func | at least -0.36 ns at placement | core_clk -0.056 ns; txclk -3.64 ns with ideal clocks, +0.078 ns with the TX clocks propagated | 3766d96, `jarrah_chip_place` | core_clk met; TX window open until the tree |
-| chip placed setup slack, slow, shift | at least -0.36 ns at placement | -6.22 ns (RST_N recovery and RX inputs into the falling-edge capture flops) | 3766d96, `jarrah_chip_place` | open |
+| block period per stream (bench_block_cycles) | at most 2,112 cycles | 2,112 | 003a5cf, clean run, partition sign-off | met |
+| bench runs on RTL, chip and partition configurations | all pass | 16 of 16 items at the partition, 18 of 18 at the chip | 003a5cf, clean run; a090632, `--only lock,design,bench` | met |
+| line and branch coverage | at least 90% | 99.4% lines, 98.9% branches | 003a5cf, clean run | met |
+| mutants caught, chip bench (all, control) | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | abf1e94, `signoff --only mutants`, runs/mutants.rst | open, in signoff/pending |
+| mutants caught, partition (all, control) | bars of the run | 93.3%, 85.0% | 003a5cf, clean run | met |
+| partition setup slack, func, slow / fast | at least 0 | +0.143 ns / +1.659 ns | 003a5cf, clean run | met |
+| partition hold slack, func, slow / fast | at least 0 | +0.131 ns / +0.006 ns | 003a5cf, clean run | met |
+| partition setup and hold slack, shift | at least 0 | +16.46 ns setup, +0.006 ns hold | 003a5cf, clean run | met |
+| partition core clock latency, skew inside | 2.2 ns planned, 0.35 ns share | 2.17 ns, 0.40 ns | 003a5cf, clean run | latency met, skew share open |
+| partition utilization | 52% | 54.4% | 003a5cf, clean run | open, in signoff/pending |
+| partition IR drop (static) | 1.0% | 0.093% | 003a5cf, clean run | met |
+| partition DRC (main rules), LVS, antennas, routing | clean | 0 markers, LVS clean, no antenna or router marker | 003a5cf, clean run | met; extra DRC rules not run |
+| partition structure, electrical | clean | scan_out driven twice; one pin at 337.9 fF against 300 | 003a5cf, clean run | open, in signoff/pending |
+| partition power (workload) | reported | 27.96 mW | 003a5cf, clean run | estimate, no glitches |
+| partition cells at first synthesis | 18,000 planned | 37,836 (35,582 logic) at FFT_WIDTH 11 | 003a5cf, clean run | planned size corrected |
+| chip's own cells | 12,000 planned | 18,481 with 80 pads (trial synthesis) | 855235b | planned size corrected |
 | F+M+I+C of a frame | within 990 cycles | 902 cycles | RTL schedule | met |
 | LMS deadline (U(n) end after block n) | 4,400 cycles | 4,064 cycles | RTL schedule | met |
-| core clock insertion, skew | 6.0 ns, 0.8 ns | not measured | | open |
-| lane table (RX spread, insertion, TX window) | 0.4 ns, 2.5 ns, +-1.5 ns | not measured | | open |
-| static IR drop | 1.0% partition, 2.0% chip | not measured | | open |
-| DRC, LVS, antennas, GDS with seal ring and fill | clean | not run | | open |
+| chip sign-off, flat timing, core clock insertion and skew, lane table, IR split, scan shift, four-state simulation | see the specification | running | clean run | open |
 
 The partition came out at about twice the planned 18,000 cells. At one butterfly per cycle the engine
 needs twelve 13 x 11 products, about 950 cells each, and the bin multiplier and update unit add eight
-more. `FFT_WIDTH` is 11, the width nearest the plan (31,402 cells at 11 and 34,519 at 12 in the first
-trial synthesis), and the planned size is corrected to the measured count. The chip's own logic is
-larger than planned for the same reason: each XPIC holds sixteen 12 x 8 products.
+more. `FFT_WIDTH` is 11, the width nearest the plan, and the planned size is corrected to the measured
+count. The chip's own logic is larger than planned for the same reason: each XPIC holds sixteen 12 x 8
+products.
 
 ## Open items
 
-- Mutants: 25 of 30 and 13 of 20 caught. The twelve survivors were traced through the RTL and none was
-  found to change a pad-level output under legal stimulus; no proof was run (runs/mutants.rst).
-- The TX window at placement reads -3.64 ns with ideal clocks, because the forwarded clock's own 4 ns pad
-  delay is left out until the tree is built; with the TX clocks propagated it reads +0.078 ns, a thin margin.
-- Shift mode at the chip misses by 6.22 ns at placement: the functional inputs keep the 10 to 20 ns window
-  that sign-off requires in shift, and RST_N recovery and the RX inputs reach the lanes' falling-edge capture
-  flops at 20 ns, the end of that window (runs/jarrah_chip_place.rst).
-- The partition's worst paths at placement have 0.009 to 0.26 ns of slack (multiplier partial products,
-  butterfly sums, twiddle ROM); global routing is expected to cost about 0.6 ns there.
-- The chip's views of the partition come from its placed database (no tree, no routing), so every chip
-  figure here is an estimate.
+- The partition's sign-off fails on two items. Its scan outputs were driven twice (the RTL's tie stayed on
+  a stale net after stitching; fixed in the stitching script, not yet rebuilt), and one register beside a
+  bank drives 337.9 fF against its 300 fF limit after routing.
+- Partition utilization is 54.4% against 52%, because the clock tree is built of large buffers; its skew
+  inside the partition is 0.40 ns against the plan's 0.35 ns share.
+- The DRC deck's extra rules were not run (they take over an hour on one core at this size); a release of
+  over 10,000 cells leaves them out too.
+- Mutants at the chip: 25 of 30 and 13 of 20 caught. The twelve survivors were traced through the RTL and
+  none was found to change a pad-level output under legal stimulus; no proof was run (runs/mutants.rst).
 - During the bench work, one `reset_min` run failed once on the first symbol sent as a stopped RXCLK
-  restarted; the run now lets RXCLK run ten periods before traffic, and the cause was not found. It is
-  listed as a weakness to be explained.
-- The scan chains of the partition are unbalanced (140 ring-clock flops and 3,589 core flops), and the
-  chip's own chains are not stitched yet.
-- Not run yet: clock trees, hold repair, routing, GDS, seal ring and fill, and every layout, timing and
-  deck check of the full sign-off; the flat timing, clock skew, lane table, IR split and four-state
-  scripts are not written yet.
+  restarted; the run now lets RXCLK run ten periods before traffic, and the cause was not found.
+- The partition's two scan chains are unbalanced (140 ring-clock flops and 3,589 core flops), so the
+  chip's longest chain is 3,590 shift cycles where about 2,220 would do.
 
 ## Layout of the repository
 
@@ -82,13 +80,13 @@ larger than planned for the same reason: each XPIC holds sixteen 12 x 8 products
 | `signoff/` | sign-off configurations; the `*.limits.toml` files hold the specification's limits |
 | `doc/` | specification, interface and design review (reStructuredText) |
 | `runs/` | run table, run records and layout pictures |
-| `tools/` | floorplan and scan target checks |
+| `tools/` | the project's own checks: floorplan and scan targets, flat timing, clock tree, lane table, partition budget and IR split, scan shift and four-state simulations |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off: only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with the ihp-sg13g2 platform in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`,
-Yosys with read_slang, Verilator, OpenROAD, KLayout and Python 3 with NumPy.
+Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout and Python 3 with NumPy.
 
 ## Use
 
@@ -97,9 +95,11 @@ Yosys with read_slang, Verilator, OpenROAD, KLayout and Python 3 with NumPy.
 | `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants` on the chip, the partition through global placement with the early sign-off of both levels and its constraint checks, and the partition floorplan and scan check (run once more with a planted fault, which must fail) |
 | `make place-fde_stream`, `make place-jarrah_chip` | a level through global placement |
 | `make views` | the partition's abstract views, one corner per session |
-| `make signoff` | every level to GDS and the full sign-off (not yet complete) |
+| `make signoff` | every level to GDS, `signoff run` on the partition and then the chip, and the project's own checks (`make own-checks`); it takes hours |
 
 `make ci` took 13 minutes from a clean checkout on four threads (commit c1fadad), ending `ci: 5 passed, 0 failed`.
+The flow now runs on eight threads at every stage, because placement and routing repeat exactly only at a
+fixed thread count.
 
 `build/` holds all results; make it a link to a folder outside the checkout if you want results to
 survive a fresh checkout. A stage is redone when the content of one of its inputs changes.
