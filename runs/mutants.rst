@@ -4,23 +4,27 @@ Mutants
 
 ``signoff run signoff/jarrah_chip.toml --only mutants`` draws 30 mutants over all modules and 20 more in
 control logic, and simulates each on the chip's bench, flattened and without assertions. The draw changed
-when the lanes' odd-beat capture clock mux was added, so the figures below start from the run on that
-RTL (default seed, four threads). The second column is the run with the present bench.
+when the lanes' odd-beat capture clock mux was added (be69310), so the figures below start from the run on
+that RTL (default seed, four threads). The last two columns are runs with the present bench, on that RTL
+and on the RTL of 40e7537, which gates SCAN_OUT with SCAN_EN.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - before
-     - after the ``ring_start`` additions
+     - be69310, old bench
+     - be69310, present bench
+     - 40e7537, present bench
      - bar
    * - all modules
      - 24 of 30
      - 25 of 30
+     - 25 of 30
      - 26
    * - control logic
      - 13 of 20
-     - 14 of 20 (13 when the proof of 98 times out)
+     - 14 of 20
+     - 13 of 20
      - 14
 
 Two survivors are now caught, both by the ``ring_start`` run:
@@ -39,16 +43,20 @@ Two survivors are now caught, both by the ``ring_start`` run:
 The same run also releases RST_N with CORE_CLK stopped, fills the taps through the ring before CORE_CLK
 starts and reads a filled bin back. It was written for survivor 25 and does not catch it (see below).
 
-Mutant 98 (``srst`` ignored by the sequencer's ``errors_ready_q``) is equivalent: the flag is read only in
-the wait for errors, and the first frame after ``srst`` clears it. Its proof ended within the time limit in
-one run and was cut off in another on a machine with a load of 24, which left it a survivor there
-(``fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)``).
+Mutant 98 (``srst`` ignored by the sequencer's ``errors_ready_q``) makes the difference in the control draw.
+It is equivalent: the flag is read only in the wait for errors, and the first frame after ``srst`` clears
+it before the sequencer can get there. Its proof ended in 0.19 s on the RTL of be69310 (``Property
+proved``) and did not end within the proof's time limit on the RTL of 40e7537, in two runs, which leaves it
+a survivor there::
+
+   fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
 
 Survivors
 ---------
 
 Each remaining survivor was traced through the RTL, and none was found to change a pad-level output under
-the stimulus that the specifications allow. No proof was run, so they stay survivors.
+the stimulus that the specifications allow. The tool's proofs did not decide them and no proof of our own
+was run, so they stay survivors.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +93,11 @@ the stimulus that the specifications allow. No proof was run, so they stay survi
        register two cycles later
    * - 92, 94
      - ``srst`` ignored by ``gradient_valid_q`` and ``multiply_start_q``
-     - the stray write or start falls in the second cycle of an ``srst`` of at least 6 cycles, and M rewrites
-       the gradient half before U reads it
+     - the stray write or start comes in the second cycle of an ``srst`` of at least 6 cycles. The start
+       finds the multiplier still in reset, and M rewrites the gradient half before U reads it
+   * - 98
+     - ``srst`` ignored by ``errors_ready_q``
+     - equivalent, see above
    * - 93, 100
      - update pass ends early in the sequencer
      - the sequencer's own schedule check keeps every frame start at least 74 cycles after U ends, even at
@@ -98,5 +109,5 @@ Not done
 Checks on the partition ports inside the chip bench would need a ``bind`` or hierarchical references into
 ``dut``, which the design check rejects (``bench/inside``), and the mutants are simulated on a flattened
 netlist without assertions, so assertions in the RTL catch none. A bench of its own for ``fde_stream`` that
-drives the partition ports directly (for 91, 92 and 94) has not been written, and no proof of the survivors
-was run.
+drives the partition ports directly (for 91, 92 and 94) has not been written. It would count for the
+partition's own draw only, because the chip's draw is simulated on the chip's bench.

@@ -69,6 +69,7 @@ package bench_pkg;
   // Chip status bits
   localparam int OVERFLOW_A = 0;
   localparam int OVERFLOW_B = 1;
+  localparam int ALMOST_FULL_B = 4;
   localparam int FRAME_ERROR_A = 3;
   localparam int FRAME_ERROR_B = 5;
   localparam int PAIR_MISMATCH_A = 10;

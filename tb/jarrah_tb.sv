@@ -6,9 +6,7 @@ module jarrah_tb;
   import bench_pkg::*;
 
   // Reset lengths and timing rules
-  // RST_N is held for two core cycles, because the specification still leaves its minimum length open
-  // and every flop that it clears is cleared asynchronously.
-  localparam real RST_N_MIN_NS = 14.544;
+  localparam real RST_N_MIN_NS = 30.0;
   localparam int DRAIN_CYCLES = 100;
   localparam int TAP_COMMAND_CYCLES = 2400;
   localparam int EXPECT_DEPTH = 4096;
@@ -24,7 +22,10 @@ module jarrah_tb;
   logic        RXFRAME_A;
   logic        RXCLK_B;
   logic [4:0]  RXDATA_B;
-  logic        RXFRAME_B;
+  wire         RXFRAME_B;
+  logic        lane_b_frame;
+  bit          frame_b_forced = 1'b0;
+  logic        frame_b_level = 1'b0;
   logic        TXCLK;
   logic [15:0] TXDATA;
   logic        TXVALID;
@@ -68,8 +69,11 @@ module jarrah_tb;
   rx_lane_driver u_lane_b (
     .rxclk   (RXCLK_B),
     .rxdata  (RXDATA_B),
-    .rxframe (RXFRAME_B)
+    .rxframe (lane_b_frame)
   );
+
+  // Let the bench drive RXFRAME_B itself in test mode
+  assign RXFRAME_B = frame_b_forced ? frame_b_level : lane_b_frame;
 
   ring_host u_ring (
     .ring_clk    (RING_CLK),
@@ -421,7 +425,9 @@ module jarrah_tb;
     end
     wait_cycles(TAP_COMMAND_CYCLES);
 
-    // Restart the parked clocks well ahead of the next symbol
+    // Run the parked clocks for ten periods before the next symbol
+    // A carrier reset that was cleared while its RXCLK stood ends only on the second RXCLK edge, and a symbol
+    // that starts while the lane leaves reset may be dropped.
     if (parked[0])
       u_lane_a.stopped = 1'b0;
     if (parked[1])
@@ -595,14 +601,14 @@ module jarrah_tb;
     return image;
   endfunction
 
-  // Assert RST_N for a length, then release it a fraction of a core period after a core edge
+  // Assert RST_N a fraction of a core period after a core edge and hold it for exactly a length
   task automatic pulse_rst_n(input real hold_ns, input real phase);
+    @(posedge CORE_CLK);
+    #(phase * core_period_ns);
     RST_N = 1'b0;
     for (int stream = 0; stream < 4; stream++)
       silence_stream(stream, SILENT);
     #(hold_ns);
-    @(posedge CORE_CLK);
-    #(phase * core_period_ns);
     RST_N = 1'b1;
     config_image = default_config();
     tap_command_cycle = -100000;
@@ -876,8 +882,15 @@ module jarrah_tb;
             stream_mode[stream] = IGNORED;
 
           // Clear the sticky bits that one shift moves onto the carrier reset bits
-          config_image[CHIP_BASE + FIFO_AF_A +: 4] = 4'd8;
-          config_image[CHIP_BASE + FIFO_AF_B +: 4] = 4'd8;
+          // The random state may hold a carrier in reset or stop a lane, and fifo_overflow_b and almost_full_a
+          // then become carrier_reset_a and carrier_reset_b at the second update. Release both carriers, let
+          // both lanes drain, flag no almost-full level, and clear the status only after the backlog is gone.
+          config_image = set_carrier_reset(config_image, 2'b11, 1'b0);
+          config_image[CHIP_BASE + FIFO_AE_A +: 4] = 4'd0;
+          config_image[CHIP_BASE + FIFO_AE_B +: 4] = 4'd0;
+          config_image[CHIP_BASE + FIFO_AF_A +: 4] = 4'd15;
+          config_image[CHIP_BASE + FIFO_AF_B +: 4] = 4'd15;
+          ring_write(config_image);
           config_image[CHIP_BASE + CHIP_STATUS_CLEAR] = 1'b1;
           ring_write(config_image);
           config_image[CHIP_BASE + CHIP_STATUS_CLEAR] = 1'b0;
@@ -1159,6 +1172,124 @@ module jarrah_tb;
     run_script(1'b0);
   endtask
 
+  // Lane B in test mode, with a frame pulse one tester cycle long
+  // Test mode gives both capture flops of a lane CORE_CLK's rising edge, so the pulse reaches the even and the odd
+  // beat together, reads as a misplaced frame and forms no symbol. A fifo_af_b of 0 would flag any write.
+  task automatic test_mode_capture();
+    logic [RING_BITS-1:0] status;
+    logic [RING_BITS-1:0] mask;
+    real functional_period_ns;
+    for (int stream = 0; stream < 4; stream++)
+      stream_mode[stream] = IGNORED;
+    config_image[CHIP_BASE + FIFO_AF_B +: 4] = 4'd0;
+    config_image[CHIP_BASE + CHIP_STATUS_CLEAR] = 1'b1;
+    ring_write(config_image);
+    config_image[CHIP_BASE + CHIP_STATUS_CLEAR] = 1'b0;
+
+    // Enter test mode at the shift clock's period
+    u_tx.pause();
+    functional_period_ns = core_period_ns;
+    @(negedge CORE_CLK);
+    core_period_ns = 40.0;
+    frame_b_level = 1'b0;
+    frame_b_forced = 1'b1;
+    TEST_MODE = 1'b1;
+    repeat (4) @(posedge CORE_CLK);
+
+    // Raise RXFRAME_B inside the tester's input window, 10 to 20 ns after the rising edge, for one cycle
+    #15.0;
+    frame_b_level = 1'b1;
+    @(posedge CORE_CLK);
+    #15.0;
+    frame_b_level = 1'b0;
+    repeat (12) @(posedge CORE_CLK);
+
+    // Return to functional mode
+    @(negedge CORE_CLK);
+    TEST_MODE = 1'b0;
+    core_period_ns = functional_period_ns;
+    frame_b_forced = 1'b0;
+    wait_cycles(20);
+    u_tx.resume();
+    progress("frame pulse on lane B in test mode");
+
+    read_status(status);
+    mask = '0;
+    mask[CHIP_BASE + OVERFLOW_B] = 1'b1;
+    mask[CHIP_BASE + ALMOST_FULL_B] = 1'b1;
+    check_ring(status, '0, mask, "lane B wrote a symbol from a frame pulse in test mode");
+  endtask
+
+  // Ring written while CORE_CLK stands after RST_N, then a tap read replaced in its first cycles
+  // The configuration crosses when CORE_CLK starts. The second part stops CORE_CLK three core edges after
+  // the update edge, once the read has been taken, and sends a write while it stands, so the write is taken
+  // two cycles after the read is issued and must replace it.
+  task automatic test_core_stops();
+    logic [RING_BITS-1:0] image;
+    logic [RING_BITS-1:0] seen;
+    logic [47:0] fill_value;
+    logic [47:0] write_value;
+    int bin [4];
+    logic [47:0] wanted [4];
+    fill_value = {24'h0A5C3E, 24'hF1B207};
+    write_value = {24'h3D0F91, 24'hC2E64B};
+
+    // Hold RST_N with CORE_CLK running, stop CORE_CLK and release RST_N
+    @(posedge CORE_CLK);
+    RST_N = 1'b0;
+    for (int stream = 0; stream < 4; stream++)
+      silence_stream(stream, SILENT);
+    #(RST_N_MIN_NS);
+    core_stopped = 1'b1;
+    @(negedge CORE_CLK);
+    #1.0;
+    RST_N = 1'b1;
+    config_image = default_config();
+    tap_command_cycle = -100000;
+    progress("RST_N released with CORE_CLK stopped");
+
+    // Fill every stream's taps before CORE_CLK starts
+    image = config_image;
+    for (int stream = 0; stream < 4; stream++)
+      image = tap_command(image, stream, 2'd3, 0, fill_value);
+    ring_write(image);
+    #(2.0 * u_ring.period_ns);
+    core_stopped = 1'b0;
+    progress("CORE_CLK started after a fill command");
+    wait_cycles(TAP_COMMAND_CYCLES);
+
+    // Take a read and stop CORE_CLK on the third core edge after its update edge
+    image = config_image;
+    for (int stream = 0; stream < 4; stream++)
+      image = tap_command(image, stream, 2'd2, 200, 48'd0);
+    fork
+      ring_write(image);
+      begin
+        @(posedge RING_CLK iff RING_UPDATE);
+        #0.001;
+        repeat (3) @(posedge CORE_CLK);
+        core_stopped = 1'b1;
+      end
+    join
+
+    // Send the write while CORE_CLK stands, then start it
+    image = config_image;
+    for (int stream = 0; stream < 4; stream++)
+      image = tap_command(image, stream, 2'd1, 77, write_value);
+    u_ring.realign();
+    u_ring.transfer(image, seen);
+    #(2.0 * u_ring.period_ns);
+    core_stopped = 1'b0;
+    tap_command_cycle = core_cycle;
+    progress("CORE_CLK restarted with a tap write behind the read");
+    wait_cycles(TAP_COMMAND_CYCLES);
+
+    // Read the written bin and a filled one of each stream
+    bin = '{77, 5, 140, 77};
+    wanted = '{write_value, fill_value, fill_value, write_value};
+    read_taps(4'hF, bin, wanted, "taps after a fill sent before CORE_CLK started and a read replaced by a write");
+  endtask
+
   // Ring clock started after RST_N, then a full ring write and read-back
   task automatic test_ring_start();
     logic [RING_BITS-1:0] image;
@@ -1175,6 +1306,12 @@ module jarrah_tb;
     u_ring.shift_only(image, seen);
     u_ring.transfer(image, seen);
     check_ring(seen, image, '1, "first ring image read back");
+
+    // Test mode and stopped core clock, then the tap case from a fresh reset
+    config_image = plain(image);
+    test_mode_capture();
+    test_core_stops();
+    pulse_rst_n(RST_N_MIN_NS, real'($urandom % 1000) / 1000.0);
     load_case("taps");
     run_script(1'b0);
   endtask

@@ -23,6 +23,7 @@ module tx_monitor (
   logic [15:0] words [4];
   int core_edges = 0;
   int txclk_edges = 0;
+  bit paused = 1'b0;
 
   // Count core edges per TXCLK period
   always @(posedge core_clk)
@@ -34,9 +35,20 @@ module tx_monitor (
     txclk_edges = 0;
   end
 
+  // Stop checking while TXCLK runs from the test clock, and pick up the frames again after it
+  function automatic void pause();
+    paused = 1'b1;
+  endfunction
+
+  function automatic void resume();
+    paused = 1'b0;
+    in_frame = 1'b0;
+    txclk_edges = 0;
+  endfunction
+
   // Sample mid-eye on TXCLK rising, since data leaves on its falling edge
   always @(posedge txclk) begin
-    if (rst_n) begin
+    if (rst_n && !paused) begin
       txclk_edges++;
       if (txclk_edges > 2)
         check(core_edges == 2, $sformatf("TXCLK period is %0d core cycles, not 2", core_edges));

@@ -62,8 +62,16 @@ products.
   over 10,000 cells leaves them out too.
 - Mutants at the chip: 25 of 30 and 13 of 20 caught. The twelve survivors were traced through the RTL and
   none was found to change a pad-level output under legal stimulus; no proof was run (runs/mutants.rst).
-- During the bench work, one `reset_min` run failed once on the first symbol sent as a stopped RXCLK
-  restarted; the run now lets RXCLK run ten periods before traffic, and the cause was not found.
+- The four-state simulation (`make xcheck`) fails: after reset, the bank enables and masks of every
+  partition are unknown until the first sample, error or pass, because `bank_next` (`block_former`),
+  `write_enable_q` (`eq_port`) and the enable selected by `out_rotate_q` (`fft_engine`) are shifts or
+  indices by registers without reset. Gating each with its valid term (or resetting `out_rotate_q`) made
+  the check pass in a copy of the RTL. This is the first RTL change after the freeze; the recorded run
+  predates it.
+- The `reset_min` miss seen during the bench work was a bench fault: a sticky overflow bit, moved onto
+  the carrier A reset by the one-shift ring update, left lane A in reset until a later ring write
+  landed just after RXCLK_A stopped, so the first symbol was dropped as the interface specification
+  allows. The bench now releases both carriers and clears the status before the quick reset.
 - The partition's two scan chains are unbalanced (140 ring-clock flops and 3,589 core flops), so the
   chip's longest chain is 3,590 shift cycles where about 2,220 would do.
 
