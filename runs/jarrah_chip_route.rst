@@ -42,3 +42,30 @@ The trees' own report, one corner loaded, slow: core insertion 4.95 ns (pad 0.42
 partition 1.70 to 2.29), skew over the die 0.60 ns with the partitions by their views, lane capture
 flops at 1.15 to 2.35 ns, the TXCLK inverter within 0.04 ns of the output registers. Sign-off's figures
 replace these once the clean run's chip sign-off ends.
+
+Clean run: detailed routing did not converge
+--------------------------------------------
+
+In the clean run, the chip's global route had no overflow (6.0% use), and detailed routing started from
+23,028 markers after its first pass, mostly shorts and spacing on Metal2::
+
+   [INFO DRT-0199]   Number of violations = 23028.
+   [INFO DRT-0199]   Number of violations = 17797.
+   [INFO DRT-0199]   Number of violations = 17080.
+   [INFO DRT-0199]   Number of violations = 6801.
+   Viol/Layer      Metal2   Via2 Metal3 Metal4 Metal5
+   Metal Spacing     1312      0    107    144     12
+   Short             3287      1   1046    576    315
+
+The fifth pass stood at 6,490 markers at 60% after 16 minutes, and the run was stopped there, 2 h 20 min
+after its start. A second detailed route of the same global route, with the router stopped after its
+fourth pass (``DETAILED_ROUTE_END_ITERATION`` 3), was started outside ``make`` to give the chip's sign-off a
+layout to judge. It had not finished when this record was written, so the chip has no GDS and no
+``signoff run`` yet.
+
+The router's report after its second pass places 5,407 of its 14,815 markers in the north band between
+x = 1,800 and 2,200 um, where ``units.tcl`` packs the 1,252 cells of ``tx_formatter`` around the TX pads
+next to the output registers and the TX clock tree, and most of the rest along the center band. The
+global router's reserve of 0.15 on Metal2 lets it plan more Metal2 there than the pins leave room for.
+The fix is at placement: spread ``tx_formatter`` along the whole north band and keep a larger Metal2
+reserve over the band. It was not run in this session.

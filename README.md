@@ -12,15 +12,19 @@ and configuration ring.
 The routed partition (`make signoff` from a clean checkout of 003a5cf): banks along the north and south
 edges with their pins facing the band, the tap RAM at the band's east end, the engine in dark green.
 
-The design is **not signed off**. Both levels are built to GDS by `make signoff`, and `signoff run` ends
-in SIGNOFF FAIL at the partition with the misses listed below and in `signoff/pending`. The chip's figures
-are added as its run completes.
+The design is **not signed off**. One `make signoff` from a clean checkout took the partition to GDS
+and through `signoff run`, which ends in SIGNOFF FAIL on two items listed in `signoff/pending`. The chip
+went through synthesis, floorplan, scan insertion, placement, its designed clock trees and global routing
+without overflow, but its detailed routing had not converged (6,801 markers after four passes) when the
+run was stopped, so the chip's GDS and its `signoff run` are still to come (runs/jarrah_chip_route.rst).
 
 ## Targets and results
 
 Each figure names the commit of the tree that made it and its run. "Clean run" is one `make signoff`
 from a clean checkout of 003a5cf, whose partition stages no later commit changed before they ran; the
 chip stages ran after the chip-side fixes up to 52a5390 were pulled into that checkout (runs/README.rst).
+Later commits change the partition's scan stitching, the bench and the documents, so the next
+`make signoff` rebuilds the partition.
 Figures from placement rest on ideal clocks and placement parasitics and are estimates.
 
 | target | specification | measured | commit, run | state |
@@ -28,7 +32,7 @@ Figures from placement rest on ideal clocks and placement parasitics and are est
 | block period per stream (bench_block_cycles) | at most 2,112 cycles | 2,112 | 003a5cf, clean run, partition sign-off | met |
 | bench runs on RTL, chip and partition configurations | all pass | 16 of 16 items at the partition, 18 of 18 at the chip | 003a5cf, clean run; a090632, `--only lock,design,bench` | met |
 | line and branch coverage | at least 90% | 99.4% lines, 98.9% branches | 003a5cf, clean run | met |
-| mutants caught, chip bench (all, control) | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | abf1e94, `signoff --only mutants`, runs/mutants.rst | open, in signoff/pending |
+| mutants caught, chip bench (all, control) | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | c9c2fb2, `signoff --only mutants`, runs/mutants.rst | open, in signoff/pending |
 | mutants caught, partition (all, control) | bars of the run | 93.3%, 85.0% | 003a5cf, clean run | met |
 | partition setup slack, func, slow / fast | at least 0 | +0.143 ns / +1.659 ns | 003a5cf, clean run | met |
 | partition hold slack, func, slow / fast | at least 0 | +0.131 ns / +0.006 ns | 003a5cf, clean run | met |
@@ -43,7 +47,11 @@ Figures from placement rest on ideal clocks and placement parasitics and are est
 | chip's own cells | 12,000 planned | 18,481 with 80 pads (trial synthesis) | 855235b | planned size corrected |
 | F+M+I+C of a frame | within 990 cycles | 902 cycles | RTL schedule | met |
 | LMS deadline (U(n) end after block n) | 4,400 cycles | 4,064 cycles | RTL schedule | met |
-| chip sign-off, flat timing, core clock insertion and skew, lane table, IR split, scan shift, four-state simulation | see the specification | running | clean run | open |
+| partition scan shift simulation | every chain flushes | 2 chains (140, 3,589), 0 mismatches | 003a5cf, clean run, `make scan-shift-fde_stream` on the final database | met |
+| four-state simulation from power-up | no unknown control after reset | 16 bank controls unknown in the partitions | c9c2fb2, `make xcheck` | open, in signoff/pending |
+| chip detailed routing | no marker | 6,801 markers after four passes, stopped | 52a5390, clean run | open |
+| chip core clock insertion, skew (flow's report, slow, one corner) | 6.0 ns, 0.8 ns | 4.92 ns, 0.57 ns with the partitions by their views | 52a5390, clean run, clock tree step | estimate until sign-off |
+| chip sign-off, flat timing, lane table, IR split, chip scan shift | see the specification | not run: the chip has no routed database yet | | open |
 
 The partition came out at about twice the planned 18,000 cells. At one butterfly per cycle the engine
 needs twelve 13 x 11 products, about 950 cells each, and the bin multiplier and update unit add eight
@@ -53,6 +61,12 @@ products.
 
 ## Open items
 
+- The chip's detailed routing did not converge: 23,028 markers after the first pass and 6,801 after the
+  fourth, mostly Metal2 shorts where `tx_formatter` is packed in the north band beside the TX pads. The
+  fix is at placement (spread it along the band, keep a larger Metal2 reserve there). The chip's GDS with
+  seal ring and fill (`flow/jarrah_chip/gds.py`, tried on a stand-in layout only), its `signoff run`, and
+  the own checks that read the chip (flat timing, clock insertion and skew, lane table, partition budget
+  with channel widths, IR split, chip scan shift) have not run on a routed chip.
 - The partition's sign-off fails on two items. Its scan outputs were driven twice (the RTL's tie stayed on
   a stale net after stitching; fixed in the stitching script, not yet rebuilt), and one register beside a
   bank drives 337.9 fF against its 300 fF limit after routing.
@@ -60,8 +74,9 @@ products.
   inside the partition is 0.40 ns against the plan's 0.35 ns share.
 - The DRC deck's extra rules were not run (they take over an hour on one core at this size); a release of
   over 10,000 cells leaves them out too.
-- Mutants at the chip: 25 of 30 and 13 of 20 caught. The twelve survivors were traced through the RTL and
-  none was found to change a pad-level output under legal stimulus; no proof was run (runs/mutants.rst).
+- Mutants at the chip: 25 of 30 and 13 of 20 caught. The survivors (9, 20, 21, 24, 25 and 90 to 94,
+  100) were traced through the RTL and none was found to change a pad-level output under legal stimulus;
+  no proof was run, and the proof that 98 is equivalent timed out on this RTL (runs/mutants.rst).
 - The four-state simulation (`make xcheck`) fails: after reset, the bank enables and masks of every
   partition are unknown until the first sample, error or pass, because `bank_next` (`block_former`),
   `write_enable_q` (`eq_port`) and the enable selected by `out_rotate_q` (`fft_engine`) are shifts or
@@ -105,7 +120,8 @@ Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout and Python 3
 | `make views` | the partition's abstract views, one corner per session |
 | `make signoff` | every level to GDS, `signoff run` on the partition and then the chip, and the project's own checks (`make own-checks`); it takes hours |
 
-`make ci` took 13 minutes from a clean checkout on four threads (commit c1fadad), ending `ci: 5 passed, 0 failed`.
+`make ci` (through `.ci/run`, with an empty HOME) took 14 minutes from a clean checkout of c9c2fb2,
+ending `ci: 5 passed, 0 failed`.
 The flow now runs on eight threads at every stage, because placement and routing repeat exactly only at a
 fixed thread count.
 
