@@ -113,3 +113,13 @@ checkout before the chip stages ran.
      - 1,346, then 69, then 0
      - not run
      - die 4140 x 3700
+   * - clean run, chip
+     - 003a5cf + chip fixes to 52a5390
+     - jarrah_chip
+     - detailed route, stopped
+     - not read
+     - not read
+     - shift hold +0.089 (fast, flow's repair)
+     - 0
+     - 6,801 router markers after four passes
+     - die 4140 x 3700
