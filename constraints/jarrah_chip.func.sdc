@@ -29,6 +29,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports TEST_MODE]
 # Hold SCAN_EN low so that scan flops capture their functional data; shift paths are timed in mode shift.
 set_case_analysis 0 [get_ports SCAN_EN]
+# The scan data inputs and the lockup latches carry only scan data, which a scan flop ignores while SCAN_EN is
+# low. The cells' setup and hold checks on SCD are unconditional, so the case analysis alone leaves them timed
+# across trees; mode shift times them at 40 ns.
+set scan_data [get_pins -quiet -hierarchical {*/SCD scan_lockup_*/D}]
+if {[llength $scan_data] > 0} {
+  set_false_path -through $scan_data
+}
 
 # Board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -246,6 +246,8 @@ proc arrival_span {iterms} {
 }
 
 # Insert a chain of delay buffers ahead of one buffer's input
+# insert_buffer appends the same number to both names, so the net needs a name of its own, or the written
+# netlist declares one name as both a cell and a wire.
 proc delay_ahead {inst count} {
   if {$count <= 0} {
     return
@@ -256,7 +258,7 @@ proc delay_ahead {inst count} {
   for {set index 0} {$index < $count} {incr index} {
     set pin [get_pins [$inst getName]/A]
     insert_buffer -buffer_cell $::clock_delay_cell -load_pins $pin -location [list $x $y] \
-      -buffer_name [$inst getName]_delay -net_name [$inst getName]_delay
+      -buffer_name [$inst getName]_delay -net_name [$inst getName]_delay_net
   }
 }
 
