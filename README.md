@@ -16,7 +16,15 @@ The design is **not signed off**. One `make signoff` from a clean checkout took 
 and through `signoff run`, which ends in SIGNOFF FAIL on two items listed in `signoff/pending`. The chip
 went through synthesis, floorplan, scan insertion, placement, its designed clock trees and global routing
 without overflow, but its detailed routing had not converged (6,801 markers after four passes) when the
-run was stopped, so the chip's GDS and its `signoff run` are still to come (runs/jarrah_chip_route.rst).
+run was stopped (runs/jarrah_chip_route.rst). The chip's `signoff run` then judged the same global route
+detailed-routed with the router stopped after four passes, with its seal ring and fill: SIGNOFF FAIL, with
+every functional path met (+0.93 ns at the slow corner) and the faults that it found listed in
+runs/jarrah_chip_signoff.rst.
+
+![jarrah_chip after routing](runs/jarrah_chip_routed.png)
+
+The chip with the router stopped after four passes: the four partitions around the center band, the lane
+strips at the west and east edges, and the congested `tx_formatter` at the top of the band.
 
 ## Targets and results
 
@@ -51,7 +59,9 @@ Figures from placement rest on ideal clocks and placement parasitics and are est
 | four-state simulation from power-up | no unknown control after reset | 16 bank controls unknown in the partitions | c9c2fb2, `make xcheck` | open, in signoff/pending |
 | chip detailed routing | no marker | 6,801 markers after four passes, stopped | 52a5390, clean run | open |
 | chip core clock insertion, skew (flow's report, slow, one corner) | 6.0 ns, 0.8 ns | 4.92 ns, 0.57 ns with the partitions by their views | 52a5390, clean run, clock tree step | estimate until sign-off |
-| chip sign-off, flat timing, lane table, IR split, chip scan shift | see the specification | not run: the chip has no routed database yet | | open |
+| chip functional setup slack, slow, paths other than scan data | at least 0 | +0.93 ns | 52a5390 + router stopped after four passes, `signoff run` | met on an unconverged route; estimate |
+| chip sign-off | SIGNOFF PASS | FAIL: netlist name clash (rtl, structure, crossings, equiv, power, ir), scan-data timing, slews, gatesim, routing, LVS shorts | same | open, runs/jarrah_chip_signoff.rst |
+| chip flat timing, lane table, IR split, chip scan shift | see the specification | not run: they need a converged chip and its sign-off outputs | | open |
 
 The partition came out at about twice the planned 18,000 cells. At one butterfly per cycle the engine
 needs twelve 13 x 11 products, about 950 cells each, and the bin multiplier and update unit add eight
