@@ -6,7 +6,7 @@ The chip's ``signoff run`` judged a layout that is not converged. It is the clea
 ``make`` with the router stopped after its fourth pass (12,986 markers left), finished by the flow, and given
 its seal ring and fill by ``flow/jarrah_chip/gds.py``. The partition's views and its own sign-off are the
 clean run's. The verdict is SIGNOFF FAIL, as it had to be with an unfinished route; the run was made to find
-every other fault before the next full pass.
+every other fault before the next full pass. It passed 15 checks and failed 15 (mutants open).
 
 .. list-table::
    :header-rows: 1
@@ -54,4 +54,9 @@ every other fault before the next full pass.
 
 Passed: lock, design, size, antenna, placement, grid, bench, corners, macros, coverage, constrained, clocks
 (22 items), exceptions and sdc.
-The DRC deck was still running on the filled 15.3 mm2 die when this record was written.
+The kit's DRC deck (main rules and density, extra rules left out) ran for 54 minutes on the filled
+15.3 mm2 die. It found 864 markers, all metal and via width and spacing of the unconverged route (640 of
+them M2.b, in the north band around ``tx_formatter`` and at the lane A strip), and none from the seal
+ring or the fill, whose density rules passed. Its 1,021 markers where a bond pad meets its I/O cell are
+the kit's own and were not counted. The check ``levels`` failed because the partition's own run says FAIL,
+and ``record`` because the chip has no row in ``runs/signoff.csv`` yet (this run was not a recorded one).
