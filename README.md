@@ -60,7 +60,7 @@ Figures from placement rest on ideal clocks and placement parasitics and are est
 | chip detailed routing | no marker | 6,801 markers after four passes, stopped | 52a5390, clean run | open |
 | chip core clock insertion, skew (flow's report, slow, one corner) | 6.0 ns, 0.8 ns | 4.92 ns, 0.57 ns with the partitions by their views | 52a5390, clean run, clock tree step | estimate until sign-off |
 | chip functional setup slack, slow, paths other than scan data | at least 0 | +0.93 ns | 52a5390 + router stopped after four passes, `signoff run` | met on an unconverged route; estimate |
-| chip sign-off | SIGNOFF PASS | FAIL, 15 of 31 checks pass: netlist name clash (rtl, structure, crossings, equiv, power, ir), scan-data timing, slews, gatesim, routing, LVS shorts, DRC (864 route markers) | same | open, runs/jarrah_chip_signoff.rst |
+| chip sign-off | SIGNOFF PASS | FAIL: 15 checks pass, 15 fail and mutants are open; netlist name clash (rtl, structure, crossings, equiv, power, ir), scan-data timing, slews, gatesim, routing, LVS shorts, DRC (864 route markers) | same | open, runs/jarrah_chip_signoff.rst |
 | chip GDS with seal ring and fill, density rules | clean | seal ring and fill add no marker; density passed | same | met on an unconverged route |
 | chip flat timing, lane table, IR split, chip scan shift | see the specification | not run: they need a converged chip and its sign-off outputs | | open |
 
