@@ -33,7 +33,8 @@ module block_former (
   // Write the sample into the input ring in the next service slot
   // Samples arrive at least 10 cycles apart, so one pending sample is enough.
   assign issue     = (slot_count == 3'd6) & pending_q;
-  assign bank_next = {3'd0, issue} << digit_sum(position_q);
+  // The select is taken only with a write, so an unknown position after reset reaches no bank enable.
+  assign bank_next = issue ? 4'd1 << digit_sum(position_q) : 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

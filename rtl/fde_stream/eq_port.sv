@@ -273,7 +273,8 @@ module eq_port (
       write_enable_q <= 4'd0;
       block_end_q    <= 1'b0;
     end else begin
-      write_enable_q <= {3'd0, pop} << head[24:23];
+      // The queue's head is read only with a pop, so an empty queue's unknown entry reaches no enable.
+      write_enable_q <= pop ? 4'd1 << head[24:23] : 4'd0;
       if (accept) begin
         queue_tail_q <= queue_tail_q + 2'd1;
       end

@@ -450,7 +450,8 @@ module fft_engine #(
     for (int b = 0; b < 4; b++) begin
       logic [1:0] leg;
       leg              = 2'(b) - out_rotate_q;
-      write_enable[b]  = out_enable_q[leg];
+      // The rotation register has no reset: with no result under way no enable is raised, whatever it holds.
+      write_enable[b]  = (|out_enable_q) & out_enable_q[leg];
       write_address[b] = out_address_q[leg];
       write_data[b]    = out_data_q[leg];
       write_mask[b]    = out_mask_q[leg];
