@@ -10,3 +10,17 @@ source $::env(FLOW_ROOT)/constraints/jarrah_chip.func.sdc
 unset_case_analysis [get_ports SCAN_EN]
 set_input_delay -clock core_clk -max 2.0 [get_ports SCAN_EN]
 set_input_delay -clock core_clk -min 0.1 [get_ports SCAN_EN]
+
+# Leave the scan enable's hold to mode shift
+# Against the 0.1 ns minimum above, the core clock's insertion of about 5 ns had hold repair put two delay
+# cells on the enable's trunk, which also carries the gated scan outputs, and mode shift then missed
+# SCAN_EN to SCAN_OUT by 0.27 ns. The tester drives the enable at least 10 ns after the edge, and the
+# shift-mode hold repair after the tree times it so.
+set_false_path -hold -from [get_ports SCAN_EN]
+
+# Leave the output lane's window to sign-off
+# The window is a skew between the TX output registers and the forwarded TXCLK, which share the TX tree's
+# last buffers and stand fixed beside their pads. With both corners in one session the flow mixes their
+# latencies and read -6.5 ns at global routing, where repair then spent most of the step on the lane's
+# cells. Mode func judges the window one corner at a time.
+set_false_path -to [get_ports {TXDATA[*] TXVALID}]

@@ -48,9 +48,11 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 
 # Placement
 # Sign-off extracts with 12% more capacitance than the flow's nominal rules, which cost the first routed
-# partition 0.24 ns of setup, 2.74 ns slews against 2.51 and an SRAM output at 76 fF against 64.
+# partition 0.24 ns of setup, 2.74 ns slews against 2.51 and an SRAM output at 76 fF against 64. One bank
+# read register still drove 338 fF against 300 after routing with a capacitance margin of 20%, so that
+# margin is 35%.
 export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+export CAP_MARGIN = 35
 export SETUP_SLACK_MARGIN = 0.25
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/pins.tcl

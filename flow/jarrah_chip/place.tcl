@@ -2,6 +2,14 @@
 
 source $::env(FLOW_ROOT)/flow/lib/setup.tcl
 
+# Buffer the test mode net
+# Its case analysis keeps the net out of every repair, and the pad alone drove all 26 loads across the die
+# (5.2 ns at the slow corner).
+estimate_parasitics -placement
+unset_case_analysis [get_ports TEST_MODE]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports TEST_MODE]
+
 # Repair setup at placement
 # The stock placement step only buffers for slew and fanout, which leaves long buf_1 chains on the
 # configuration and FIFO read paths; one setup pass here brings the core clock within 0.1 ns before the tree.

@@ -1,45 +1,7 @@
 # Chip units into their areas
 
 source $::env(FLOW_ROOT)/flow/lib/setup.tcl
-
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_left [ord::dbu_to_microns [$core xMin]]
-set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_right [ord::dbu_to_microns [$core xMax]]
-set core_top [ord::dbu_to_microns [$core yMax]]
-
-# Find the strips and bands from the placed partitions
-foreach name {u_stream0 u_stream1 u_stream2} {
-  set box [[$block findInst $name] getBBox]
-  set edges($name) [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
-}
-lassign $edges(u_stream0) west_edge - center_left lane_top
-lassign $edges(u_stream1) - lane_bottom
-lassign $edges(u_stream2) center_right - east_edge
-
-# Keep the areas clear of the partition keep-outs and the core edge
-# The margin leaves the legalizer a few sites on each side.
-set margin [expr {$::env(CHIP_PARTITION_HALO) + 2.0}]
-set areas [list \
-  CHIP_LANE_A_UNITS [list $core_left $lane_bottom $west_edge $lane_top] \
-  CHIP_LANE_B_UNITS [list $east_edge $lane_bottom $core_right $lane_top] \
-  CHIP_CENTER_UNITS [list $center_left $lane_bottom $center_right $lane_top] \
-  CHIP_NORTH_UNITS [list $core_left $lane_top $core_right $core_top] \
-  CHIP_SOUTH_UNITS [list $core_left $core_bottom $core_right $lane_bottom]]
-
-# List the units longest name first, so a unit inside another goes to its own area
-set units {}
-foreach {key box} $areas {
-  lassign $box left bottom right top
-  set inner [list [expr {$left + $margin}] [expr {$bottom + $margin}] [expr {$right - $margin}] [expr {$top - $margin}]]
-  foreach unit $::env($key) {
-    lappend units [list $unit $inner]
-  }
-}
-set units [lsort -decreasing -command {apply {{a b} {
-  expr {[string length [lindex $a 0]] - [string length [lindex $b 0]]}
-}}} $units]
+source $::env(FLOW_ROOT)/flow/jarrah_chip/areas.tcl
 
 # Pull a coordinate that lies outside a span back into it
 # A cell d outside goes d / (d + depth) of the depth inside, so cells keep their order and spread over
@@ -57,35 +19,104 @@ proc pull {value low high} {
   return $value
 }
 
-# Move every placed cell of a unit that lies outside its area
+# Pull every placed cell of a unit that lies outside its area
 # Cells fixed by the floorplan (capture flops, clock muxes, output registers) stay where they are.
 set moved {}
 set count {}
+set cells {}
 foreach inst [$block getInsts] {
-  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+  set entry [unit_of $inst $units]
+  if {$entry eq {}} {
     continue
   }
-  set path [string map {\\ {}} [$inst getName]]
-  foreach entry $units {
-    lassign $entry unit inner
-    if {![string match "$unit/*" $path]} {
-      continue
+  lassign $entry unit - inner
+  dict incr count $unit
+  lassign $inner left bottom right top
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set new_x [pull $x $left $right]
+  set new_y [pull $y $bottom $top]
+  if {$new_x != $x || $new_y != $y} {
+    dict incr moved $unit
+  }
+  dict lappend cells $unit [list $inst $new_x $new_y]
+}
+
+# Spread a unit that was placed mostly outside its area
+# The placer put the TX formatter in the center band, and the pull alone stacked it in a 250 um stretch of
+# the north band, where detailed routing could not converge. Such a unit keeps the order of its cells along
+# both axes and is spread over the area's depth and over a length that holds it at the placement density,
+# centered where the pull left it.
+proc spread {entries low high length} {
+  set sum 0.0
+  foreach entry $entries {
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  set center [expr {$sum / [llength $entries]}]
+  set first [expr {max($low, min($center - 0.5 * $length, $high - $length))}]
+  set last [expr {min($high, $first + $length)}]
+  set count [llength $entries]
+  set index 0
+  set result {}
+  foreach entry [lsort -real -index 1 $entries] {
+    lappend result [list [lindex $entry 0] [expr {$first + ($last - $first) * ($index + 0.5) / $count}]]
+    incr index
+  }
+  return $result
+}
+
+foreach entry $units {
+  lassign $entry unit - inner
+  if {![dict exists $cells $unit]} {
+    continue
+  }
+  set members [dict get $cells $unit]
+  set number [expr {[dict exists $moved $unit] ? [dict get $moved $unit] : 0}]
+  if {2 * $number <= [llength $members]} {
+    set positions {}
+    foreach member $members {
+      lassign $member inst x y
+      dict set positions $inst [list $x $y]
     }
-    dict incr count $unit
+  } else {
     lassign $inner left bottom right top
-    set box [$inst getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set new_x [pull $x $left $right]
-    set new_y [pull $y $bottom $top]
-    if {$new_x != $x || $new_y != $y} {
-      set half_width [expr {0.5 * [ord::dbu_to_microns [$box getDX]]}]
-      set half_height [expr {0.5 * [ord::dbu_to_microns [$box getDY]]}]
-      $inst setLocation [ord::microns_to_dbu [expr {$new_x - $half_width}]] \
-        [ord::microns_to_dbu [expr {$new_y - $half_height}]]
-      dict incr moved $unit
+    set area 0.0
+    set along_x {}
+    set along_y {}
+    foreach member $members {
+      lassign $member inst x y
+      set master [$inst getMaster]
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+      lappend along_x [list $inst $x]
+      lappend along_y [list $inst $y]
     }
-    break
+    set density $::env(PLACE_DENSITY)
+    if {$right - $left >= $top - $bottom} {
+      set length [expr {min($right - $left, $area / ($density * ($top - $bottom)))}]
+      set spread_x [spread $along_x $left $right $length]
+      set spread_y [spread $along_y $bottom $top [expr {$top - $bottom}]]
+    } else {
+      set length [expr {min($top - $bottom, $area / ($density * ($right - $left)))}]
+      set spread_x [spread $along_x $left $right [expr {$right - $left}]]
+      set spread_y [spread $along_y $bottom $top $length]
+    }
+    set positions {}
+    foreach pair $spread_x {
+      dict set positions [lindex $pair 0] [list [lindex $pair 1]]
+    }
+    foreach pair $spread_y {
+      dict lappend positions [lindex $pair 0] [lindex $pair 1]
+    }
+    puts "units: $unit spread over [format %.0f $length] um of its area"
+  }
+
+  # Move the cells to their new centers
+  dict for {inst center} $positions {
+    lassign $center x y
+    set box [$inst getBBox]
+    $inst setLocation [ord::microns_to_dbu [expr {$x - 0.5 * [ord::dbu_to_microns [$box getDX]]}]] \
+      [ord::microns_to_dbu [expr {$y - 0.5 * [ord::dbu_to_microns [$box getDY]]}]]
   }
 }
 
