@@ -24,3 +24,8 @@ set_false_path -hold -from [get_ports SCAN_EN]
 # latencies and read -6.5 ns at global routing, where repair then spent most of the step on the lane's
 # cells. Mode func judges the window one corner at a time.
 set_false_path -to [get_ports {TXDATA[*] TXVALID}]
+
+# Leave the scan outputs to mode shift
+# They change only while shifting, at the tester's 40 ns cycle. Against the core period the 10 pF pad alone
+# takes 4.4 ns, and with SCAN_EN free the flow read -5.6 ns from the enable through the output gates.
+set_false_path -to [get_ports {SCAN_OUT[*]}]

@@ -1058,3 +1058,18 @@ The partition's outline is held as a goal of its own. Its die is 1,509.60 by 1,3
 (2,094,208 um2) and its core 1,500.00 by 1,379.70 um (2,069,550 um2), which gives 52% utilization for the
 placed design of the size table above. The first routed partition measured 54.4%, because its clock tree
 is built of large buffers, so the tree is to shrink to the outline and not the outline to grow.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - c1ef025
+     - The bank selects of ``block_former``, ``eq_port`` and ``fft_engine`` are taken only with a write,
+       a pop or a result under way.
+     - The four-state simulation from power-up found the 16 bank enables and masks of each partition
+       unknown after reset, and the chip's gate-level bench tripped its bank port assertion from an
+       all-ones start. The logic is unchanged for known registers.
