@@ -44,10 +44,11 @@ config_upto = awk '/^\# $(2)$$/ {exit} {print}' flow/$(1)/config.mk
 
 # Write a stage's sum of its inputs
 # The sum file is rewritten only when the content of an input changed, so the stage behind it is
-# redone on content and not on dates.
+# redone on content and not on dates. Inputs are named from the checkout's root, so that another checkout
+# with the same content finds the same sums.
 define write_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(wildcard $(2))) /dev/null; $(3); } | sha256sum > $@.new
+	@{ sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(sort $(wildcard $(2)))) /dev/null; $(3); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
