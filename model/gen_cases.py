@@ -34,6 +34,7 @@ SETTLE_CYCLES = 600
 TAP_COMMANDS = {"write": 1, "read": 2, "fill": 3}
 REPLAY_SYMBOLS = 1000
 REPLAY_SKIPS = (1, 2)
+FIXED_BINS = 8
 
 
 def defaults(headroom):
@@ -71,10 +72,13 @@ class CaseBuilder:
 
     # stimulus
 
-    def carrier(self, lane, qam, coupling=0.08, snr_db=36.0, tone=None, count=0, mild=False):
+    def carrier(self, lane, qam, coupling=0.08, snr_db=36.0, tone=None, count=0, mild=False, echoes=True):
         channel = stimulus.default_carrier(self.rng, qam, gain=self.settings["gain"], snr_db=snr_db,
                                            coupling=coupling, mild=mild)
         channel.tone = tone
+        if not echoes:
+            channel.taps_h = np.array([0, 1, 0, 0], dtype=complex)
+            channel.taps_v = channel.taps_h.copy()
         symbols_h = stimulus.qam_symbols(self.rng, qam, count)
         symbols_v = stimulus.qam_symbols(self.rng, qam, count)
         r_h, r_v, clipped = stimulus.received(self.rng, channel, symbols_h, symbols_v)
@@ -325,8 +329,11 @@ def configure(builder, qam, xstep, adapt_en, mu_shift, **chip_extra):
 def case_workload(builder):
     settings = builder.settings
     count = 17 * NEW_SAMPLES + LATENCY
-    channel_a = builder.carrier(0, 3, count=count)
-    channel_b = builder.carrier(1, 2, count=count)
+
+    # Use channels without echoes, so that each stream's MMSE taps share one value and a single fill loads them
+    # A distinct tap in every bin would cost 256 ring writes (about 4.5 ms), ten times the traffic.
+    channel_a = builder.carrier(0, 3, count=count, echoes=False)
+    channel_b = builder.carrier(1, 2, count=count, echoes=False)
     configure(builder, (3, 2), (settings["xstep"],) * 2, (1,) * 4, (settings["mu_shift"],) * 4)
     builder.load_taps(builder.mmse(channel_a, 3) + builder.mmse(channel_b, 2))
     builder.send(0, count)
@@ -359,13 +366,28 @@ def case_taps(builder):
 
 def case_fixed(builder):
     count = 2 * NEW_SAMPLES + LATENCY
-    channel_a = builder.carrier(0, 2, count=count)
+    builder.carrier(0, 2, count=count)
     builder.carrier(1, 1, count=count, tone=(300.0, 0.0371))
     configure(builder, (2, 1), (0, 0), (0,) * 4, (0,) * 4)
     rng = builder.rng
-    strong = (np.full(fde.POINTS, 0x280000, dtype=np.int64), np.full(fde.POINTS, -0x0C0000, dtype=np.int64))
-    random_taps = tuple(rng.integers(-(1 << 23), 1 << 23, fde.POINTS) for _ in range(2))
-    builder.load_taps(builder.mmse(channel_a, 2) + [strong, random_taps])
+    flat = builder.flat_tap()
+
+    # Give every stream a fill and eight bins of its own, so a load needs eight ring writes and not 256
+    fills = [(flat, 0), (flat, 0), (0x280000, -0x0C0000), (-0x1E0000, 0x2A0000)]
+    taps = []
+    for stream, (fill_re, fill_im) in enumerate(fills):
+        tap_re = np.full(fde.POINTS, fill_re, dtype=np.int64)
+        tap_im = np.full(fde.POINTS, fill_im, dtype=np.int64)
+        bins = rng.choice(fde.POINTS, FIXED_BINS, replace=False)
+        if stream < 2:
+            gain = 1.0 + 0.3 * (rng.random(FIXED_BINS) - 0.5) + 0.3j * (rng.random(FIXED_BINS) - 0.5)
+            tap_re[bins] = np.round(flat * gain.real)
+            tap_im[bins] = np.round(flat * gain.imag)
+        else:
+            tap_re[bins] = rng.integers(-(1 << 23), 1 << 23, FIXED_BINS)
+            tap_im[bins] = rng.integers(-(1 << 23), 1 << 23, FIXED_BINS)
+        taps.append((tap_re, tap_im))
+    builder.load_taps(taps)
     builder.send(0, count)
     builder.send(1, count)
     builder.wait_sent((0, 1))
@@ -496,11 +518,11 @@ def case_replay(builder, skip=0):
 
 
 CASES = {
-    "workload": (1, case_workload, "Sustained workload: lane A 256-QAM, lane B 64-QAM, MMSE start taps, LMS and XPIC adapting, "
-                 "17 blocks + 291 symbols per lane, tap read-back"),
+    "workload": (1, case_workload, "Sustained workload: lane A 256-QAM, lane B 64-QAM, channels without echoes, MMSE start taps, "
+                 "LMS and XPIC adapting, 17 blocks + 291 symbols per lane, tap read-back"),
     "taps": (2, case_taps, "Tap writes, fill and read-back through the ring, no traffic"),
-    "fixed": (3, case_fixed, "Adaptation off, XPIC frozen; lane A 64-QAM with MMSE taps, lane B 16-QAM with a strong tone, "
-              "large flat taps (stream 2) and random taps (stream 3)"),
+    "fixed": (3, case_fixed, "Adaptation off, XPIC frozen; lane A 64-QAM with flat taps, lane B 16-QAM with a strong tone, "
+              "large taps of both signs (streams 2 and 3), eight bins of each stream written apart"),
     "qpsk": (4, case_qpsk, "Lane A QPSK from unity taps, lane B 16-QAM from flat taps, LMS and XPIC adapting"),
     "fifo": (5, case_fifo, "FIFO thresholds changed and restored in mid-traffic; outputs as without the change"),
     "creset": (6, case_creset, "Carrier A reset after its lane stops, taps and steps written during the reset, lane B running"),

@@ -2,32 +2,70 @@
 Mutants
 =======
 
-``signoff run signoff/jarrah_chip.toml --only mutants`` draws 30 mutants over all modules and 20 more in
-control logic, and simulates each on the chip's bench, flattened and without assertions. The draw changed
-when the lanes' odd-beat capture clock mux was added (be69310), so the figures below start from the run on
-that RTL (default seed, four threads). The last two columns are runs with the present bench, on that RTL
-and on the RTL of 40e7537, which gates SCAN_OUT with SCAN_EN.
+``signoff run signoff/jarrah_chip.toml --only lock,design,bench,mutants`` draws 30 mutants over all modules
+and 20 more in control logic (default seed), and simulates each on the chip's bench, flattened and without
+assertions. The RTL of c1ef025 rewrote three expressions (``bank_next`` in the block former,
+``write_enable_q`` in the output port and ``write_enable`` in the engine). None of them is drawn, and the
+survivors are the same mutants at the same places as in the last record. Another 8 were set aside by rule
+and redrawn.
+
+Scores
+------
+
+Both runs are on the RTL of c1ef025 with two threads. The earlier bench still loaded a distinct tap into
+every bin in the ``workload`` and ``fixed`` runs, and the tool measured 51 s for its twelve runs
+(``rtl_simulation_s``). The present bench measured 24 s.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - be69310, old bench
-     - be69310, present bench
-     - 40e7537, present bench
+     - earlier bench
+     - present bench
      - bar
    * - all modules
-     - 24 of 30
      - 25 of 30
      - 25 of 30
      - 26
    * - control logic
      - 13 of 20
-     - 14 of 20
      - 13 of 20
      - 14
 
-Two survivors are now caught, both by the ``ring_start`` run:
+The tool's lines for the present bench::
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 1 set aside)
+   fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+The shorter ``workload`` and ``fixed`` runs lost no mutant, and the line and branch coverage of the RTL
+(``--only coverage``) is the same with both benches, 1,296 of 1,306 lines and 504 of 510 branches.
+
+Caught mutants
+--------------
+
+The table gives the run that the tool names for each caught mutant in ``mutants.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mutants
+   * - ``creset_b``
+     - 0, 3, 5, 7, 10 to 12, 14 to 19, 28 to 34, 95 to 97, 99, 101 to 103, 105 to 109
+   * - ``limits``
+     - 1, 27
+   * - ``fifo``
+     - 22
+   * - ``fixed``
+     - 13
+   * - ``ring_start``
+     - 23, 104
+
+Mutant 13 (bit 18 of stream 3's tap RAM output register stuck at 1) is now named with ``fixed``, in
+which stream 3's fill has that bit clear. The earlier bench named ``ring_start`` for it, and ``review1``
+where the table gives ``creset_b``.
+
+Two mutants need runs written for them:
 
 - 23 (``test_mode`` stuck at 0 on the select of lane B's odd-beat clock mux). With TEST_MODE high and
   CORE_CLK at 40 ns, the bench raises RXFRAME_B for one cycle inside the tester's input window, 15 ns after
@@ -35,27 +73,16 @@ Two survivors are now caught, both by the ``ring_start`` run:
   symbol forms. With the mutant the odd-beat flop samples on the falling edge, a symbol is written into
   lane B's FIFOs, and ``almost_full_b`` (``fifo_af_b`` = 0 flags any write) reads 1 after test mode.
 - 104 (a new tap command does not clear ``read_issued_q``). The bench sends a tap read to every stream,
-  stops CORE_CLK on the third core edge after the update edge, once the configuration has been taken, and
-  shifts a write command through the ring while CORE_CLK stands. When CORE_CLK starts, the read is issued
-  and the write replaces it two cycles later. With the mutant stream 0's command logic never serves a
-  command again, and the read-back of the written bin shows ``tap_busy`` set and the old ``tap_rd``.
-
-The same run also releases RST_N with CORE_CLK stopped, fills the taps through the ring before CORE_CLK
-starts and reads a filled bin back. It was written for survivor 25 and does not catch it (see below).
-
-Mutant 98 (``srst`` ignored by the sequencer's ``errors_ready_q``) makes the difference in the control draw.
-It is equivalent: the flag is read only in the wait for errors, and the first frame after ``srst`` clears
-it before the sequencer can get there. Its proof ended in 0.19 s on the RTL of be69310 (``Property
-proved``) and did not end within the proof's time limit on the RTL of 40e7537, in two runs, which leaves it
-a survivor there::
-
-   fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+  stops CORE_CLK on the third core edge after the update edge, and shifts a write command through the
+  ring while CORE_CLK stands. When CORE_CLK starts, the read is issued and the write replaces it two
+  cycles later. With the mutant, stream 0 never serves a command again, and the read-back of the written
+  bin shows ``tap_busy`` set and the old ``tap_rd``.
 
 Survivors
 ---------
 
-Each remaining survivor was traced through the RTL, and none was found to change a pad-level output under
-the stimulus that the specifications allow. The tool's proofs did not decide them and no proof of our own
+Each survivor was traced through the RTL against the stimulus that the specifications allow, and none
+was found to change a pad-level output. The tool's proofs did not decide them, and no proof of our own
 was run, so they stay survivors.
 
 .. list-table::
@@ -65,49 +92,56 @@ was run, so they stay survivors.
      - change
      - why no pad-level test shows it
    * - 9
-     - ``eq_port`` ``read_pending_q`` stuck at 0
-     - a fetch is captured 5 cycles after it is issued, and the next service slot comes 8 cycles later
+     - ``read_pending_q`` of ``u_stream2``'s output port stuck at 0
+     - the flag is set by a fetch in slot 6 and cleared by its capture 5 cycles later, so it is always
+       clear at the next fetch decision, 8 cycles after the first
    * - 20
      - bit 1 of 192 inverted in ``192 - count_q`` (skip rule)
-     - the decision comes about 20 cycles after sample 99 of the block, with 931 cycles available and about
-       850 needed, so 20 more never change it
+     - R reads 2 too high, which adds 20 cycles to the available time. The decision comes at most about
+       45 cycles after the 99th sample of the frame (error return and service slot), so at any spacing of
+       10 cycles or more the margin 10R + 1 - 828 - i is at least 58 cycles, and the 20 never change it
    * - 21
      - ``config_q[52]`` of ``u_stream1`` inverted at the flop output
-     - the bit (``tap_wr_q[11]``) then toggles each cycle, and the tap command samples it exactly 2 cycles
-       after every load
+     - the bit (``tap_wr_q[11]``) then toggles every cycle, and the tap command logic takes it exactly
+       2 cycles after every load, so it reads the loaded value
    * - 24
      - ``u_stream0`` core ``reset_sync`` first stage stuck at 1
-     - the partition leaves reset one edge early, while ``srst`` still holds its core logic, so only a
-       configuration is taken one cycle earlier
+     - the partition leaves reset one edge early while ``srst`` still holds its core logic, so only its
+       configuration copy and tap command logic start one cycle before those of the other partitions.
+       That matters only for an update pending at that moment, and no traffic flows then
    * - 25
      - ``u_stream2`` update synchronizer first stage inverted at its output
-     - it adds one configuration strobe as the core domain leaves reset, which loads the shadow that the
-       following strobe loads as well, and every tap command is the same when repeated
+     - it adds one configuration strobe as the core domain leaves reset. The shadow then holds its reset
+       value, or, after an update while CORE_CLK stood, the image that the regular strobe loads one cycle
+       later, and a repeated tap command gives the same result
    * - 90
      - chip ``core_toggle_q`` never reset
-     - it adds the same kind of strobe after reset to the chip segment, whose shadow RST_N has reset, or
-       which holds the image that the next strobe loads
+     - it can add the same kind of strobe after RST_N to the chip segment, whose fields are levels.
+       Its ``status_clear`` clears nothing that the regular strobe does not clear again
    * - 91
      - ``sample_q_q`` loads when ``smp_valid`` is low
-     - the lane reader changes ``smp_i`` and ``smp_q`` only with ``smp_valid``, and the ring write reads the
-       register two cycles later
+     - the lane reader changes ``smp_i`` and ``smp_q`` only with ``smp_valid``, so the register holds
+       the new sample one cycle later, and the input ring write reads it two or more cycles later
    * - 92, 94
      - ``srst`` ignored by ``gradient_valid_q`` and ``multiply_start_q``
-     - the stray write or start comes in the second cycle of an ``srst`` of at least 6 cycles. The start
-       finds the multiplier still in reset, and M rewrites the gradient half before U reads it
+     - the stray write or start comes in the first cycles of an ``srst`` of at least 6 cycles. The start
+       finds the multiplier in reset, and M rewrites the gradient half before any U reads it
    * - 98
      - ``srst`` ignored by ``errors_ready_q``
-     - equivalent, see above
+     - the flag is read only in the wait for errors, and the first frame after ``srst`` clears it before
+       the sequencer gets there. The proof ended with ``Property proved`` in 0.19 s on the RTL of be69310
+       and is undecided on this RTL
    * - 93, 100
-     - update pass ends early in the sequencer
-     - the sequencer's own schedule check keeps every frame start at least 74 cycles after U ends, even at
-       10 cycles per sample
+     - update pass reports its end early
+     - the sequencer only returns to idle sooner. No frame starts before the next block is complete, which
+       the skip rule keeps at least 74 cycles after the pass ends, and tap commands wait for the update
+       pass's own busy signal, which the mutants leave alone
 
 Not done
 --------
 
 Checks on the partition ports inside the chip bench would need a ``bind`` or hierarchical references into
-``dut``, which the design check rejects (``bench/inside``), and the mutants are simulated on a flattened
-netlist without assertions, so assertions in the RTL catch none. A bench of its own for ``fde_stream`` that
-drives the partition ports directly (for 91, 92 and 94) has not been written. It would count for the
-partition's own draw only, because the chip's draw is simulated on the chip's bench.
+``dut``, which the design check rejects (``bench/inside``). The mutants are simulated on a flattened
+netlist without assertions, so assertions in the RTL catch none. A bench of its own for ``fde_stream``,
+which could drive the partition ports outside the chip's timing (for 20, 91, 93 and 100), has not been
+written. It would count for the partition's own draw only.

@@ -396,6 +396,7 @@ module jarrah_tb;
     logic [47:0] fill [4];
     logic [RING_BITS-1:0] image;
     bit any;
+    int next_bin [4];
     bit [1:0] parked;
     check(taps_present, "LOAD_TAPS without a taps file");
 
@@ -412,17 +413,25 @@ module jarrah_tb;
       if (streams[stream])
         image = tap_command(image, stream, 2'd3, 0, fill[stream]);
     ring_write(image);
-    for (int bin = 0; bin < 256; bin++) begin
+
+    // Write each stream's next differing bin in the same transfer
+    for (int stream = 0; stream < 4; stream++)
+      next_bin[stream] = 0;
+    do begin
       image = config_image;
       any = 1'b0;
-      for (int stream = 0; stream < 4; stream++)
-        if (streams[stream] && taps[256 * stream + bin] != fill[stream]) begin
-          image = tap_command(image, stream, 2'd1, bin, taps[256 * stream + bin]);
+      for (int stream = 0; stream < 4; stream++) begin
+        while (next_bin[stream] < 256 && taps[256 * stream + next_bin[stream]] == fill[stream])
+          next_bin[stream]++;
+        if (streams[stream] && next_bin[stream] < 256) begin
+          image = tap_command(image, stream, 2'd1, next_bin[stream], taps[256 * stream + next_bin[stream]]);
+          next_bin[stream]++;
           any = 1'b1;
         end
+      end
       if (any)
         ring_write(image);
-    end
+    end while (any);
     wait_cycles(TAP_COMMAND_CYCLES);
 
     // Run the parked clocks for ten periods before the next symbol
