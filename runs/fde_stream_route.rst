@@ -71,3 +71,88 @@ Figures of run 2 that the next run must hold: partition core clock insertion 1.7
 corner (from the routed Liberty view), which uses most of the plan's 2.2 ns. The clock tree holds 1,486
 cells of 52,454 um2, 981 of them ``sg13g2_buf_16``, against the 6,000 um2 that the core size allowed
 for. The routed partition is therefore at 54.2% utilization against the 52% target.
+
+Smaller clock buffers
+---------------------
+
+The tree builder characterizes with the largest buffer that it may use and then builds the whole tree
+of it, so the stock list gives a tree of ``sg13g2_buf_16``. Two trees were built on the placement of the
+clean run (003a5cf) with ``CTS_BUF_LIST`` set to ``sg13g2_buf_4 sg13g2_buf_8`` and measured at the slow
+corner with placement parasitics, after the flow's repair. These are estimates; nothing was routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - tree cells
+     - tree area (um2)
+     - core clock arrival at the registers
+     - utilization
+   * - stock list, buf_16 (clean run)
+     - 1,474
+     - 51,801
+     - 2.22 to 2.66 ns, 0.45 ns spread
+     - 54.3%
+   * - buf_4 and buf_8, 100 um between buffers
+     - 1,474
+     - 28,834
+     - 2.25 to 2.77 ns, 0.52 ns spread
+     - 53.1%
+   * - buf_4 and buf_8, 200 um between buffers
+     - 1,413
+     - 27,265
+     - 1.91 to 2.51 ns, 0.59 ns spread
+     - 53.0%
+
+Half the tree's area goes, but neither tree reaches 52%, and both spread the arrivals further past the
+0.35 ns share. The partition keeps the stock list; the utilization miss stays listed.
+
+Run 3: bank enables known after reset
+-------------------------------------
+
+The partition was built again from synthesis on the RTL of c1ef025 (bank selects taken only with a write,
+a pop or a result under way) with the capacitance margin at 35%, and judged by ``signoff run`` from a clean
+checkout of ca4b042 (``make signoff-fde_stream RECORD=--record``; figures in runs/signoff.csv). Detailed
+routing ended with no marker after its antenna rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 2 (003a5cf)
+     - run 3 (ca4b042)
+   * - setup slack, slow
+     - +0.143 ns
+     - +0.295 ns
+   * - hold slack, fast
+     - +0.006 ns
+     - -0.0068 ns, one endpoint
+   * - largest pin capacitance
+     - 337.9 fF against 300
+     - within limits
+   * - scan outputs
+     - driven twice
+     - one driver each
+   * - cell area (standard cells), utilization
+     - 670,561 um2, 54.4%
+     - 669,016 um2, 54.4%
+   * - power, workload
+     - 27.96 mW
+     - 28.05 mW
+
+The run says SIGNOFF FAIL. Structure and electrical fail only because their pending rows no longer match
+anything; the rows were removed. The one real miss is hold at the fast corner, in both modes::
+
+   fail hold/func/fast_1p32V_m40C: -0.006755 ns (at least 0), u_multiplier/gradient_word_q[9]$_DFF_P_/Q
+   to u_bank_access/read_data[20]$_DFF_P_/SCD; 1 of 7936 endpoints miss
+
+It is a scan data input. The flow's estimate after its hold repair read +0.080 ns at the fast corner, and
+an extraction of the routed layout read -0.014 ns. A hold repair on the extracted, routed layout was
+tried outside the flow: it put 15 delay cells on 52 nets, but the router then could not read back its own
+wires with extended points (``DRT-1010 Unsupported non-orthogonal wire``, on SRAM and clock nets at the
+macros' pin edges), and with those 1,634 nets unrouted as well it started from 235,632 markers. The
+attempt was stopped and its script was not kept. The miss stays listed in signoff/pending.
+
+Passed: lock, design, size, placement, equiv, crossings, antenna, bench, grid, parasitics, corners,
+coverage, clocks, constrained, exceptions, sdc, macros, routing, lvs, gatesim, rtl, drc (main rules),
+mutants, power and ir.

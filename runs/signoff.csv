@@ -1,15 +1,15 @@
 name,figure,value
 fde_stream,bench_block_cycles,2112
-fde_stream,cell_area_um2,670561
+fde_stream,cell_area_um2,669016
 fde_stream,core_area_um2,2.06955e+06
 fde_stream,die_area_um2,2.09421e+06
 fde_stream,excepted_endpoints,260
 fde_stream,exceptions,11
-fde_stream,hold_slack_ns,0.006051
+fde_stream,hold_slack_ns,-0.006775
 fde_stream,max_delays_ns,7.272
 fde_stream,period_ns,7.272
-fde_stream,power_mw,27.9613
-fde_stream,setup_slack_ns,0.143426
-fde_stream,synth_cells,37836
+fde_stream,power_mw,28.0476
+fde_stream,setup_slack_ns,0.294686
+fde_stream,synth_cells,37708
 fde_stream,timed_endpoints,20600
-fde_stream,wire_length_um,1.76799e+06
+fde_stream,wire_length_um,1.75692e+06
