@@ -93,6 +93,11 @@ reason = "scan flops replace the plain flops after synthesis and the chains are 
 
 # Lane crossings
 [[crossing]]
+scheme = "qualified"
+from = ["u_fifo_a_h/entry_q*", "u_fifo_a_v/entry_q*", "u_fifo_b_h/entry_q*", "u_fifo_b_v/entry_q*"]
+reason = "a FIFO word is read only once the write pointer, synchronized through sync_2ff, shows it written, and it is not written again until the read pointer comes back through its own sync_2ff"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo_a_h/*", "u_fifo_a_v/*", "u_fifo_b_h/*", "u_fifo_b_v/*"]
 reason = "Gray write and read pointers cross through sync_2ff each way"
@@ -108,6 +113,14 @@ from = ["u_chip_config/*"]
 to = ["u_rx_lane_a/u_fifo_af_sync/*", "u_rx_lane_b/u_fifo_af_sync/*"]
 reason = "the almost-full threshold enters the lane through sync_2ff and is changed only while the lane is idle"
 
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["RST_N"]
+to = ["u_stream*/rst_n"]
+modes = ["func"]
+reason = "each partition releases its reset through its own reset_sync in each of its domains, which the partition's own run judges"
+
 [[crossing]]
 scheme = "reset"
 from = ["RST_N"]
@@ -121,19 +134,32 @@ modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, so the tester drives every flop's reset from the pin"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_chip_config/carrier_reset_*"]
+scheme = "reset"
+from = ["u_chip_config/u_ring_node/config_q*"]
 to = ["u_clock_ctrl/u_rx_a_rst_sync/*", "u_clock_ctrl/u_rx_b_rst_sync/*"]
-reason = "a carrier reset asserts the lane's reset_sync asynchronously and is released through its two stages"
+reason = "a carrier reset bit of the ring configuration asserts the lane's reset_sync asynchronously and is released through its two stages"
 
 # Ring crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_chip_config/u_ring_node/*"]
+from = ["u_chip_config/u_ring_node/update_toggle_q"]
 reason = "the ring update toggle enters the core domain through sync_2ff"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_chip_config/u_ring_node/shadow_q*"]
+reason = "the shadow copy loads the core configuration only on a change of the synchronized update toggle"
+
+[[crossing]]
 scheme = "other"
-from = ["u_chip_config/*", "u_tx_formatter/*", "u_xpic_a/*", "u_xpic_b/*"]
+from = ["u_chip_config/*"]
 to = ["u_chip_config/u_ring_node/*"]
 reason = "status is sampled by the ring update edge while the host holds the ring, and the host leaves two RING_CLK cycles between updates"
+
+# Scan
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_stream*/scan_in*"]
+modes = ["func"]
+reason = "scan data into a partition's first chain flop, which scan enable holds on its functional input in mode func; mode shift clocks both trees from CORE_CLK"
