@@ -31,10 +31,12 @@ set_case_analysis 0 [get_ports TEST_MODE]
 set_case_analysis 0 [get_ports SCAN_EN]
 # The scan data inputs and the lockup latches carry only scan data, which a scan flop ignores while SCAN_EN is
 # low. The cells' setup and hold checks on SCD are unconditional, so the case analysis alone leaves them timed
-# across trees; mode shift times them at 40 ns.
+# across trees at the core period. They are bounded by the tester's 40 ns cycle instead, which keeps every
+# crossing among them bounded, and their hold is left to mode shift, which times them with the test clocks.
 set scan_data [get_pins -quiet -hierarchical {*/SCD scan_lockup_*/D}]
 if {[llength $scan_data] > 0} {
-  set_false_path -through $scan_data
+  set_max_delay 40.0 -ignore_clock_latency -through $scan_data
+  set_false_path -hold -through $scan_data
 }
 
 # Board
