@@ -108,6 +108,8 @@ $(BUILD)/$(1)/reports/placed.png: $(BUILD)/$(1)/placed.odb flow/lib/picture.tcl
 	@test -s $$@
 
 # Clock tree with timing repair on the built tree
+# Hold is then repaired once more with one corner loaded at a time, as sign-off times it, for each mode that
+# the block's HOLD_MODES names (shift alone by default).
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/placed.odb FORCE
 	$$(call write_sum,$(1),$(BUILD)/$(1)/placed.odb flow/$(1)/*.tcl constraints/$(1).*.sdc $(LIBRARY_CTS),$$(call config_upto,$(1),Routing))
 
@@ -116,11 +118,15 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 	$$(call orfs,$(1)) do-cts > $(BUILD)/$(1)/cts.log 2>&1 || { tail -40 $(BUILD)/$(1)/cts.log; exit 1; }
 	@grep -E '^(Error|ERROR|\[ERROR)|^ +final \|' $(BUILD)/$(1)/cts.log || true
 	@test -s $(call results,$(1))/4_cts.odb
-	@for corner in fast slow; do \
-		STAGE_DB=$(call results,$(1))/4_cts.odb TIMING_CORNER=$$$$corner SHIFT_SDC=$(FLOW_ROOT)/constraints/$(1).shift.sdc \
-			PARTITION_VIEWS=$(BUILD)/$(PARTITION)/views \
-			openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_ROOT)/flow/lib/shift_hold.tcl \
-			>> $(BUILD)/$(1)/cts.log 2>&1 || { tail -20 $(BUILD)/$(1)/cts.log; exit 1; }; \
+	@modes=$$$$(sed -n 's/^export HOLD_MODES = //p' flow/$(1)/config.mk); \
+	for mode in $$$${modes:-shift}; do \
+		for corner in fast slow; do \
+			echo "shift_hold: constraints of mode $$$$mode" >> $(BUILD)/$(1)/cts.log; \
+			STAGE_DB=$(call results,$(1))/4_cts.odb TIMING_CORNER=$$$$corner SHIFT_SDC=$(FLOW_ROOT)/constraints/$(1).$$$$mode.sdc \
+				PARTITION_VIEWS=$(BUILD)/$(PARTITION)/views \
+				openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_ROOT)/flow/lib/shift_hold.tcl \
+				>> $(BUILD)/$(1)/cts.log 2>&1 || { tail -20 $(BUILD)/$(1)/cts.log; exit 1; }; \
+		done; \
 	done
 	@grep '^shift_hold:' $(BUILD)/$(1)/cts.log
 	cp $(call results,$(1))/4_cts.odb $$@

@@ -18,14 +18,3 @@ set_input_delay -clock core_clk -min 0.1 [get_ports SCAN_EN]
 # shift-mode hold repair after the tree times it so.
 set_false_path -hold -from [get_ports SCAN_EN]
 
-# Leave the output lane's window to sign-off
-# The window is a skew between the TX output registers and the forwarded TXCLK, which share the TX tree's
-# last buffers and stand fixed beside their pads. With both corners in one session the flow mixes their
-# latencies and read -6.5 ns at global routing, where repair then spent most of the step on the lane's
-# cells. Mode func judges the window one corner at a time.
-set_false_path -to [get_ports {TXDATA[*] TXVALID}]
-
-# Leave the scan outputs to mode shift
-# They change only while shifting, at the tester's 40 ns cycle. Against the core period the 10 pF pad alone
-# takes 4.4 ns, and with SCAN_EN free the flow read -5.6 ns from the enable through the output gates.
-set_false_path -to [get_ports {SCAN_OUT[*]}]

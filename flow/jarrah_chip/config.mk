@@ -70,6 +70,9 @@ export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(CHIP_FLOW)/clock_tree.tcl
 export POST_CTS_TCL = $(CHIP_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.08
+# With both corners loaded, the TX clock's latency up to its divider mixes the corners, and the flow read
+# -4.4 ns of hold into the TX output registers and repaired none; sign-off found -1.38 ns on 17 of them.
+export HOLD_MODES = shift func
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
