@@ -86,10 +86,10 @@ names = ["scan_lockup_*"]
 reason = "lockup latches join the chain segments of different clock trees, and they are transparent while their clock is low"
 
 [[inserted]]
-hold = { SCAN_EN = 0 }
+hold = { SCAN_EN = 0, "u_stream0/scan_in" = 0, "u_stream1/scan_in" = 0, "u_stream2/scan_in" = 0, "u_stream3/scan_in" = 0 }
 ports = ["SCAN_IN*", "SCAN_OUT*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after synthesis and the chains are stitched on the placed design"
+reason = "scan flops replace the plain flops after synthesis and the chains are stitched on the placed design; the partitions' scan inputs, tied low in the RTL, then carry the chains, and a partition reads them only while its own scan enable is high"
 
 # Lane crossings
 [[crossing]]

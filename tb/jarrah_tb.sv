@@ -16,7 +16,7 @@ module jarrah_tb;
 
   // Pads
   logic        CORE_CLK = 1'b0;
-  logic        RST_N = 1'b0;
+  logic        RST_N = 1'b1;
   logic        RXCLK_A;
   logic [4:0]  RXDATA_A;
   logic        RXFRAME_A;
@@ -92,6 +92,11 @@ module jarrah_tb;
 
   // Core clock, stoppable
   real core_period_ns = 7.272;
+  // Assert RST_N at power-up, ahead of the first clock edge
+  // An asynchronous reset acts on its edge in simulation, and the gate-level runs start every register at
+  // random or at one, so RST_N falls at 1 ns instead of standing low from time 0.
+  initial #1 RST_N = 1'b0;
+
   bit core_stopped = 1'b0;
   longint core_cycle = 0;
 

@@ -430,6 +430,7 @@ dict for {region sinks} $regions {
 }
 
 # Split each lane clock after its mux into the capture flops and the rest of the lane
+set lane_captures [dict create]
 foreach lane {A B} {
   set pad [pad_of RXCLK_$lane]
   set rx_mux ""
@@ -492,6 +493,14 @@ foreach lane {A B} {
   # ahead of their tree.
   set capture_net [add_buffer clock_rx_[string tolower $lane]_capture $::clock_line_cell [expr {$mux_x + $inward * 4.0}] $mux_y $lane_net]
   move_pins $rise $capture_net
+  set fall {}
+  foreach capture $captures {
+    set clock_pin [$capture findITerm CLK]
+    if {$clock_pin ni $rise} {
+      lappend fall $clock_pin
+    }
+  }
+  dict set lane_captures $lane [list clock_rx_[string tolower $lane]_capture $rise $fall]
   set domain_net [add_buffer clock_rx_[string tolower $lane]_lane $::clock_line_cell {*}[centroid $domain] $lane_net]
   move_pins $domain $domain_net
   lappend tap_nets [$capture_net getName] [$fall_net getName] [$domain_net getName]
@@ -619,6 +628,23 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 if {!$balanced} {
   utl::warn FLW 20 "Chip and partition clock arrivals still apart after 8 rounds of delay buffers."
+}
+
+# Delay the rising capture flops of each lane to the falling ones
+# The falling capture flops see the odd-beat inverter and mux ahead of their tree, and sign-off found the two
+# groups 1.3 ns apart, so that the registers at the RXDATA ports lay up to 0.64 ns from their mean arrival.
+# The falling group's arrival is measured from its own edge, half the lane period after the rising one.
+foreach lane {A B} {
+  lassign [dict get $lane_captures $lane] capture_name rise fall
+  set half_period [expr {0.5 * [get_property [get_clocks rxclk_[string tolower $lane]] period]}]
+  estimate_parasitics -placement
+  lassign [arrival_span $rise] rise_low rise_high
+  lassign [arrival_span $fall] fall_low fall_high
+  set rise_middle [expr {fmod(0.5 * ($rise_low + $rise_high), $half_period)}]
+  set fall_middle [expr {fmod(0.5 * ($fall_low + $fall_high), $half_period)}]
+  set count [expr {int(floor(($fall_middle - $rise_middle) / $delay_step + 0.5))}]
+  delay_ahead [$block findInst $capture_name] $count
+  puts "clock_tree: RXCLK_$lane capture arrivals rising [format %.3f $rise_middle], falling [format %.3f $fall_middle] ns, $count delay buffers on the rising ones"
 }
 
 # Keep the stock tree step from building again on the finished trees
