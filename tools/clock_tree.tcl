@@ -18,9 +18,19 @@ if {$fault eq "clock-tree"} {
 # every clock, so each pin is kept only when core_clk is its one clock.
 set clock [get_clocks core_clk]
 set half_period [expr {[get_property $clock period] / 2.0}]
+
+# Lockup latches are left out: they join chain segments of different trees, and take their clock wherever
+# the chain crosses, so they are no sinks of the balanced tree.
+set latch_pins {}
+foreach pin [all_registers -level_sensitive -clock_pins] {
+  dict set latch_pins [get_full_name $pin] 1
+}
 set sinks {}
 foreach {edge offset} [list -rise_clock 0.0 -fall_clock $half_period] {
   foreach pin [all_registers $edge $clock -clock_pins] {
+    if {[dict exists $latch_pins [get_full_name $pin]]} {
+      continue
+    }
     set clocks [lmap found [get_property $pin clocks] {get_name $found}]
     if {"core_clk" ni $clocks} {
       continue

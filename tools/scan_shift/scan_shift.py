@@ -27,6 +27,7 @@ TOKEN = re.compile(
     re.S)
 PLAIN_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 BUFFER_CELL = re.compile(r"^sg13g2_(buf|dlygate\w+|inv)_\d+$")
+ENABLE_GATE = re.compile(r"^sg13g2_(nand2|and2)_\d+$")
 
 
 class NetlistError(Exception):
@@ -283,8 +284,40 @@ def buffer_output(design, instance, pin):
     return instance.pins[outputs[0]][0]
 
 
+def enable_nets(design):
+    """Give the nets that carry the scan enable from its port, through pads, buffers and assigns."""
+    port = next((name for name in design.module.ports if name.lower() == "scan_en"), None)
+    nets = set()
+    pending = [port] if port else []
+    while pending:
+        net = pending.pop()
+        if net in nets:
+            continue
+        nets.add(net)
+        for instance, pin in design.loads.get(net, []):
+            if classify(instance.cell, design.pin_info(instance.cell)) == "buffer":
+                output = buffer_output(design, instance, pin)
+                if output is not None:
+                    pending.append(output)
+        pending.extend(design.assign_loads.get(net, []))
+    return nets
+
+
+def gate_output(design, instance, pin):
+    """Give the output of a scan output gate whose other input is the scan enable, or None."""
+    if not ENABLE_GATE.match(instance.cell) or pin not in ("A", "B"):
+        return None
+    if not hasattr(design, "scan_enable_nets"):
+        design.scan_enable_nets = enable_nets(design)
+    other = instance.pins.get("B" if pin == "A" else "A")
+    if other is None or other[0] not in design.scan_enable_nets:
+        return None
+    return buffer_output(design, instance, pin)
+
+
 def scan_successors(design, net, inverted, blocks, depth=0):
-    """List the scan elements that a net feeds, through buffers, inverters, pads and assigns."""
+    """List the scan elements that a net feeds, through buffers, inverters, pads, assigns and the gates that
+    pass scan data while the scan enable is high."""
     if depth > 64:
         raise NetlistError("buffer loop at net %s" % net)
     found = []
@@ -301,6 +334,10 @@ def scan_successors(design, net, inverted, blocks, depth=0):
             output = buffer_output(design, instance, pin)
             if output is not None:
                 found.extend(scan_successors(design, output, inverted ^ (kind == "inverter"), blocks, depth + 1))
+        elif kind == "logic":
+            output = gate_output(design, instance, pin)
+            if output is not None:
+                found.extend(scan_successors(design, output, inverted ^ ("nand" in instance.cell), blocks, depth + 1))
     for left in design.assign_loads.get(net, []):
         found.extend(scan_successors(design, left, inverted, blocks, depth + 1))
     if net in design.outputs and net.lower().startswith(SCAN_OUT + "["):
