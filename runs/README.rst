@@ -4,7 +4,9 @@ Runs
 
 Each row is one run that decided something. Figures at placement rest on ideal clocks and placement
 parasitics, so they are estimates; routed figures are sign-off's at the slow corner unless the row says
-otherwise. The records beside this file give the cause and fix of each. The clean run is one
+otherwise. The records beside this file give the cause and fix of each. Partition run 3 and the chip
+run were built and judged from a clean checkout of ca4b042 by the targets that ``make signoff`` runs (the
+partition's sign-off beside the chip's build). The clean run is one
 ``make signoff`` from a clean checkout of 003a5cf; its partition stages ran on that commit, and the
 chip-side fixes up to 52a5390 (scan trace through the output gate, scan data paths out of the flow's
 functional timing, the chip's global routing reserve, DRC extra rules left out) were pulled into the
@@ -122,4 +124,34 @@ checkout before the chip stages ran.
      - shift hold +0.089 (fast, flow's repair)
      - 0
      - 6,801 router markers after four passes
+     - die 4140 x 3700
+   * - partition run 3
+     - ca4b042
+     - fde_stream
+     - GDS, ``signoff run --record``
+     - +0.295
+     - 0
+     - -0.0068 (fast, one scan data input)
+     - 0
+     - 0 (main rules)
+     - cells 669,016, utilization 54.36%
+   * - chip spread trials
+     - 9246a20, trial folders
+     - jarrah_chip
+     - global placement to the router's first passes
+     - not read
+     - not read
+     - not read
+     - 0 at reserves 0.15/0.1/0.05/0.05 and 0.3/0.2/0.1/0.1, 74 at 0.45/0.3/0.1/0.1
+     - 18,748 and 14,072 after the first pass
+     - die 4140 x 3700
+   * - chip run
+     - ca4b042
+     - jarrah_chip
+     - GDS with seal ring and fill, ``signoff run --record``
+     - -1.761 (FIFO read side); TX window -0.901
+     - -88.3
+     - -1.382 (slow, TX output registers)
+     - 0
+     - 0 (main rules and density)
      - die 4140 x 3700

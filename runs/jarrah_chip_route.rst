@@ -69,3 +69,46 @@ next to the output registers and the TX clock tree, and most of the rest along t
 global router's reserve of 0.15 on Metal2 lets it plan more Metal2 there than the pins leave room for.
 The fix is at placement: spread ``tx_formatter`` along the whole north band and keep a larger Metal2
 reserve over the band. It was not run in this session.
+
+Spreading the TX formatter: the route converges
+-----------------------------------------------
+
+The placement log of the clean run showed the cause plainly: the global placer put almost all of
+``tx_formatter`` in the center band, next to the XPICs that feed it, and ``units.tcl`` then pulled each
+cell straight up into the north band, which kept its x and so stacked the unit in the band's 250 um above
+the center band::
+
+   units: u_tx_formatter moved 1248 of 1252 cells into its area
+
+Fences first. Each unit area became an exclusive odb region with a group of its cells before global
+placement. The placer counted every fixed cell of the die against each region, found negative free area
+(``Utilization: -0.625 %``) and diverged at its first step (``GPL-0304``), with and without the top level's
+own 22 cells in a fence. The fences were dropped.
+
+The pull now spreads a unit that was placed mostly outside its area. The cells keep their order along both
+axes and are spread over the area's depth and over the length that holds the unit at the placement density,
+centered where the pull left it::
+
+   units: u_tx_formatter spread over 501 um of its area
+   units: u_chip_config spread over 262 um of its area
+
+A trial on the earlier partition views routed globally without overflow and started detailed routing from
+18,748 markers (23,028 before). The same trial with global-route reserves of 0.45, 0.3, 0.1 and 0.1 kept 74
+overflows, all in lane A's strip beside its pads; with 0.3, 0.2, 0.1 and 0.1 it had none and started from
+14,072. The chip kept 0.15, 0.1, 0.05 and 0.05, because the run below converged with them.
+
+The run from a clean checkout of ca4b042 (partition views from its routed database) routed globally with no
+overflow at 5.6% use and detailed-routed to no marker in 36 minutes, antenna rounds included::
+
+   [INFO DRT-0199]   Number of violations = 17021.
+   [INFO DRT-0199]   Number of violations = 10868.
+   [INFO DRT-0199]   Number of violations = 10242.
+   [INFO DRT-0199]   Number of violations = 684.
+   [INFO DRT-0199]   Number of violations = 208.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The same run buffered the TEST_MODE net at placement (it had reached 26 loads at 5.2 ns from the pad alone),
+and the flow no longer repairs the scan enable's hold, the scan outputs or the TX window, which the flow's
+two-corner session cannot judge (it read -6.5 ns on the TX window and -5.6 ns on SCAN_EN to SCAN_OUT). The
+shift-mode hold repair after the tree took the fast corner from -0.176 ns to +0.082 ns with 45 buffers.
+The GDS got its seal ring and fill in 249 s.

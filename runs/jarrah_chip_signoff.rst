@@ -1,5 +1,76 @@
-First chip sign-off
-===================
+Chip sign-off
+=============
+
+Run of ca4b042: routed chip, complete sign-off
+----------------------------------------------
+
+The chip was built from synthesis to GDS from a clean checkout of ca4b042, on the views of the partition's
+run 3, and judged by ``make signoff-jarrah_chip RECORD=--record`` (the pending file and bench of f57da4e).
+Detailed routing converged (runs/jarrah_chip_route.rst), so this is the first sign-off of a finished chip
+layout. The verdict is SIGNOFF FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause, and the fix where one is known
+   * - slack
+     - func, slow: setup -1.761 ns (141 endpoints, the FIFO read side of both lanes), TX window -0.901 ns
+       (15 of 18 outputs), hold -1.382 ns (17 TX output registers); shift, slow: SCAN_EN to SCAN_OUT
+       -2.285 ns
+     - The FIFO read path is about 20 gates from ``u_wr_ptr_sync/q`` through the Gray decode and the
+       reader's pop decision to ``rd_gray_q``, in cells of drive 1 with wires of 40 to 50 fF up the lane
+       strip. The flow's estimate at global routing put it above -0.7 ns, so repair never took it up; it
+       was on the list of the first chip sign-off too. The TX window and SCAN_EN to SCAN_OUT got worse once
+       the flow's constraints left them out, because no repair sized those paths; both are timed in the
+       flow again (9af79a4). The TX hold comes from the TX clock's divider, whose clock comes from the
+       north leaf and whose output drives 247 fF, so the TX registers are clocked 2.1 ns after the core
+       registers that feed them; the flow's two-corner session read it as -4.4 ns and repaired none. A
+       hold repair with one corner loaded at a time now runs the functional constraints too (9af79a4).
+   * - clocks
+     - RX port registers up to 0.642 ns from their mean arrival (limit 0.6), both lanes
+     - The falling capture flops see the odd-beat inverter and mux ahead of their tree; the rising ones
+       arrived 1.3 ns earlier. ``clock_tree.tcl`` now delays the rising group to the falling one (97c56d4).
+   * - crossings
+     - 6 of 12 items; the declarations did not match the netlist
+     - FIFO words, the ring's shadow copy, the carrier reset bits, the partitions' own reset synchronizers
+       and the lockup latches into the partitions' scan inputs are declared as the netlist has them
+       (4469e22); ``--only crossings`` then passes 16 of 16 on this layout.
+   * - constrained
+     - scan data crossings without a bound
+     - The false path through every SCD pin is now a 40 ns bound that ignores clock latency, with their
+       hold left to mode shift (``--only constrained,exceptions,sdc`` pass on this layout).
+   * - equiv, rtl
+     - the partitions' scan inputs differ from the synthesized netlist and the RTL
+     - They are tied low in the RTL and carry the chains after stitching; the chip's ``[[inserted]]``
+       entry now holds them (97c56d4), and ``--only equiv`` (6 of 6) and ``--only rtl`` (7 of 7; 120 of
+       8,817 compare points rest on random cycles, in the XPIC accumulators) pass on this layout.
+   * - gatesim
+     - 0 of 24: the bank port assertion fires at the first clock edge of every run from all ones
+     - RST_N stood low from time 0 and so raised no edge, and the registers kept their start value until
+       the first clock edge. The bench now drops RST_N at 1 ns (97c56d4); ``--only gatesim`` passes 24 of
+       24 on this layout.
+   * - routing
+     - open: 56 pad nets above Metal5
+     - The signal ports are the bond pads, on TopMetal2; listed in ``signoff/pending`` as a limit that
+       misstates the requirement. No short, spacing or open marker.
+   * - levels
+     - the partition's run says FAIL
+     - Its one hold miss of 7 ps (runs/fde_stream_route.rst).
+   * - mutants
+     - open, 25 of 30 and 13 of 20
+     - Listed in ``signoff/pending`` (runs/mutants.rst).
+
+Passed (20): lock, design, size, structure, placement, antenna, bench, parasitics, electrical (the TEST_MODE
+buffers cleared its slews), grid, corners, sdc, exceptions, macros, coverage, power (174.01 mW on the
+workload, each partition counted at its own run's 28.05 mW), ir, lvs (22 of 22 items), drc and goals
+(block_cycles 2,112). The DRC deck's main rules and density ran for 63 minutes on the filled die and found
+nothing; its 1,021 markers where a bond pad meets its I/O cell lie inside the pads, which the check takes
+as black boxes. The extra rules were not run. The run's figures are in runs/signoff.csv.
+
+Previous run: first chip sign-off
+---------------------------------
 
 The chip's ``signoff run`` judged a layout that is not converged. It is the clean run's chip (commit
 003a5cf with the chip-side fixes to 52a5390) from its global route, detailed-routed a second time outside
