@@ -500,7 +500,7 @@ foreach lane {A B} {
       lappend fall $clock_pin
     }
   }
-  dict set lane_captures $lane [list clock_rx_[string tolower $lane]_capture $rise $fall]
+  dict set lane_captures $lane [list clock_rx_[string tolower $lane]_capture $rise $fall $domain]
   set domain_net [add_buffer clock_rx_[string tolower $lane]_lane $::clock_line_cell {*}[centroid $domain] $lane_net]
   move_pins $domain $domain_net
   lappend tap_nets [$capture_net getName] [$fall_net getName] [$domain_net getName]
@@ -630,21 +630,26 @@ if {!$balanced} {
   utl::warn FLW 20 "Chip and partition clock arrivals still apart after 8 rounds of delay buffers."
 }
 
-# Delay the rising capture flops of each lane to the falling ones
-# The falling capture flops see the odd-beat inverter and mux ahead of their tree, and sign-off found the two
-# groups 1.3 ns apart, so that the registers at the RXDATA ports lay up to 0.64 ns from their mean arrival.
-# The falling group's arrival is measured from its own edge, half the lane period after the rising one.
+# Delay the rising capture flops of each lane to the lane's other registers
+# The falling capture flops see the odd-beat inverter and mux ahead of their tree, and sign-off found the rising
+# ones 0.64 ns below the mean arrival of the lane's registers, against 0.6. Delayed all the way to the falling
+# ones (9 buffers, 1.3 ns when routed) they lay 0.69 ns above it, and lane B's insertion reached 2.55 ns
+# against 2.5. They are now brought to the middle of the lane's other registers, where most of the clock's
+# registers sit. The falling group's arrival is measured from its own edge, half the lane period later.
 foreach lane {A B} {
-  lassign [dict get $lane_captures $lane] capture_name rise fall
+  lassign [dict get $lane_captures $lane] capture_name rise fall domain
   set half_period [expr {0.5 * [get_property [get_clocks rxclk_[string tolower $lane]] period]}]
   estimate_parasitics -placement
   lassign [arrival_span $rise] rise_low rise_high
   lassign [arrival_span $fall] fall_low fall_high
+  lassign [arrival_span $domain] domain_low domain_high
   set rise_middle [expr {fmod(0.5 * ($rise_low + $rise_high), $half_period)}]
   set fall_middle [expr {fmod(0.5 * ($fall_low + $fall_high), $half_period)}]
-  set count [expr {int(floor(($fall_middle - $rise_middle) / $delay_step + 0.5))}]
+  set domain_middle [expr {0.5 * ($domain_low + $domain_high)}]
+  set count [expr {int(floor(($domain_middle - $rise_middle) / $delay_step + 0.5))}]
   delay_ahead [$block findInst $capture_name] $count
-  puts "clock_tree: RXCLK_$lane capture arrivals rising [format %.3f $rise_middle], falling [format %.3f $fall_middle] ns, $count delay buffers on the rising ones"
+  puts "clock_tree: RXCLK_$lane arrivals rising captures [format %.3f $rise_middle], falling captures\
+    [format %.3f $fall_middle], lane registers [format %.3f $domain_middle] ns, $count delay buffers on the rising captures"
 }
 
 # Keep the stock tree step from building again on the finished trees
