@@ -18,3 +18,17 @@ set_input_delay -clock core_clk -min 0.1 [get_ports SCAN_EN]
 # shift-mode hold repair after the tree times it so.
 set_false_path -hold -from [get_ports SCAN_EN]
 
+# Leave the output lane's window to sign-off
+# The window is a skew between the TX output registers and the forwarded TXCLK, which share the TX tree's
+# last buffers and stand fixed beside their pads. With both corners in one session the flow mixes their
+# latencies and read -6.5 ns, where repair at global routing then spent its effort and left other paths
+# unrepaired. The registers' size is set by the scan script instead, and mode func judges the window one
+# corner at a time.
+set_false_path -to [get_ports {TXDATA[*] TXVALID}]
+
+# Bound the scan enable's path to the scan outputs by the tester's window
+# Mode shift drives SCAN_EN 20 ns after the edge and strobes SCAN_OUT 10 ns before the next one, which
+# leaves 9.78 ns from pin to pin. Against the core period the flow read -7.2 ns there and spent its repair
+# on it. The bound counts from the 2.0 ns input delay above.
+set_max_delay 11.5 -from [get_ports SCAN_EN] -to [get_ports {SCAN_OUT[*]}]
+

@@ -1,8 +1,64 @@
 Chip sign-off
 =============
 
+Run of 903354a: the fixes of the first complete run
+---------------------------------------------------
+
+The chip was built again from synthesis in a clean checkout of 9af79a4, brought to 97c56d4 before the
+clock tree stage (of the flow's inputs only ``clock_tree.tcl`` changed there), on the same partition views,
+and judged with ``RECORD=--record`` with the pending file of 903354a. It carries the fixes that the run of ca4b042
+below called for: TX outputs and SCAN_EN to SCAN_OUT timed in the flow again, the one-corner hold repair
+in mode func, rising RX capture flops delayed to the falling ones, the crossing declarations, the SCD bound,
+the equivalence hold on the partitions' scan inputs and the bench's power-up reset. Detailed routing
+converged again (16,945 markers after the first pass, none after the eighth, 39 minutes with the antenna
+rounds).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run of ca4b042
+     - this run
+   * - slack
+     - 35 of 42 items
+     - 41 of 42: TX window +0.131 ns, TX hold and SCAN_EN to SCAN_OUT met; setup at the slow corner
+       -1.508 ns on 334 endpoints (pending row)
+   * - crossings, constrained, equiv, gatesim
+     - failed
+     - pass (16, 19, 6 and 24 items)
+   * - clocks
+     - RX port skew 0.642 ns on both lanes
+     - lane A passes; lane B 0.689 ns, its rising capture flops now 0.69 ns above the clock's mean
+   * - electrical
+     - pass
+     - one hold buffer (``hold5737``) drives 308.5 fF against 300
+   * - RESULT_ROWS
+
+Setup at the slow corner got worse (worst -1.508 ns at ``u_xpic_a/stage_q[8]`` to
+``u_xpic_a/op_a_q_q[0][22]``, 334 endpoints, -135.5 ns in all, against 141 and -88.3). With the TX outputs
+and SCAN_EN to SCAN_OUT timed again, the flow's repair at global routing worked on paths it cannot close in
+its view (SCAN_OUT[5] at -7.18 ns, TXDATA at -5.6 ns of hold, both from the two-corner session and the
+tester's 40 ns cycle) and gave up with 197 cells resized and 5 buffers added, against 472 and 149 in the
+run of ca4b042. The TX registers were sized up to ``sg13g2_sdfrbpq_2`` on the way, which is what closed the
+TX window. The next run needs the flow to see achievable targets there: SCAN_EN to SCAN_OUT bounded by the
+tester's window, and the TX output registers sized by script with the window left to sign-off.
+
+Lane B's capture flops overshot: 9 delay buffers brought the rising group to the falling one, which itself
+lies above the clock's mean, and lane B's insertion rose to 2.545 ns against 2.5 in the lane table.
+``clock_tree.tcl`` now aims the rising group at the middle of the lane's other registers (20e8264, 7 buffers
+in a trial), not yet routed.
+
+The project's flat timing found what the partition views cannot show: in mode shift the tap read register
+``u_stream1/u_tap_access/read_im[10]`` (core_clk) to ``u_stream1/u_ring_node/shift_q[51]`` (ring_clk) misses
+hold by 1.568 ns at the slow corner and 0.619 ns at the fast one. In test mode both partition clock ports
+carry CORE_CLK, and the chip's ring tree reaches the partitions' ring_clk ports later than the H reaches
+their core_clk ports, while the partition's own shift constraints take its two ports as aligned. The chip
+must balance the ring ports to the H in test mode, or the partition must repair against the chip's
+difference.
+
 Run of ca4b042: routed chip, complete sign-off
 ----------------------------------------------
+
 
 The chip was built from synthesis to GDS from a clean checkout of ca4b042, on the views of the partition's
 run 3, and judged by ``make signoff-jarrah_chip RECORD=--record`` (the pending file and bench of f57da4e).
