@@ -20,17 +20,19 @@ XPICs, the lane strips at the west and east edges, `tx_formatter` spread along t
 The design is **not signed off**. Both levels were built from a clean checkout of ca4b042 to GDS and
 judged by complete `signoff run`s (`make signoff-fde_stream`, then the partition's views and
 `make signoff-jarrah_chip`, both with `RECORD=--record`); the own checks ran on the same databases. The
-partition ends SIGNOFF FAIL on one hold path of 7 ps; the chip's detailed routing now converges (no
-marker after 36 minutes), and its sign-off ends SIGNOFF FAIL on timing (the FIFO read side, the TX
-window and TX hold, SCAN_EN to SCAN_OUT), the RX port skew, and declarations since corrected
-(runs/jarrah_chip_signoff.rst). The fixes found there are committed and were not yet run through a
-whole chip sign-off when this was written.
+partition ends SIGNOFF FAIL on one hold path of 7 ps. The chip's detailed routing now converges, and its
+sign-off ended SIGNOFF FAIL on timing, RX port skew and declarations. A second chip run with those fixes
+(97c56d4, same partition) passes every check but slack (setup at the slow corner, -1.508 ns), clocks
+(lane B's port skew), electrical (one pin 8.5 fF over) and the open items (mutants, the bond-pad layer,
+the partition's level). The fixes that this second run called for are committed and have not been run
+(runs/jarrah_chip_signoff.rst).
 
 ## Targets and results
 
 Each figure names the commit of the tree that made it and its run. "Run 3" is the partition's run and
-"chip run" the chip's, both from a clean checkout of ca4b042 (runs/README.rst); a later commit named
-beside a figure ran a single check on the same chip layout. Figures from placement rest on ideal clocks
+"chip run" the chip's, both from a clean checkout of ca4b042; "chip run 2" is the chip built again with
+the fixes of 97c56d4 on the same partition (runs/README.rst). A later commit named beside a figure ran a
+single check on the layout named. Figures from placement rest on ideal clocks
 and placement parasitics and are estimates.
 
 | target | specification | measured | commit, run | state |
@@ -53,17 +55,18 @@ and placement parasitics and are estimates.
 | LMS deadline (U(n) end after block n) | 4,400 cycles | 4,064 cycles | RTL schedule | met |
 | four-state simulation from power-up | no unknown control after reset | 5,503 samples, no unknown control | c1ef025, `make xcheck` | met |
 | chip detailed routing | no marker | no marker after 6 passes and the antenna rounds | ca4b042, chip run | met |
-| chip setup slack, func, slow | at least 0 | -1.761 ns, 141 endpoints (FIFO read side) | ca4b042, chip run | open |
-| chip TX window, func, slow / fast | at least 0 | -0.901 ns / +0.267 ns | ca4b042, chip run, own lane table | open, fix committed (9af79a4) |
-| chip hold, func | at least 0 | -1.382 ns slow, -0.549 ns fast, 17 TX output registers | ca4b042, chip run | open, fix committed (9af79a4) |
-| chip SCAN_EN to SCAN_OUT, shift | at least 0 | -2.285 ns | ca4b042, chip run | open, fix committed (9af79a4) |
-| RX lanes: margins, spread, insertion | margins >= 0, spread 0.4 ns, insertion 2.5 ns | setup +2.35, hold +1.24, spread 0.016, insertion 2.28 ns (slow) | ca4b042, chip run, own lane table | met |
-| RX port registers against their mean arrival | 0.6 ns | 0.642 ns | ca4b042, chip run | open, fix committed (97c56d4) |
-| chip core clock insertion, skew across the die | 6.0 ns, 0.8 ns | 4.864 ns, 0.482 ns (slow); 2.112 ns, 0.232 ns (fast) | ca4b042, chip run, 1340b8f own check | met |
-| chip crossings, constrained, equiv, rtl, gatesim | pass | failed in the chip run on declarations and the bench's power-up reset; pass on the same layout after 4469e22 and 97c56d4 | ca4b042, chip run; `--only` runs | open until a whole run |
-| chip electrical, structure, parasitics, power, IR, LVS | pass | all pass | ca4b042, chip run | met |
+| chip setup slack, func, slow | at least 0 | -1.761 ns, 141 endpoints (FIFO read side); -1.508 ns, 334 endpoints (XPIC and FIFO paths) | ca4b042, chip run; 97c56d4, chip run 2 | open, in signoff/pending |
+| chip TX window, func, slow / fast | at least 0 | -0.901 ns / +0.267 ns; +0.131 ns / +0.568 ns | ca4b042, chip run; 97c56d4, chip run 2; own lane table | met in chip run 2 |
+| chip hold, func | at least 0 | -1.382 ns slow on 17 TX output registers; met | ca4b042, chip run; 97c56d4, chip run 2 | met in chip run 2 |
+| chip SCAN_EN to SCAN_OUT, shift | at least 0 | -2.285 ns; met | ca4b042, chip run; 97c56d4, chip run 2 | met in chip run 2 |
+| RX lanes: margins, spread, insertion | margins >= 0, spread 0.4 ns, insertion 2.5 ns | setup +2.35, hold +1.24, spread 0.016, insertion 2.28 ns (slow); lane B insertion 2.545 ns | ca4b042, chip run; 97c56d4, chip run 2; own lane table | met in chip run, lane B insertion open in chip run 2, fix committed (20e8264) |
+| RX port registers against their mean arrival | 0.6 ns | 0.642 ns both lanes; lane A met, lane B 0.689 ns | ca4b042, chip run; 97c56d4, chip run 2 | open, fix committed (20e8264) |
+| chip core clock insertion, skew across the die | 6.0 ns, 0.8 ns | 4.864 ns, 0.482 ns (slow); 2.112 ns, 0.232 ns (fast); 4.881 ns, 0.468 ns (slow) in chip run 2 | ca4b042, chip run, 1340b8f own check; 97c56d4, chip run 2 | met |
+| chip crossings, constrained, equiv, rtl, gatesim | pass | failed in the chip run on declarations and the bench's power-up reset; all pass in chip run 2 | ca4b042, chip run; 97c56d4, chip run 2 | met |
+| chip electrical, structure, parasitics, power, IR, LVS | pass | all pass; in chip run 2 one hold buffer drives 308.5 fF against 300 | ca4b042, chip run; 97c56d4, chip run 2 | electrical open in chip run 2 |
 | chip DRC (main rules, density), seal ring and fill | clean | no marker in the main rules and density; 1,021 markers where bond pads meet their I/O cells are the kit's own, inside black boxes, and not counted | ca4b042, chip run | met; extra rules not run |
 | chip signal ports on the bond pads' TopMetal2 | locked top_layer Metal5 | 56 pad nets | ca4b042, chip run | pending: the limit misstates the requirement |
+| chip flat timing, both corners and modes | no negative slack | shift hold -1.568 ns (slow), -0.619 ns (fast) from core_clk to ring_clk inside the partitions; setup as sign-off's | 97c56d4, chip run 2, own flat timing | open |
 | chip scan shift simulation | every chain flushes | 8 chains (846 and 3,590 long), no mismatch | ca4b042, 1340b8f `scan-shift` | met |
 | partition scan shift simulation | every chain flushes | 2 chains (140, 3,589), no mismatch | ca4b042 | met |
 | channel between partitions | at most 40 um | 37.80 um | ca4b042, own partition budget check | met |
@@ -77,18 +80,24 @@ products.
 
 ## Open items
 
-- Chip timing. The FIFO read side misses setup by up to 1.761 ns at the slow corner: about 20 gates from
-  the synchronized write pointer through the Gray decode and the reader's pop decision to the read
-  pointer, in small cells with long wires up the lane strip. The flow's estimate kept it above -0.7 ns, so
-  no repair took it up. It needs a register stage in the read side or the read logic kept together in
-  the strip. The TX window (-0.90 ns), TX hold (-1.38 ns) and SCAN_EN to SCAN_OUT (-2.29 ns) misses came
-  from leaving those paths out of the flow's repair, or from its two-corner view of the TX clock; the
-  fixes (9af79a4) have not been through a whole chip run.
-- The RX port registers lay up to 0.642 ns from their mean (limit 0.6); `clock_tree.tcl` now delays the
-  rising capture flops (97c56d4), not yet through a whole run.
-- Crossings, constrained, equivalence, RTL comparison and gate-level simulation failed in the chip run on
-  their declarations and on the bench's power-up reset. Each passes on the same layout with the committed
-  fixes, by `signoff run --only`; a whole run has not confirmed them together.
+- Chip setup at the slow corner. In the chip run the FIFO read side missed by up to 1.761 ns: about 20
+  gates from the synchronized write pointer through the Gray decode and the reader's pop decision to the
+  read pointer, in small cells with long wires up the lane strip, which the flow's estimate kept above
+  -0.7 ns. In chip run 2 the miss spread to 334 endpoints (worst -1.508 ns in the XPIC), because the flow's
+  repair at global routing spent itself on SCAN_OUT (-7.2 ns against the core period) and on the TX window
+  (-6.5 ns in its two-corner view). 152074b bounds SCAN_EN to SCAN_OUT by the tester's window and sizes
+  the TX output registers by script with the window left to sign-off; the FIFO read side needs a register
+  stage or its logic kept together in the strip. None of this has been run.
+- The project's flat timing finds shift-mode hold misses inside the partitions (-1.568 ns slow, -0.619 ns
+  fast, tap read registers on core_clk to the ring node's shift register on ring_clk). In test mode both
+  partition clock ports carry CORE_CLK, and the chip's ring tree reaches the ring_clk ports later than the
+  H reaches the core_clk ports, while the partition's own shift constraints take its ports as aligned. The
+  partition views cannot show this path, so sign-off's slack passes. The chip's ring tree must be balanced
+  to the H in test mode, or the partition must repair against the chip's difference.
+- RX port skew: lane B's rising capture flops lay 0.689 ns from the clock's mean arrival in chip run 2, and
+  its insertion reached 2.545 ns against 2.5, after being delayed to the falling capture flops.
+  `clock_tree.tcl` now aims them at the middle of the lane's registers (20e8264), not yet routed.
+- One hold buffer (`hold5737`) drives 308.5 fF against 300 in chip run 2.
 - The partition misses hold by 7 ps on one scan data input at the fast corner, where the flow's estimate
   read +0.080 ns. A hold repair on the extracted routed layout was tried and stopped on the router's
   reading of its own wires (runs/fde_stream_route.rst). The chip's `levels` check fails because of it.
