@@ -5,7 +5,8 @@ Runs
 Each row is one run that decided something. Figures at placement rest on ideal clocks and placement
 parasitics, so they are estimates; routed figures are sign-off's at the slow corner unless the row says
 otherwise. The records beside this file give the cause and fix of each. Partition run 3 and the chip
-run were built and judged from a clean checkout of ca4b042 by the targets that ``make signoff`` runs (the
+run were built and judged from a clean checkout of ca4b042, chip run 2 from one of 97c56d4 on the same
+partition, by the targets that ``make signoff`` runs (the
 partition's sign-off beside the chip's build). The clean run is one
 ``make signoff`` from a clean checkout of 003a5cf; its partition stages ran on that commit, and the
 chip-side fixes up to 52a5390 (scan trace through the output gate, scan data paths out of the flow's
@@ -152,6 +153,16 @@ checkout before the chip stages ran.
      - -1.761 (FIFO read side); TX window -0.901
      - -88.3
      - -1.382 (slow, TX output registers)
+     - 0
+     - 0 (main rules and density)
+     - die 4140 x 3700
+   * - chip run 2
+     - 97c56d4
+     - jarrah_chip
+     - GDS with seal ring and fill, ``signoff run --record``
+     - -1.508 (334 endpoints); TX window +0.131
+     - -135.5
+     - +0.044
      - 0
      - 0 (main rules and density)
      - die 4140 x 3700

@@ -32,7 +32,12 @@ rounds).
    * - electrical
      - pass
      - one hold buffer (``hold5737``) drives 308.5 fF against 300
-   * - RESULT_ROWS
+   * - lvs, drc
+     - pass
+     - pass (22 of 22; main rules and density, 62 minutes)
+   * - verdict
+     - 20 passed; failed gatesim, equiv, rtl, crossings, slack, clocks, constrained
+     - 24 passed; failed clocks, electrical; open mutants, routing, slack, levels
 
 Setup at the slow corner got worse (worst -1.508 ns at ``u_xpic_a/stage_q[8]`` to
 ``u_xpic_a/op_a_q_q[0][22]``, 334 endpoints, -135.5 ns in all, against 141 and -88.3). With the TX outputs

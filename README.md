@@ -14,18 +14,18 @@ with their pins facing the band, the tap RAM at the band's east end, the engine 
 
 ![jarrah_chip after routing](runs/jarrah_chip_routed.png)
 
-The routed chip (from a clean checkout of ca4b042): the four partitions around the center band with the
-XPICs, the lane strips at the west and east edges, `tx_formatter` spread along the north band.
+The routed chip (chip run 2, 97c56d4): the four partitions around the center band with the XPICs, the
+lane strips at the west and east edges, `tx_formatter` spread along the north band.
 
 The design is **not signed off**. Both levels were built from a clean checkout of ca4b042 to GDS and
 judged by complete `signoff run`s (`make signoff-fde_stream`, then the partition's views and
 `make signoff-jarrah_chip`, both with `RECORD=--record`); the own checks ran on the same databases. The
 partition ends SIGNOFF FAIL on one hold path of 7 ps. The chip's detailed routing now converges, and its
 sign-off ended SIGNOFF FAIL on timing, RX port skew and declarations. A second chip run with those fixes
-(97c56d4, same partition) passes every check but slack (setup at the slow corner, -1.508 ns), clocks
-(lane B's port skew), electrical (one pin 8.5 fF over) and the open items (mutants, the bond-pad layer,
-the partition's level). The fixes that this second run called for are committed and have not been run
-(runs/jarrah_chip_signoff.rst).
+(97c56d4, same partition) passes 24 checks, DRC and LVS among them, and ends SIGNOFF FAIL on clocks (lane
+B's port skew) and electrical (one pin 8.5 fF over), with slack (setup at the slow corner, -1.508 ns),
+mutants, the bond-pad layer and the partition's level open in `signoff/pending`. The fixes that this
+second run called for are committed and have not been run (runs/jarrah_chip_signoff.rst).
 
 ## Targets and results
 
@@ -64,13 +64,13 @@ and placement parasitics and are estimates.
 | chip core clock insertion, skew across the die | 6.0 ns, 0.8 ns | 4.864 ns, 0.482 ns (slow); 2.112 ns, 0.232 ns (fast); 4.881 ns, 0.468 ns (slow) in chip run 2 | ca4b042, chip run, 1340b8f own check; 97c56d4, chip run 2 | met |
 | chip crossings, constrained, equiv, rtl, gatesim | pass | failed in the chip run on declarations and the bench's power-up reset; all pass in chip run 2 | ca4b042, chip run; 97c56d4, chip run 2 | met |
 | chip electrical, structure, parasitics, power, IR, LVS | pass | all pass; in chip run 2 one hold buffer drives 308.5 fF against 300 | ca4b042, chip run; 97c56d4, chip run 2 | electrical open in chip run 2 |
-| chip DRC (main rules, density), seal ring and fill | clean | no marker in the main rules and density; 1,021 markers where bond pads meet their I/O cells are the kit's own, inside black boxes, and not counted | ca4b042, chip run | met; extra rules not run |
+| chip DRC (main rules, density), seal ring and fill | clean | no marker in the main rules and density in both chip runs; 1,021 markers where bond pads meet their I/O cells are the kit's own, inside black boxes, and not counted | ca4b042, chip run; 97c56d4, chip run 2 | met; extra rules not run |
 | chip signal ports on the bond pads' TopMetal2 | locked top_layer Metal5 | 56 pad nets | ca4b042, chip run | pending: the limit misstates the requirement |
 | chip flat timing, both corners and modes | no negative slack | shift hold -1.568 ns (slow), -0.619 ns (fast) from core_clk to ring_clk inside the partitions; setup as sign-off's | 97c56d4, chip run 2, own flat timing | open |
 | chip scan shift simulation | every chain flushes | 8 chains (846 and 3,590 long), no mismatch | ca4b042, 1340b8f `scan-shift` | met |
 | partition scan shift simulation | every chain flushes | 2 chains (140, 3,589), no mismatch | ca4b042 | met |
 | channel between partitions | at most 40 um | 37.80 um | ca4b042, own partition budget check | met |
-| IR split, partition and chip | 1.0% and 2.0%, 3% together | VDD 0.091% + 0.524% = 0.615%, VSS 0.117% + 0.400% = 0.517% | ca4b042, both runs, own IR split check | met |
+| IR split, partition and chip | 1.0% and 2.0%, 3% together | VDD 0.091% + 0.524% = 0.615%, VSS 0.117% + 0.400% = 0.517% (the same in chip run 2) | ca4b042, run 3 and chip run; 97c56d4, chip run 2; own IR split check | met |
 
 The partition came out at about twice the planned 18,000 cells. At one butterfly per cycle the engine
 needs twelve 13 x 11 products, about 950 cells each, and the bin multiplier and update unit add eight

@@ -48,6 +48,12 @@ mux, and the divider with its feedback inverter beside the TX clock mux. Placeme
 in the south band, so the divider's output crossed the die and the repair buffers on it are removed. The
 TX domain's reset synchronizer, which placement also leaves in the south, is moved beside the TX mux.
 
+After the trees are built, the rising capture flops of each lane get delay buffers ahead of their tap, as
+many as bring them to the middle of the lane's other registers. Sign-off holds every register at a port
+within 0.6 ns of its clock's mean arrival, and the rising group came 0.64 ns early without them. Brought
+all the way to the falling group (9 buffers), lane B's came 0.69 ns late and its insertion reached
+2.545 ns, so the target is the lane's registers and not the falling capture flops.
+
 ## Running the step
 
 Add these lines to the clock tree settings of the chip's `config.mk`:
