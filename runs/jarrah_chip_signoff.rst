@@ -192,3 +192,18 @@ them M2.b, in the north band around ``tx_formatter`` and at the lane A strip), a
 ring or the fill, whose density rules passed. Its 1,021 markers where a bond pad meets its I/O cell are
 the kit's own and were not counted. The check ``levels`` failed because the partition's own run says FAIL,
 and ``record`` because the chip has no row in ``runs/signoff.csv`` yet (this run was not a recorded one).
+
+Trial at e3586c2 through global routing
+---------------------------------------
+
+The flow of e3586c2 (152074b and 20e8264 in) ran in a scratch folder through the clock tree and global
+routing on the same partition views, with no sign-off. The scan script sized the 17 TX output registers,
+the lanes got 6 and 7 delay buffers on their rising capture flops, and the repair at global routing
+resized 531 cells and added 82 buffers (197 and 5 in chip run 2), ending at a total of -9.1 ns. Its worst
+endpoint was still SCAN_OUT[5] at -6.93 ns::
+
+       final |       0 |     531 |       82 |      0 |    77 |    +0.0% |   -6.929 |       -9.1 |     -124.7 |    852 | SCAN_OUT[5]
+
+so the 11.5 ns bound from SCAN_EN did not take the scan outputs out of the flow's view as intended; the path
+from the partitions' scan outputs through the same gates is still timed at the core period. That bound
+must cover those paths too before the next routed run.
