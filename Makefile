@@ -119,11 +119,12 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 	@grep -E '^(Error|ERROR|\[ERROR)|^ +final \|' $(BUILD)/$(1)/cts.log || true
 	@test -s $(call results,$(1))/4_cts.odb
 	@modes=$$$$(sed -n 's/^export HOLD_MODES = //p' flow/$(1)/config.mk); \
+	margin=$$$$(sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/$(1)/config.mk); \
 	for mode in $$$${modes:-shift}; do \
 		for corner in fast slow; do \
 			echo "shift_hold: constraints of mode $$$$mode" >> $(BUILD)/$(1)/cts.log; \
 			STAGE_DB=$(call results,$(1))/4_cts.odb TIMING_CORNER=$$$$corner SHIFT_SDC=$(FLOW_ROOT)/constraints/$(1).$$$$mode.sdc \
-				PARTITION_VIEWS=$(BUILD)/$(PARTITION)/views \
+				PARTITION_VIEWS=$(BUILD)/$(PARTITION)/views HOLD_SLACK_MARGIN=$$$${margin:-0.08} \
 				openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_ROOT)/flow/lib/shift_hold.tcl \
 				>> $(BUILD)/$(1)/cts.log 2>&1 || { tail -20 $(BUILD)/$(1)/cts.log; exit 1; }; \
 		done; \

@@ -32,3 +32,11 @@ set_false_path -to [get_ports {TXDATA[*] TXVALID}]
 # on it. The bound counts from the 2.0 ns input delay above.
 set_max_delay 11.5 -from [get_ports SCAN_EN] -to [get_ports {SCAN_OUT[*]}]
 
+
+# Bound the scan chains' paths to the scan outputs by the same window
+# SCAN_OUT carries data only in mode shift, where the tester strobes it 10 ns before the next edge of the
+# 40 ns clock, which leaves 30 ns from the launching edge. With SCAN_EN free, the flow timed the paths from
+# the chains' last registers and the partitions' scan outputs against the core period and read -6.9 ns on
+# SCAN_OUT[5] at global routing after 152074b. The bound keeps 1 ns of that window in hand; the bound from
+# SCAN_EN above names its start point and so takes precedence on its own paths. Mode shift judges both.
+set_max_delay 29.0 -from [get_clocks core_clk] -to [get_ports {SCAN_OUT[*]}]

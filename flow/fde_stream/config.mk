@@ -32,9 +32,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 7272
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# Core of 1,500 x 1,380 um for 52% of the placed design, as the specification derives it.
-export DIE_AREA = 0 0 1509.6 1387.26
-export CORE_AREA = 4.8 3.78 1504.8 1383.48
+# Core of 1,500 x 1,459 um (386 rows) for 52% of the routed design, as the specification derives it. The
+# first outline of 365 rows, sized from the placed design, measured 54.4% after routing.
+export DIE_AREA = 0 0 1509.6 1466.64
+export CORE_AREA = 4.8 3.78 1504.8 1462.86
 export MAKE_TRACKS = $(FLOW_ROOT)/flow/lib/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_ROOT)/flow/lib/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -66,7 +67,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 0.08
+# The flow's estimate read +0.080 ns on a scan data input that sign-off then found at -0.007 ns at the fast
+# corner (run 3), so the hold margin covers that difference with room.
+export HOLD_SLACK_MARGIN = 0.15
 
 # Routing
 # The stock global and detailed routing, with the layer adjustments of FASTROUTE_TCL.

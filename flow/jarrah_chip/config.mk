@@ -31,8 +31,8 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 # Floorplan
 # The chip flow notes derive the die: pad ring 320 um deep, the core ring in a 35 um gap, two partitions across
 # with 80 um lane strips and a 250 um centre band, two partitions up with a 40 um channel and 87 um bands.
-export DIE_AREA = 0 0 4140 3700
-export CORE_AREA = 355 355 3785 3345
+export DIE_AREA = 0 0 4140 3858.76
+export CORE_AREA = 355 355 3785 3503.76
 export FOOTPRINT_TCL = $(CHIP_FLOW)/pad.tcl
 export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO = 5 5
@@ -53,9 +53,10 @@ export CHIP_SOUTH_UNITS = u_clock_ctrl u_chip_config
 # Placement
 export DONT_BUFFER_PORTS = 1
 export PARTITION_DB = $(FLOW_ROOT)/build/fde_stream/placed.odb
-# Sign-off extracts with 12% more capacitance than the flow's nominal rules.
+# Sign-off extracts with 12% more capacitance than the flow's nominal rules. A hold buffer on a long net that
+# the flow kept inside a capacitance margin of 20% drove 308.5 fF against 300 in chip run 2, so it is 30%.
 export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+export CAP_MARGIN = 30
 export SETUP_SLACK_MARGIN = 0.25
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0

@@ -39,7 +39,12 @@ puts "shift_hold: $corner corner, hold [format %.3f [sta::time_sta_ui [sta::wors
 
 # Repair hold and legalize the new cells
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad* sg13g2_antenna*}
-repair_timing -hold -hold_margin 0.08
+# The margin is the block's HOLD_SLACK_MARGIN, as in the flow's own hold repair.
+set hold_margin 0.08
+if {[info exists ::env(HOLD_SLACK_MARGIN)]} {
+  set hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect
