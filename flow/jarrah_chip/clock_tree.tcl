@@ -630,6 +630,67 @@ if {!$balanced} {
   utl::warn FLW 20 "Chip and partition clock arrivals still apart after 8 rounds of delay buffers."
 }
 
+# Feed the ring clock mux's test input from the trunk, so that the partitions' ring ports meet their core ports
+# In mode shift the ring clock mux passes core_clk, and a partition was judged with both of its clock ports at one
+# arrival. Behind the south band's tap the ring ports came about 3.3 ns after the core ports, and the flat timing
+# of chip run 2 found shift-mode hold at -1.568 ns from core to ring registers inside the partitions, which their
+# views hide. The test input therefore moves to the latest trunk net that leaves room for the mux, the ring trunk
+# and the ring H, and whole delay buffers ahead of it make up the rest. The ring clock's delay from the mux's ring
+# input to the ports stands in for the test input's, since both inputs pass the same mux. The chip's own segment
+# then runs early against the chip's registers in mode shift, and the shift-mode hold repair after the tree
+# covers its paths into the core domain; mode func is unchanged.
+set ring_pad_net [pad_net [pad_of RING_CLK]]
+set ring_test_pin ""
+set ring_func_pin ""
+foreach name {A0 A1} {
+  set iterm [$ring_mux findITerm $name]
+  if {[$iterm getNet] eq $ring_pad_net} {
+    set ring_func_pin $iterm
+  } else {
+    set ring_test_pin $iterm
+  }
+}
+if {$ring_test_pin eq "" || $ring_func_pin eq ""} {
+  error "clock_tree: the ring clock mux [$ring_mux getName] has no test input beside RING_CLK"
+}
+estimate_parasitics -placement
+lassign [arrival_span $core_ports] low high
+set core_port_middle [expr {0.5 * ($low + $high)}]
+lassign [arrival_span [list $ring_func_pin]] ring_input
+lassign [arrival_span $ring_ports] low high
+set ring_port_delay [expr {0.5 * ($low + $high) - $ring_input}]
+set ring_source_target [expr {$core_port_middle - $ring_port_delay}]
+set ring_source ""
+set ring_source_arrival -1e9
+foreach net [concat [list $core_net] $::clock_hand_nets] {
+  set driver [driver_of $net]
+  if {$net ne $core_net && ![string match clock_trunk_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [arrival_span [list $driver]] arrival
+  if {$arrival <= $ring_source_target && $arrival > $ring_source_arrival} {
+    set ring_source $net
+    set ring_source_arrival $arrival
+  }
+}
+if {$ring_source eq ""} {
+  error "clock_tree: no trunk net reaches the ring ports by the core ports' arrival ([format %.3f $ring_source_target] ns at the mux)"
+}
+move_pins [list $ring_test_pin] $ring_source
+estimate_parasitics -placement
+lassign [arrival_span [list $ring_test_pin]] ring_source_arrival
+set count [expr {int(floor(($ring_source_target - $ring_source_arrival) / $delay_step + 0.5))}]
+lassign [pin_xy $ring_test_pin] test_x test_y
+for {set index 0} {$index < $count} {incr index} {
+  insert_buffer -buffer_cell $::clock_delay_cell -load_pins [get_pins [pin_name $ring_test_pin]] -location [list $test_x $test_y] \
+    -buffer_name clock_ring_test_delay -net_name clock_ring_test_delay_net
+}
+estimate_parasitics -placement
+lassign [arrival_span [list $ring_test_pin]] ring_test_arrival
+puts "clock_tree: ring clock test input on [$ring_source getName] ([format %.3f $ring_source_arrival] ns) with $count delay buffers:\
+  [format %.3f $ring_test_arrival] ns at the mux, ring ports about [format %.3f [expr {$ring_test_arrival + $ring_port_delay}]] ns\
+  against core ports at [format %.3f $core_port_middle] ns"
+
 # Delay the rising capture flops of each lane to the lane's other registers
 # The falling capture flops see the odd-beat inverter and mux ahead of their tree, and sign-off found the rising
 # ones 0.64 ns below the mean arrival of the lane's registers, against 0.6. Delayed all the way to the falling

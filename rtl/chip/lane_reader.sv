@@ -21,11 +21,21 @@ module lane_reader (
   localparam logic [3:0] POP_GAP = 4'd10;
 
   logic [3:0] gap_q;
-  logic       ready;
+  logic       ready_q;
 
   // Pop both FIFOs together, at most once in ten cycles
-  assign ready     = (h_level > fifo_ae) & (v_level > fifo_ae);
-  assign fifo_read = ready & (gap_q == '0) & ~hold;
+  // The comparison of both levels is registered, so the decision uses the levels of the cycle before. A pop
+  // lowers a level only in the cycle after it, and the next pop comes 10 cycles later, so no FIFO is read
+  // below its threshold; a write is seen one cycle later.
+  assign fifo_read = ready_q & (gap_q == '0) & ~hold;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= (h_level > fifo_ae) & (v_level > fifo_ae);
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -18,8 +18,16 @@ and north up the band's axis to the point between the four partition clock ports
   the two halves of the center band along the band. Each line ends in a tap buffer at the center of
   its registers, and `clock_tree_synthesis -clk_nets` builds a local tree below every tap.
 
-The test inputs of the lane, ring and TX clock muxes hang on the net ahead of the tap of their area,
-since core_clk reaches them only in scan shift.
+The test inputs of the lane and TX clock muxes hang on the net ahead of the tap of their area, since
+core_clk reaches them only in scan shift. The ring clock mux's test input hangs on the trunk instead: a
+partition was judged with its ring and core clock ports at one arrival, and behind the south band's tap its
+ring ports came about 3.3 ns after its core ports in mode shift, which the flat timing of chip run 2 showed
+as -1.568 ns of hold from core to ring registers inside the partitions. `clock_tree.tcl` measures the ring
+clock's delay from the mux to the ring ports and takes the latest trunk net that brings the ring ports to
+the core ports' arrival, with whole delay buffers for the rest. On the placed chip of e3586c2 that was the
+second trunk net, 0.09 ns late and no buffer. The chip's own ring segment then runs about 3.4 ns early
+against the chip's registers in mode shift; the shift-mode hold repair after the tree put 206 buffers on
+its 69 endpoints into the core domain at the fast corner in that trial. Mode func is unchanged.
 
 The partitions' registers lie the partition's own tree behind their ports. `clock_tree.tcl` reads that
 insertion from the partition's slow Liberty view (the min and max clock tree paths of its `core_clk`
