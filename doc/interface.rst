@@ -287,7 +287,7 @@ When settings take effect
                                   read sides, the lane reader and the XPIC, one cycle later for
                                   both partitions, and at once for the lane's rxclk domain, which
                                   leaves reset 2 RXCLK edges after the bit is cleared
-   ``fifo_ae``                    at the reader's pop decision in the next cycle
+   ``fifo_ae``                    at the reader's pop decision two cycles later
    ``fifo_af``                    2 RXCLK edges after the configuration is taken. It crosses
                                   as a quasi-static value, so change it only while the lane is
                                   idle

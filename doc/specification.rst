@@ -467,9 +467,10 @@ threshold of 6 therefore flags a backlog well before a symbol is lost.
 Lane reader
 ~~~~~~~~~~~
 
-The lane reader pops both FIFOs of its lane in the same cycle when both read-side levels are above
-``fifo_ae`` and at least 10 core cycles have passed since its previous pop, counted from the pop
-cycle. It presents the two samples with ``smp_valid`` from a register to both partitions of the
+The lane reader pops both FIFOs of its lane in the same cycle when both read-side levels were above
+``fifo_ae`` in the cycle before and at least 10 core cycles have passed since its previous pop, counted
+from the pop cycle. The comparison is registered, so a write is seen one cycle later; a pop lowers the
+level before the next pop can come, so no FIFO is read below its threshold. It presents the two samples with ``smp_valid`` from a register to both partitions of the
 carrier. While the core domain, its carrier's ``srst`` or its carrier reset is active, it pops
 nothing.
 
@@ -805,15 +806,15 @@ the band. A plain channel between partitions is at most 40 um wide.
    ==============================================================  ===============  ===============
    item                                                            across (um)      up (um)
    ==============================================================  ===============  ===============
-   partition die, two                                              2 x 1,509.6      2 x 1,387.3
+   partition die, two                                              2 x 1,509.6      2 x 1,466.6
    lane strips, two                                                2 x 80
    center band (XPICs, about 132,000 um2 each)                     250
    channel between partitions                                                       40
    south band and north band                                                        83 + 90
-   chip core                                                       3,429            2,988
+   chip core                                                       3,429            3,149
    seal ring offset, bond pad and pad cell (70 + 70 + 180), twice  640              640
    core ring gap, twice                                            70               70
-   die                                                             about 4,140      about 3,700
+   die                                                             4,140            3,858.8
    ==============================================================  ===============  ===============
 
 .. note::
@@ -870,11 +871,16 @@ resized from the measured figures.
    SRAMs (4 x 96,267 + 70,850)                                  455,916
    placed design                                                1,077,500
    core for 52%                                                 2,072,116
-   core chosen, 1,500.00 x 1,379.70 um                          2,069,550
+   first core, 1,500.00 x 1,379.70 um (365 rows)                2,069,550
+   routed design of the first core (partition run 3)            1,125,008
+   core for 52% of the routed design                            2,163,477
+   core chosen, 1,500.00 x 1,459.08 um (386 rows)               2,188,620
    ===========================================================  ===========
 
 Two banks side by side take 1,406 um, so they set the width of 1,500 um, and the height follows.
-The partition's die is 1,509.60 by 1,387.26 um. About 750 hold cells sit on the SRAM inputs,
+The first core measured 54.4% once routed: its clock tree came to 51,000 um2 of ``sg13g2_buf_16``
+against the 6,000 planned, and trees of smaller buffers saved only about 1.3 points. The core therefore
+grew by 21 rows to the routed design's size, and the partition's die is 1,509.60 by 1,466.64 um. About 750 hold cells sit on the SRAM inputs,
 because the macros need about 1.0 ns of input hold at the slow corner and a register beside the
 macro gives about 0.33 ns.
 
@@ -1054,10 +1060,11 @@ The RTL is frozen as of the first full pass to GDS (commit 55eeaf3, the RTL that
 ``make signoff`` built). A later change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, given in its commit.
 
-The partition's outline is held as a goal of its own. Its die is 1,509.60 by 1,387.26 um
-(2,094,208 um2) and its core 1,500.00 by 1,379.70 um (2,069,550 um2), which gives 52% utilization for the
-placed design of the size table above. The first routed partition measured 54.4%, because its clock tree
-is built of large buffers, so the tree is to shrink to the outline and not the outline to grow.
+The partition's outline is held as a goal of its own. Its die is 1,509.60 by 1,466.64 um
+(2,214,049 um2) and its core 1,500.00 by 1,459.08 um (2,188,620 um2). The first outline of 365 rows gave 52%
+for the placed design of the size table above, but the first routed partition measured 54.4%, and a tree
+of smaller buffers came only to 53.0%; the outline grew by 21 rows in 0ed297f, and the chip's core by
+the same two heights.
 
 Changes after the freeze:
 
@@ -1073,3 +1080,9 @@ Changes after the freeze:
      - The four-state simulation from power-up found the 16 bank enables and masks of each partition
        unknown after reset, and the chip's gate-level bench tripped its bank port assertion from an
        all-ones start. The logic is unchanged for known registers.
+   * - 29ea09f
+     - ``lane_reader`` registers its comparison of both FIFO levels with ``fifo_ae``; the pop decision
+       uses the levels of the cycle before.
+     - Sign-off found the FIFO read side 1.31 ns (chip run 2) and 1.76 ns (chip run) short at the slow
+       corner, about 20 gates from the write pointer's synchronizer through the pop decision into the
+       read pointer. Pops stay 10 cycles apart, so no FIFO is read below its threshold.

@@ -156,3 +156,49 @@ attempt was stopped and its script was not kept. The miss stays listed in signof
 Passed: lock, design, size, placement, equiv, crossings, antenna, bench, grid, parasitics, corners,
 coverage, clocks, constrained, exceptions, sdc, macros, routing, lvs, gatesim, rtl, drc (main rules),
 mutants, power and ir.
+
+Run 4: outline for the routed design, hold margin
+-------------------------------------------------
+
+Run 3 left two misses: 54.4% utilization against 52%, and one scan data input 7 ps short of hold at the fast
+corner, where the flow's own estimate had read +0.080 ns. Two changes (0ed297f):
+
+- The core grew from 365 to 386 rows (1,500.00 x 1,459.08 um, die 1,509.60 x 1,466.64 um), sized from run 3's
+  routed design of 1,125,008 um2 of cells and SRAMs rather than from the placed one. A tree of smaller buffers
+  had come only to 53.0% (section above).
+- The hold margin is 0.15 ns in the flow and in the shift-mode hold repair after the tree, which now takes
+  each block's ``HOLD_SLACK_MARGIN`` instead of a fixed 0.08 ns. The repair after the tree inserted 1,595 hold
+  buffers (+2.4% of cell area); the one-corner shift-mode rounds found +0.149 ns (fast) and +0.224 ns (slow)
+  and added one more cell.
+
+Synthesis was reused; the partition was built from the floorplan to GDS from a clean checkout of 29ea09f
+(the partition's inputs are those of 0ed297f) and judged by ``make signoff-fde_stream RECORD=--record``.
+Detailed routing ended with no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 3 (ca4b042)
+     - run 4 (29ea09f)
+   * - setup slack, slow
+     - +0.295 ns
+     - +0.280 ns
+   * - hold slack, fast
+     - -0.0068 ns, one endpoint
+     - +0.039 ns
+   * - utilization (own partition budget check)
+     - 54.36% of 2,069,550 um2
+     - 51.65% of 2,188,620 um2
+   * - cell area (standard cells)
+     - 669,016 um2
+     - 674,610 um2
+   * - power, workload
+     - 28.05 mW
+     - 39.71 mW
+
+Every check passed except slack, which failed only on its two pending rows for the hold miss, since nothing
+failed under them any more; the rows were removed and the sign-off was run again on the same layout
+(result below). The rise in power from run 3 was not analysed: run 3 was judged with the bench before
+eec012c, whose workload loaded a distinct tap into every bin, and run 4 with the present one; the 1,595 hold
+buffers add switching as well. The figure is the tool's estimate from the workload's activity.

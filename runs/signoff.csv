@@ -1,18 +1,18 @@
 name,figure,value
 fde_stream,bench_block_cycles,2112
-fde_stream,cell_area_um2,669016
-fde_stream,core_area_um2,2.06955e+06
-fde_stream,die_area_um2,2.09421e+06
+fde_stream,cell_area_um2,674610
+fde_stream,core_area_um2,2.18862e+06
+fde_stream,die_area_um2,2.21404e+06
 fde_stream,excepted_endpoints,260
 fde_stream,exceptions,11
-fde_stream,hold_slack_ns,-0.006775
+fde_stream,hold_slack_ns,0.03946
 fde_stream,max_delays_ns,7.272
 fde_stream,period_ns,7.272
-fde_stream,power_mw,28.0476
-fde_stream,setup_slack_ns,0.294686
+fde_stream,power_mw,39.7083
+fde_stream,setup_slack_ns,0.279605
 fde_stream,synth_cells,37708
 fde_stream,timed_endpoints,20600
-fde_stream,wire_length_um,1.75692e+06
+fde_stream,wire_length_um,1.79255e+06
 jarrah_chip,bench_block_cycles,2112
 jarrah_chip,cell_area_um2,481850
 jarrah_chip,core_area_um2,1.02415e+07
