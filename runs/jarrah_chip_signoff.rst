@@ -207,3 +207,73 @@ endpoint was still SCAN_OUT[5] at -6.93 ns::
 so the 11.5 ns bound from SCAN_EN did not take the scan outputs out of the flow's view as intended; the path
 from the partitions' scan outputs through the same gates is still timed at the core period. That bound
 must cover those paths too before the next routed run.
+
+Chip run 3: FIFO read register, ring test clock, taller die
+-----------------------------------------------------------
+
+Built from a clean checkout of 29ea09f on the views of partition run 4 (written one corner a session from
+its routed database), from synthesis to GDS with seal ring and fill, and judged by
+``make signoff-jarrah_chip RECORD=--record``. The changes since chip run 2:
+
+- 152074b and 0ed297f: the flow times the TX outputs no more (the scan script sizes their registers), and
+  bounds SCAN_EN to SCAN_OUT by 11.5 ns and the chains' paths to SCAN_OUT by 29 ns, the tester's window;
+  the capacitance margin is 30%.
+- 20e8264: the lanes' rising capture flops are delayed to the middle of the lane's registers (6 and 7
+  buffers).
+- 0ed297f: the die is 4,140 x 3,858.76 um for the partition's 386-row outline.
+- 29ea09f: the lane reader registers its level comparison, and the ring clock mux's test input hangs on
+  the second trunk net, which brought the partitions' ring ports to 2.885 ns against their core ports'
+  2.778 ns at the slow corner in the tree step. The shift-mode hold repair after the tree then found
+  -1.073 ns at the fast corner and repaired to +0.082 ns; mode func found -0.767 ns and repaired to
+  +0.102 ns.
+
+The repair at global routing resized 519 cells and added 64 buffers; it still read SCAN_OUT[4] at -2.68 ns
+in its own view, and ended at a total of -9.9 ns. Detailed routing converged to no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - chip run 3
+     - cause, and what follows
+   * - slack
+     - setup at the slow corner -0.510 ns, 62 of 5,853 endpoints, -10.71 ns in all, every one in the
+       XPICs; TX window -0.139 ns on 4 of 18 outputs at the slow corner; hold, SCAN_EN to SCAN_OUT and
+       the RX windows pass
+     - The worst path runs from ``u_xpic_a/stage_q[8]`` through a decode of the stage count and then a
+       tree of ten fanout and repair buffers, seven of them ``sg13g2_buf_1``, into ``op_a_q_q`` (6.4 ns of
+       data, 4.9 ns of it in buffers); the select needs a register copy per operand group, or a better tree.
+       The TX window was met at +0.131 ns in chip run 2 and was not looked at again after the die grew.
+   * - clocks
+     - port skew in mode shift: the chip segment's ``shadow_q`` registers at RING_DIN and RING_UPDATE at
+       1.638 ns against a mean of 4.3 (2.662 ns, limit 1.2) at the slow corner, 1.657 ns at the typical
+       one; lane B's port skew now passes
+     - The ring clock's new test input serves the partitions' ring ports, and the chip's own segment on the
+       same mux comes early. It needs a delay of its own in test mode only.
+   * - electrical
+     - ``load_slew6035`` drives 14 pins against 8 at every corner; capacitance passes
+     - A slew repair buffer that no later step split.
+   * - routing
+     - the 56 pad nets on TopMetal2
+     - Listed in ``signoff/pending`` as a limit that misstates the requirement.
+   * - mutants
+     - 25 of 30 and 13 of 20, the same survivors
+     - runs/mutants.rst.
+
+Passed: lock, design, size, structure, crossings, placement, equiv, antenna, bench, parasitics, corners,
+coverage, grid, macros, constrained, exceptions, sdc, gatesim, power, ir, rtl, lvs (23 items) and drc
+(main rules and density, 76 minutes; 1,021 markers where a bond pad meets its I/O cell are the kit's own and
+not counted). ``levels`` failed with "no run of its own has judged this GDS": the partition's second
+sign-off (after its stale pending rows were removed) emptied and rewrote its folder while this run was
+going. The partition's report then says PASS on a GDS of the same hash as the chip's view (412dda73...),
+and ``signoff run signoff/jarrah_chip.toml --only levels`` passes its item; the pending row for levels was
+removed.
+
+The project's own checks on this layout with sign-off's extracted parasitics: flat timing FAIL only on
+the same setup miss (-0.510 ns); its shift-mode hold is +0.109 ns at the slow and +0.047 ns at the fast
+corner, where chip run 2 read -1.568 and -0.619 ns. Lane table FAIL on the TX window at the slow corner
+(-0.139 ns); both RX lanes pass with insertions of 2.063 and 2.149 ns. Partition budget PASS (51.65%,
+channels 37.80 um). Clock tree PASS: insertion 4.794 ns and skew 0.428 ns at the slow corner, 2.079
+and 0.250 ns at the fast one; inside each partition the skew is 0.422 ns against the plan's share of 0.35
+ns, which the check reports without judging. IR split PASS (VDD 0.300%, VSS 0.232% together). The
+scan shift simulations were not run on this layout.

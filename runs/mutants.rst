@@ -9,6 +9,11 @@ assertions. The RTL of c1ef025 rewrote three expressions (``bank_next`` in the b
 survivors are the same mutants at the same places as in the last record. Another 8 were set aside by rule
 and redrawn.
 
+The run on the RTL of 29ea09f (``--only lock,design,bench,mutants``, after the lane reader's registered
+level comparison) drew the same 50 mutants and gave the same verdicts, 25 of 30 and 13 of 20, with the same
+survivors; some caught mutants are now named with another run. Mutant 19 (a lane reader output bit stuck
+at 0) only moved down the file; the new comparison register was not drawn.
+
 Scores
 ------
 

@@ -9,68 +9,75 @@ and configuration ring.
 
 ![fde_stream after routing](runs/fde_stream_routed.png)
 
-The routed partition (run 3, from a clean checkout of ca4b042): banks along the north and south edges
+The routed partition (run 4, from a clean checkout of 29ea09f): banks along the north and south edges
 with their pins facing the band, the tap RAM at the band's east end, the engine in dark green.
 
 ![jarrah_chip after routing](runs/jarrah_chip_routed.png)
 
-The routed chip (chip run 2, 97c56d4): the four partitions around the center band with the XPICs, the
+The routed chip (chip run 3, 29ea09f): the four partitions around the center band with the XPICs, the
 lane strips at the west and east edges, `tx_formatter` spread along the north band.
 
-The design is **not signed off**. Both levels were built from a clean checkout of ca4b042 to GDS and
-judged by complete `signoff run`s (`make signoff-fde_stream`, then the partition's views and
-`make signoff-jarrah_chip`, both with `RECORD=--record`); the own checks ran on the same databases. The
-partition ends SIGNOFF FAIL on one hold path of 7 ps. The chip's detailed routing now converges, and its
-sign-off ended SIGNOFF FAIL on timing, RX port skew and declarations. A second chip run with those fixes
-(97c56d4, same partition) passes 24 checks, DRC and LVS among them, and ends SIGNOFF FAIL on clocks (lane
-B's port skew) and electrical (one pin 8.5 fF over), with slack (setup at the slow corner, -1.508 ns),
-mutants, the bond-pad layer and the partition's level open in `signoff/pending`. The fixes that this
-second run called for are committed and have not been run (runs/jarrah_chip_signoff.rst).
+**The partition `fde_stream` is signed off; the chip is not.** Both levels were built from a clean checkout
+of 29ea09f to GDS and judged by complete `signoff run`s (`make signoff-fde_stream`, then the partition's
+views and `make signoff-jarrah_chip`, both with `RECORD=--record`). Partition run 4, on a core grown to
+386 rows and with a hold margin of 0.15 ns, ends **SIGNOFF PASS** (28 checks). Chip run 3 on its views
+ends SIGNOFF FAIL on slack (setup -0.510 ns on 62 XPIC endpoints; the TX window -0.139 ns), clocks (the
+chip's ring segment 2.66 ns from the core clock's mean in mode shift, a side effect of the ring clock's
+new test input) and electrical (one buffer with fanout 14 against 8), with mutants, the bond-pad layer
+and the levels item open in `signoff/pending`. DRC (main rules and density), LVS, IR, power, crossings,
+equivalence and the gate-level bench pass. `levels` passes on its own (`--only levels`) now that the
+partition's run says PASS on the same GDS; the full run read the partition's folder while that run was
+being repeated (runs/jarrah_chip_signoff.rst).
 
 ## Targets and results
 
-Each figure names the commit of the tree that made it and its run. "Run 3" is the partition's run and
-"chip run" the chip's, both from a clean checkout of ca4b042; "chip run 2" is the chip built again with
-the fixes of 97c56d4 on the same partition (runs/README.rst). A later commit named beside a figure ran a
-single check on the layout named. Figures from placement rest on ideal clocks
-and placement parasitics and are estimates.
+Each figure names the commit of the tree that made it and its run. "Run 4" is the partition's run and
+"chip run 3" the chip's on run 4's views, both from a clean checkout of 29ea09f; earlier runs (partition
+run 3 and chip runs 1 and 2, ca4b042 and 97c56d4) are in runs/README.rst. A later commit named beside a
+figure ran a single check on the layout named. Figures from placement rest on ideal clocks and placement
+parasitics and are estimates.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| block period per stream (bench_block_cycles) | at most 2,112 cycles | 2,112 | ca4b042, run 3 | met |
-| bench runs on RTL, chip and partition configurations | all pass, twelve runs under 40 s | 18 of 18 items at the chip, 16 of 16 at the partition; 24 s for the twelve runs | eec012c, `--only lock,design,bench` | met |
-| line and branch coverage | at least 90% | 1,296 of 1,306 lines, 504 of 510 branches | eec012c, `--only coverage` | met |
-| mutants caught, chip bench (all, control) | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | eec012c, `--only mutants`, runs/mutants.rst | open, in signoff/pending |
-| mutants caught, partition | bars of the run | passed | ca4b042, run 3 | met |
-| partition setup slack, slow | at least 0 | +0.295 ns | ca4b042, run 3 | met |
-| partition hold slack, fast, func and shift | at least 0 | -0.0068 ns on one scan data input | ca4b042, run 3 | open, in signoff/pending |
-| partition core clock insertion, skew inside | 2.2 ns planned, 0.35 ns share | 1.69 to 2.28 ns from its port (slow view); skew 0.446 ns (own clock tree check, slow) | ca4b042, run 3 views; chip run, 1340b8f check | latency 0.08 ns over the plan, skew share open |
-| partition utilization | 52% | 54.36% | ca4b042, own partition budget check | open, in signoff/pending |
-| partition IR drop, DRC (main rules), LVS, antennas, routing | clean, IR within 1.0% | all pass | ca4b042, run 3 | met; extra DRC rules not run |
-| partition structure, electrical | clean | pass | ca4b042, run 3 | met |
-| partition power (workload) | reported | 28.05 mW | ca4b042, run 3 | estimate, no glitches |
-| partition cells at first synthesis | 18,000 planned | 37,708 | ca4b042, run 3 | planned size corrected |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 29ea09f, run 4 | met |
+| block period per stream (bench_block_cycles) | at most 2,112 cycles | 2,112 | 29ea09f, run 4 and chip run 3 | met |
+| bench runs on RTL, chip and partition configurations | all pass, twelve runs under 40 s | 18 of 18 items at the chip, 16 of 16 at the partition | 29ea09f, chip run 3 and run 4 | met |
+| line and branch coverage | at least 90% | pass at both levels | 29ea09f, run 4 and chip run 3 | met |
+| mutants caught, chip bench (all, control) | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | 29ea09f, chip run 3; runs/mutants.rst | open, in signoff/pending |
+| mutants caught, partition | bars of the run | pass | 29ea09f, run 4 | met |
+| partition setup slack, slow | at least 0 | +0.280 ns | 29ea09f, run 4 | met |
+| partition hold slack, fast, func and shift | at least 0 | +0.039 ns (-0.0068 ns in run 3) | 29ea09f, run 4 | met |
+| partition core clock insertion | 2.2 ns planned | 1.58 to 2.07 ns from its port (slow view) | 29ea09f, run 4 views | met |
+| partition utilization | 52% | 51.65% of 1,500 x 1,459 um (54.36% of the 365-row core in run 3) | 29ea09f, own partition budget check | met |
+| partition IR drop, DRC (main rules), LVS, antennas, routing | clean, IR within 1.0% | all pass | 29ea09f, run 4 | met; extra DRC rules not run |
+| partition structure, electrical | clean | pass | 29ea09f, run 4 | met |
+| partition power (workload) | reported | 39.71 mW | 29ea09f, run 4 | estimate, no glitches; not compared with run 3's 28.05 mW on the earlier bench |
+| partition cells at first synthesis | 18,000 planned | 37,708 | 29ea09f, run 4 | planned size corrected |
 | chip's own cells | 12,000 planned | 18,481 with 80 pads (trial synthesis) | 855235b | planned size corrected |
 | F+M+I+C of a frame | within 990 cycles | 902 cycles | RTL schedule | met |
 | LMS deadline (U(n) end after block n) | 4,400 cycles | 4,064 cycles | RTL schedule | met |
 | four-state simulation from power-up | no unknown control after reset | 5,503 samples, no unknown control | c1ef025, `make xcheck` | met |
-| chip detailed routing | no marker | no marker after 6 passes and the antenna rounds | ca4b042, chip run | met |
-| chip setup slack, func, slow | at least 0 | -1.761 ns, 141 endpoints (FIFO read side); -1.508 ns, 334 endpoints (XPIC and FIFO paths) | ca4b042, chip run; 97c56d4, chip run 2 | open, in signoff/pending |
-| chip TX window, func, slow / fast | at least 0 | -0.901 ns / +0.267 ns; +0.131 ns / +0.568 ns | ca4b042, chip run; 97c56d4, chip run 2; own lane table | met in chip run 2 |
-| chip hold, func | at least 0 | -1.382 ns slow on 17 TX output registers; met | ca4b042, chip run; 97c56d4, chip run 2 | met in chip run 2 |
-| chip SCAN_EN to SCAN_OUT, shift | at least 0 | -2.285 ns; met | ca4b042, chip run; 97c56d4, chip run 2 | met in chip run 2 |
-| RX lanes: margins, spread, insertion | margins >= 0, spread 0.4 ns, insertion 2.5 ns | setup +2.35, hold +1.24, spread 0.016, insertion 2.28 ns (slow); lane B insertion 2.545 ns | ca4b042, chip run; 97c56d4, chip run 2; own lane table | met in chip run, lane B insertion open in chip run 2, fix committed (20e8264) |
-| RX port registers against their mean arrival | 0.6 ns | 0.642 ns both lanes; lane A met, lane B 0.689 ns | ca4b042, chip run; 97c56d4, chip run 2 | open, fix committed (20e8264) |
-| chip core clock insertion, skew across the die | 6.0 ns, 0.8 ns | 4.864 ns, 0.482 ns (slow); 2.112 ns, 0.232 ns (fast); 4.881 ns, 0.468 ns (slow) in chip run 2 | ca4b042, chip run, 1340b8f own check; 97c56d4, chip run 2 | met |
-| chip crossings, constrained, equiv, rtl, gatesim | pass | failed in the chip run on declarations and the bench's power-up reset; all pass in chip run 2 | ca4b042, chip run; 97c56d4, chip run 2 | met |
-| chip electrical, structure, parasitics, power, IR, LVS | pass | all pass; in chip run 2 one hold buffer drives 308.5 fF against 300 | ca4b042, chip run; 97c56d4, chip run 2 | electrical open in chip run 2 |
-| chip DRC (main rules, density), seal ring and fill | clean | no marker in the main rules and density in both chip runs; 1,021 markers where bond pads meet their I/O cells are the kit's own, inside black boxes, and not counted | ca4b042, chip run; 97c56d4, chip run 2 | met; extra rules not run |
-| chip signal ports on the bond pads' TopMetal2 | locked top_layer Metal5 | 56 pad nets | ca4b042, chip run | pending: the limit misstates the requirement |
-| chip flat timing, both corners and modes | no negative slack | shift hold -1.568 ns (slow), -0.619 ns (fast) from core_clk to ring_clk inside the partitions; setup as sign-off's | 97c56d4, chip run 2, own flat timing | open |
-| chip scan shift simulation | every chain flushes | 8 chains (846 and 3,590 long), no mismatch | ca4b042, 1340b8f `scan-shift` | met |
-| partition scan shift simulation | every chain flushes | 2 chains (140, 3,589), no mismatch | ca4b042 | met |
-| channel between partitions | at most 40 um | 37.80 um | ca4b042, own partition budget check | met |
-| IR split, partition and chip | 1.0% and 2.0%, 3% together | VDD 0.091% + 0.524% = 0.615%, VSS 0.117% + 0.400% = 0.517% (the same in chip run 2) | ca4b042, run 3 and chip run; 97c56d4, chip run 2; own IR split check | met |
+| chip detailed routing | no marker | no marker | 29ea09f, chip run 3 | met |
+| chip setup slack, func, slow | at least 0 | -0.510 ns, 62 endpoints, all in the XPICs (-1.508 ns on 334 in chip run 2) | 29ea09f, chip run 3 | open, in signoff/pending |
+| chip TX window, func, slow / fast | at least 0 | -0.139 ns / +0.492 ns (+0.131 ns slow in chip run 2) | 29ea09f, chip run 3; own lane table | open, in signoff/pending |
+| chip hold, func and shift | at least 0 | met | 29ea09f, chip run 3 | met |
+| chip SCAN_EN to SCAN_OUT, shift | at least 0 | met | 29ea09f, chip run 3 | met |
+| RX lanes: margins, spread, insertion | margins >= 0, spread 0.4 ns, insertion 2.5 ns | setup +3.163/+3.168, hold +1.461/+1.379, spread 0.012, insertion 2.063/2.149 ns (lanes A/B, slow) | 29ea09f, chip run 3, own lane table | met |
+| RX port registers against their mean arrival | 0.6 ns | within the limit on both lanes (lane B 0.689 ns in chip run 2) | 29ea09f, chip run 3 | met |
+| port registers against the mean, mode shift | 1.2 ns | 2.662 ns (slow) and 1.657 ns (typical) at the chip's ring segment | 29ea09f, chip run 3 | open, in signoff/pending |
+| chip core clock insertion, skew across the die | 6.0 ns, 0.8 ns | 4.794 ns, 0.428 ns (slow); 2.079 ns, 0.250 ns (fast); skew inside a partition 0.422 ns against the plan's 0.35 ns share | 29ea09f, chip run 3, own clock tree check | met; partition share open |
+| chip crossings, constrained, equiv, rtl, gatesim | pass | all pass | 29ea09f, chip run 3 | met |
+| chip electrical | clean | one buffer with fanout 14 against 8 at every corner; capacitance met (308.5 fF in chip run 2) | 29ea09f, chip run 3 | open, in signoff/pending |
+| chip structure, parasitics, power, IR | pass | all pass | 29ea09f, chip run 3 | met |
+| chip DRC (main rules, density), LVS | clean | no marker in the main rules and density; LVS 23 of 23; 1,021 markers where bond pads meet their I/O cells are the kit's own, inside black boxes, and not counted | 29ea09f, chip run 3 | met; extra rules not run |
+| levels: the partition's own run on the same GDS | PASS | fails in the full run (the partition's folder was being rewritten); passes in `--only levels` afterwards | 29ea09f, chip run 3 | met; the full run is to repeat it |
+| chip signal ports on the bond pads' TopMetal2 | locked top_layer Metal5 | 56 pad nets | 29ea09f, chip run 3 | pending: the limit misstates the requirement |
+| chip flat timing, both corners and modes | no negative slack | setup func slow -0.510 ns as sign-off's; shift hold +0.109 ns (slow), +0.047 ns (fast), against -1.568 and -0.619 ns in chip run 2 | 29ea09f, chip run 3, own flat timing | setup open, shift hold met |
+| chip scan shift simulation | every chain flushes | 8 chains (846 and 3,590 long), no mismatch | ca4b042, 1340b8f `scan-shift` | met on chip run 1; not run on chip run 3 |
+| partition scan shift simulation | every chain flushes | 2 chains (140, 3,589), no mismatch | ca4b042 | met on run 3; not run on run 4 |
+| channel between partitions | at most 40 um | 37.80 um | 29ea09f, own partition budget check | met |
+| IR split, partition and chip | 1.0% and 2.0%, 3% together | VDD 0.103% + 0.197% = 0.300%, VSS 0.117% + 0.115% = 0.232% | 29ea09f, run 4 and chip run 3; own IR split check | met |
+| die | about 4.1 by 3.4 mm planned | 4,140 x 3,858.76 um | 29ea09f, chip run 3 | planned size corrected with the partition's outline |
 
 The partition came out at about twice the planned 18,000 cells. At one butterfly per cycle the engine
 needs twelve 13 x 11 products, about 950 cells each, and the bin multiplier and update unit add eight
@@ -80,45 +87,39 @@ products.
 
 ## Open items
 
-- Chip setup at the slow corner. In the chip run the FIFO read side missed by up to 1.761 ns: about 20
-  gates from the synchronized write pointer through the Gray decode and the reader's pop decision to the
-  read pointer, in small cells with long wires up the lane strip, which the flow's estimate kept above
-  -0.7 ns. In chip run 2 the miss spread to 334 endpoints (worst -1.508 ns in the XPIC), because the flow's
-  repair at global routing spent itself on SCAN_OUT (-7.2 ns against the core period) and on the TX window
-  (-6.5 ns in its two-corner view). 152074b bounds SCAN_EN to SCAN_OUT by the tester's window and sizes
-  the TX output registers by script with the window left to sign-off; the FIFO read side needs a register
-  stage or its logic kept together in the strip. None of this has been run.
-- The project's flat timing finds shift-mode hold misses inside the partitions (-1.568 ns slow, -0.619 ns
-  fast, tap read registers on core_clk to the ring node's shift register on ring_clk). In test mode both
-  partition clock ports carry CORE_CLK, and the chip's ring tree reaches the ring_clk ports later than the
-  H reaches the core_clk ports, while the partition's own shift constraints take its ports as aligned. The
-  partition views cannot show this path, so sign-off's slack passes. The chip's ring tree must be balanced
-  to the H in test mode, or the partition must repair against the chip's difference.
-- RX port skew: lane B's rising capture flops lay 0.689 ns from the clock's mean arrival in chip run 2, and
-  its insertion reached 2.545 ns against 2.5, after being delayed to the falling capture flops.
-  `clock_tree.tcl` now aims them at the middle of the lane's registers (20e8264), not yet routed.
-- One hold buffer (`hold5737`) drives 308.5 fF against 300 in chip run 2.
-- The partition misses hold by 7 ps on one scan data input at the fast corner, where the flow's estimate
-  read +0.080 ns. A hold repair on the extracted routed layout was tried and stopped on the router's
-  reading of its own wires (runs/fde_stream_route.rst). The chip's `levels` check fails because of it.
+- Chip setup at the slow corner: -0.510 ns on 62 endpoints in chip run 3, all in the two XPICs, from the
+  stage counter's select (`u_xpic_a/stage_q[8]`) through chains of `sg13g2_buf_1` fanout buffers and slow
+  NOR gates into the operand registers. The FIFO read side, which missed by up to 1.761 ns before, no
+  longer appears since the lane reader registers its level comparison (29ea09f, a change after the RTL
+  freeze listed in the specification). The flow's repair at global routing still read SCAN_OUT[4] at
+  -2.68 ns and spent effort there.
+- The TX window misses by 0.139 ns at the slow corner on 4 of 18 outputs in chip run 3, where chip run 2
+  met it at +0.131 ns. The die grew 159 um taller with the partition, and the TX registers were not placed
+  again against the forwarded clock.
+- In mode shift the chip's ring segment runs 2.66 ns ahead of the core clock's mean (limit 1.2 ns). The ring
+  clock mux's test input now comes from the trunk (29ea09f), which brought the partitions' ring ports to
+  their core ports and cleared the shift-mode hold misses inside the partitions in the flat timing (-1.568
+  to +0.109 ns), but the chip's own segment shares that mux. It needs its own delay in test mode, which
+  must not move it in mode func.
+- One buffer that the flow's slew repair added (`load_slew6035`) drives 14 pins against the kit's fanout
+  limit of 8.
 - The chip's 56 signal ports are its bond pads, on TopMetal2, and the locked `top_layer` of Metal5 counts
   them. The requirement routes top-level signals to Metal5, which holds: no signal wire runs above it.
   The item stands in `signoff/pending` as a limit that misstates the requirement.
-- Partition utilization is 54.36% against 52%; its clock tree is built of large buffers. Trees of
-  `sg13g2_buf_4` and `sg13g2_buf_8` came to 53.0% and 53.1% at placement with a wider spread of
-  arrivals, so the partition keeps the stock tree. Its skew inside the partition is 0.45 ns against the
-  plan's 0.35 ns share.
 - The DRC deck's extra rules were not run (they take over an hour on one core at this size); a release of
   over 10,000 cells leaves them out too.
-- Mutants at the chip: 25 of 30 and 13 of 20 caught. The survivors (9, 20, 21, 24, 25 and 90 to 94, 98,
-  100) were traced through the RTL and none was found to change a pad-level output under legal stimulus;
-  no proof of our own was run (runs/mutants.rst).
-- The bench's workload now runs on echo-free channels, so that one fill loads each stream's taps and the
+- Mutants at the chip: 25 of 30 and 13 of 20 caught, on the RTL of 29ea09f as before. The survivors (9, 20,
+  21, 24, 25 and 90 to 94, 98, 100) were traced through the RTL again and none was found to change a
+  pad-level output under the interface's stimulus; no proof of our own was run (runs/mutants.rst).
+- The bench's workload runs on echo-free channels, so that one fill loads each stream's taps and the
   twelve runs take 24 s. No run equalizes an echo channel through the RTL or writes all 256 bins one by
   one; tap addressing rests on the fixed case (eight bins per stream), the replay case and the tap
   read-back. The model's self-test still equalizes echo channels.
 - The partition's two scan chains are unbalanced (140 ring-clock flops and 3,589 core flops), so the
-  chip's longest chain is 3,590 shift cycles where about 2,220 would do.
+  chip's longest chain is 3,590 shift cycles where about 2,220 would do. The scan shift simulations were
+  not run again on run 4 and chip run 3.
+- The partition's power rose from 28.05 mW (run 3, earlier bench) to 39.71 mW (run 4); the cause was not
+  analysed.
 
 ## Layout of the repository
 
@@ -150,8 +151,8 @@ Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout and Python 3
 | `make views` | the partition's abstract views, one corner per session |
 | `make signoff` | every level to GDS, `signoff run` on the partition and then the chip, and the project's own checks (`make own-checks`); it takes hours |
 
-`make ci` (through `.ci/run`, with an empty HOME) took 11 minutes from a clean checkout of f7f6ce9,
-ending `ci: 5 passed, 0 failed`.
+`make ci` (through `.ci/run`, with an empty HOME) ran in about 21 minutes from a clean checkout of 25607b5 beside the
+chip's sign-off, ending `ci: 5 passed, 0 failed`.
 The flow now runs on eight threads at every stage, because placement and routing repeat exactly only at a
 fixed thread count.
 
