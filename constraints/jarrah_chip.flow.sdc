@@ -18,6 +18,13 @@ set_input_delay -clock core_clk -min 0.1 [get_ports SCAN_EN]
 # shift-mode hold repair after the tree times it so.
 set_false_path -hold -from [get_ports SCAN_EN]
 
+# Give the scan enable one core period to every domain
+# The bounds between the clocks ignore latency and left the enable 5 ns into the lane and ring registers, where
+# the flow read -0.88 ns at the partitions' scan_en and -0.62 ns at the lane registers after chip run 3's tree
+# and spent its repair there. From the port, the bound counts the 2.0 ns input delay and the capture latency as
+# the core clock's own check does.
+set_max_delay 7.272 -from [get_ports SCAN_EN]
+
 # Leave the output lane's window to sign-off
 # The window is a skew between the TX output registers and the forwarded TXCLK, which share the TX tree's
 # last buffers and stand fixed beside their pads. With both corners in one session the flow mixes their
@@ -39,4 +46,6 @@ set_max_delay 11.5 -from [get_ports SCAN_EN] -to [get_ports {SCAN_OUT[*]}]
 # the chains' last registers and the partitions' scan outputs against the core period and read -6.9 ns on
 # SCAN_OUT[5] at global routing after 152074b. The bound keeps 1 ns of that window in hand; the bound from
 # SCAN_EN above names its start point and so takes precedence on its own paths. Mode shift judges both.
-set_max_delay 29.0 -from [get_clocks core_clk] -to [get_ports {SCAN_OUT[*]}]
+# The partitions' scan outputs leave a ring register, and the ring's 7 ns bound into the core clock held them at
+# -1.84 ns in chip run 3's flow, so the bound counts from every clock.
+set_max_delay 29.0 -from [all_clocks] -to [get_ports {SCAN_OUT[*]}]

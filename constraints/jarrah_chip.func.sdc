@@ -39,9 +39,10 @@ if {[llength $scan_data] > 0} {
   set_false_path -hold -through $scan_data
 }
 
-# Board
+# Board and fanout limit
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
+set_max_fanout 8 [current_design]
 
 # Derates
 set_timing_derate -early 0.95

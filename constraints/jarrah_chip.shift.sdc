@@ -18,9 +18,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Hold TEST_MODE high so that every clock mux passes core_clk and RST_N drives the resets directly.
 set_case_analysis 1 [get_ports TEST_MODE]
 
-# Board
+# Board and fanout limit
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
+set_max_fanout 8 [current_design]
 
 # Derates
 set_timing_derate -early 0.95

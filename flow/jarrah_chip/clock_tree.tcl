@@ -582,6 +582,16 @@ foreach register $tx_registers {
 move_pins [list [[$tx_inverter getInst] findITerm A]] [[$nearest findITerm CLK] getNet]
 puts "clock_tree: TXCLK inverter on the leaf net of [$nearest getName]"
 
+# Delay TXCLK by five buffers, about 0.5 ns at the slow corner
+# The data pads switch about 0.85 ns slower rising than the TXCLK pad falls, and the window at sign-off of chip
+# run 3 read -0.139 ns for setup and +1.317 ns for hold at the slow corner, +0.492 and +1.406 ns at the fast
+# corner. The delay moves the clock edge toward the middle of the window at every corner.
+set inverter_input [[$tx_inverter getInst] findITerm A]
+for {set index 0} {$index < 5} {incr index} {
+  insert_buffer -buffer_cell $::clock_delay_cell -load_pins [get_pins [pin_name $inverter_input]] \
+    -location [list $inverter_x $inverter_y] -buffer_name clock_txclk_delay -net_name clock_txclk_delay_net
+}
+
 # Balance the chip's own registers against the partitions' registers at the slow corner
 # The partitions' registers lie their view's insertion behind their ports. The chip's regions share one delay
 # chain ahead of their branches and each gets its own trim, and the H gets delay only when the chip is later.
@@ -690,6 +700,22 @@ lassign [arrival_span [list $ring_test_pin]] ring_test_arrival
 puts "clock_tree: ring clock test input on [$ring_source getName] ([format %.3f $ring_source_arrival] ns) with $count delay buffers:\
   [format %.3f $ring_test_arrival] ns at the mux, ring ports about [format %.3f [expr {$ring_test_arrival + $ring_port_delay}]] ns\
   against core ports at [format %.3f $core_port_middle] ns"
+
+# Delay the chip's ring segment to the chip's balanced registers
+# The segment hangs on the same mux as the ring H, whose test input now arrives early enough for the H. Without
+# a delay of its own the segment came 2.66 ns before the mean of the core clock's port registers in mode shift at
+# sign-off of chip run 3, against 1.2. The chain ahead of its tap also applies in mode func, where it brings the
+# segment near the partitions' ring registers, and the 20 ns ring window leaves room for the hold delay on
+# RING_DIN and RING_UPDATE that the hold repair after the tree adds.
+estimate_parasitics -placement
+lassign [arrival_span $ring_sinks] low high
+set segment_shift [expr {$ring_test_arrival + 0.5 * ($low + $high) - $ring_input}]
+set count [expr {int(floor(($target - $segment_shift) / $delay_step + 0.5))}]
+delay_ahead [$block findInst clock_ring_segment] $count
+estimate_parasitics -placement
+lassign [arrival_span $ring_sinks] low high
+puts "clock_tree: ring segment about [format %.3f [expr {$ring_test_arrival + 0.5 * ($low + $high) - $ring_input}]] ns in mode shift\
+  against [format %.3f $target] ns, $count delay buffers"
 
 # Delay the rising capture flops of each lane to the lane's other registers
 # The falling capture flops see the odd-beat inverter and mux ahead of their tree, and sign-off found the rising

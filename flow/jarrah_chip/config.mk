@@ -26,7 +26,9 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
-export DONT_USE_CELLS = sg13g2_IOPad*
+# buf_1 stays out of the repairs: chip run 3 routed chains of them from the fanout repair on the XPIC's stage
+# selects at 0.45 to 0.8 ns each, and sign-off found -0.51 ns there.
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_buf_1
 
 # Floorplan
 # The chip flow notes derive the die: pad ring 320 um deep, the core ring in a 35 um gap, two partitions across

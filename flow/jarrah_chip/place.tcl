@@ -13,7 +13,9 @@ set_case_analysis 0 [get_ports TEST_MODE]
 # Repair setup at placement
 # The stock placement step only buffers for slew and fanout, which leaves long buf_1 chains on the
 # configuration and FIFO read paths; one setup pass here brings the core clock within 0.1 ns before the tree.
+# The pass keeps the flow's setup margin, because chip run 3's XPIC paths lost 0.6 ns between the placement
+# estimate after the tree and sign-off's extraction.
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 estimate_parasitics -placement
