@@ -60,6 +60,8 @@ export PARTITION_DB = $(FLOW_ROOT)/build/fde_stream/placed.odb
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 30
 export SETUP_SLACK_MARGIN = 0.25
+# The stock flow passes SETUP_SLACK_MARGIN to its own steps only, so place.tcl reads a copy.
+export CHIP_PLACE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1

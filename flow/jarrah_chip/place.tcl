@@ -16,6 +16,6 @@ set_case_analysis 0 [get_ports TEST_MODE]
 # The pass keeps the flow's setup margin, because chip run 3's XPIC paths lost 0.6 ns between the placement
 # estimate after the tree and sign-off's extraction.
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -skip_last_gasp -setup_margin $::env(CHIP_PLACE_SETUP_MARGIN)
 detailed_placement
 estimate_parasitics -placement
