@@ -22,8 +22,9 @@ set_false_path -hold -from [get_ports SCAN_EN]
 # The bounds between the clocks ignore latency and left the enable 5 ns into the lane and ring registers, where
 # the flow read -0.88 ns at the partitions' scan_en and -0.62 ns at the lane registers after chip run 3's tree
 # and spent its repair there. From the port, the bound counts the 2.0 ns input delay and the capture latency as
-# the core clock's own check does.
-set_max_delay 7.272 -from [get_ports SCAN_EN]
+# the core clock's own check does. It ends at clocked pins only: without -to, the bond pads behind the scan
+# outputs became endpoints of their own and read -4.6 ns in chip run 4's flow.
+set_max_delay 7.272 -from [get_ports SCAN_EN] -to [all_clocks]
 
 # Leave the output lane's window to sign-off
 # The window is a skew between the TX output registers and the forwarded TXCLK, which share the TX tree's
