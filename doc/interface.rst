@@ -193,7 +193,10 @@ next.
 * **Read.** The bits that leave on RING_DOUT during a transfer are the status loaded at the
   previous update. Bit ``i`` of the 320-bit image is seen on RING_DOUT before the ``i``-th shift
   edge of the transfer.
-* **Spacing.** Leave at least 2 RING_CLK cycles between update edges.
+* **Spacing.** Leave at least 2 RING_CLK cycles between update edges, and let CORE_CLK give at least
+  5 rising edges after an update edge, with RST_N high, before the next one. An update edge that comes
+  sooner, for example while CORE_CLK stands, is merged with the one before it: the core domain copies
+  the later image once or not at all, and a tap command in the earlier image is lost.
 * **Whole images only.** Shift a full 320-bit image before every update. An update without it
   would copy the status that the previous update loaded into the configuration.
 

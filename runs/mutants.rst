@@ -14,12 +14,15 @@ level comparison) drew the same 50 mutants and gave the same verdicts, 25 of 30 
 survivors; some caught mutants are now named with another run. Mutant 19 (a lane reader output bit stuck
 at 0) only moved down the file; the new comparison register was not drawn.
 
+The run on the RTL of e91bb34 (three threads), with the pad trace added to the bench, again drew the same
+50 mutants and gave the same verdicts. No better test was found for any survivor, so both scores stand.
+
 Scores
 ------
 
 Both runs are on the RTL of c1ef025 with two threads. The earlier bench still loaded a distinct tap into
 every bin in the ``workload`` and ``fixed`` runs, and the tool measured 51 s for its twelve runs
-(``rtl_simulation_s``). The present bench measured 24 s.
+(``rtl_simulation_s``). The present bench measured 24 s, and 22 s on the RTL of e91bb34.
 
 .. list-table::
    :header-rows: 1
@@ -108,21 +111,28 @@ was run, so they stay survivors.
    * - 21
      - ``config_q[52]`` of ``u_stream1`` inverted at the flop output
      - the bit (``tap_wr_q[11]``) then toggles every cycle, and the tap command logic takes it exactly
-       2 cycles after every load, so it reads the loaded value
+       2 cycles after every load, so it reads the loaded value. Loads in two consecutive cycles, which
+       need two update edges while CORE_CLK stands, latch the inverted bit once, but the second command
+       then writes the right value to the same address
    * - 24
      - ``u_stream0`` core ``reset_sync`` first stage stuck at 1
      - the partition leaves reset one edge early while ``srst`` still holds its core logic, so only its
        configuration copy and tap command logic start one cycle before those of the other partitions.
-       That matters only for an update pending at that moment, and no traffic flows then
+       That matters only for an update pending at that moment, and no traffic flows then. See the
+       trial with a stopped core clock below
    * - 25
      - ``u_stream2`` update synchronizer first stage inverted at its output
      - it adds one configuration strobe as the core domain leaves reset. The shadow then holds its reset
        value, or, after an update while CORE_CLK stood, the image that the regular strobe loads one cycle
-       later, and a repeated tap command gives the same result
+       later, and a repeated tap command gives the same result. See the trial with a stopped core
+       clock below
    * - 90
      - chip ``core_toggle_q`` never reset
-     - it can add the same kind of strobe after RST_N to the chip segment, whose fields are levels.
-       Its ``status_clear`` clears nothing that the regular strobe does not clear again
+     - the flop still takes the synchronizer's output, which the core domain's reset holds at 0, and
+       that reset lasts two core edges after RST_N rises, so the old value is gone before a strobe can
+       follow from it. Only in test mode, where RST_N bypasses the reset synchronizers, can the reset
+       end without a core edge, and the extra strobe then copies a shadow that RST_N has also set to the
+       reset configuration
    * - 91
      - ``sample_q_q`` loads when ``smp_valid`` is low
      - the lane reader changes ``smp_i`` and ``smp_q`` only with ``smp_valid``, so the register holds
@@ -142,6 +152,63 @@ was run, so they stay survivors.
        the skip rule keeps at least 74 cycles after the pass ends, and tap commands wait for the update
        pass's own busy signal, which the mutants leave alone
 
+Pad traces
+----------
+
+With ``+pad_trace`` the bench prints every change of TXCLK, TXDATA, TXVALID, RING_DOUT and SCAN_OUT
+with its time. Each of the twelve survivors was run in each of the twelve runs with the trace, on the
+tool's mutant bench with the command line of ``mutants/runs/N.log.cmd`` and ``+pad_trace`` added, and
+compared with the same run without a mutant (``+signoff_mutant=150``). All 144 traces are identical to
+their reference, and all 156 runs pass, so no cycle of the present runs, checked or not, tells a survivor
+apart at the pads.
+
+Stopped core clock after RST_N
+------------------------------
+
+Mutants 24 and 25 act only on a configuration that is waiting as the partition's core domain leaves
+reset, which needs an update while CORE_CLK stands after RST_N. A trial run, which is not one of the
+bench's twelve and was not kept, released RST_N with CORE_CLK stopped, sent a tap write to bin 33 of
+every stream, ran CORE_CLK for N edges and stopped it, sent a read of bin 33, started CORE_CLK and read
+``tap_rd`` back. The same was done with a fill in place of the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - without a mutant
+     - 24 (stream 0)
+     - 25 (stream 2)
+   * - 0, 1
+     - neither command runs
+     - same
+     - the read runs, the write is lost
+   * - 2
+     - neither command runs
+     - the read runs, the write is lost
+     - the read runs, the write is lost
+   * - 3
+     - the read runs, the write is lost
+     - same
+     - same
+   * - 4
+     - the read runs, the write is lost
+     - the write, then the read
+     - same
+   * - 5 to 9
+     - the write, then the read
+     - same
+     - same
+
+With the fill, 24 differs only at N = 2 and 25 at N = 0 to 2, in the same way. From N = 3 on, the read
+replaces the fill before it reaches bin 33 in every case, as the interface specification allows.
+
+The mutants differ only where the design itself drops an update. The update toggle changes twice before
+the first change has crossed, so the core domain copies the later image once or not at all. The interface
+specification gave the spacing of updates in RING_CLK cycles alone, so for N up to 4 the design did not meet
+its sentence "Every update with a non-zero ``tap_cmd`` starts a command" (section Tap commands). Its
+section Protocol now also asks for 5 core edges between update edges, and states the merge. The cases
+above then lie outside the interface, and no check was written for them.
+
 Not done
 --------
 
@@ -150,3 +217,5 @@ Checks on the partition ports inside the chip bench would need a ``bind`` or hie
 netlist without assertions, so assertions in the RTL catch none. A bench of its own for ``fde_stream``,
 which could drive the partition ports outside the chip's timing (for 20, 91, 93 and 100), has not been
 written. It would count for the partition's own draw only.
+
+No kill was found in either draw, so ``mutants`` stays open at 25 of 30 (bar 26) and 13 of 20 (bar 14).

@@ -90,6 +90,18 @@ module jarrah_tb;
     .txvalid  (TXVALID)
   );
 
+  // Print every change of the output pads with +pad_trace
+  // Two runs of one test, with and without a mutant, can then be compared line by line.
+  bit pad_trace = 1'b0;
+
+  initial
+    pad_trace = $test$plusargs("pad_trace");
+
+  always @(TXCLK or TXDATA or TXVALID or RING_DOUT or SCAN_OUT)
+    if (pad_trace)
+      $display("PAD %0.3f ns TXCLK %b TXDATA %h TXVALID %b RING_DOUT %b SCAN_OUT %h", $realtime, TXCLK, TXDATA,
+               TXVALID, RING_DOUT, SCAN_OUT);
+
   // Core clock, stoppable
   real core_period_ns = 7.272;
   // Assert RST_N at power-up, ahead of the first clock edge
