@@ -38,6 +38,13 @@ if {[llength $scan_data] > 0} {
   set_max_delay 40.0 -ignore_clock_latency -through $scan_data
   set_false_path -hold -through $scan_data
 }
+# The partitions' scan inputs feed only the SCD of their first scan flops. Chip run 4 timed a lockup latch into
+# u_stream0/scan_in[1] across half a core period and read -0.183 ns at the slow corner.
+set partition_scan_inputs [get_pins -quiet {u_stream*/scan_in[*]}]
+if {[llength $partition_scan_inputs] > 0} {
+  set_max_delay 40.0 -ignore_clock_latency -to $partition_scan_inputs
+  set_false_path -hold -to $partition_scan_inputs
+}
 
 # Board and fanout limit
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

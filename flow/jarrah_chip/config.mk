@@ -74,7 +74,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(CHIP_FLOW)/clock_tree.tcl
 export POST_CTS_TCL = $(CHIP_FLOW)/clock.tcl
-export HOLD_SLACK_MARGIN = 0.08
+# Sign-off's extraction took 0.09 ns more from the fast shift-mode hold of chip run 4 than the estimate after the
+# tree (-0.012 ns on status bits into the chip's ring segment), as in the partition, which closed at 0.15.
+export HOLD_SLACK_MARGIN = 0.15
 # With both corners loaded, the TX clock's latency up to its divider mixes the corners, and the flow read
 # -4.4 ns of hold into the TX output registers and repaired none; sign-off found -1.38 ns on 17 of them.
 export HOLD_MODES = shift func
