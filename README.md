@@ -51,7 +51,7 @@ parasitics and are estimates.
 | partition utilization | 52% | 51.65% of 1,500 x 1,459 um (54.36% of the 365-row core in run 3) | 29ea09f, own partition budget check | met |
 | partition IR drop, DRC (main rules), LVS, antennas, routing | clean, IR within 1.0% | all pass | 29ea09f, run 4 | met; extra DRC rules not run |
 | partition structure, electrical | clean | pass | 29ea09f, run 4 | met |
-| partition power (workload) | reported | 39.71 mW | 29ea09f, run 4 | estimate, no glitches; not compared with run 3's 28.05 mW on the earlier bench |
+| partition power (workload) | reported | 39.71 mW | 29ea09f, run 4 | estimate, no glitches; run 3's 28.05 mW came from a mostly idle activity run (open items) |
 | partition cells at first synthesis | 18,000 planned | 37,708 | 29ea09f, run 4 | planned size corrected |
 | chip's own cells | 12,000 planned | 18,481 with 80 pads (trial synthesis) | 855235b | planned size corrected |
 | F+M+I+C of a frame | within 990 cycles | 902 cycles | RTL schedule | met |
@@ -118,8 +118,12 @@ products.
 - The partition's two scan chains are unbalanced (140 ring-clock flops and 3,589 core flops), so the
   chip's longest chain is 3,590 shift cycles where about 2,220 would do. The scan shift simulations were
   not run again on run 4 and chip run 3.
-- The partition's power rose from 28.05 mW (run 3, earlier bench) to 39.71 mW (run 4); the cause was not
-  analysed.
+- The partition's power rose from 28.05 mW (run 3) to 39.71 mW (run 4) with the change of bench, not of
+  the design. Sign-off's breakdown puts the rise in the SRAMs (0.07 to 2.76 mW) and the combinational
+  logic (0.40 to 3.89 mW), with clock and registers up by 2.6 and 2.9 mW. Its activity runs of the
+  workload ended at 5 ms of simulated time in run 3 and at 0.48 ms in run 4: the earlier bench loaded a
+  distinct tap into every bin through the ring before the traffic, and the banks idled for most of the
+  run that the activity was counted over. Both figures rest on the typical corner and are estimates.
 
 ## Layout of the repository
 
