@@ -277,3 +277,71 @@ channels 37.80 um). Clock tree PASS: insertion 4.794 ns and skew 0.428 ns at the
 and 0.250 ns at the fast one; inside each partition the skew is 0.422 ns against the plan's share of 0.35
 ns, which the check reports without judging. IR split PASS (VDD 0.300%, VSS 0.232% together). The
 scan shift simulations were not run on this layout.
+
+Chip run 4: ring segment and TXCLK delays, scan bounds, no buf_1
+----------------------------------------------------------------
+
+Built from a clean checkout of cfe33d0 on the views of partition run 4 (copied from run 3's build, whose
+inputs are unchanged), from synthesis to GDS in 42 minutes at 8 threads, and judged by ``signoff run
+--record``. The changes since chip run 3 (e91bb34, cfe33d0):
+
+- 26 delay buffers ahead of the chip's ring segment tap, computed in the tree step from the segment's
+  arrival in mode shift (4.606 ns against the chip's balanced 4.601 ns at the slow corner).
+- 5 delay buffers ahead of the TXCLK inverter, about 0.5 ns at the slow corner.
+- The flow bounds SCAN_EN by one core period to every domain and the paths into SCAN_OUT from every
+  clock; ``set_max_fanout 8`` in both modes; ``sg13g2_buf_1`` out of the chip's repairs; the placement
+  repair keeps the 0.25 ns setup margin.
+
+The repair at global routing now started at 243 violating endpoints (978 in chip run 3) and ended at 27,
+most of its remaining total on the eight SCAN_OUT bond pads, which the bound from SCAN_EN without ``-to``
+made endpoints of their own (-4.1 ns in its view; 768ac19 ends that bound at clocked pins). Detailed
+routing converged to no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - chip run 3
+     - chip run 4
+   * - setup, func, slow
+     - -0.510 ns on 62 endpoints (XPIC stage selects)
+     - -0.183 ns on 1 endpoint: ``scan_lockup_1_0`` to ``u_stream0/scan_in[1]``; the XPIC worst +0.174 ns
+   * - TX window, slow (setup / hold)
+     - -0.139 / +1.317 ns
+     - +0.315 / +0.793 ns
+   * - hold, shift, fast
+     - pass
+     - -0.012 ns on 1 endpoint: ``u_chip_config/tx_overflow_q[3]`` to the chip segment's ``shift_q[9]``
+   * - port skew, shift, slow / typical / fast
+     - 2.662 / 1.657 / 1.115 ns (limit 1.2)
+     - 0.730 / 0.417 / 0.243 ns, now at lane B's rising capture flops
+   * - fanout
+     - ``load_slew6035`` 14 (limit 8)
+     - 8 at most
+   * - power (workload, typical)
+     - 61.42 mW, the partitions counted at 0 mW
+     - 220.9 mW, of which 158.8 mW in the four partitions
+   * - IR drop, VDD / VSS
+     - 0.197% / 0.115%
+     - 0.749% / 0.437%
+   * - verdict
+     - 24 passed; failed slack, clocks, electrical
+     - 25 passed; failed slack, clocks, electrical; open mutants, routing
+
+In chip run 3 the ``levels`` item could not read the partition's report, and the power check counted each
+partition at 0 mW, so its power and IR drop were too low. Here the partition counts at its own run's 39.71
+mW. The clocks and electrical checks failed only on pending rows that nothing fails under any more (removed
+in 24b3aec). DRC (main rules and density, 72 minutes), LVS (23 items), equivalence, gate-level bench,
+crossings and ``levels`` pass.
+
+The setup miss is a path that carries scan data only: the partition's scan input feeds the SCD of its first
+scan flop, and a lockup latch launches on the falling edge. Mode func now bounds the partitions' scan inputs
+like the other scan data inputs (0920ce5). The hold miss lies 0.09 ns below the flow's estimate after the
+tree, and the chip's hold margin is now 0.15 ns as in the partition (0920ce5).
+
+Own checks on this layout: flat timing FAIL only on the same shift-mode hold (-0.012 ns); setup +0.174 ns
+at the slow corner. Clock tree PASS (insertion 4.880 ns, skew 0.511 ns slow; 2.122 and 0.289 ns fast). Lane
+table PASS (RX insertion 2.129 and 2.257 ns, TX window +0.315 ns setup and +0.793 ns hold at the slow
+corner). Partition budget PASS. IR split PASS (VDD 0.103% + 0.749% = 0.853%, VSS 0.555% together). Scan
+shift PASS at both levels (partition chains 140 and 3,589; chip chains 846, 846, 847, 847 and four of
+3,590).
