@@ -6,9 +6,10 @@ Each row is one run that decided something. Figures at placement rest on ideal c
 parasitics, so they are estimates; routed figures are sign-off's at the slow corner unless the row says
 otherwise. The records beside this file give the cause and fix of each. Partition run 3 and the chip
 run were built and judged from a clean checkout of ca4b042, chip run 2 from one of 97c56d4 on the same
-partition, partition run 4 and chip run 3 from one of 29ea09f, and chip run 4 from one of cfe33d0 on run 4's
-views, by the targets that ``make signoff`` runs (the
-partition's sign-off beside the chip's build). The clean run is one
+partition, and partition run 4 and chip run 3 from one of 29ea09f, by the targets that ``make signoff``
+runs (the partition's sign-off beside the chip's build). Chip run 4 (cfe33d0) and chip run 5 (0920ce5) were
+built by ``make final-jarrah_chip`` in clean checkouts holding a copy of partition run 4's build, whose
+inputs had not changed, and judged by the ``signoff run --record`` command of the signoff target. The clean run is one
 ``make signoff`` from a clean checkout of 003a5cf; its partition stages ran on that commit, and the
 chip-side fixes up to 52a5390 (scan trace through the output gate, scan data paths out of the flow's
 functional timing, the chip's global routing reserve, DRC extra rules left out) were pulled into the
@@ -194,6 +195,16 @@ checkout before the chip stages ran.
      - -0.183 (1 endpoint, lockup latch into a partition's scan input); XPIC +0.174; TX window +0.315
      - -0.18
      - -0.012 (shift, fast)
+     - 0
+     - 0 (main rules and density)
+     - die 4140 x 3858.76
+   * - chip run 5
+     - 0920ce5
+     - jarrah_chip
+     - GDS with seal ring and fill, ``signoff run --record``: SIGNOFF OPEN (mutants, routing pending)
+     - +0.157; TX window +0.312
+     - 0
+     - +0.123 (shift, fast)
      - 0
      - 0 (main rules and density)
      - die 4140 x 3858.76

@@ -345,3 +345,53 @@ table PASS (RX insertion 2.129 and 2.257 ns, TX window +0.315 ns setup and +0.79
 corner). Partition budget PASS. IR split PASS (VDD 0.103% + 0.749% = 0.853%, VSS 0.555% together). Scan
 shift PASS at both levels (partition chains 140 and 3,589; chip chains 846, 846, 847, 847 and four of
 3,590).
+
+Chip run 5: scan inputs of the partitions as scan data, hold margin 0.15 ns
+---------------------------------------------------------------------------
+
+Built from a clean checkout of 0920ce5 on the same partition views, from synthesis to GDS (40 minutes at 8
+threads), and judged by ``signoff run --record`` after the checkout was brought to 24b3aec, which changes
+only records and pending rows. The changes since chip run 4 are 768ac19 (the flow's SCAN_EN bound ends at
+clocked pins) and 0920ce5 (the partitions' scan inputs bounded as scan data in mode func, hold margin
+0.15 ns). The repair at global routing started at 233 violating endpoints, -0.399 ns worst in its view,
+and ended at +0.077 ns with 4 endpoints inside its 0.25 ns margin; the shift-mode hold repair after the
+tree ended at +0.150 ns at the fast corner. Detailed routing converged to no marker.
+
+The verdict is SIGNOFF OPEN: 28 checks pass, and only the two pending items stay open, ``mutants`` (25 of
+30 and 13 of 20) and ``routing`` (the bond pads on TopMetal2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - chip run 4
+     - chip run 5
+   * - setup, func, slow / typical / fast
+     - -0.183 / +1.195 / +2.035 ns
+     - +0.157 / +0.513 / +0.684 ns
+   * - hold, func, fast; shift, fast
+     - +0.136; -0.012 ns
+     - +0.141; +0.123 ns
+   * - TX window, slow (setup / hold)
+     - +0.315 / +0.793 ns
+     - +0.312 / +0.792 ns
+   * - SCAN_EN to SCAN_OUT, shift, slow
+     - +1.263 ns
+     - +1.158 ns
+   * - port skew, shift, slow / typical / fast
+     - 0.730 / 0.417 / 0.243 ns
+     - 0.718 / 0.409 / 0.238 ns (limit 1.2)
+   * - power, IR drop VDD / VSS
+     - 220.9 mW, 0.749% / 0.437%
+     - 220.9 mW, 0.749% / 0.437%
+   * - DRC (main rules and density), LVS
+     - pass, pass
+     - pass (68 minutes), pass (23 items)
+
+Own checks on this layout, with sign-off's extracted parasitics: flat timing PASS (setup +0.157 ns slow,
++0.684 ns fast; hold +0.168 ns slow, +0.047 ns fast in mode shift), clock tree PASS (insertion 4.860 ns and
+skew 0.459 ns slow, 2.107 and 0.265 ns fast; skew inside each partition 0.422 ns against the plan's share of
+0.35 ns, reported without a limit), lane table PASS (RX insertion 2.124 and 2.239 ns, TX window +0.312 ns
+setup and +0.792 ns hold at the slow corner), partition budget PASS, IR split PASS (VDD 0.853%, VSS 0.554%
+together), scan shift PASS at both levels (chains 140 and 3,589 in the partition; 846, 846, 847, 847 and
+four of 3,590 in the chip).

@@ -14,17 +14,17 @@ fde_stream,synth_cells,37708
 fde_stream,timed_endpoints,20600
 fde_stream,wire_length_um,1.79255e+06
 jarrah_chip,bench_block_cycles,2112
-jarrah_chip,cell_area_um2,486502
+jarrah_chip,cell_area_um2,494439
 jarrah_chip,core_area_um2,1.0786e+07
 jarrah_chip,die_area_um2,1.59753e+07
-jarrah_chip,excepted_endpoints,6132
-jarrah_chip,exceptions,21
-jarrah_chip,hold_slack_ns,0.064387
+jarrah_chip,excepted_endpoints,6148
+jarrah_chip,exceptions,23
+jarrah_chip,hold_slack_ns,0.122956
 jarrah_chip,max_delays_ns,47
 jarrah_chip,multicycles,-1
 jarrah_chip,period_ns,7.272
-jarrah_chip,power_mw,61.4225
-jarrah_chip,setup_slack_ns,-0.509676
+jarrah_chip,power_mw,220.919
+jarrah_chip,setup_slack_ns,0.156662
 jarrah_chip,synth_cells,29127
 jarrah_chip,timed_endpoints,15986
-jarrah_chip,wire_length_um,1.71502e+06
+jarrah_chip,wire_length_um,1.73043e+06
