@@ -202,3 +202,8 @@ failed under them any more; the rows were removed and the sign-off was run again
 (result below). The rise in power from run 3 was not analysed: run 3 was judged with the bench before
 eec012c, whose workload loaded a distinct tap into every bin, and run 4 with the present one; the 1,595 hold
 buffers add switching as well. The figure is the tool's estimate from the workload's activity.
+
+The partition's ``signoff run --record`` was repeated on run 4's layout in a clean checkout of d86445a, with
+the bench's pad trace (off by default), the interface's ring spacing and the chip's pending rows of that
+commit. It ends SIGNOFF PASS with 28 checks and writes the same figures to runs/signoff.csv (setup +0.2796
+ns, hold +0.03946 ns, 39.708 mW).

@@ -19,7 +19,8 @@ lane strips at the west and east edges, `tx_formatter` spread along the north ba
 
 **The partition `fde_stream` is signed off; the chip ends SIGNOFF OPEN, with its two open items on the
 pending list.** Partition run 4, built from a clean checkout of 29ea09f to GDS and judged by a complete
-`signoff run --record`, ends **SIGNOFF PASS** (28 checks). Chip run 5, built from a clean checkout of
+`signoff run --record`, ends **SIGNOFF PASS** (28 checks); its sign-off repeated on the tree of d86445a
+(same layout, the present bench and pending list) passes again with the same figures. Chip run 5, built from a clean checkout of
 0920ce5 on run 4's views to GDS with seal ring and fill, passes 28 checks, among them slack at every corner
 and mode (setup +0.157 ns at the slow corner, hold +0.123 ns), clocks, electrical, DRC (main rules and
 density), LVS, IR, power, crossings, equivalence, the gate-level bench and `levels`. Open, in
