@@ -1052,6 +1052,12 @@ reach a size.
 The transform's multipliers account for most of the partition's excess and the XPICs, at 6,901
 cells each, for the chip's. Counts at the width that is built come from the run table.
 
+The flow's own synthesis (hierarchical, slow library, ABC's area script, which maps for delay) gives
+more cells than the trial synthesis above, which was flattened and mapped to the typical library.
+At the flow's synthesis the partition has 37,708 cells besides its five SRAMs (run 4, 29ea09f) and
+the chip's own logic 29,151 cells with its 80 pads (chip run 5, 0920ce5), of which each XPIC takes
+11,279. Both counts include the buffers that synthesis leaves (2,216 and 1,757).
+
 
 RTL freeze
 ==========

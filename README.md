@@ -53,7 +53,7 @@ typical corner and is an estimate.
 | partition structure, electrical | clean | pass | 29ea09f, run 4 | met |
 | partition power (workload) | reported | 39.71 mW | 29ea09f, run 4 | estimate, no glitches; run 3's 28.05 mW came from a mostly idle activity run (open items) |
 | partition cells at first synthesis | 18,000 planned | 37,708 | 29ea09f, run 4 | planned size corrected |
-| chip's own cells | 12,000 planned | 18,481 with 80 pads (trial synthesis) | 855235b | planned size corrected |
+| chip's own cells | 12,000 planned | 29,151 with 80 pads at the flow's synthesis (18,481 at the flattened trial synthesis of 855235b) | 0920ce5, chip run 5 | planned size corrected |
 | F+M+I+C of a frame | within 990 cycles | 902 cycles | RTL schedule | met |
 | LMS deadline (U(n) end after block n) | 4,400 cycles | 4,064 cycles | RTL schedule | met |
 | four-state simulation from power-up | no unknown control after reset | 5,503 samples, no unknown control | c1ef025, `make xcheck` | met |
