@@ -207,3 +207,14 @@ The partition's ``signoff run --record`` was repeated on run 4's layout in a cle
 the bench's pad trace (off by default), the interface's ring spacing and the chip's pending rows of that
 commit. It ends SIGNOFF PASS with 28 checks and writes the same figures to runs/signoff.csv (setup +0.2796
 ns, hold +0.03946 ns, 39.708 mW).
+
+Extra rules of the DRC deck on run 4
+------------------------------------
+
+The sign-off configurations leave the deck's extra rules out, as a release of more than 10,000 cells does.
+They were run once on run 4's GDS: ``signoff run signoff/fde_stream.toml --only drc`` in a scratch checkout
+of 749080b whose configuration differed from the committed one only in ``extra_rules = true``. The check
+passed: 862 KLayout rules (590 without the extra ones), no marker in any of the nine reports, 89 minutes
+(up to four KLayout processes at once, 192 CPU minutes). The SRAMs are black boxes there, as in every run,
+and density is left to the chip. The chip's extra rules were not run: at about seven times the
+partition's area they would take far longer than a working session.

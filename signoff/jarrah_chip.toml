@@ -16,8 +16,8 @@ odb = "build/jarrah_chip/final.odb"
 gds = "build/jarrah_chip/final.gds"
 
 # Kit DRC deck
-# The extra rules run on one core and took over an hour on the partition alone. A release of over 10,000
-# cells leaves them out too.
+# With the extra rules the partition's DRC took 89 minutes (runs/fde_stream_route.rst), against 15 without.
+# A release of over 10,000 cells leaves them out too.
 [decks]
 extra_rules = false
 

@@ -49,7 +49,7 @@ typical corner and is an estimate.
 | partition hold slack, fast, func and shift | at least 0 | +0.039 ns (-0.0068 ns in run 3) | 29ea09f, run 4 | met |
 | partition core clock insertion | 2.2 ns planned | 1.58 to 2.07 ns from its port (slow view) | 29ea09f, run 4 views | met |
 | partition utilization | 52% | 51.65% of 1,500 x 1,459 um (54.36% of the 365-row core in run 3) | 29ea09f, own partition budget check | met |
-| partition IR drop, DRC (main rules), LVS, antennas, routing | clean, IR within 1.0% | all pass | 29ea09f, run 4 | met; extra DRC rules not run |
+| partition IR drop, DRC, LVS, antennas, routing | clean, IR within 1.0% | all pass; with the DRC deck's extra rules (862 rules) no marker in a run of its own | 29ea09f, run 4; extra rules on run 4's GDS with the configuration of 749080b | met |
 | partition structure, electrical | clean | pass | 29ea09f, run 4 | met |
 | partition power (workload) | reported | 39.71 mW | 29ea09f, run 4 | estimate, no glitches; run 3's 28.05 mW came from a mostly idle activity run (open items) |
 | partition cells at first synthesis | 18,000 planned | 37,708 | 29ea09f, run 4 | planned size corrected |
@@ -96,8 +96,9 @@ products.
 - The chip's 56 signal ports are its bond pads, on TopMetal2, and the locked `top_layer` of Metal5 counts
   them. The requirement routes top-level signals to Metal5, which holds: no signal wire runs above it.
   The item stands in `signoff/pending` as a limit that misstates the requirement.
-- The DRC deck's extra rules were not run (they take over an hour on one core at this size); a release of
-  over 10,000 cells leaves them out too.
+- The DRC deck's extra rules were not run on the chip: on the partition alone they took 89 minutes
+  (no marker, runs/fde_stream_route.rst), and the chip has about seven times its area. The sign-off
+  configurations leave them out, as a release of over 10,000 cells does.
 - Two ring update edges less than 5 core edges apart are merged: the core domain copies the later image
   once or not at all, so a tap command in the earlier one is lost. A trial with CORE_CLK stopped after
   RST_N showed it (runs/mutants.rst). The interface specification (section Protocol) now states the
