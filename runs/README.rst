@@ -13,7 +13,8 @@ inputs had not changed, and judged by the ``signoff run --record`` command of th
 ``make signoff`` from a clean checkout of 003a5cf; its partition stages ran on that commit, and the
 chip-side fixes up to 52a5390 (scan trace through the output gate, scan data paths out of the flow's
 functional timing, the chip's global routing reserve, DRC extra rules left out) were pulled into the
-checkout before the chip stages ran.
+checkout before the chip stages ran. The release run is one ``make signoff`` from a clean checkout of
+749080b, with nothing copied in; it rebuilt both levels with the layouts of partition run 4 and chip run 5.
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +209,13 @@ checkout before the chip stages ran.
      - 0
      - 0 (main rules and density)
      - die 4140 x 3858.76
+   * - release run
+     - 749080b
+     - both
+     - ``make signoff``: partition SIGNOFF PASS, chip SIGNOFF OPEN (mutants, routing pending), own checks pass
+     - +0.280 partition; +0.157 chip
+     - 0
+     - +0.039 partition; +0.123 chip
+     - 0
+     - 0 (main rules; density at the chip)
+     - both GDS equal to run 4's and chip run 5's but for time stamps

@@ -395,3 +395,34 @@ skew 0.459 ns slow, 2.107 and 0.265 ns fast; skew inside each partition 0.422 ns
 setup and +0.792 ns hold at the slow corner), partition budget PASS, IR split PASS (VDD 0.853%, VSS 0.554%
 together), scan shift PASS at both levels (chains 140 and 3,589 in the partition; 846, 846, 847, 847 and
 four of 3,590 in the chip).
+
+Release run of 749080b: one make signoff from a clean checkout
+--------------------------------------------------------------
+
+A clean clone of 749080b, with ``build/`` empty, ran the single command ``make signoff`` (no ``--record``):
+the partition from synthesis to GDS and its sign-off, its views from the routed database one corner a
+session, the chip from synthesis to GDS with seal ring and fill and its sign-off, and the project's own
+checks, one after the other on eight threads. It took 157 minutes: the partition 27 minutes to GDS and 10 to
+judge, the chip 45 minutes to GDS and 63 to judge (DRC 62 of them), the own checks 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - against the earlier runs
+   * - ``fde_stream``
+     - SIGNOFF PASS, 29 checks (``record`` among them)
+     - GDS equal to run 4's record by record, but for the time stamps; setup +0.2796 ns, hold +0.03946 ns,
+       39.708 mW, as in runs/signoff.csv
+   * - ``jarrah_chip``
+     - SIGNOFF OPEN, 29 checks pass (``record`` among them); open: mutants and routing, both on the pending
+       list
+     - GDS equal to chip run 5's record by record; setup +0.157 / +0.513 / +0.684 ns (func, slow / typical /
+       fast), hold +0.123 ns (shift, fast), 220.9 mW, IR 0.749%, DRC (main rules and density) and LVS pass
+
+Own checks, all PASS with the figures of chip run 5: flat timing, clock tree (4.860 / 0.459 ns slow), lane
+table, partition budget, IR split (VDD 0.853%), four-state simulation, and the scan shift of both levels
+(chains 140 and 3,589; 846, 846, 847, 847 and four of 3,590). The target ended with an error, as it must
+while the chip is not SIGNOFF PASS. So the committed files rebuild both levels and every result of the
+README's table that rests on partition run 4 and chip run 5.

@@ -26,7 +26,8 @@ and mode (setup +0.157 ns at the slow corner, hold +0.123 ns), clocks, electrica
 density), LVS, IR, power, crossings, equivalence, the gate-level bench and `levels`. Open, in
 `signoff/pending`: mutants (25 of 30 and 13 of 20 caught, bars 26 and 14) and `routing:top_layer`, a locked
 limit that counts the bond pads on TopMetal2 and so misstates the requirement. SIGNOFF OPEN is not
-signed off.
+signed off. One `make signoff` from a clean checkout of 749080b (the release run) rebuilt both levels in
+157 minutes with the same layouts and verdicts, and every own check passed (runs/jarrah_chip_signoff.rst).
 
 ## Targets and results
 
@@ -39,6 +40,7 @@ typical corner and is an estimate.
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 29ea09f, run 4 | met |
+| rebuild from committed files | `make signoff` from a clean checkout | both levels rebuilt, GDS equal to run 4's and chip run 5's but for time stamps; same verdicts and figures; own checks pass | 749080b, release run | met |
 | chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, mutants and routing:top_layer open | 0920ce5, chip run 5 | open, both items in signoff/pending |
 | block period per stream (bench_block_cycles) | at most 2,112 cycles | 2,112 | 29ea09f, run 4; 0920ce5, chip run 5 | met |
 | bench runs on RTL, chip and partition configurations | all pass, twelve runs under 40 s | 18 of 18 items at the chip, 16 of 16 at the partition | 0920ce5, chip run 5; 29ea09f, run 4 | met |
