@@ -421,8 +421,38 @@ judge, the chip 45 minutes to GDS and 63 to judge (DRC 62 of them), the own chec
      - GDS equal to chip run 5's record by record; setup +0.157 / +0.513 / +0.684 ns (func, slow / typical /
        fast), hold +0.123 ns (shift, fast), 220.9 mW, IR 0.749%, DRC (main rules and density) and LVS pass
 
-Own checks, all PASS with the figures of chip run 5: flat timing, clock tree (4.860 / 0.459 ns slow), lane
+Own checks of 749080b, all PASS with the figures of chip run 5 (the stricter antenna check below came later): flat timing, clock tree (4.860 / 0.459 ns slow), lane
 table, partition budget, IR split (VDD 0.853%), four-state simulation, and the scan shift of both levels
 (chains 140 and 3,589; 846, 846, 847, 847 and four of 3,590). The target ended with an error, as it must
 while the chip is not SIGNOFF PASS. So the committed files rebuild both levels and every result of the
 README's table that rests on partition run 4 and chip run 5.
+
+Stricter antenna deck on the release run's layouts
+--------------------------------------------------
+
+Sign-off's antenna item reads the router's own check, which sees no antenna values inside the partition's
+abstract, and the kit's antenna deck takes a net as protected when any diode is on it, even one that only a
+higher metal joins. The own check ``make check-antenna-strict`` (tools/antenna.mk) writes a stricter copy of
+the kit's deck at run time, in which a diode protects a gate only where the gate's own net carries it, and
+runs it on both final GDS files. It ran on the release run's layouts (equal to run 4's and chip run 5's)
+and fails on three nets, each over the kit's ratio of 200 by at most 1.3%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gate
+     - cumulative ratio
+   * - ``fde_stream`` (all four copies)
+     - an input of the scan flop ``u_bank2/b_address_q[1]``
+     - 200.85
+   * - ``jarrah_chip``
+     - the hold buffer ``u_rx_lane_b/hold5730`` on ``u_rx_lane_b/capture_fall_q[5]``
+     - 202.48
+   * - ``jarrah_chip``
+     - an input of ``u_xpic_a/_17058_``
+     - 200.70
+
+No net that crosses a partition's edge has a marker, so the diodes that ``antenna.tcl`` puts there do their
+work. The partition's deck took 15 minutes and the chip's 37. The fix is a diode on each of the three nets by
+a routed ECO at each level; it was not made, and the item is open.

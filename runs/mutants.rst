@@ -17,6 +17,13 @@ at 0) only moved down the file; the new comparison register was not drawn.
 The run on the RTL of e91bb34 (three threads), with the pad trace added to the bench, again drew the same
 50 mutants and gave the same verdicts. No better test was found for any survivor, so both scores stand.
 
+The tool gives each proof 20 seconds of CPU (``prlimit --cpu=20`` in ``mutants/proofs/proofN.log.cmd``) on a
+miter of about 240,000 cells, and the proof of every survivor ended there with an empty log. A run of
+``--only lock,design,bench,mutants`` on the RTL of 749080b, in a scratch checkout whose configuration set
+``patience = 10`` in place of 3, gave the proofs the same limit and every one of the 55 mutants drawn
+(50 scored, 5 replaced) the same verdict, so the configuration's patience does not reach the proofs, and
+it was left at 3.
+
 Scores
 ------
 

@@ -27,7 +27,8 @@ density), LVS, IR, power, crossings, equivalence, the gate-level bench and `leve
 `signoff/pending`: mutants (25 of 30 and 13 of 20 caught, bars 26 and 14) and `routing:top_layer`, a locked
 limit that counts the bond pads on TopMetal2 and so misstates the requirement. SIGNOFF OPEN is not
 signed off. One `make signoff` from a clean checkout of 749080b (the release run) rebuilt both levels in
-157 minutes with the same layouts and verdicts, and every own check passed (runs/jarrah_chip_signoff.rst).
+157 minutes with the same layouts and verdicts, and every own check of that commit passed
+(runs/jarrah_chip_signoff.rst); the stricter antenna check, added after it, fails on three nets (open items).
 
 ## Targets and results
 
@@ -40,7 +41,7 @@ typical corner and is an estimate.
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 29ea09f, run 4 | met |
-| rebuild from committed files | `make signoff` from a clean checkout | both levels rebuilt, GDS equal to run 4's and chip run 5's but for time stamps; same verdicts and figures; own checks pass | 749080b, release run | met |
+| rebuild from committed files | `make signoff` from a clean checkout | both levels rebuilt, GDS equal to run 4's and chip run 5's but for time stamps; same verdicts and figures; the own checks of 749080b pass | 749080b, release run | met |
 | chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, mutants and routing:top_layer open | 0920ce5, chip run 5 | open, both items in signoff/pending |
 | block period per stream (bench_block_cycles) | at most 2,112 cycles | 2,112 | 29ea09f, run 4; 0920ce5, chip run 5 | met |
 | bench runs on RTL, chip and partition configurations | all pass, twelve runs under 40 s | 18 of 18 items at the chip, 16 of 16 at the partition | 0920ce5, chip run 5; 29ea09f, run 4 | met |
@@ -73,6 +74,7 @@ typical corner and is an estimate.
 | chip structure, parasitics, power, IR | pass | all pass; 220.9 mW on the workload (typical, estimate) with each partition at its run's 39.71 mW; IR drop 0.749% VDD, 0.437% VSS | 0920ce5, chip run 5 | met |
 | chip DRC (main rules, density), LVS | clean | no marker in the main rules and density; LVS 23 of 23; 1,021 markers where bond pads meet their I/O cells are the kit's own, inside black boxes, and not counted | 0920ce5, chip run 5 | met; extra rules not run |
 | levels: the partition's own run on the same GDS | PASS | pass | 0920ce5, chip run 5 | met |
+| antenna ratios, stricter deck (own check) | no gate over the kit's ratio of 200 | 3 nets at 200.70 to 202.48 (one inside the partition, two at the chip); none at a partition's edge | 749080b, release run (layouts of run 4 and chip run 5), `check-antenna-strict` | open |
 | chip signal ports on the bond pads' TopMetal2 | locked top_layer Metal5 | 56 pad nets | 0920ce5, chip run 5 | pending: the limit misstates the requirement |
 | chip flat timing, both corners and modes | no negative slack | setup +0.157 ns (func, slow); hold +0.168 ns (slow), +0.047 ns (shift, fast) | 0920ce5, chip run 5, own flat timing | met |
 | chip scan shift simulation | every chain flushes | 8 chains (846, 846, 847, 847 and four of 3,590), no mismatch | 0920ce5, chip run 5, `scan-shift` | met |
@@ -101,6 +103,11 @@ products.
 - The DRC deck's extra rules were not run on the chip: on the partition alone they took 89 minutes
   (no marker, runs/fde_stream_route.rst), and the chip has about seven times its area. The sign-off
   configurations leave them out, as a release of over 10,000 cells does.
+- The stricter antenna deck (`make check-antenna-strict`: the kit's deck with a diode counted only on
+  its own net) fails on three nets of the routed layouts at cumulative ratios of 200.85 (inside the
+  partition), 202.48 and 200.70 (at the chip), against the kit's 200. Sign-off's antenna item and the
+  kit's own deck pass them. A diode on each by a routed ECO is the fix and was not made
+  (runs/jarrah_chip_signoff.rst).
 - Two ring update edges less than 5 core edges apart are merged: the core domain copies the later image
   once or not at all, so a tap command in the earlier one is lost. A trial with CORE_CLK stopped after
   RST_N showed it (runs/mutants.rst). The interface specification (section Protocol) now states the
@@ -131,7 +138,7 @@ products.
 | `signoff/` | sign-off configurations; the `*.limits.toml` files hold the specification's limits |
 | `doc/` | specification, interface and design review (reStructuredText) |
 | `runs/` | run table, run records and layout pictures |
-| `tools/` | the project's own checks: floorplan and scan targets, flat timing, clock tree, lane table, partition budget and IR split, scan shift and four-state simulations |
+| `tools/` | the project's own checks: floorplan and scan targets, flat timing, clock tree, lane table, partition budget and IR split, scan shift and four-state simulations, stricter antenna deck |
 
 ## Tools
 
