@@ -155,8 +155,8 @@ Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout and Python 3
 | `make views` | the partition's abstract views, one corner per session |
 | `make signoff` | every level to GDS, `signoff run` on the partition and then the chip, and the project's own checks (`make own-checks`); it takes hours |
 
-`make ci` (through `.ci/run`, with an empty HOME) ran in about 21 minutes from a clean checkout of 25607b5 beside the
-chip's sign-off, ending `ci: 5 passed, 0 failed`.
+`make ci` (through `.ci/run`, with HOME unset) ran in about 10 minutes from a clean checkout of c20d4de,
+ending `ci: 5 passed, 0 failed`.
 The flow now runs on eight threads at every stage, because placement and routing repeat exactly only at a
 fixed thread count.
 
