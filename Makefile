@@ -52,6 +52,11 @@ define write_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
+# Inputs of a block's stages beyond its own files
+# The top's placement, tree and routing time the partition by its views, and its GDS merges the partition's.
+VIEWS_INPUTS_$(TOP) = $(BUILD)/$(PARTITION)/views/*/$(PARTITION).lib $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
+FINAL_INPUTS_$(TOP) = $(VIEWS_INPUTS_$(TOP)) $(BUILD)/$(PARTITION)/views/$(PARTITION).gds
+
 define block_rules
 # Synthesis
 $(BUILD)/$(1)/synth.sum: FORCE
@@ -69,7 +74,7 @@ $(BUILD)/$(1)/synth.odb: $(BUILD)/$(1)/synth.sum
 
 # Floorplan, macros, scan flops and power grid
 $(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.odb FORCE
-	$$(call write_sum,$(1),$(BUILD)/$(1)/synth.v flow/$(1)/*.tcl constraints/$(1).*.sdc $(LIBRARY_FLOORPLAN),$$(call config_upto,$(1),Placement))
+	$$(call write_sum,$(1),$(BUILD)/$(1)/synth.v flow/$(1)/*.tcl constraints/$(1).*.sdc $(LIBRARY_FLOORPLAN) $(VIEWS_INPUTS_$(1)),$$(call config_upto,$(1),Placement))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 	@echo "== floorplan of $(1)"
@@ -85,7 +90,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 
 # Placement through global placement, repair and legalisation
 $(BUILD)/$(1)/placed.sum: $(BUILD)/$(1)/floorplan.odb FORCE
-	$$(call write_sum,$(1),$(BUILD)/$(1)/floorplan.odb flow/$(1)/*.tcl constraints/$(1).*.sdc $(LIBRARY_PLACE),$$(call config_upto,$(1),Clock tree))
+	$$(call write_sum,$(1),$(BUILD)/$(1)/floorplan.odb flow/$(1)/*.tcl constraints/$(1).*.sdc $(LIBRARY_PLACE) $(VIEWS_INPUTS_$(1)),$$(call config_upto,$(1),Clock tree))
 
 $(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/placed.sum
 	@echo "== placement of $(1)"
@@ -111,7 +116,7 @@ $(BUILD)/$(1)/reports/placed.png: $(BUILD)/$(1)/placed.odb flow/lib/picture.tcl
 # Hold is then repaired once more with one corner loaded at a time, as sign-off times it, for each mode that
 # the block's HOLD_MODES names (shift alone by default).
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/placed.odb FORCE
-	$$(call write_sum,$(1),$(BUILD)/$(1)/placed.odb flow/$(1)/*.tcl constraints/$(1).*.sdc $(LIBRARY_CTS),$$(call config_upto,$(1),Routing))
+	$$(call write_sum,$(1),$(BUILD)/$(1)/placed.odb flow/$(1)/*.tcl constraints/$(1).*.sdc $(LIBRARY_CTS) $(VIEWS_INPUTS_$(1)),$$(call config_upto,$(1),Routing))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 	@echo "== clock tree of $(1)"
@@ -134,7 +139,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 
 # Global and detailed routing with antenna repair
 $(BUILD)/$(1)/routed.sum: $(BUILD)/$(1)/cts.odb FORCE
-	$$(call write_sum,$(1),$(BUILD)/$(1)/cts.odb flow/$(1)/*.tcl constraints/$(1).*.sdc $(LIBRARY_ROUTE),$$(call config_upto,$(1),Finishing))
+	$$(call write_sum,$(1),$(BUILD)/$(1)/cts.odb flow/$(1)/*.tcl constraints/$(1).*.sdc $(LIBRARY_ROUTE) $(VIEWS_INPUTS_$(1)),$$(call config_upto,$(1),Finishing))
 
 $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/routed.sum
 	@echo "== routing of $(1)"
@@ -143,12 +148,33 @@ $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/routed.sum
 	@test -s $(call results,$(1))/5_route.odb
 	cp $(call results,$(1))/5_route.odb $$@
 
+# Routed ECO: antenna diodes beside the gates that flow/BLOCK/eco_diodes.txt names
+# The list comes from the stricter antenna deck on the block's last layout. Without a list the routed
+# database passes unchanged. The ECO reads the routing's own result, so it is redone from the routed
+# database whenever that or the list changes.
+$(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/routed.odb FORCE
+	$$(call write_sum,$(1),$(BUILD)/$(1)/routed.odb flow/lib/eco_diodes.tcl flow/$(1)/eco_diodes.txt $(VIEWS_INPUTS_$(1)),cat flow/$(1)/config.mk)
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
+	cp $(BUILD)/$(1)/routed.odb $(call results,$(1))/5_route.odb
+	@if [ -f flow/$(1)/eco_diodes.txt ]; then \
+		echo "== routed ECO of $(1): antenna diodes"; \
+		$$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_diodes.tcl ECO_LIST=$(FLOW_ROOT)/flow/$(1)/eco_diodes.txt \
+			ECO_OUTPUT=$$@.new > $(BUILD)/$(1)/eco.log 2>&1 || { tail -40 $(BUILD)/$(1)/eco.log; exit 1; }; \
+		grep -E '^eco_diodes|Number of violations = [0-9]+\.$$$$' $(BUILD)/$(1)/eco.log | tail -12; \
+		test -s $$@.new && mv $$@.new $$@; \
+	else \
+		cp $(BUILD)/$(1)/routed.odb $$@; \
+	fi
+
 # Fill cells, final report and the flow's GDS
-$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/routed.odb FORCE
-	$$(call write_sum,$(1),$(BUILD)/$(1)/routed.odb flow/$(1)/*.tcl flow/$(1)/*.py constraints/$(1).*.sdc $(LIBRARY),cat flow/$(1)/config.mk)
+# The top's GDS merges the partition's, so the partition's GDS is among the top's inputs.
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/eco.odb FORCE
+	$$(call write_sum,$(1),$(BUILD)/$(1)/eco.odb flow/$(1)/*.tcl flow/$(1)/*.py constraints/$(1).*.sdc $(LIBRARY) $(FINAL_INPUTS_$(1)),cat flow/$(1)/config.mk)
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
 	@echo "== finishing of $(1)"
+	cp $(BUILD)/$(1)/eco.odb $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1)) do-finish do-gds > $(BUILD)/$(1)/finish.log 2>&1 || { tail -40 $(BUILD)/$(1)/finish.log; exit 1; }
 	@grep -E '^(Error|ERROR|\[ERROR)' $(BUILD)/$(1)/finish.log || true
 	@test -s $(call results,$(1))/6_final.gds
@@ -245,6 +271,7 @@ $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
 # The top is synthesized against the partition's views
 $(BUILD)/$(TOP)/synth.sum: $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
+$(BUILD)/$(TOP)/final.sum: $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
 
 # Constraints and taps before routing
 # The partition is judged on its placed database, the top on its netlist until it is placed.
