@@ -15,6 +15,9 @@ chip-side fixes up to 52a5390 (scan trace through the output gate, scan data pat
 functional timing, the chip's global routing reserve, DRC extra rules left out) were pulled into the
 checkout before the chip stages ran. The release run is one ``make signoff`` from a clean checkout of
 749080b, with nothing copied in; it rebuilt both levels with the layouts of partition run 4 and chip run 5.
+Partition run 5 and chip run 6 add antenna diodes to those layouts by the routed ECO stage; they were built
+by the make targets in the working checkout from the release run's build folder, whose inputs matched, and
+the chip's stages from the floorplan on were redone (with the same result) once the partition's views changed.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +222,34 @@ checkout before the chip stages ran. The release run is one ``make signoff`` fro
      - 0
      - 0 (main rules; density at the chip)
      - both GDS equal to run 4's and chip run 5's but for time stamps
+   * - partition run 5
+     - 8d2b87a
+     - fde_stream
+     - run 4's routing with one antenna diode by routed ECO; GDS, ``signoff run --record``: SIGNOFF PASS
+     - +0.280
+     - 0
+     - +0.041 (fast)
+     - 0
+     - 0 (main rules)
+     - cells 674,616
+   * - chip ECO, first version
+     - 8d2b87a
+     - jarrah_chip
+     - chip run 5's routing with two antenna diodes; sign-off stopped after 20 minutes
+     - slack item passed, figure not kept
+     - not kept
+     - not kept
+     - 0
+     - 13 open clock trunk nets, 27 Min_Area and short markers (sign-off's routing item)
+     - die 4140 x 3858.76
+   * - chip run 6
+     - 30dfdc4
+     - jarrah_chip
+     - chip run 5's routing (rebuilt byte for byte on run 5's views) with two antenna diodes by routed ECO;
+       GDS with seal ring and fill, ``signoff run --record``: SIGNOFF OPEN (mutants, routing pending)
+     - +0.157; TX window +0.312
+     - 0
+     - +0.123 (shift, fast)
+     - 0
+     - 0 (main rules and density)
+     - die 4140 x 3858.76

@@ -218,3 +218,61 @@ passed: 862 KLayout rules (590 without the extra ones), no marker in any of the 
 (up to four KLayout processes at once, 192 CPU minutes). The SRAMs are black boxes there, as in every run,
 and density is left to the chip. The chip's extra rules were not run: at about seven times the
 partition's area they would take far longer than a working session.
+
+Run 5: antenna diode by routed ECO
+----------------------------------
+
+The stricter antenna deck (``make check-antenna-strict``) had found one gate of run 4 over the kit's ratio:
+the D input of ``u_bank2/b_address_q[1]``, whose net (``u_bank2/net4553``) joins its driver only on Metal4,
+so that the partial net up to Metal3 carried 197.02 of Metal3 ratio and 200.85 in all, against 200. The
+kit's own deck and sign-off's antenna item pass it.
+
+Run 5 is run 4's routed database with one ``sg13g2_antennanp`` added by a scripted ECO stage
+(``flow/lib/eco_diodes.tcl``, driven by the Makefile between routing and finishing; the gate is named in
+``flow/fde_stream/eco_diodes.txt``). The stage removes the fillers, places the diode beside the gate
+(3.78 um from it, one row down), stops if legalisation moves any other cell, routes the touched net again
+with incremental global routing and the detailed router, and puts the fillers back. The router's first pass
+over the whole block found 68 markers and reworked 29 other nets besides the touched one, 22 of them in the
+clock trees (shapes compared net by net between the routed and the ECO database); it ended with no marker
+after eight passes, in 5 minutes on eight threads. Finishing, GDS and
+views followed from the ECO's database. The ECO script's name check was seen to stop the run once: a first
+version read the list as Tcl lists, lost the backslashes of the escaped name, and ended with "no
+instance".
+
+Judged by ``signoff run signoff/fde_stream.toml --record`` (configuration, bench and pending list as in
+8d2b87a, which adds the ECO stage): **SIGNOFF PASS**, 28 checks (record writes the figures). The stricter deck on run 5's GDS: no marker (13 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 4
+     - run 5
+   * - setup slack, slow
+     - +0.2796 ns
+     - +0.2797 ns
+   * - hold slack, fast
+     - +0.0395 ns
+     - +0.0412 ns
+   * - cell area (standard cells)
+     - 674,610 um2
+     - 674,616 um2
+   * - power, workload
+     - 39.708 mW
+     - 39.709 mW
+   * - stricter antenna deck
+     - 200.85 at one gate
+     - no marker
+
+The 22 reworked clock-tree nets carry the tree's non-default rule; unlike the chip's trunk (chip run 6 in
+runs/jarrah_chip_signoff.rst), the partition's ECO lets the router rework them, since its sign-off passes
+with them (routing, parasitics, antenna and slack included) and keeping them would change the views again
+and with them the chip. The partition's ECO stage ran four more times on later versions of the script, whose changes touch
+only the chip's option and a check; the finished database of the second and of the last run was compared
+with the first and is the same byte for byte (the GDS differs in its time stamps only).
+
+The views written from run 5 differ from run 4's by up to 3 ps on the ports' arcs (the clock nets that the
+router reworked) and in the cell area. The chip's placement, tree and routing read those views, so the
+Makefile now counts the partition's views among the inputs of each of those chip stages, and of its
+finishing the partition's GDS; before, only the chip's synthesis counted them, and an unchanged netlist
+would have left the later stages on the old views.

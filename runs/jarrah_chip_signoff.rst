@@ -456,3 +456,94 @@ and fails on three nets, each over the kit's ratio of 200 by at most 1.3%:
 No net that crosses a partition's edge has a marker, so the diodes that ``antenna.tcl`` puts there do their
 work. The partition's deck took 15 minutes and the chip's 37. The fix is a diode on each of the three nets by
 a routed ECO at each level; it was not made, and the item is open.
+
+Chip run 6: antenna diodes by routed ECO
+----------------------------------------
+
+The stricter antenna deck had found two chip gates of chip run 5 over the kit's ratio of 200: the hold
+buffer ``u_rx_lane_b/hold5730`` on ``u_rx_lane_b/capture_fall_q[5]`` (202.48 at Metal2) and input A1 of
+``u_xpic_a/_17058_`` on ``u_xpic_a/_04867_`` (200.70 at Metal4), and one gate inside the partition, which
+partition run 5 mends (runs/fde_stream_route.rst). Chip run 6 is built on partition run 5's views and GDS
+with the tree of 30dfdc4.
+
+The partition's new views start the chip's stages again from the floorplan, now that the Makefile counts
+them there (8d2b87a). Synthesis, floorplan, placement, clock tree and routing came out byte for byte equal to
+chip run 5's databases (41 minutes), so the ECO list found on run 5 names the same gates. The ECO stage
+(``flow/lib/eco_diodes.tcl``, list ``flow/jarrah_chip/eco_diodes.txt``) puts a diode beside each of the two
+gates (4.32 and 2.88 um from them) and routes their nets again.
+
+Its first three versions did not hold the chip's clock trunk, whose 62 nets carry a double-width rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - what the router did
+     - how it was seen
+   * - trunk under its own rule
+     - the first pass found 272 spacing markers (184 on Metal1) in the routed trunk, reworked 61 clock nets
+       and 9 other signal nets, and ended with no marker of its own
+     - sign-off of that layout, stopped after 20 minutes: routing failed on 13 open trunk nets and 27 Min_Area
+       and short markers, parasitics on the same 13 nets, antenna on two reworked nets (302.51 and 226.23)
+   * - trunk without its rule
+     - 2 markers at the first pass, none after; the trunk's wires written back at the default width (0.2 um
+       for 0.4 um)
+     - shapes compared net by net with the routed database; not judged further
+   * - trunk under a copy of its rule at the default spacing
+     - the same two markers; the pin stubs of 30 trunk nets written back at the rule's width
+     - shapes compared net by net; not judged further
+
+In the version of 30dfdc4, for a block that sets ``ECO_KEEP_NDR_WIRES`` (the chip does), the router sees each
+net with a non-default rule under the copy of its rule and a copy of its wires, and afterwards the net gets
+its own wires and rule back. The router found 2 markers at its first pass and none at its second (4 minutes
+on eight threads), and only the two touched nets differ from the routed database, shape for shape. An
+unused copy of the rule (``clock_double_eco``) stays in the database. The stage's check that no placed cell
+moves stopped one run, because it listed the new diodes among the placed cells; that was fixed in 8d2b87a.
+
+Finishing, seal ring and fill followed from the ECO's database (the GDS merges partition run 5's). Judged by
+``signoff run signoff/jarrah_chip.toml --record`` on the tree of 30dfdc4: **SIGNOFF OPEN**, 28 checks pass,
+and only the two pending items stay open, ``mutants`` (25 of 30 and 13 of 20) and ``routing`` (the bond pads
+on TopMetal2). SIGNOFF OPEN is not signed off. ``levels`` passes on partition run 5's sign-off and GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - chip run 5
+     - chip run 6
+   * - setup, func, slow / typical / fast
+     - +0.157 / +0.513 / +0.684 ns
+     - +0.157 / +0.513 / +0.684 ns
+   * - hold, func, fast; shift, fast
+     - +0.141; +0.123 ns
+     - +0.141; +0.123 ns
+   * - TX window, slow (setup / hold)
+     - +0.312 / +0.792 ns
+     - +0.312 / +0.792 ns
+   * - SCAN_EN to SCAN_OUT, shift, slow
+     - +1.158 ns
+     - +1.158 ns
+   * - port skew, shift, slow / typical / fast
+     - 0.718 / 0.409 / 0.238 ns
+     - 0.718 / 0.409 / 0.238 ns (limit 1.2)
+   * - power, IR drop VDD / VSS
+     - 220.9 mW, 0.749% / 0.437%
+     - 220.9 mW, 0.749% / 0.437%
+   * - cell area, wire length
+     - 494,439 um2, 1,730,430 um
+     - 494,449 um2, 1,730,390 um
+   * - DRC (main rules and density), LVS
+     - pass, pass
+     - pass (53 minutes), pass (23 items)
+   * - stricter antenna deck (own check)
+     - 202.48 and 200.70 at the chip, 200.85 in each partition
+     - no marker at either level
+
+Own checks on chip run 6 and partition run 5, with sign-off's extracted parasitics: stricter antenna deck
+PASS at both levels (``make check-antenna-strict``), flat timing PASS (setup +0.157 ns slow, +0.684 ns fast;
+hold +0.168 ns slow, +0.049 ns fast in mode shift), clock tree PASS (4.859 / 0.458 ns slow, 2.106 / 0.265 ns
+fast), lane table PASS (figures as in chip run 5), partition budget PASS, IR split PASS, four-state
+simulation PASS, scan shift PASS at both levels (chains as before). The IR split check first failed
+because it ran before the chip's sign-off had written its report; run again once the report was there, it
+passes. No clean ``make signoff`` of the present tree has been run: the release run above is of 749080b, and
+its layouts are those of partition run 4 and chip run 5.

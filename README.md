@@ -9,79 +9,84 @@ and configuration ring.
 
 ![fde_stream after routing](runs/fde_stream_routed.png)
 
-The routed partition (run 4, from a clean checkout of 29ea09f): banks along the north and south edges
-with their pins facing the band, the tap RAM at the band's east end, the engine in dark green.
+The routed partition (run 4, from a clean checkout of 29ea09f; run 5 adds one antenna diode to this
+layout): banks along the north and south edges with their pins facing the band, the tap RAM at the band's
+east end, the engine in dark green.
 
 ![jarrah_chip after routing](runs/jarrah_chip_routed.png)
 
-The routed chip (chip run 5, 0920ce5): the four partitions around the center band with the XPICs, the
-lane strips at the west and east edges, `tx_formatter` spread along the north band.
+The routed chip (chip run 5, 0920ce5; chip run 6 adds two antenna diodes to this layout): the four
+partitions around the center band with the XPICs, the lane strips at the west and east edges,
+`tx_formatter` spread along the north band.
 
 **The partition `fde_stream` is signed off; the chip ends SIGNOFF OPEN, with its two open items on the
-pending list.** Partition run 4, built from a clean checkout of 29ea09f to GDS and judged by a complete
-`signoff run --record`, ends **SIGNOFF PASS** (28 checks); its sign-off repeated on the tree of d86445a
-(same layout, the present bench and pending list) passes again with the same figures. Chip run 5, built from a clean checkout of
-0920ce5 on run 4's views to GDS with seal ring and fill, passes 28 checks, among them slack at every corner
-and mode (setup +0.157 ns at the slow corner, hold +0.123 ns), clocks, electrical, DRC (main rules and
-density), LVS, IR, power, crossings, equivalence, the gate-level bench and `levels`. Open, in
+pending list.** Partition run 5 (run 4's routed layout, from a clean checkout of 29ea09f, with one antenna
+diode added by the routed ECO stage of 8d2b87a) is judged by a complete `signoff run --record` and ends
+**SIGNOFF PASS** (28 checks). Chip run 6 (chip run 5's routed layout, rebuilt byte for byte on run 5's
+views, with two antenna diodes by the ECO stage of 30dfdc4) passes 28 checks, among them slack at every
+corner and mode (setup +0.157 ns at the slow corner, hold +0.123 ns), clocks, electrical, DRC (main rules
+and density), LVS, IR, power, crossings, equivalence, the gate-level bench and `levels`. Open, in
 `signoff/pending`: mutants (25 of 30 and 13 of 20 caught, bars 26 and 14) and `routing:top_layer`, a locked
 limit that counts the bond pads on TopMetal2 and so misstates the requirement. SIGNOFF OPEN is not
-signed off. One `make signoff` from a clean checkout of 749080b (the release run) rebuilt both levels in
-157 minutes with the same layouts and verdicts, and every own check of that commit passed
-(runs/jarrah_chip_signoff.rst); the stricter antenna check, added after it, fails on three nets (open items).
+signed off. The stricter antenna deck now finds no gate over the kit's ratio at either level, and every
+own check passes on these layouts. One `make signoff` from a clean checkout of 749080b (the release run)
+rebuilt run 4 and chip run 5 in 157 minutes; no clean `make signoff` of the tree with the ECO stage has
+been run (runs/jarrah_chip_signoff.rst).
 
 ## Targets and results
 
 Each figure names the commit of the tree that made it and its run. "Run 4" is the partition's run from a
-clean checkout of 29ea09f, "chip run 5" the chip's from one of 0920ce5 on run 4's views; earlier runs are
-in runs/README.rst. A later commit named beside a figure ran a single check on the layout named. Figures
+clean checkout of 29ea09f, "chip run 5" the chip's from one of 0920ce5 on run 4's views; "run 5" and "chip
+run 6" are those layouts with the antenna diodes of the routed ECO stage (8d2b87a, 30dfdc4), judged again
+in full; earlier runs are in runs/README.rst. Where run 5 or chip run 6 repeats a figure of run 4 or chip
+run 5 unchanged, the row names both. A later commit named beside a figure ran a single check on the layout named. Figures
 from placement rest on ideal clocks and placement parasitics and are estimates, and power rests on the
 typical corner and is an estimate.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 29ea09f, run 4 | met |
-| rebuild from committed files | `make signoff` from a clean checkout | both levels rebuilt, GDS equal to run 4's and chip run 5's but for time stamps; same verdicts and figures; the own checks of 749080b pass | 749080b, release run | met |
-| chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, mutants and routing:top_layer open | 0920ce5, chip run 5 | open, both items in signoff/pending |
-| block period per stream (bench_block_cycles) | at most 2,112 cycles | 2,112 | 29ea09f, run 4; 0920ce5, chip run 5 | met |
-| bench runs on RTL, chip and partition configurations | all pass, twelve runs under 40 s | 18 of 18 items at the chip, 16 of 16 at the partition | 0920ce5, chip run 5; 29ea09f, run 4 | met |
-| line and branch coverage | at least 90% | pass at both levels | 29ea09f, run 4; 0920ce5, chip run 5 | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 8d2b87a, run 5 (29ea09f, run 4, before the diode) | met |
+| rebuild from committed files | `make signoff` from a clean checkout | both levels rebuilt, GDS equal to run 4's and chip run 5's but for time stamps; same verdicts and figures; the own checks of 749080b pass | 749080b, release run | met for 749080b; not run since the ECO stage (run 5, chip run 6) |
+| chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, mutants and routing:top_layer open | 30dfdc4, chip run 6 (same verdict for chip run 5) | open, both items in signoff/pending |
+| block period per stream (bench_block_cycles) | at most 2,112 cycles | 2,112 | 29ea09f, run 4; 0920ce5, chip run 5; the same in run 5 and chip run 6 | met |
+| bench runs on RTL, chip and partition configurations | all pass, twelve runs under 40 s | 18 of 18 items at the chip, 16 of 16 at the partition | 0920ce5, chip run 5; 29ea09f, run 4; the same in run 5 and chip run 6 | met |
+| line and branch coverage | at least 90% | pass at both levels | 29ea09f, run 4; 0920ce5, chip run 5; the same in run 5 and chip run 6 | met |
 | mutants caught, chip bench (all, control) | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | 0920ce5, chip run 5; runs/mutants.rst | open, in signoff/pending |
-| mutants caught, partition | bars of the run | pass | 29ea09f, run 4 | met |
-| partition setup slack, slow | at least 0 | +0.280 ns | 29ea09f, run 4 | met |
-| partition hold slack, fast, func and shift | at least 0 | +0.039 ns (-0.0068 ns in run 3) | 29ea09f, run 4 | met |
+| mutants caught, partition | bars of the run | pass | 29ea09f, run 4; the same in 8d2b87a, run 5 | met |
+| partition setup slack, slow | at least 0 | +0.280 ns (run 4 and run 5) | 8d2b87a, run 5 | met |
+| partition hold slack, fast, func and shift | at least 0 | +0.041 ns (+0.039 ns in run 4, -0.0068 ns in run 3) | 8d2b87a, run 5 | met |
 | partition core clock insertion | 2.2 ns planned | 1.58 to 2.07 ns from its port (slow view) | 29ea09f, run 4 views | met |
-| partition utilization | 52% | 51.65% of 1,500 x 1,459 um (54.36% of the 365-row core in run 3) | 29ea09f, own partition budget check | met |
-| partition IR drop, DRC, LVS, antennas, routing | clean, IR within 1.0% | all pass; with the DRC deck's extra rules (862 rules) no marker in a run of its own | 29ea09f, run 4; extra rules on run 4's GDS with the configuration of 749080b | met |
-| partition structure, electrical | clean | pass | 29ea09f, run 4 | met |
-| partition power (workload) | reported | 39.71 mW | 29ea09f, run 4 | estimate, no glitches; run 3's 28.05 mW came from a mostly idle activity run (open items) |
+| partition utilization | 52% | 51.65% of 1,500 x 1,459 um (51.66% in run 5) (54.36% of the 365-row core in run 3) | 29ea09f, own partition budget check | met |
+| partition IR drop, DRC, LVS, antennas, routing | clean, IR within 1.0% | all pass in run 5; with the DRC deck's extra rules (862 rules) no marker in a run of its own on run 4's GDS (not repeated on run 5) | 8d2b87a, run 5; extra rules with the configuration of 749080b | met |
+| partition structure, electrical | clean | pass | 29ea09f, run 4; the same in 8d2b87a, run 5 | met |
+| partition power (workload) | reported | 39.71 mW (run 4 and run 5) | 8d2b87a, run 5 | estimate, no glitches; run 3's 28.05 mW came from a mostly idle activity run (open items) |
 | partition cells at first synthesis | 18,000 planned | 37,708 | 29ea09f, run 4 | planned size corrected |
 | chip's own cells | 12,000 planned | 29,151 with 80 pads at the flow's synthesis (18,481 at the flattened trial synthesis of 855235b) | 0920ce5, chip run 5 | planned size corrected |
 | F+M+I+C of a frame | within 990 cycles | 902 cycles | RTL schedule | met |
 | LMS deadline (U(n) end after block n) | 4,400 cycles | 4,064 cycles | RTL schedule | met |
 | four-state simulation from power-up | no unknown control after reset | 5,503 samples, no unknown control | c1ef025, `make xcheck` | met |
-| chip detailed routing | no marker | no marker | 0920ce5, chip run 5 | met |
-| chip setup slack, func, slow / typical / fast | at least 0 | +0.157 / +0.513 / +0.684 ns (-0.510 ns on 62 XPIC endpoints in chip run 3) | 0920ce5, chip run 5 | met |
+| chip detailed routing | no marker | no marker | 0920ce5, chip run 5; the same in 30dfdc4, chip run 6 | met |
+| chip setup slack, func, slow / typical / fast | at least 0 | +0.157 / +0.513 / +0.684 ns (-0.510 ns on 62 XPIC endpoints in chip run 3) | 0920ce5, chip run 5; the same in 30dfdc4, chip run 6 | met |
 | chip TX window, func, slow / fast | at least 0 | setup +0.312 / +0.684 ns, hold +0.792 / +1.187 ns (-0.139 ns setup in chip run 3) | 0920ce5, chip run 5; own lane table | met |
-| chip hold, func and shift | at least 0 | +0.123 ns worst (shift, fast); -0.012 ns in chip run 4 | 0920ce5, chip run 5 | met |
-| chip SCAN_EN to SCAN_OUT, shift | at least 0 | +1.158 ns (slow) | 0920ce5, chip run 5 | met |
-| RX lanes: margins, spread, insertion | margins >= 0, spread 0.4 ns, insertion 2.5 ns | setup +3.127/+3.205, hold +1.400/+1.288, spread 0.020, insertion 2.124/2.239 ns (lanes A/B, slow) | 0920ce5, chip run 5, own lane table | met |
-| RX port registers against their mean arrival | 0.6 ns | within the limit on both lanes | 0920ce5, chip run 5 | met |
-| port registers against the mean, mode shift | 1.2 ns | 0.718 ns (slow), 0.409 ns (typical), 0.238 ns (fast); 2.662 ns at the chip's ring segment in chip run 3 | 0920ce5, chip run 5 | met |
-| chip core clock insertion, skew across the die | 6.0 ns, 0.8 ns | 4.860 ns, 0.459 ns (slow); 2.107 ns, 0.265 ns (fast); skew inside a partition 0.422 ns against the plan's 0.35 ns share | 0920ce5, chip run 5, own clock tree check | met; the share is reported, not judged |
-| chip crossings, constrained, equiv, rtl, gatesim | pass | all pass | 0920ce5, chip run 5 | met |
-| chip electrical | clean | pass at every corner and mode; fanout 8 at most (14 in chip run 3) | 0920ce5, chip run 5 | met |
-| chip structure, parasitics, power, IR | pass | all pass; 220.9 mW on the workload (typical, estimate) with each partition at its run's 39.71 mW; IR drop 0.749% VDD, 0.437% VSS | 0920ce5, chip run 5 | met |
-| chip DRC (main rules, density), LVS | clean | no marker in the main rules and density; LVS 23 of 23; 1,021 markers where bond pads meet their I/O cells are the kit's own, inside black boxes, and not counted | 0920ce5, chip run 5 | met; extra rules not run |
-| levels: the partition's own run on the same GDS | PASS | pass | 0920ce5, chip run 5 | met |
-| antenna ratios, stricter deck (own check) | no gate over the kit's ratio of 200 | 3 nets at 200.70 to 202.48 (one inside the partition, two at the chip); none at a partition's edge | 749080b, release run (layouts of run 4 and chip run 5), `check-antenna-strict` | open |
-| chip signal ports on the bond pads' TopMetal2 | locked top_layer Metal5 | 56 pad nets | 0920ce5, chip run 5 | pending: the limit misstates the requirement |
-| chip flat timing, both corners and modes | no negative slack | setup +0.157 ns (func, slow); hold +0.168 ns (slow), +0.047 ns (shift, fast) | 0920ce5, chip run 5, own flat timing | met |
-| chip scan shift simulation | every chain flushes | 8 chains (846, 846, 847, 847 and four of 3,590), no mismatch | 0920ce5, chip run 5, `scan-shift` | met |
-| partition scan shift simulation | every chain flushes | 2 chains (140, 3,589), no mismatch | 29ea09f, run 4, `scan-shift` | met |
-| channel between partitions | at most 40 um | 37.80 um | 0920ce5, chip run 5, own partition budget check | met |
-| IR split, partition and chip | 1.0% and 2.0%, 3% together | VDD 0.103% + 0.749% = 0.853%, VSS 0.117% + 0.437% = 0.554% | 29ea09f, run 4 and 0920ce5, chip run 5; own IR split check | met |
-| die | about 4.1 by 3.4 mm planned | 4,140 x 3,858.76 um | 0920ce5, chip run 5 | planned size corrected with the partition's outline |
+| chip hold, func and shift | at least 0 | +0.123 ns worst (shift, fast); -0.012 ns in chip run 4 | 0920ce5, chip run 5; the same in 30dfdc4, chip run 6 | met |
+| chip SCAN_EN to SCAN_OUT, shift | at least 0 | +1.158 ns (slow) | 0920ce5, chip run 5; the same in 30dfdc4, chip run 6 | met |
+| RX lanes: margins, spread, insertion | margins >= 0, spread 0.4 ns, insertion 2.5 ns | setup +3.127/+3.205, hold +1.400/+1.288, spread 0.020, insertion 2.124/2.239 ns (lanes A/B, slow) | 0920ce5, chip run 5 and 30dfdc4, chip run 6, own lane table | met |
+| RX port registers against their mean arrival | 0.6 ns | within the limit on both lanes | 0920ce5, chip run 5; the same in 30dfdc4, chip run 6 | met |
+| port registers against the mean, mode shift | 1.2 ns | 0.718 ns (slow), 0.409 ns (typical), 0.238 ns (fast); 2.662 ns at the chip's ring segment in chip run 3 | 0920ce5, chip run 5; the same in 30dfdc4, chip run 6 | met |
+| chip core clock insertion, skew across the die | 6.0 ns, 0.8 ns | 4.859 ns, 0.458 ns (slow); 2.106 ns, 0.265 ns (fast); skew inside a partition 0.419 ns against the plan's 0.35 ns share (4.860, 0.459 and 0.422 ns in chip run 5) | 30dfdc4, chip run 6, own clock tree check | met; the share is reported, not judged |
+| chip crossings, constrained, equiv, rtl, gatesim | pass | all pass | 0920ce5, chip run 5; the same in 30dfdc4, chip run 6 | met |
+| chip electrical | clean | pass at every corner and mode; fanout 8 at most (14 in chip run 3) | 0920ce5, chip run 5; the same in 30dfdc4, chip run 6 | met |
+| chip structure, parasitics, power, IR | pass | all pass; 220.9 mW on the workload (typical, estimate) with each partition at its run's 39.71 mW; IR drop 0.749% VDD, 0.437% VSS | 0920ce5, chip run 5; the same in 30dfdc4, chip run 6 | met |
+| chip DRC (main rules, density), LVS | clean | no marker in the main rules and density; LVS 23 of 23; 1,021 markers where bond pads meet their I/O cells are the kit's own, inside black boxes, and not counted | 0920ce5, chip run 5; 30dfdc4, chip run 6 (DRC 53 minutes) | met; extra rules not run |
+| levels: the partition's own run on the same GDS | PASS | pass | 0920ce5, chip run 5; the same in 30dfdc4, chip run 6 | met |
+| antenna ratios, stricter deck (own check) | no gate over the kit's ratio of 200 | no marker at either level (3 gates at 200.70 to 202.48 in run 4 and chip run 5, each now with a diode) | 30dfdc4, run 5 and chip run 6, `check-antenna-strict` | met |
+| chip signal ports on the bond pads' TopMetal2 | locked top_layer Metal5 | 56 pad nets | 0920ce5, chip run 5; the same in 30dfdc4, chip run 6 | pending: the limit misstates the requirement |
+| chip flat timing, both corners and modes | no negative slack | setup +0.157 ns (func, slow); hold +0.168 ns (slow), +0.049 ns (shift, fast; +0.047 ns in chip run 5) | 30dfdc4, chip run 6, own flat timing | met |
+| chip scan shift simulation | every chain flushes | 8 chains (846, 846, 847, 847 and four of 3,590), no mismatch | 0920ce5, chip run 5 and 30dfdc4, chip run 6, `scan-shift` | met |
+| partition scan shift simulation | every chain flushes | 2 chains (140, 3,589), no mismatch | 29ea09f, run 4; 8d2b87a, run 5, `scan-shift` | met |
+| channel between partitions | at most 40 um | 37.80 um | 0920ce5, chip run 5 and 30dfdc4, chip run 6, own partition budget check | met |
+| IR split, partition and chip | 1.0% and 2.0%, 3% together | VDD 0.103% + 0.749% = 0.853%, VSS 0.117% + 0.437% = 0.554% | 29ea09f, run 4 and 0920ce5, chip run 5; the same for run 5 and chip run 6 (30dfdc4); own IR split check | met |
+| die | about 4.1 by 3.4 mm planned | 4,140 x 3,858.76 um | 0920ce5, chip run 5; the same in 30dfdc4, chip run 6 | planned size corrected with the partition's outline |
 
 The partition came out at about twice the planned 18,000 cells. At one butterfly per cycle the engine
 needs twelve 13 x 11 products, about 950 cells each, and the bin multiplier and update unit add eight
@@ -103,11 +108,13 @@ products.
 - The DRC deck's extra rules were not run on the chip: on the partition alone they took 89 minutes
   (no marker, runs/fde_stream_route.rst), and the chip has about seven times its area. The sign-off
   configurations leave them out, as a release of over 10,000 cells does.
-- The stricter antenna deck (`make check-antenna-strict`: the kit's deck with a diode counted only on
-  its own net) fails on three nets of the routed layouts at cumulative ratios of 200.85 (inside the
-  partition), 202.48 and 200.70 (at the chip), against the kit's 200. Sign-off's antenna item and the
-  kit's own deck pass them. A diode on each by a routed ECO is the fix and was not made
-  (runs/jarrah_chip_signoff.rst).
+- No clean `make signoff` of the tree with the routed ECO stage has been run. The release run of 749080b
+  rebuilt run 4 and chip run 5; run 5 and chip run 6 were built by the same make targets in a working
+  checkout on that build, after their inputs were checked to match (runs/jarrah_chip_signoff.rst).
+- The partition's ECO let the router rework 29 other nets, among them 22 clock-tree nets that carry the
+  tree's non-default rule; its sign-off passes with them. The chip keeps its trunk's wires through the ECO
+  (`ECO_KEEP_NDR_WIRES`), after a first version left 13 trunk nets open; an unused copy of the trunk's rule
+  (`clock_double_eco`) stays in the chip's database.
 - Two ring update edges less than 5 core edges apart are merged: the core domain copies the later image
   once or not at all, so a tap command in the earlier one is lost. A trial with CORE_CLK stopped after
   RST_N showed it (runs/mutants.rst). The interface specification (section Protocol) now states the
@@ -134,7 +141,7 @@ products.
 | `model/` | the bit-exact reference model (Python with NumPy) and the vector generator |
 | `tests/cases/` | vectors generated by `python3 -m model.gen_cases` |
 | `constraints/` | SDC by block and mode (`func`, `shift`) |
-| `flow/` | the Tcl library (`lib/`) and the setup, floorplan, scan, power and clock scripts per block |
+| `flow/` | the Tcl library (`lib/`, with the routed ECO stage `eco_diodes.tcl`) and the setup, floorplan, scan, power and clock scripts per block, with each block's list of gates that get an antenna diode (`eco_diodes.txt`) |
 | `signoff/` | sign-off configurations; the `*.limits.toml` files hold the specification's limits |
 | `doc/` | specification, interface and design review (reStructuredText) |
 | `runs/` | run table, run records and layout pictures |
