@@ -9,13 +9,14 @@ and configuration ring.
 
 ![fde_stream after routing](runs/fde_stream_routed.png)
 
-The routed partition (run 4, from a clean checkout of 29ea09f; run 5 adds one antenna diode to this
-layout): banks along the north and south edges with their pins facing the band, the tap RAM at the band's
+The routed partition (run 5: run 4's layout from a clean checkout of 29ea09f with one antenna diode;
+picture by `flow/lib/picture.tcl`): banks along the north and south edges with their pins facing the band, the tap RAM at the band's
 east end, the engine in dark green.
 
 ![jarrah_chip after routing](runs/jarrah_chip_routed.png)
 
-The routed chip (chip run 5, 0920ce5; chip run 6 adds two antenna diodes to this layout): the four
+The routed chip (chip run 6: chip run 5's layout of 0920ce5 with two antenna diodes; picture by
+`flow/lib/picture.tcl`): the four
 partitions around the center band with the XPICs, the lane strips at the west and east edges,
 `tx_formatter` spread along the north band.
 
