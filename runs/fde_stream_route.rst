@@ -276,3 +276,7 @@ router reworked) and in the cell area. The chip's placement, tree and routing re
 Makefile now counts the partition's views among the inputs of each of those chip stages, and of its
 finishing the partition's GDS; before, only the chip's synthesis counted them, and an unchanged netlist
 would have left the later stages on the old views.
+
+The DRC deck's extra rules were run once more, on run 5's GDS: ``signoff run signoff/fde_stream.toml
+--only drc`` in a scratch checkout of 523b2c8 whose configuration differed only in ``extra_rules = true``.
+It passed: 862 rules, no marker in any report, 78 minutes on eight cores.

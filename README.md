@@ -58,7 +58,7 @@ typical corner and is an estimate.
 | partition hold slack, fast, func and shift | at least 0 | +0.041 ns (+0.039 ns in run 4, -0.0068 ns in run 3) | 8d2b87a, run 5 | met |
 | partition core clock insertion | 2.2 ns planned | 1.58 to 2.07 ns from its port (slow view) | 29ea09f, run 4 views | met |
 | partition utilization | 52% | 51.65% of 1,500 x 1,459 um (51.66% in run 5) (54.36% of the 365-row core in run 3) | 29ea09f, own partition budget check | met |
-| partition IR drop, DRC, LVS, antennas, routing | clean, IR within 1.0% | all pass in run 5; with the DRC deck's extra rules (862 rules) no marker in a run of its own on run 4's GDS (not repeated on run 5) | 8d2b87a, run 5; extra rules with the configuration of 749080b | met |
+| partition IR drop, DRC, LVS, antennas, routing | clean, IR within 1.0% | all pass in run 5; with the DRC deck's extra rules (862 rules) no marker in a run of its own on run 4's GDS and again on run 5's | 8d2b87a, run 5; extra rules with the configuration of 749080b and of 523b2c8 | met |
 | partition structure, electrical | clean | pass | 29ea09f, run 4; the same in 8d2b87a, run 5 | met |
 | partition power (workload) | reported | 39.71 mW (run 4 and run 5) | 8d2b87a, run 5 | estimate, no glitches; run 3's 28.05 mW came from a mostly idle activity run (open items) |
 | partition cells at first synthesis | 18,000 planned | 37,708 | 29ea09f, run 4 | planned size corrected |
