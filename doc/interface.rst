@@ -201,9 +201,13 @@ next.
   would copy the status that the previous update loaded into the configuration.
 
 The core domain takes the new configuration 3 to 4 core cycles after the update edge, when the
-update toggle has crossed through its synchronizer. The shift registers have no reset, so RING_CLK
-may start at any time after RST_N, and the first transfer reads undefined status. While the ring
-domain is in reset an update edge changes nothing.
+update toggle has crossed through its synchronizer. An update edge that comes while CORE_CLK stands
+finds the toggle settled when CORE_CLK starts, so every segment takes that configuration on the same
+core edge; one that comes while the core domain is still in reset because CORE_CLK has not started
+since RST_N rose is taken in the same way once the domain has left reset, and every partition leaves
+it on the same core edge (Jarrah-FDE specification, section Resets). The shift registers have no
+reset, so RING_CLK may start at any time after RST_N, and the first transfer reads undefined status.
+While the ring domain is in reset an update edge changes nothing.
 
 Chip segment fields
 -------------------
@@ -321,7 +325,8 @@ transfer unless it wants the command again. Tap bin ``k`` lives at tap RAM addre
    0    none     nothing
    1    write    writes ``(tap_wr_i, tap_wr_q)`` to bin ``tap_bin``
    2    read     reads bin ``tap_bin`` into ``tap_rd_i`` and ``tap_rd_q``
-   3    fill     writes ``(tap_wr_i, tap_wr_q)`` to all 256 bins
+   3    fill     writes ``(tap_wr_i, tap_wr_q)`` to all 256 bins, in the order of their tap
+                 RAM addresses
    ===  =======  ====================================================================
 
 A command completes within 2,400 core cycles (17.5 us) of being taken, and ``tap_busy`` is set

@@ -1314,6 +1314,105 @@ module jarrah_tb;
     bin = '{77, 5, 140, 77};
     wanted = '{write_value, fill_value, fill_value, write_value};
     read_taps(4'hF, bin, wanted, "taps after a fill sent before CORE_CLK started and a read replaced by a write");
+    test_fill_cut();
+  endtask
+
+  // Read one bin of every stream and return the taps
+  task automatic read_bins(input int bin [4], output logic [47:0] value [4]);
+    logic [RING_BITS-1:0] image;
+    logic [RING_BITS-1:0] status;
+    image = config_image;
+    for (int stream = 0; stream < 4; stream++)
+      image = tap_command(image, stream, 2'd2, bin[stream], 48'd0);
+    ring_write(image);
+    read_status(status);
+    for (int stream = 0; stream < 4; stream++)
+      value[stream] = {status[stream_base(stream) + TAP_I +: 24], status[stream_base(stream) + TAP_Q +: 24]};
+  endtask
+
+  // Tap bin at a tap RAM address (digit reversal in base 4 is its own inverse)
+  function automatic int address_bin(input int address);
+    logic [7:0] a;
+    a = 8'(address);
+    return {a[1:0], a[3:2], a[5:4], a[7:6]};
+  endfunction
+
+  // A fill sent while CORE_CLK stands after RST_N, replaced FILL_CUT_EDGES core edges after CORE_CLK starts
+  // Every partition leaves reset on the second core edge after RST_N rises (specification, section Resets),
+  // and with CORE_CLK standing at both update edges every segment takes each configuration on the same core
+  // edge (interface specification, section Protocol). The four partitions therefore cut the fill at the same
+  // tap RAM address. A bisection over the addresses finds each stream's cut from the tap values.
+  localparam int FILL_CUT_EDGES = 60;
+
+  task automatic test_fill_cut();
+    logic [RING_BITS-1:0] image;
+    logic [RING_BITS-1:0] seen;
+    logic [47:0] cut_value;
+    logic [47:0] value [4];
+    int low [4];
+    int high [4];
+    int bin [4];
+    bit same;
+    cut_value = {24'h61D2A8, 24'h1E9C35};
+
+    // Hold RST_N with CORE_CLK running, stop CORE_CLK and release RST_N
+    @(posedge CORE_CLK);
+    RST_N = 1'b0;
+    #(RST_N_MIN_NS);
+    core_stopped = 1'b1;
+    @(negedge CORE_CLK);
+    #1.0;
+    RST_N = 1'b1;
+    config_image = default_config();
+    tap_command_cycle = -100000;
+
+    // Send the fill while CORE_CLK stands, run CORE_CLK for a number of edges and stop it
+    image = config_image;
+    for (int stream = 0; stream < 4; stream++)
+      image = tap_command(image, stream, 2'd3, 0, cut_value);
+    u_ring.realign();
+    u_ring.transfer(image, seen);
+    #(2.0 * u_ring.period_ns);
+    core_stopped = 1'b0;
+    repeat (FILL_CUT_EDGES) @(posedge CORE_CLK);
+    core_stopped = 1'b1;
+    progress($sformatf("CORE_CLK stopped %0d core edges into a fill sent after RST_N", FILL_CUT_EDGES));
+
+    // Replace the fill by a read while CORE_CLK stands, then start it
+    image = config_image;
+    for (int stream = 0; stream < 4; stream++)
+      image = tap_command(image, stream, 2'd2, 0, 48'd0);
+    u_ring.transfer(image, seen);
+    #(2.0 * u_ring.period_ns);
+    core_stopped = 1'b0;
+    tap_command_cycle = core_cycle;
+    wait_cycles(TAP_COMMAND_CYCLES);
+
+    // Bisect each stream's cut: addresses below low hold the fill, addresses from high on do not
+    for (int stream = 0; stream < 4; stream++) begin
+      low[stream] = 0;
+      high[stream] = 256;
+    end
+    while (low[0] < high[0] || low[1] < high[1] || low[2] < high[2] || low[3] < high[3]) begin
+      for (int stream = 0; stream < 4; stream++)
+        bin[stream] = address_bin((low[stream] + high[stream]) / 2 % 256);
+      read_bins(bin, value);
+      for (int stream = 0; stream < 4; stream++)
+        if (low[stream] < high[stream]) begin
+          if (value[stream] == cut_value)
+            low[stream] = (low[stream] + high[stream]) / 2 + 1;
+          else
+            high[stream] = (low[stream] + high[stream]) / 2;
+        end
+    end
+    same = 1'b1;
+    for (int stream = 1; stream < 4; stream++)
+      same &= low[stream] == low[0];
+    check(same, $sformatf("fill cut %0d core edges after CORE_CLK started: streams 0 to 3 filled %0d, %0d, %0d, %0d addresses",
+                          FILL_CUT_EDGES, low[0], low[1], low[2], low[3]));
+    check(low[0] > 0 && low[0] < 256, $sformatf("fill cut %0d core edges after CORE_CLK started: stream 0 filled %0d addresses",
+                                               FILL_CUT_EDGES, low[0]));
+    progress($sformatf("fill cut at address %0d, %0d, %0d, %0d", low[0], low[1], low[2], low[3]));
   endtask
 
   // Ring clock started after RST_N, then a full ring write and read-back
