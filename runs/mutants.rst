@@ -2,6 +2,32 @@
 Mutants
 =======
 
+Fill cut after a late CORE_CLK (df9b0f0)
+----------------------------------------
+
+``signoff run signoff/jarrah_chip.toml --only lock,design,bench,mutants -j 4`` on the bench of ab09b96
+(RTL unchanged since 0920ce5) drew the same 50 mutants. The tool's lines::
+
+   fail pending/all: nothing fails under the pending row jarrah_chip:mutants:all: remove the row
+   fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+The draw over all modules now passes with 26 of 30 (bar 26), and its pending row was removed (df9b0f0).
+The control draw stays at 13 of 20 (bar 14) with the same survivors. The partition's own mutants item
+passes on the same bench (``--only lock,design,bench,mutants``, 2 of 2 items).
+
+What caught mutant 24 (stream 0's core ``reset_sync`` first stage stuck at 1, so that this partition
+leaves reset one core edge early): the ``ring_start`` run now ends ``test_core_stops`` with a fill that
+the host sends while CORE_CLK stands after RST_N. CORE_CLK then runs for 60 edges and stops, a read
+replaces the fill, and CORE_CLK starts again. Every partition leaves reset on the second core edge after
+RST_N rises (Jarrah-FDE specification, section Resets), and with CORE_CLK standing at both update edges
+every segment takes each configuration on the same core edge (interface specification, section
+Protocol), so the four streams must cut the fill at the same tap RAM address. A bisection over the
+addresses (eight reads of all four streams) finds each cut from the tap values. Without a mutant every
+stream cuts at address 58; with mutant 24, stream 0 cuts at 59 and the run fails. The same run on the
+tool's mutant netlist (``+signoff_mutant=N``, built as in ``mutants/bench0/build.log.cmd``) passes with
+every other survivor, each of which cuts at 58 in every stream. The ``ring_start`` run takes 3.6 s, and
+the twelve runs about 19 s together.
+
 ``signoff run signoff/jarrah_chip.toml --only lock,design,bench,mutants`` draws 30 mutants over all modules
 and 20 more in control logic (default seed), and simulates each on the chip's bench, flattened and without
 assertions. The RTL of c1ef025 rewrote three expressions (``bank_next`` in the block former,
@@ -27,33 +53,38 @@ it was left at 3.
 Scores
 ------
 
-Both runs are on the RTL of c1ef025 with two threads. The earlier bench still loaded a distinct tap into
-every bin in the ``workload`` and ``fixed`` runs, and the tool measured 51 s for its twelve runs
-(``rtl_simulation_s``). The present bench measured 24 s, and 22 s on the RTL of e91bb34.
+The first two runs are on the RTL of c1ef025 with two threads. The earlier bench still loaded a distinct
+tap into every bin in the ``workload`` and ``fixed`` runs, and the tool measured 51 s for its twelve runs
+(``rtl_simulation_s``). The next bench measured 24 s, and 22 s on the RTL of e91bb34. The last column is
+the bench of ab09b96, with the fill cut, on the RTL of 0920ce5.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
      - earlier bench
-     - present bench
+     - next bench
+     - with the fill cut
      - bar
    * - all modules
      - 25 of 30
      - 25 of 30
+     - 26 of 30
      - 26
    * - control logic
      - 13 of 20
      - 13 of 20
+     - 13 of 20
      - 14
 
-The tool's lines for the present bench::
+The tool's lines for the next bench::
 
    fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 1 set aside)
    fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
 
 The shorter ``workload`` and ``fixed`` runs lost no mutant, and the line and branch coverage of the RTL
-(``--only coverage``) is the same with both benches, 1,296 of 1,306 lines and 504 of 510 branches.
+(``--only coverage``) is the same with the first two benches, 1,296 of 1,306 lines and 504 of 510
+branches. Coverage with the fill cut is left to the release run of df9b0f0.
 
 Caught mutants
 --------------
@@ -74,13 +105,13 @@ The table gives the run that the tool names for each caught mutant in ``mutants.
    * - ``fixed``
      - 13
    * - ``ring_start``
-     - 23, 104
+     - 23, 24, 104
 
 Mutant 13 (bit 18 of stream 3's tap RAM output register stuck at 1) is now named with ``fixed``, in
 which stream 3's fill has that bit clear. The earlier bench named ``ring_start`` for it, and ``review1``
 where the table gives ``creset_b``.
 
-Two mutants need runs written for them:
+Three mutants need runs written for them:
 
 - 23 (``test_mode`` stuck at 0 on the select of lane B's odd-beat clock mux). With TEST_MODE high and
   CORE_CLK at 40 ns, the bench raises RXFRAME_B for one cycle inside the tester's input window, 15 ns after
@@ -92,12 +123,15 @@ Two mutants need runs written for them:
   ring while CORE_CLK stands. When CORE_CLK starts, the read is issued and the write replaces it two
   cycles later. With the mutant, stream 0 never serves a command again, and the read-back of the written
   bin shows ``tap_busy`` set and the old ``tap_rd``.
+- 24 (stream 0's core ``reset_sync`` first stage stuck at 1): the fill cut after a late CORE_CLK, in the
+  first section above.
 
 Survivors
 ---------
 
 Each survivor was traced through the RTL against the stimulus that the specifications allow, and none
-was found to change a pad-level output. The tool's proofs did not decide them, and no proof of our own
+was found to change a pad-level output. Mutant 24 stood in this table until the bench of ab09b96
+caught it; its row is kept below for the record. The tool's proofs did not decide them, and no proof of our own
 was run, so they stay survivors.
 
 .. list-table::
@@ -126,7 +160,8 @@ was run, so they stay survivors.
      - the partition leaves reset one edge early while ``srst`` still holds its core logic, so only its
        configuration copy and tap command logic start one cycle before those of the other partitions.
        That matters only for an update pending at that moment, and no traffic flows then. See the
-       trial with a stopped core clock below
+       trial with a stopped core clock below. Caught since ab09b96: a fill pending at that moment runs
+       one cycle longer in stream 0, which the fill cut shows
    * - 25
      - ``u_stream2`` update synchronizer first stage inverted at its output
      - it adds one configuration strobe as the core domain leaves reset. The shadow then holds its reset
@@ -207,7 +242,9 @@ every stream, ran CORE_CLK for N edges and stopped it, sent a read of bin 33, st
      - same
 
 With the fill, 24 differs only at N = 2 and 25 at N = 0 to 2, in the same way. From N = 3 on, the read
-replaces the fill before it reaches bin 33 in every case, as the interface specification allows.
+replaces the fill before it reaches bin 33 in every case, as the interface specification allows. That
+trial read bin 33 only, not the address at which the fill was cut, which is where the fill cut of
+ab09b96 looks.
 
 The mutants differ only where the design itself drops an update. The update toggle changes twice before
 the first change has crossed, so the core domain copies the later image once or not at all. The interface
@@ -225,4 +262,5 @@ netlist without assertions, so assertions in the RTL catch none. A bench of its 
 which could drive the partition ports outside the chip's timing (for 20, 91, 93 and 100), has not been
 written. It would count for the partition's own draw only.
 
-No kill was found in either draw, so ``mutants`` stays open at 25 of 30 (bar 26) and 13 of 20 (bar 14).
+The draw over all modules passes at 26 of 30 since ab09b96. No kill was found in the control draw, so
+``mutants:control`` stays open at 13 of 20 (bar 14), in ``signoff/pending``.

@@ -27,7 +27,8 @@ diode added by the routed ECO stage of 8d2b87a) is judged by a complete `signoff
 views, with two antenna diodes by the ECO stage of 30dfdc4) passes 28 checks, among them slack at every
 corner and mode (setup +0.157 ns at the slow corner, hold +0.123 ns), clocks, electrical, DRC (main rules
 and density), LVS, IR, power, crossings, equivalence, the gate-level bench and `levels`. Open, in
-`signoff/pending`: mutants (25 of 30 and 13 of 20 caught, bars 26 and 14) and `routing:top_layer`, a locked
+`signoff/pending`: the control draw of mutants (13 of 20 caught, bar 14; the draw over all modules passes
+at 26 of 30 since the bench of ab09b96) and `routing:top_layer`, a locked
 limit that counts the bond pads on TopMetal2 and so misstates the requirement. SIGNOFF OPEN is not
 signed off. The stricter antenna deck now finds no gate over the kit's ratio at either level, and every
 own check passes on these layouts. One `make signoff` from a clean checkout of 749080b (the release run)
@@ -50,9 +51,9 @@ typical corner and is an estimate.
 | rebuild from committed files | `make signoff` from a clean checkout | both levels rebuilt, GDS equal to run 4's and chip run 5's but for time stamps; same verdicts and figures; the own checks of 749080b pass | 749080b, release run | met for 749080b; not run since the ECO stage (run 5, chip run 6) |
 | chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, mutants and routing:top_layer open | 30dfdc4, chip run 6 (same verdict for chip run 5) | open, both items in signoff/pending |
 | block period per stream (bench_block_cycles) | at most 2,112 cycles | 2,112 | 29ea09f, run 4; 0920ce5, chip run 5; the same in run 5 and chip run 6 | met |
-| bench runs on RTL, chip and partition configurations | all pass, twelve runs under 40 s | 18 of 18 items at the chip, 16 of 16 at the partition | 0920ce5, chip run 5; 29ea09f, run 4; the same in run 5 and chip run 6 | met |
+| bench runs on RTL, chip and partition configurations | all pass, twelve runs under 40 s | 18 of 18 items at the chip, 16 of 16 at the partition; about 19 s for the twelve runs with the fill cut | 0920ce5, chip run 5; 29ea09f, run 4; the same in run 5 and chip run 6; ab09b96 (`--only lock,design,bench,mutants`) | met |
 | line and branch coverage | at least 90% | pass at both levels | 29ea09f, run 4; 0920ce5, chip run 5; the same in run 5 and chip run 6 | met |
-| mutants caught, chip bench (all, control) | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | 0920ce5, chip run 5; runs/mutants.rst | open, in signoff/pending |
+| mutants caught, chip bench (all, control) | 26 of 30, 14 of 20 | 26 of 30, 13 of 20 (25 of 30 before the fill cut) | ab09b96, `signoff run --only lock,design,bench,mutants` on the RTL of 0920ce5; runs/mutants.rst | all: met; control: open, in signoff/pending |
 | mutants caught, partition | bars of the run | pass | 29ea09f, run 4; the same in 8d2b87a, run 5 | met |
 | partition setup slack, slow | at least 0 | +0.280 ns (run 4 and run 5) | 8d2b87a, run 5 | met |
 | partition hold slack, fast, func and shift | at least 0 | +0.041 ns (+0.039 ns in run 4, -0.0068 ns in run 3) | 8d2b87a, run 5 | met |
@@ -97,9 +98,11 @@ products.
 
 ## Open items
 
-- Mutants at the chip: 25 of 30 and 13 of 20 caught (bars 26 and 14), with the same survivors on the RTL
-  of 0920ce5 as before (9, 20, 21, 24, 25 and 90 to 94, 98, 100). Each survivor was run in each of the
-  twelve runs with a trace of every pad output, and every trace matches the run without a mutant. The
+- Mutants at the chip: the control draw catches 13 of 20 (bar 14), with the same survivors on the RTL
+  of 0920ce5 as before (90 to 94, 98, 100). The draw over all modules passes at 26 of 30 since the bench
+  of ab09b96, whose `ring_start` run cuts a fill sent while CORE_CLK stands after RST_N and catches
+  mutant 24; 9, 20, 21 and 25 survive there. Each survivor was run in each of the twelve runs of the
+  earlier bench with a trace of every pad output, and every trace matched the run without a mutant. The
   survivors were traced through the RTL and none was found to change a pad-level output under the
   interface's stimulus; the tool's proof for 98 was undecided and no proof of our own was run
   (runs/mutants.rst).
