@@ -131,8 +131,9 @@ Survivors
 
 Each survivor was traced through the RTL against the stimulus that the specifications allow, and none
 was found to change a pad-level output. Mutant 24 stood in this table until the bench of ab09b96
-caught it; its row is kept below for the record. The tool's proofs did not decide them, and no proof of our own
-was run, so they stay survivors.
+caught it; its row is kept below for the record. The tool's proofs did not decide them, so they stay
+survivors. Of our own, only mutant 98 was proved equivalent, at the ports of its module (section Own
+proof of mutant 98); for the others no proof of our own was run.
 
 .. list-table::
    :header-rows: 1
@@ -186,13 +187,37 @@ was run, so they stay survivors.
    * - 98
      - ``srst`` ignored by ``errors_ready_q``
      - the flag is read only in the wait for errors, and the first frame after ``srst`` clears it before
-       the sequencer gets there. The proof ended with ``Property proved`` in 0.19 s on the RTL of be69310
-       and is undecided on this RTL
+       the sequencer gets there. The tool's proof ended with ``Property proved`` in 0.19 s on the RTL of
+       be69310 and is undecided on this RTL. ``make check-survivor-proof`` proves it equivalent at the
+       ports of ``frame_sequencer`` (section Own proof of mutant 98)
    * - 93, 100
      - update pass reports its end early
      - the sequencer only returns to idle sooner. No frame starts before the next block is complete, which
        the skip rule keeps at least 74 cycles after the pass ends, and tap commands wait for the update
        pass's own busy signal, which the mutants leave alone
+
+Own proof of mutant 98
+----------------------
+
+``make check-survivor-proof`` (tools/survivors.mk) writes a copy of ``frame_sequencer`` with the change
+of mutant 98 (in a ``sync_reset`` cycle ``errors_ready_q`` takes the value of the functional branch, as
+the tool's line describes it) and proves with SymbiYosys (``abc pdr``) that a miter of the RTL and the
+copy gives equal values on all 36 output bits in every cycle, with every input free in every cycle after
+a first cycle with ``rst_n`` low. Registers without a reset start at 0 in both copies. The proof passes
+in under a second (the RTL of 0920ce5, unchanged since, run in the working tree before the commit that
+adds the check).
+The same proof on a planted change that the ports do show (``begin_frame`` no longer clears
+``errors_ready_q``) finds a counterexample at step 10, and the check fails unless it does; with
+SymbiYosys off the path the check fails too. Since the ports of the module carry the whole effect, no
+stimulus of the chip can show mutant 98. The other control survivors act across modules (92, 94 and 93,
+100 need the multiplier or the update unit beside the sequencer) or across clock domains (90, 25), and
+no proof of them was written.
+
+The tool's proofs have a CPU limit of 20 s each (``prlimit --cpu=20`` in every
+``mutants/proofs/proofN.log.cmd``). A run of signoff 1.6d with ``patience = 10`` in a scratch checkout of
+df9b0f0 wrote the same limit into all 38 proof command lines that it reached before it was stopped,
+although the tool's overview says that patience multiplies every tool's time-out. The control row of
+``signoff/pending`` therefore starts with ``tool:``.
 
 Pad traces
 ----------

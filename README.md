@@ -54,6 +54,7 @@ typical corner and is an estimate.
 | bench runs on RTL, chip and partition configurations | all pass, twelve runs under 40 s | 18 of 18 items at the chip, 16 of 16 at the partition; about 19 s for the twelve runs with the fill cut | 0920ce5, chip run 5; 29ea09f, run 4; the same in run 5 and chip run 6; ab09b96 (`--only lock,design,bench,mutants`) | met |
 | line and branch coverage | at least 90% | pass at both levels | 29ea09f, run 4; 0920ce5, chip run 5; the same in run 5 and chip run 6 | met |
 | mutants caught, chip bench (all, control) | 26 of 30, 14 of 20 | 26 of 30, 13 of 20 (25 of 30 before the fill cut) | ab09b96, `signoff run --only lock,design,bench,mutants` on the RTL of 0920ce5; runs/mutants.rst | all: met; control: open, in signoff/pending |
+| mutant 98 of the control draw (own check standing in for the tool's proof) | equivalent at its module's ports | proved by SymbiYosys in under a second; a planted change is found | this commit's parent's RTL (0920ce5), `make check-survivor-proof` | met; the tool's item stays pending |
 | mutants caught, partition | bars of the run | pass | 29ea09f, run 4; the same in 8d2b87a, run 5 | met |
 | partition setup slack, slow | at least 0 | +0.280 ns (run 4 and run 5) | 8d2b87a, run 5 | met |
 | partition hold slack, fast, func and shift | at least 0 | +0.041 ns (+0.039 ns in run 4, -0.0068 ns in run 3) | 8d2b87a, run 5 | met |
@@ -104,7 +105,11 @@ products.
   mutant 24; 9, 20, 21 and 25 survive there. Each survivor was run in each of the twelve runs of the
   earlier bench with a trace of every pad output, and every trace matched the run without a mutant. The
   survivors were traced through the RTL and none was found to change a pad-level output under the
-  interface's stimulus; the tool's proof for 98 was undecided and no proof of our own was run
+  interface's stimulus. The tool's proofs stop at 20 s of CPU each whatever the configuration's
+  patience, although its overview says that patience multiplies every time-out, and none decides a
+  survivor on the 240,000-cell miter; the pending row therefore starts with `tool:`. The own check that
+  stands in, `make check-survivor-proof`, proves mutant 98 equivalent at the ports of the frame
+  sequencer (and finds a planted change); for 90 to 94 and 100 no proof of our own was written
   (runs/mutants.rst).
 - The chip's 56 signal ports are its bond pads, on TopMetal2, and the locked `top_layer` of Metal5 counts
   them. The requirement routes top-level signals to Metal5, which holds: no signal wire runs above it.
@@ -149,7 +154,7 @@ products.
 | `signoff/` | sign-off configurations; the `*.limits.toml` files hold the specification's limits |
 | `doc/` | specification, interface and design review (reStructuredText) |
 | `runs/` | run table, run records and layout pictures |
-| `tools/` | the project's own checks: floorplan and scan targets, flat timing, clock tree, lane table, partition budget and IR split, scan shift and four-state simulations, stricter antenna deck |
+| `tools/` | the project's own checks: floorplan and scan targets, flat timing, clock tree, lane table, partition budget and IR split, scan shift and four-state simulations, stricter antenna deck, equivalence proof of mutant 98 |
 
 ## Tools
 
