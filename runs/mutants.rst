@@ -210,8 +210,10 @@ The same proof on a planted change that the ports do show (``begin_frame`` no lo
 ``errors_ready_q``) finds a counterexample at step 10, and the check fails unless it does; with
 SymbiYosys off the path the check fails too. Since the ports of the module carry the whole effect, no
 stimulus of the chip can show mutant 98. The other control survivors act across modules (92, 94 and 93,
-100 need the multiplier or the update unit beside the sequencer) or across clock domains (90, 25), and
-no proof of them was written.
+100 need the multiplier or the update unit beside the sequencer) or across clock domains (90, 25). One
+trial for 94, a miter of the sequencer and ``bin_multiplier`` in both copies (multiplier clock ungated,
+``sync_reset`` held for at least two cycles as the chip holds ``srst``), ran SymbiYosys ``abc pdr`` for
+15 minutes without a verdict and was stopped; it is not kept, and no other proof was written.
 
 The tool's proofs have a CPU limit of 20 s each (``prlimit --cpu=20`` in every
 ``mutants/proofs/proofN.log.cmd``). A run of signoff 1.6d with ``patience = 10`` in a scratch checkout of
