@@ -299,12 +299,14 @@ ci-place: place-$(PARTITION) early
 
 # Full sign-off from a clean checkout
 # Every level is built to GDS with the partition's views from its routed database, then judged in order, and
-# the project's own checks run on the results. The target fails unless every level says SIGNOFF PASS and every
-# own check passes, after all have run.
+# the project's own checks run on the results. The own checks take VIEWS_FROM=final too: the chip's stages
+# count the partition's views, and with the default (views from the placed database) the scan shift's
+# dependency on the final databases rebuilt the chip on other views. The target fails unless every level
+# says SIGNOFF PASS and every own check passes, after all have run.
 signoff:
 	$(MAKE) --no-print-directory VIEWS_FROM=final signoff-$(PARTITION)
 	$(MAKE) --no-print-directory VIEWS_FROM=final views-$(PARTITION) signoff-$(TOP)
-	-$(MAKE) --no-print-directory -k own-checks
+	-$(MAKE) --no-print-directory -k VIEWS_FROM=final own-checks
 	@fail=0; for block in $(PARTITION) $(TOP); do \
 		verdict=$$(tail -1 $(BUILD)/signoff-$$block.log); echo "$$block: $$verdict"; \
 		case "$$verdict" in "SIGNOFF PASS"*) ;; *) fail=1 ;; esac; \

@@ -547,3 +547,32 @@ simulation PASS, scan shift PASS at both levels (chains as before). The IR split
 because it ran before the chip's sign-off had written its report; run again once the report was there, it
 passes. No clean ``make signoff`` of the present tree has been run: the release run above is of 749080b, and
 its layouts are those of partition run 4 and chip run 5.
+
+Release run of df9b0f0: one make signoff with the routed ECO stage and the fill cut
+----------------------------------------------------------------------------------
+
+A clean clone of df9b0f0, with ``build/`` empty, ran the single command ``make signoff`` on eight threads:
+both levels from synthesis through the routed ECO stage to GDS, each judged by ``signoff run`` (no
+``--record``), the partition's views from its final database one corner a session, and the own checks. It
+began at 07:32; the partition took 33 minutes to GDS and sign-off, the chip 41 minutes to GDS and 68 to
+judge. The tree's flow and RTL are those of partition run 5 and chip run 6; the bench adds the fill cut of
+ab09b96, and the pending list has lost the row of the draw over all modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - against partition run 5 and chip run 6
+   * - ``fde_stream``
+     - SIGNOFF PASS, 29 checks; bench 16 of 16, mutants 2 of 2, coverage pass
+     - GDS equal to run 5's record by record, but for the time stamps; setup +0.2797 ns, hold +0.0412 ns,
+       39.709 mW, cell area 674,620 um2
+   * - ``jarrah_chip``
+     - SIGNOFF OPEN, 29 checks pass; open only ``mutants`` (control draw, 13 of 20, bar 14) and ``routing``
+       (``top_layer``), both on the pending list. The draw over all modules passes, 26 of 30
+     - GDS equal to chip run 6's record by record, but for the time stamps; setup +0.157 ns (func, slow), hold
+       +0.123 ns, 220.92 mW, IR, DRC (main rules and density) and LVS (23 of 23) pass; coverage 1,294 of
+       1,311 lines and 503 of 512 branches; the twelve runs 27.7 s (``rtl_simulation_s``)
+
+OWN_CHECKS_PLACEHOLDER
