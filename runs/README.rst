@@ -253,3 +253,14 @@ the chip's stages from the floorplan on were redone (with the same result) once 
      - 0
      - 0 (main rules and density)
      - die 4140 x 3858.76
+   * - release run
+     - df9b0f0
+     - both
+     - ``make signoff``: partition SIGNOFF PASS, chip SIGNOFF OPEN (mutants:control, routing pending), own
+       checks pass; the target was stopped in a rebuild that the own checks started (fixed in b0770f4)
+     - +0.280 partition; +0.157 chip
+     - 0
+     - +0.041 partition; +0.123 chip
+     - 0
+     - 0 (main rules; density at the chip)
+     - both final databases equal to run 5's and chip run 6's

@@ -575,4 +575,21 @@ ab09b96, and the pending list has lost the row of the draw over all modules.
        +0.123 ns, 220.92 mW, IR, DRC (main rules and density) and LVS (23 of 23) pass; coverage 1,294 of
        1,311 lines and 503 of 512 branches; the twelve runs 27.7 s (``rtl_simulation_s``)
 
-OWN_CHECKS_PLACEHOLDER
+Own checks: ``make -k own-checks`` inside the target ran with the Makefile's default ``VIEWS_FROM=placed``.
+The stricter antenna deck (no marker at either level), flat timing (setup +0.157 ns slow, +0.684 ns fast;
+hold +0.168 ns slow, +0.049 ns fast in mode shift), clock tree (4.859 / 0.458 ns slow), lane table (figures as
+in chip run 6), partition budget (51.66%), IR split (VDD 0.853%, VSS 0.554%) and the four-state simulation
+passed on the release run's results. The scan shift check then asked for the final databases, and since the
+chip's stages count the partition's views (8d2b87a), make wrote the views from the placed database and
+started the chip again from synthesis. That rebuild was stopped in its detailed routing, two hours
+fifty minutes into the run, so the target did not end on its own. The final databases of both levels had
+not been touched (time stamps of 07:57 and 08:42) and are byte for byte those of partition run 5 and chip
+run 6. The scan shift check ran on copies of them (``make check-scan-shift`` with ``SCAN_PARTITION_DB`` and
+``SCAN_CHIP_DB`` set): PASS, chains 140 and 3,589 in the partition, 846, 846, 847, 847 and four of 3,590 at
+the chip. b0770f4 gives the own checks ``VIEWS_FROM=final`` in the target; no release run of that commit
+has been made. The equivalence proof of mutant 98 (``check-survivor-proof``, fda0d6c) is not in df9b0f0 and
+ran in the working tree (PASS).
+
+So the committed files of df9b0f0 rebuild both levels, through the routed ECO stage, to the layouts of
+partition run 5 and chip run 6, and every figure of the README that rests on them, with the one fault of
+the target above.

@@ -31,9 +31,12 @@ and density), LVS, IR, power, crossings, equivalence, the gate-level bench and `
 at 26 of 30 since the bench of ab09b96) and `routing:top_layer`, a locked
 limit that counts the bond pads on TopMetal2 and so misstates the requirement. SIGNOFF OPEN is not
 signed off. The stricter antenna deck now finds no gate over the kit's ratio at either level, and every
-own check passes on these layouts. One `make signoff` from a clean checkout of 749080b (the release run)
-rebuilt run 4 and chip run 5 in 157 minutes; no clean `make signoff` of the tree with the ECO stage has
-been run (runs/jarrah_chip_signoff.rst).
+own check passes on these layouts. One `make signoff` from a clean checkout of df9b0f0 (the release run,
+with the ECO stage and the present bench) rebuilt both final databases byte for byte equal to run 5's and
+chip run 6's, with the partition at SIGNOFF PASS (29 checks) and the chip at SIGNOFF OPEN (29 checks pass,
+only the two pending items open). Its own checks ran with the wrong `VIEWS_FROM` and started a rebuild of
+the chip, which was stopped; the scan shift then ran on the release run's databases, and b0770f4 mends the
+target (runs/jarrah_chip_signoff.rst).
 
 ## Targets and results
 
@@ -48,8 +51,8 @@ typical corner and is an estimate.
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 8d2b87a, run 5 (29ea09f, run 4, before the diode) | met |
-| rebuild from committed files | `make signoff` from a clean checkout | both levels rebuilt, GDS equal to run 4's and chip run 5's but for time stamps; same verdicts and figures; the own checks of 749080b pass | 749080b, release run | met for 749080b; not run since the ECO stage (run 5, chip run 6) |
-| chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, mutants and routing:top_layer open | 30dfdc4, chip run 6 (same verdict for chip run 5) | open, both items in signoff/pending |
+| rebuild from committed files | `make signoff` from a clean checkout | both levels rebuilt through the ECO stage, final databases equal to run 5's and chip run 6's byte for byte (GDS but for time stamps); partition SIGNOFF PASS (29), chip SIGNOFF OPEN (29 pass, two pending); every own check passes, the scan shift run by hand on the same databases after the target's own checks started a rebuild | df9b0f0, release run (749080b for run 4 and chip run 5) | met, except that the target did not end on its own; mended in b0770f4, not run again |
+| chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, mutants (control draw) and routing:top_layer open | df9b0f0, release run (chip run 6's layout); 28 pass in 30dfdc4, chip run 6 | open, both items in signoff/pending |
 | block period per stream (bench_block_cycles) | at most 2,112 cycles | 2,112 | 29ea09f, run 4; 0920ce5, chip run 5; the same in run 5 and chip run 6 | met |
 | bench runs on RTL, chip and partition configurations | all pass, twelve runs under 40 s | 18 of 18 items at the chip, 16 of 16 at the partition; about 19 s for the twelve runs with the fill cut | 0920ce5, chip run 5; 29ea09f, run 4; the same in run 5 and chip run 6; ab09b96 (`--only lock,design,bench,mutants`) | met |
 | line and branch coverage | at least 90% | pass at both levels | 29ea09f, run 4; 0920ce5, chip run 5; the same in run 5 and chip run 6 | met |
@@ -117,13 +120,16 @@ products.
 - The DRC deck's extra rules were not run on the chip: on the partition alone they took 89 minutes
   (no marker, runs/fde_stream_route.rst), and the chip has about seven times its area. The sign-off
   configurations leave them out, as a release of over 10,000 cells does.
-- No clean `make signoff` of the tree with the routed ECO stage has been run. The release run of 749080b
-  rebuilt run 4 and chip run 5; run 5 and chip run 6 were built by the same make targets in a working
-  checkout on that build, after their inputs were checked to match (runs/jarrah_chip_signoff.rst).
+- The release run of df9b0f0 did not end on its own: `make signoff` ran its own checks with the default
+  `VIEWS_FROM=placed`, and the scan shift's dependency on the final databases started the chip again from
+  synthesis on views of the placed partition. The rebuild was stopped, and the scan shift ran on the
+  release run's untouched databases. b0770f4 passes `VIEWS_FROM=final` to the own checks; no release run
+  of that commit has been made.
 - The partition's ECO let the router rework 29 other nets, among them 22 clock-tree nets that carry the
   tree's non-default rule; its sign-off passes with them. The chip keeps its trunk's wires through the ECO
   (`ECO_KEEP_NDR_WIRES`), after a first version left 13 trunk nets open; an unused copy of the trunk's rule
-  (`clock_double_eco`) stays in the chip's database.
+  (`clock_double_eco`) stays in the chip's database: the Tcl interface of this OpenROAD build has no
+  command that deletes a non-default rule (no `odb::dbTechNonDefaultRule_destroy`).
 - Two ring update edges less than 5 core edges apart are merged: the core domain copies the later image
   once or not at all, so a tap command in the earlier one is lost. A trial with CORE_CLK stopped after
   RST_N showed it (runs/mutants.rst). The interface specification (section Protocol) now states the
