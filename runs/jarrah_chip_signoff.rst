@@ -587,7 +587,8 @@ not been touched (time stamps of 07:57 and 08:42) and are byte for byte those of
 run 6. The scan shift check ran on copies of them (``make check-scan-shift`` with ``SCAN_PARTITION_DB`` and
 ``SCAN_CHIP_DB`` set): PASS, chains 140 and 3,589 in the partition, 846, 846, 847, 847 and four of 3,590 at
 the chip. b0770f4 gives the own checks ``VIEWS_FROM=final`` in the target; no release run of that commit
-has been made. The equivalence proof of mutant 98 (``check-survivor-proof``, fda0d6c) is not in df9b0f0 and
+has been made. In the working build of partition run 5 and chip run 6, ``make -k VIEWS_FROM=final
+check-scan-shift`` at b0770f4's successor 8b5e630 started no stage again and passed. The equivalence proof of mutant 98 (``check-survivor-proof``, fda0d6c) is not in df9b0f0 and
 ran in the working tree (PASS).
 
 So the committed files of df9b0f0 rebuild both levels, through the routed ECO stage, to the layouts of
