@@ -177,7 +177,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout and Python 3
 | `make views` | the partition's abstract views, one corner per session |
 | `make signoff` | every level to GDS, `signoff run` on the partition and then the chip, and the project's own checks (`make own-checks`); it takes hours |
 
-`make ci` (through `.ci/run`, with HOME unset) ran in about 11 minutes from a clean checkout of af841ff,
+`make ci` (through `.ci/run`, with HOME unset) ran in about 12 minutes from a clean checkout of 8b5e630,
 ending `ci: 5 passed, 0 failed`.
 The flow now runs on eight threads at every stage, because placement and routing repeat exactly only at a
 fixed thread count.
