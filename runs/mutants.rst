@@ -2,6 +2,18 @@
 Mutants
 =======
 
+The tool's proofs tried again (d089ca9)
+---------------------------------------
+
+``signoff run signoff/jarrah_chip.toml --only lock,design,bench,mutants -j 4`` of signoff 1.6d on the
+bench and RTL of d089ca9 (RTL unchanged since 0920ce5), run again as a 'tool:' row asks, in 750 s for the
+mutants item. The same 50 mutants were drawn with the same verdicts; the tool's line::
+
+   fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+All 55 proof command lines (``mutants/proofs/proofN.log.cmd``) still carry ``prlimit --cpu=20``, so the
+pending row keeps its 'tool:' reason. The draw over all modules passes (26 of 30).
+
 Fill cut after a late CORE_CLK (df9b0f0)
 ----------------------------------------
 
@@ -132,8 +144,9 @@ Survivors
 Each survivor was traced through the RTL against the stimulus that the specifications allow, and none
 was found to change a pad-level output. Mutant 24 stood in this table until the bench of ab09b96
 caught it; its row is kept below for the record. The tool's proofs did not decide them, so they stay
-survivors. Of our own, only mutant 98 was proved equivalent, at the ports of its module (section Own
-proof of mutant 98); for the others no proof of our own was run.
+survivors. Of our own, mutant 98 was proved equivalent at the ports of its module and mutant 94 at the
+ports of the sequencer and the multiplier together (section Own proofs of mutants 98 and 94); for the
+others no proof of our own was run.
 
 .. list-table::
    :header-rows: 1
@@ -180,40 +193,69 @@ proof of mutant 98); for the others no proof of our own was run.
      - ``sample_q_q`` loads when ``smp_valid`` is low
      - the lane reader changes ``smp_i`` and ``smp_q`` only with ``smp_valid``, so the register holds
        the new sample one cycle later, and the input ring write reads it two or more cycles later
-   * - 92, 94
-     - ``srst`` ignored by ``gradient_valid_q`` and ``multiply_start_q``
-     - the stray write or start comes in the first cycles of an ``srst`` of at least 6 cycles. The start
-       finds the multiplier in reset, and M rewrites the gradient half before any U reads it
+   * - 92
+     - ``srst`` ignored by ``gradient_valid_q``
+     - the stray write comes in the second cycle of an ``srst`` of at least 6 cycles, and M rewrites the
+       gradient half before any U reads it
+   * - 94
+     - ``srst`` ignored by ``multiply_start_q``
+     - the stray start comes in the second cycle of an ``srst`` of at least 6 cycles and finds the
+       multiplier in reset. ``make check-survivor-proof`` proves it equivalent at the ports of
+       ``frame_sequencer`` and ``bin_multiplier`` together (section Own proofs of mutants 98 and 94)
    * - 98
      - ``srst`` ignored by ``errors_ready_q``
      - the flag is read only in the wait for errors, and the first frame after ``srst`` clears it before
        the sequencer gets there. The tool's proof ended with ``Property proved`` in 0.19 s on the RTL of
        be69310 and is undecided on this RTL. ``make check-survivor-proof`` proves it equivalent at the
-       ports of ``frame_sequencer`` (section Own proof of mutant 98)
+       ports of ``frame_sequencer`` (section Own proofs of mutants 98 and 94)
    * - 93, 100
      - update pass reports its end early
      - the sequencer only returns to idle sooner. No frame starts before the next block is complete, which
        the skip rule keeps at least 74 cycles after the pass ends, and tap commands wait for the update
        pass's own busy signal, which the mutants leave alone
 
-Own proof of mutant 98
-----------------------
+Own proofs of mutants 98 and 94
+-------------------------------
 
-``make check-survivor-proof`` (tools/survivors.mk) writes a copy of ``frame_sequencer`` with the change
-of mutant 98 (in a ``sync_reset`` cycle ``errors_ready_q`` takes the value of the functional branch, as
-the tool's line describes it) and proves with SymbiYosys (``abc pdr``) that a miter of the RTL and the
-copy gives equal values on all 36 output bits in every cycle, with every input free in every cycle after
-a first cycle with ``rst_n`` low. Registers without a reset start at 0 in both copies. The proof passes
-in under a second (the RTL of 0920ce5, unchanged since, run in the working tree before the commit that
-adds the check).
-The same proof on a planted change that the ports do show (``begin_frame`` no longer clears
-``errors_ready_q``) finds a counterexample at step 10, and the check fails unless it does; with
-SymbiYosys off the path the check fails too. Since the ports of the module carry the whole effect, no
-stimulus of the chip can show mutant 98. The other control survivors act across modules (92, 94 and 93,
-100 need the multiplier or the update unit beside the sequencer) or across clock domains (90, 25). One
-trial for 94, a miter of the sequencer and ``bin_multiplier`` in both copies (multiplier clock ungated,
-``sync_reset`` held for at least two cycles as the chip holds ``srst``), ran SymbiYosys ``abc pdr`` for
-15 minutes without a verdict and was stopped; it is not kept, and no other proof was written.
+``make check-survivor-proof`` (tools/survivors.mk) writes changed copies of the RTL modules
+(tools/survivors/mutate.py), builds a miter of each with Yosys and decides it with ABC (a signal
+correspondence pass, then ``dprove``; tools/survivors/prove.py). In every miter every input is free in
+every cycle after a first cycle with ``rst_n`` low, and registers without a reset start at 0 in both
+copies. Conditions on the inputs are written as logic in the miter, so that the engine sees one output.
+
+- Mutant 98 (in a ``sync_reset`` cycle ``errors_ready_q`` takes the value of the functional branch, as
+  the tool's line describes it): all 36 output bits of ``frame_sequencer`` are equal in every cycle.
+  Equivalent in under a second.
+- Mutant 94, in two parts. First, the sequencer with the change (in a ``sync_reset`` cycle
+  ``multiply_start_q`` takes the value of the functional branch, 1 after ``engine_done`` in FORWARD)
+  gives the same outputs as the RTL, but that ``multiply_start`` may differ in a cycle with ``sync_reset``
+  high, when a rising ``sync_reset`` stays high for at least one more cycle. ``srst`` lasts at least
+  6 core cycles after RST_N and 8 after a carrier reset (Jarrah-FDE specification, section Minimum
+  lengths), and the partition registers it once. Second, two copies of ``bin_multiplier`` whose starts
+  may differ only in a cycle with ``sync_reset`` high give equal outputs in every cycle. Each copy has its
+  own clock gate, modelled on the single clock as the gate cell acts: a block on ``gated_clk`` loads only
+  when the copy's own ``busy`` or ``test_enable`` was high in the cycle before the edge, as in
+  ``fde_stream``. ``multiply_start`` drives only the multiplier, so every other net of the partition sees
+  the same values with and without the mutant. Both parts are equivalent in about 6 s.
+
+Every proof has a counterpart that must find a difference, or the check fails: a planted change that the
+ports show (``begin_frame`` no longer clears ``errors_ready_q``: a difference at frame 10; start wins
+over ``sync_reset`` in the multiplier's pass control: frame 2), and mutant 94's sequencer with one-cycle
+``sync_reset`` pulses allowed (frame 3), which shows that the length of ``srst`` is what hides the mutant.
+With Yosys off the path every verdict is undecided and the check fails. The proofs ran on the RTL of
+0920ce5, unchanged since, in the working tree before the commit that changed the check; 13.7 s for all
+six.
+
+Mutant 98's proof was first written for SymbiYosys (``abc pdr``), which also proved it in under a
+second. The same engine on the multiplier miter of mutant 94 ran for minutes without a verdict: with the
+conditions on the inputs written as assumptions, the signal correspondence pass cannot merge the two
+copies' datapath registers, which are equal only on the assumed inputs. Written as logic, the pass merges
+them and the rest is small. An earlier trial for 94, a miter of the sequencer and ``bin_multiplier`` in
+both copies with SymbiYosys ``abc pdr``, ran for 15 minutes without a verdict and was stopped.
+
+What stays unproved: 92 (a stray gradient write in the second cycle of ``srst``) acts through a bank, and
+its proof would need every reader of the gradient half; 93 and 100 rest on the interface's sample spacing;
+90 and 91 act at the chip. For these, the tracing in the table above stands, without a proof.
 
 The tool's proofs have a CPU limit of 20 s each (``prlimit --cpu=20`` in every
 ``mutants/proofs/proofN.log.cmd``). A run of signoff 1.6d with ``patience = 10`` in a scratch checkout of

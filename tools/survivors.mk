@@ -1,32 +1,70 @@
-# Equivalence proof of a surviving mutant at its module's ports
-# Mutant 98 of the chip's control draw (errors_ready_q of the frame sequencer ignores sync_reset) is proved
-# equivalent at the ports of frame_sequencer, with every input free in every cycle after a first cycle in
-# reset, by SymbiYosys (abc pdr) on a miter of the RTL and a changed copy (tools/survivors/mutate.py). The
-# same proof on a planted change that the ports do show (begin_frame no longer clears errors_ready_q) must
-# find a counterexample, or the check fails.
+# Equivalence proofs of surviving mutants
+# tools/survivors/prove.py decides a miter of an RTL module and a changed copy (tools/survivors/mutate.py)
+# with ABC's dprove; every input is free in every cycle after a first cycle with rst_n low.
+#
+# Mutant 98 of the chip's control draw (errors_ready_q of the frame sequencer ignores sync_reset): all
+# outputs of frame_sequencer equal (m98).
+#
+# Mutant 94 (multiply_start_q of the frame sequencer ignores sync_reset), in two parts that compose:
+#   m94-sequencer   all outputs of frame_sequencer equal, but that multiply_start may differ in a cycle
+#                   with sync_reset high, given that sync_reset stays high for at least 2 cycles (srst
+#                   lasts at least 6 core cycles)
+#   m94-multiplier  two copies of bin_multiplier whose starts may differ only in a cycle with sync_reset
+#                   high give equal outputs, each copy behind its own clock gate
+# multiply_start drives only the multiplier, so the partition sees the same values at every other net.
+#
+# Each proof has a counterpart that must find a difference, or the check fails: a planted change that the
+# ports show (planted98, planted94), and mutant 94 with sync_reset pulses of one cycle allowed
+# (m94-short-reset), which shows that the reset length is what makes 94 equivalent.
 
 SURVIVORS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SURVIVORS_OUT ?= $(SURVIVORS_ROOT)/build/checks/survivors
+SURVIVORS_LOG ?= $(SURVIVORS_ROOT)/build/checks/survivor-proof.log
 SURVIVORS_TIMEOUT ?= 600
-SURVIVORS_RTL := $(SURVIVORS_ROOT)/rtl/fde_stream/frame_sequencer.sv
+SURVIVORS_TOOLS := $(SURVIVORS_ROOT)/tools/survivors
+SURVIVORS_SEQUENCER := $(SURVIVORS_ROOT)/rtl/fde_stream/frame_sequencer.sv
+SURVIVORS_MULTIPLIER := $(SURVIVORS_ROOT)/rtl/fde_stream/bin_multiplier.sv
+SURVIVORS_WIDTH = $(shell sed -n 's/.*parameter int FFT_WIDTH = \([0-9][0-9]*\).*/\1/p' $(SURVIVORS_ROOT)/rtl/fde_stream/fde_stream.sv)
+
+# name:wanted verdict:sequencer change:RESET_ONLY:MIN_RESET (RESET_ONLY 65536 is bit 16 of the sequencer miter, multiply_start)
+SURVIVORS_SEQUENCER_JOBS := m98:EQUIVALENT:m98:0:1 planted98:DIFFERENT:planted98:0:1 \
+	m94-sequencer:EQUIVALENT:m94:65536:2 m94-short-reset:DIFFERENT:m94:65536:1
+# name:wanted verdict:multiplier change of the second copy
+SURVIVORS_MULTIPLIER_JOBS := m94-multiplier:EQUIVALENT:gated planted94:DIFFERENT:planted94
 
 OWN_CHECKS += check-survivor-proof
 .PHONY: check-survivor-proof
 
 check-survivor-proof:
-	@rm -rf $(SURVIVORS_OUT) && mkdir -p $(SURVIVORS_OUT)
-	@status=0; for change in m98:PASS planted:FAIL; do \
-		name=$${change%%:*}; wanted=$${change#*:}; work=$(SURVIVORS_OUT)/$$name; mkdir -p $$work; \
-		python3 $(SURVIVORS_ROOT)/tools/survivors/mutate.py --rtl $(SURVIVORS_RTL) --change $$name \
-			--out $$work/changed.sv || { echo "survivor-proof: FAIL ($$name: no changed copy)"; status=1; continue; }; \
-		sed -e "s|@RTL@|$(SURVIVORS_RTL)|" -e "s|@CHANGED@|$$work/changed.sv|" \
-			-e "s|@MITER@|$(SURVIVORS_ROOT)/tools/survivors/miter.sv|" \
-			$(SURVIVORS_ROOT)/tools/survivors/proof.sby.in > $$work/proof.sby; \
-		( cd $$work && timeout $(SURVIVORS_TIMEOUT) sby -f proof.sby proof > sby.log 2>&1 ); \
-		verdict=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' $$work/sby.log | tail -1); \
-		echo "$$name: sby says $${verdict:-nothing} (wanted $$wanted), log $$work/sby.log"; \
-		if [ "$$verdict" != "$$wanted" ]; then status=1; fi; \
+	@rm -rf $(SURVIVORS_OUT) $(SURVIVORS_LOG) && mkdir -p $(SURVIVORS_OUT) $(dir $(SURVIVORS_LOG))
+	@status=0; width='$(SURVIVORS_WIDTH)'; \
+	if [ -z "$$width" ]; then echo "FFT_WIDTH not found in fde_stream.sv" | tee -a $(SURVIVORS_LOG); status=1; fi; \
+	for job in $(SURVIVORS_SEQUENCER_JOBS); do \
+		IFS=: read -r name wanted change reset_only min_reset <<< "$$job"; work=$(SURVIVORS_OUT)/$$name; \
+		mkdir -p $$work; \
+		python3 $(SURVIVORS_TOOLS)/mutate.py --rtl $(SURVIVORS_SEQUENCER) --change $$change \
+			--out $$work/changed.sv || { echo "$$name: no changed copy" | tee -a $(SURVIVORS_LOG); status=1; continue; }; \
+		verdict=$$(python3 $(SURVIVORS_TOOLS)/prove.py --out $$work --top survivor_miter \
+			--miter $(SURVIVORS_TOOLS)/miter.sv --rtl frame_sequencer=$(SURVIVORS_SEQUENCER) \
+			--rtl frame_sequencer_changed=$$work/changed.sv --miter-param "RESET_ONLY=$$reset_only" \
+			--miter-param MIN_RESET=$$min_reset --timeout $(SURVIVORS_TIMEOUT) | sed -n 's/^verdict: //p'); \
+		echo "$$name: $${verdict:-no verdict} (wanted $$wanted), logs in $$work" | tee -a $(SURVIVORS_LOG); \
+		case "$$verdict" in "$$wanted"*) ;; *) status=1 ;; esac; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "survivor-proof: PASS (mutant 98 equivalent at the ports of frame_sequencer; planted change found)"; \
-	else echo "survivor-proof: FAIL"; fi | tee $(SURVIVORS_ROOT)/build/checks/survivor-proof.log; \
+	for job in $(SURVIVORS_MULTIPLIER_JOBS); do \
+		IFS=: read -r name wanted change <<< "$$job"; work=$(SURVIVORS_OUT)/$$name; mkdir -p $$work; \
+		python3 $(SURVIVORS_TOOLS)/mutate.py --rtl $(SURVIVORS_MULTIPLIER) --change gated \
+			--name bin_multiplier_gated --out $$work/original.sv \
+		&& python3 $(SURVIVORS_TOOLS)/mutate.py --rtl $(SURVIVORS_MULTIPLIER) --change $$change \
+			--name bin_multiplier_changed --out $$work/changed.sv \
+		|| { echo "$$name: no changed copy" | tee -a $(SURVIVORS_LOG); status=1; continue; }; \
+		verdict=$$(python3 $(SURVIVORS_TOOLS)/prove.py --out $$work --top survivor_multiplier_miter \
+			--miter $(SURVIVORS_TOOLS)/miter_multiplier.sv --rtl bin_multiplier_gated=$$work/original.sv \
+			--rtl bin_multiplier_changed=$$work/changed.sv --param WIDTH=$$width \
+			--timeout $(SURVIVORS_TIMEOUT) | sed -n 's/^verdict: //p'); \
+		echo "$$name: $${verdict:-no verdict} (wanted $$wanted), logs in $$work" | tee -a $(SURVIVORS_LOG); \
+		case "$$verdict" in "$$wanted"*) ;; *) status=1 ;; esac; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "survivor-proof: PASS (mutants 98 and 94 equivalent; each counterpart found)"; \
+	else echo "survivor-proof: FAIL"; fi | tee -a $(SURVIVORS_LOG); \
 	exit $$status

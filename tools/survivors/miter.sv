@@ -1,11 +1,19 @@
 // Miter of the frame sequencer and its changed copy
 // Both take the same inputs, every input is free in every cycle, and the first cycle holds rst_n low, as
-// RST_N does at power-up. Every output must be equal in every later cycle.
+// RST_N does at power-up. Every output must be equal in every later cycle, but that the outputs in
+// RESET_ONLY may differ in a cycle with sync_reset high. With MIN_RESET = 2, a sync_reset that rises
+// stays high in the next cycle too, as srst does (at least 6 core cycles after RST_N and 8 after a
+// carrier reset, in the chip specification's section Minimum lengths).
+// The conditions on the inputs are written as logic, not as assumptions, so that the proof engine sees a
+// plain miter with one output.
 
-module survivor_miter (
+module survivor_miter #(
+  parameter logic [35:0] RESET_ONLY = '0,
+  parameter int          MIN_RESET  = 1
+) (
   input  logic        clk,
-  input  logic        rst_n,
-  input  logic        sync_reset,
+  input  logic        rst_n_free,
+  input  logic        sync_reset_free,
   input  logic        frame_start,
   input  logic [7:0]  ring_base,
   input  logic [7:0]  samples_remaining,
@@ -19,6 +27,23 @@ module survivor_miter (
   input  logic        update_done,
   input  logic        errors_done
 );
+
+  logic started = 1'b0;
+  logic rst_n;
+  logic sync_reset;
+  logic sync_reset_q = 1'b0;
+  logic sync_reset_qq = 1'b0;
+  logic sync_reset_rose;
+
+  always_ff @(posedge clk) begin
+    started      <= 1'b1;
+    sync_reset_q  <= sync_reset;
+    sync_reset_qq <= sync_reset_q;
+  end
+
+  assign rst_n           = started & rst_n_free;
+  assign sync_reset_rose = sync_reset_q & ~sync_reset_qq;
+  assign sync_reset      = sync_reset_free | ((MIN_RESET >= 2) & sync_reset_rose);
 
   localparam int OUT_WIDTH = 3 + 1 + 2 + 8 + 1 + 1 + 1 + 1 + 3 + 1 + 1 + 3 + 1 + 1 + 8;
 
@@ -67,16 +92,13 @@ module survivor_miter (
     .block_count       (out_changed[35:28])
   );
 
-  logic started = 1'b0;
+  logic [35:0] exempt;
 
-  always_ff @(posedge clk)
-    started <= 1'b1;
+  assign exempt = sync_reset ? RESET_ONLY : '0;
 
   always_comb begin
-    if (!started)
-      assume (!rst_n);
-    else
-      assert (out_original == out_changed);
+    if (started)
+      assert (((out_original ^ out_changed) & ~exempt) == '0);
   end
 
 endmodule

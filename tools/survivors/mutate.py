@@ -1,18 +1,28 @@
 #!/usr/bin/env python3
-"""Write a changed copy of the frame sequencer for the survivor proof.
+"""Write a changed copy of an RTL module for the survivor proofs.
 
-m98      the change of mutant 98 of the chip's control draw: errors_ready_q ignores sync_reset, so that in
-         a sync_reset cycle it takes the value of the functional branch
-planted  a change that the ports do show: begin_frame no longer clears errors_ready_q
+The RTL is only read; the copy gets a new module name and is written to the given path.
 
-The copy is named frame_sequencer_changed and is written to the given path; the RTL is only read.
+Frame sequencer (copy named frame_sequencer_changed):
+m98        the change of mutant 98 of the chip's control draw: errors_ready_q ignores sync_reset, so that
+           in a sync_reset cycle it takes the value of the functional branch
+planted98  a change that the ports do show: begin_frame no longer clears errors_ready_q
+m94        the change of mutant 94: multiply_start_q ignores sync_reset, so that in a sync_reset cycle it
+           takes the value of the functional branch (1 after an engine_done in FORWARD without a new frame)
+
+Bin multiplier (copy named by --name):
+gated      the RTL unchanged but for its clock gate: each block clocked by gated_clk is clocked by clk and
+           loads only when the new input gate_open is high. This is what the clock gate cell does on a
+           single clock: it passes an edge when its enable was high in the cycle before the edge
+planted94  as gated, and start also wins over sync_reset in the pass control (active_q, item_q), a change
+           that the ports do show
 """
 import argparse
 import re
 import sys
 
 SYNC_RESET_CLEAR = "    end else if (sync_reset) begin\n"
-FUNCTIONAL_VALUE = (
+FUNCTIONAL_ERRORS_READY = (
     "      if (errors_done) begin\n"
     "        errors_ready_q <= 1'b1;\n"
     "      end\n"
@@ -22,31 +32,82 @@ FUNCTIONAL_VALUE = (
     "        errors_ready_q <= 1'b0;\n"
     "      end\n"
 )
+FUNCTIONAL_MULTIPLY_START = (
+    "      multiply_start_q <= ~begin_frame & (state_q == FORWARD) & engine_done;\n"
+)
 BEGIN_FRAME_CLEAR = "        errors_ready_q  <= 1'b0;\n"
+GATED_PORT = "  input  logic             gated_clk,\n"
+GATED_BLOCK = "  always_ff @(posedge gated_clk) begin\n"
+PASS_CLEAR = (
+    "    end else if (sync_reset) begin\n"
+    "      active_q      <= 1'b0;\n"
+    "      item_q        <= 8'd0;\n"
+)
+
+
+def fail(message):
+    sys.exit("mutate: " + message)
+
+
+def sequencer_reset_line(text, line):
+    """Position of a line in the sync_reset branch of the sequencer's state register block."""
+    start = text.find(SYNC_RESET_CLEAR, text.find("state_q          <= IDLE;"))
+    at = text.find(line, start)
+    if start < 0 or at < 0 or at > text.find("end else begin", start):
+        fail("sync_reset line not found: " + line.strip())
+    return at
+
+
+def sequencer(text, change):
+    if text.count("module frame_sequencer (") != 1:
+        fail("no single module frame_sequencer")
+    text = text.replace("module frame_sequencer (", "module frame_sequencer_changed (")
+    if change == "m98":
+        line = "      errors_ready_q   <= 1'b0;\n"
+        at = sequencer_reset_line(text, line)
+        text = text[:at] + FUNCTIONAL_ERRORS_READY + text[at + len(line):]
+    elif change == "m94":
+        line = "      multiply_start_q <= 1'b0;\n"
+        at = sequencer_reset_line(text, line)
+        text = text[:at] + FUNCTIONAL_MULTIPLY_START + text[at + len(line):]
+    else:
+        if text.count(BEGIN_FRAME_CLEAR) != 1:
+            fail("begin_frame clear of errors_ready_q not found")
+        text = text.replace(BEGIN_FRAME_CLEAR, "")
+    return text
+
+
+def multiplier(text, change, name):
+    if len(re.findall(r"^module bin_multiplier #\(", text, re.M)) != 1:
+        fail("no single module bin_multiplier")
+    text = text.replace("module bin_multiplier #(", "module " + name + " #(")
+    if text.count(GATED_PORT) != 1:
+        fail("gated_clk port not found")
+    text = text.replace(GATED_PORT, "  input  logic             gate_open,\n")
+    if text.count(GATED_BLOCK) < 1:
+        fail("no block clocked by gated_clk")
+    text = text.replace(GATED_BLOCK, "  always_ff @(posedge clk) if (gate_open) begin\n")
+    if "gated_clk" in text:
+        fail("gated_clk used outside the block headers")
+    if change == "planted94":
+        if text.count(PASS_CLEAR) != 1:
+            fail("sync_reset clear of the pass control not found")
+        text = text.replace(PASS_CLEAR, PASS_CLEAR.replace("(sync_reset)", "(sync_reset && !start)"))
+    return text
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", required=True)
-    parser.add_argument("--change", choices=["m98", "planted"], required=True)
+    parser.add_argument("--change", choices=["m98", "planted98", "m94", "gated", "planted94"], required=True)
+    parser.add_argument("--name", default="bin_multiplier_gated")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     text = open(args.rtl).read()
-    if text.count("module frame_sequencer (") != 1:
-        sys.exit("mutate: no single module frame_sequencer in " + args.rtl)
-    text = text.replace("module frame_sequencer (", "module frame_sequencer_changed (")
-    if args.change == "m98":
-        # The second sync_reset branch of the file is the one of the state register block
-        start = text.find(SYNC_RESET_CLEAR, text.find("state_q          <= IDLE;"))
-        line = "      errors_ready_q   <= 1'b0;\n"
-        at = text.find(line, start)
-        if start < 0 or at < 0 or at > text.find("end else begin", start):
-            sys.exit("mutate: sync_reset clear of errors_ready_q not found")
-        text = text[:at] + FUNCTIONAL_VALUE + text[at + len(line):]
+    if args.change in ("m98", "planted98", "m94"):
+        text = sequencer(text, args.change)
     else:
-        if text.count(BEGIN_FRAME_CLEAR) != 1:
-            sys.exit("mutate: begin_frame clear of errors_ready_q not found")
-        text = text.replace(BEGIN_FRAME_CLEAR, "")
+        text = multiplier(text, args.change, args.name)
     open(args.out, "w").write(text)
 
 
