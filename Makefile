@@ -346,6 +346,8 @@ ci:
 	python3 -m model.selftest
 	@echo "== lock, design, bench, coverage and mutants"
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(TOP)
+	@echo "== equivalence proofs of surviving mutants (each with a counterpart that must differ)"
+	$(MAKE) --no-print-directory check-survivor-proof
 	@echo "== partition through global placement, early sign-off of every level"
 	$(MAKE) --no-print-directory ci-place
 	@echo "== partition floorplan and scan targets"
