@@ -144,9 +144,10 @@ Survivors
 Each survivor was traced through the RTL against the stimulus that the specifications allow, and none
 was found to change a pad-level output. Mutant 24 stood in this table until the bench of ab09b96
 caught it; its row is kept below for the record. The tool's proofs did not decide them, so they stay
-survivors. Of our own, mutant 98 was proved equivalent at the ports of its module and mutant 94 at the
-ports of the sequencer and the multiplier together (section Own proofs of mutants 98 and 94); for the
-others no proof of our own was run.
+survivors. Of our own, mutant 98 was proved equivalent at the ports of its module, mutant 94 at the
+ports of the sequencer and the multiplier together and mutant 90 at the ports of the chip's
+configuration segment (section Own proofs of mutants 98, 94 and 90); for the others no proof of our own
+was run.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +189,8 @@ others no proof of our own was run.
        that reset lasts two core edges after RST_N rises, so the old value is gone before a strobe can
        follow from it. Only in test mode, where RST_N bypasses the reset synchronizers, can the reset
        end without a core edge, and the extra strobe then copies a shadow that RST_N has also set to the
-       reset configuration
+       reset configuration. ``make check-survivor-proof`` proves it equivalent at the ports of
+       ``chip_config`` with both clocks free (section Own proofs of mutants 98, 94 and 90)
    * - 91
      - ``sample_q_q`` loads when ``smp_valid`` is low
      - the lane reader changes ``smp_i`` and ``smp_q`` only with ``smp_valid``, so the register holds
@@ -201,21 +203,21 @@ others no proof of our own was run.
      - ``srst`` ignored by ``multiply_start_q``
      - the stray start comes in the second cycle of an ``srst`` of at least 6 cycles and finds the
        multiplier in reset. ``make check-survivor-proof`` proves it equivalent at the ports of
-       ``frame_sequencer`` and ``bin_multiplier`` together (section Own proofs of mutants 98 and 94)
+       ``frame_sequencer`` and ``bin_multiplier`` together (section Own proofs of mutants 98, 94 and 90)
    * - 98
      - ``srst`` ignored by ``errors_ready_q``
      - the flag is read only in the wait for errors, and the first frame after ``srst`` clears it before
        the sequencer gets there. The tool's proof ended with ``Property proved`` in 0.19 s on the RTL of
        be69310 and is undecided on this RTL. ``make check-survivor-proof`` proves it equivalent at the
-       ports of ``frame_sequencer`` (section Own proofs of mutants 98 and 94)
+       ports of ``frame_sequencer`` (section Own proofs of mutants 98, 94 and 90)
    * - 93, 100
      - update pass reports its end early
      - the sequencer only returns to idle sooner. No frame starts before the next block is complete, which
        the skip rule keeps at least 74 cycles after the pass ends, and tap commands wait for the update
        pass's own busy signal, which the mutants leave alone
 
-Own proofs of mutants 98 and 94
--------------------------------
+Own proofs of mutants 98, 94 and 90
+-----------------------------------
 
 ``make check-survivor-proof`` (tools/survivors.mk) writes changed copies of the RTL modules
 (tools/survivors/mutate.py), builds a miter of each with Yosys and decides it with ABC (a signal
@@ -237,14 +239,25 @@ copies. Conditions on the inputs are written as logic in the miter, so that the 
   when the copy's own ``busy`` or ``test_enable`` was high in the cycle before the edge, as in
   ``fde_stream``. ``multiply_start`` drives only the multiplier, so every other net of the partition sees
   the same values with and without the mutant. Both parts are equivalent in about 6 s.
+- Mutant 90 (``core_toggle_q`` of the chip's ring segment has no reset, so it takes the synchronizer's
+  output on every core edge, in reset too; in the tool's netlist its reset pin is held high): all outputs
+  of ``chip_config`` are equal in every step. This miter runs on both clocks: CORE_CLK, RING_CLK at its
+  pad, RST_N and every input are free at every step of the proof's global clock, so the two clocks have
+  any edges in any order, and TEST_MODE keeps the value of the first step. The chip's reset synchronizers
+  (``reset_sync``, bypassed in test mode) and its ring clock selection (CORE_CLK in test mode) stand in
+  front, as in ``clock_ctrl``. Equivalent in about 11 s.
 
 Every proof has a counterpart that must find a difference, or the check fails: a planted change that the
 ports show (``begin_frame`` no longer clears ``errors_ready_q``: a difference at frame 10; start wins
-over ``sync_reset`` in the multiplier's pass control: frame 2), and mutant 94's sequencer with one-cycle
-``sync_reset`` pulses allowed (frame 3), which shows that the length of ``srst`` is what hides the mutant.
+over ``sync_reset`` in the multiplier's pass control: frame 2), mutant 94's sequencer with one-cycle
+``sync_reset`` pulses allowed (frame 3), which shows that the length of ``srst`` is what hides the mutant,
+and mutant 90 with the ring clock taken from its pad in test mode too (frame 10), which shows that test
+mode's clock selection is what hides that one: a ring update between RST_N and the first core edge would
+then let the extra strobe copy it early. A planted change in the ring segment (the shadow copied on every
+edge with the synchronized toggle high) shows at frame 10 as well.
 With Yosys off the path every verdict is undecided and the check fails. The proofs ran on the RTL of
-0920ce5, unchanged since, in the working tree before the commit that changed the check; 13.7 s for all
-six.
+0920ce5, unchanged since, in the working tree before the commits that changed the check; 25 s for all
+nine.
 
 Mutant 98's proof was first written for SymbiYosys (``abc pdr``), which also proved it in under a
 second. The same engine on the multiplier miter of mutant 94 ran for minutes without a verdict: with the
@@ -254,8 +267,9 @@ them and the rest is small. An earlier trial for 94, a miter of the sequencer an
 both copies with SymbiYosys ``abc pdr``, ran for 15 minutes without a verdict and was stopped.
 
 What stays unproved: 92 (a stray gradient write in the second cycle of ``srst``) acts through a bank, and
-its proof would need every reader of the gradient half; 93 and 100 rest on the interface's sample spacing;
-90 and 91 act at the chip. For these, the tracing in the table above stands, without a proof.
+its proof would need every reader of the gradient half; 93 and 100 rest on the interface's sample spacing
+and the skip rule over a whole frame; 91 rests on the lane reader, which holds ``smp_i`` and ``smp_q``
+between pulses of ``smp_valid``. For these, the tracing in the table above stands, without a proof.
 
 The tool's proofs have a CPU limit of 20 s each (``prlimit --cpu=20`` in every
 ``mutants/proofs/proofN.log.cmd``). A run of signoff 1.6d with ``patience = 10`` in a scratch checkout of

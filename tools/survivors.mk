@@ -13,9 +13,15 @@
 #                   high give equal outputs, each copy behind its own clock gate
 # multiply_start drives only the multiplier, so the partition sees the same values at every other net.
 #
+# Mutant 90 (core_toggle_q of the chip's ring segment is never reset): all outputs of chip_config equal,
+# with CORE_CLK, RING_CLK, RST_N and every input free at every step, TEST_MODE fixed from the first step,
+# and the chip's reset synchronizers and test-mode ring clock selection in front (m90).
+#
 # Each proof has a counterpart that must find a difference, or the check fails: a planted change that the
-# ports show (planted98, planted94), and mutant 94 with sync_reset pulses of one cycle allowed
-# (m94-short-reset), which shows that the reset length is what makes 94 equivalent.
+# ports show (planted98, planted94, planted90), mutant 94 with sync_reset pulses of one cycle allowed
+# (m94-short-reset), which shows that the reset length is what makes 94 equivalent, and mutant 90 with the
+# ring clock from its pad in test mode (m90-ring-pad-clock), which shows that the test-mode clock
+# selection is what makes 90 equivalent.
 
 SURVIVORS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SURVIVORS_OUT ?= $(SURVIVORS_ROOT)/build/checks/survivors
@@ -24,6 +30,8 @@ SURVIVORS_TIMEOUT ?= 600
 SURVIVORS_TOOLS := $(SURVIVORS_ROOT)/tools/survivors
 SURVIVORS_SEQUENCER := $(SURVIVORS_ROOT)/rtl/fde_stream/frame_sequencer.sv
 SURVIVORS_MULTIPLIER := $(SURVIVORS_ROOT)/rtl/fde_stream/bin_multiplier.sv
+SURVIVORS_COMMON := $(SURVIVORS_ROOT)/rtl/common
+SURVIVORS_CONFIG := $(SURVIVORS_ROOT)/rtl/chip/chip_config.sv
 SURVIVORS_WIDTH = $(shell sed -n 's/.*parameter int FFT_WIDTH = \([0-9][0-9]*\).*/\1/p' $(SURVIVORS_ROOT)/rtl/fde_stream/fde_stream.sv)
 
 # name:wanted verdict:sequencer change:RESET_ONLY:MIN_RESET (RESET_ONLY 65536 is bit 16 of the sequencer miter, multiply_start)
@@ -31,6 +39,8 @@ SURVIVORS_SEQUENCER_JOBS := m98:EQUIVALENT:m98:0:1 planted98:DIFFERENT:planted98
 	m94-sequencer:EQUIVALENT:m94:65536:2 m94-short-reset:DIFFERENT:m94:65536:1
 # name:wanted verdict:multiplier change of the second copy
 SURVIVORS_MULTIPLIER_JOBS := m94-multiplier:EQUIVALENT:gated planted94:DIFFERENT:planted94
+# name:wanted verdict:ring node change:TEST_CLOCK_MUX
+SURVIVORS_CONFIG_JOBS := m90:EQUIVALENT:m90:1 m90-ring-pad-clock:DIFFERENT:m90:0 planted90:DIFFERENT:planted90:1
 
 OWN_CHECKS += check-survivor-proof
 .PHONY: check-survivor-proof
@@ -65,6 +75,21 @@ check-survivor-proof:
 		echo "$$name: $${verdict:-no verdict} (wanted $$wanted), logs in $$work" | tee -a $(SURVIVORS_LOG); \
 		case "$$verdict" in "$$wanted"*) ;; *) status=1 ;; esac; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "survivor-proof: PASS (mutants 98 and 94 equivalent; each counterpart found)"; \
+	for job in $(SURVIVORS_CONFIG_JOBS); do \
+		IFS=: read -r name wanted change clock_mux <<< "$$job"; work=$(SURVIVORS_OUT)/$$name; mkdir -p $$work; \
+		python3 $(SURVIVORS_TOOLS)/mutate.py --rtl $(SURVIVORS_COMMON)/ring_node.sv --change $$change \
+			--out $$work/ring_node_changed.sv \
+		&& python3 $(SURVIVORS_TOOLS)/mutate.py --rtl $(SURVIVORS_CONFIG) --change config \
+			--out $$work/chip_config_changed.sv \
+		|| { echo "$$name: no changed copy" | tee -a $(SURVIVORS_LOG); status=1; continue; }; \
+		verdict=$$(python3 $(SURVIVORS_TOOLS)/prove.py --multiclock --out $$work --top survivor_config_miter \
+			--miter $(SURVIVORS_TOOLS)/miter_config.sv --rtl reset_sync=$(SURVIVORS_COMMON)/reset_sync.sv \
+			--rtl chip_config=$(SURVIVORS_CONFIG),$(SURVIVORS_COMMON)/ring_node.sv,$(SURVIVORS_COMMON)/sync_2ff.sv \
+			--rtl chip_config_changed=$$work/chip_config_changed.sv,$$work/ring_node_changed.sv,$(SURVIVORS_COMMON)/sync_2ff.sv \
+			--miter-param TEST_CLOCK_MUX=$$clock_mux --timeout $(SURVIVORS_TIMEOUT) | sed -n 's/^verdict: //p'); \
+		echo "$$name: $${verdict:-no verdict} (wanted $$wanted), logs in $$work" | tee -a $(SURVIVORS_LOG); \
+		case "$$verdict" in "$$wanted"*) ;; *) status=1 ;; esac; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "survivor-proof: PASS (mutants 98, 94 and 90 equivalent; each counterpart found)"; \
 	else echo "survivor-proof: FAIL"; fi | tee -a $(SURVIVORS_LOG); \
 	exit $$status

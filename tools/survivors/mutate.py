@@ -16,6 +16,15 @@ gated      the RTL unchanged but for its clock gate: each block clocked by gated
            single clock: it passes an edge when its enable was high in the cycle before the edge
 planted94  as gated, and start also wins over sync_reset in the pass control (active_q, item_q), a change
            that the ports do show
+
+Ring node (copy named ring_node_changed):
+m90        the change of mutant 90: core_toggle_q is never reset; it takes the synchronizer's output on
+           every core edge, in reset too
+planted90  as m90, and the core side copies the shadow on every edge with the synchronized toggle high in
+           place of every change of it, a change that the ports do show
+
+Chip configuration (copy named chip_config_changed):
+config     the RTL unchanged but for the ring node it instantiates, ring_node_changed
 """
 import argparse
 import re
@@ -96,16 +105,50 @@ def multiplier(text, change, name):
     return text
 
 
+RING_RESET = "      core_toggle_q   <= 1'b0;\n"
+RING_TAKE = "      core_toggle_q   <= core_toggle;\n"
+RING_STROBE = "  assign config_strobe = config_strobe_q;\n"
+RING_COPY = "      if (core_toggle ^ core_toggle_q) begin\n"
+
+
+def ring_node(text, change):
+    if text.count("module ring_node #(") != 1:
+        fail("no single module ring_node")
+    text = text.replace("module ring_node #(", "module ring_node_changed #(")
+    for line in (RING_RESET, RING_TAKE, RING_STROBE):
+        if text.count(line) != 1:
+            fail("line not found: " + line.strip())
+    text = text.replace(RING_RESET, "").replace(RING_TAKE, "")
+    text = text.replace(RING_STROBE, "  always_ff @(posedge core_clk) begin\n    core_toggle_q <= core_toggle;\n  end\n\n"
+                        + RING_STROBE)
+    if change == "planted90":
+        if text.count(RING_COPY) != 1:
+            fail("shadow copy condition not found")
+        text = text.replace(RING_COPY, "      if (core_toggle) begin\n")
+    return text
+
+
+def chip_config(text):
+    if text.count("module chip_config (") != 1 or text.count("  ring_node #(") != 1:
+        fail("no single module chip_config with one ring_node")
+    return text.replace("module chip_config (", "module chip_config_changed (").replace(
+        "  ring_node #(", "  ring_node_changed #(")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", required=True)
-    parser.add_argument("--change", choices=["m98", "planted98", "m94", "gated", "planted94"], required=True)
+    parser.add_argument("--change", choices=["m98", "planted98", "m94", "gated", "planted94", "m90", "planted90", "config"], required=True)
     parser.add_argument("--name", default="bin_multiplier_gated")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     text = open(args.rtl).read()
     if args.change in ("m98", "planted98", "m94"):
         text = sequencer(text, args.change)
+    elif args.change in ("m90", "planted90"):
+        text = ring_node(text, args.change)
+    elif args.change == "config":
+        text = chip_config(text)
     else:
         text = multiplier(text, args.change, args.name)
     open(args.out, "w").write(text)

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Prove or refute a miter of an RTL module and its changed copy.
 
-Yosys reads the RTL modules (read_slang) and the miter (read_verilog -formal), writes the miter as an
-AIGER model with one output (the negated assertion), every register without a reset starting at 0 and
-every undefined value (an index out of range) a free input, and
-ABC's dprove decides whether that output can ever be 1, after a signal correspondence pass (&scorr)
-that merges the registers that are equal in both copies.
+Yosys reads the RTL modules (read_slang) and the miter (read_verilog -formal) and writes the miter as an
+AIGER model with one output (the negated assertion). In a --multiclock miter every clock is a free signal
+at each step of the proof's global clock (clk2fflogic); otherwise every flop steps on one clock. Every
+register without a reset starts at 0 and every undefined value (an index out of range) is a free input.
+ABC's dprove decides whether that output can ever be 1, after a signal correspondence pass (&scorr) that
+merges the registers that are equal in both copies.
 
 Prints one line 'verdict: EQUIVALENT', 'verdict: DIFFERENT (frame N)' or 'verdict: UNDECIDED (reason)'
 and exits 0 for the first, 1 for the second and 2 for the third, or for any error on the way.
@@ -28,27 +29,29 @@ def main():
     parser.add_argument("--top", required=True, help="miter module")
     parser.add_argument("--miter", required=True, help="miter source")
     parser.add_argument("--rtl", action="append", default=[],
-                        help="MODULE=FILE, read with read_slang; repeat for each module")
+                        help="MODULE=FILE[,FILE...], read with read_slang; repeat for each module")
     parser.add_argument("--param", action="append", default=[],
                         help="NAME=VALUE, a parameter of the RTL modules (read_slang -G)")
     parser.add_argument("--miter-param", action="append", default=[],
                         help="NAME=VALUE, a parameter of the miter (chparam)")
+    parser.add_argument("--multiclock", action="store_true",
+                        help="clocks are signals of the miter, stepped by its global clock")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
     lines = []
     for item in args.rtl:
-        module, path = item.split("=", 1)
+        module, paths = item.split("=", 1)
         params = " ".join("-G " + p for p in args.param)
-        lines.append("read_slang %s --top %s %s" % (params, module, path))
+        lines.append("read_slang %s --top %s %s" % (params, module, " ".join(paths.split(","))))
     lines.append("read_verilog -formal -sv " + args.miter)
     for item in args.miter_param:
         name, value = item.split("=", 1)
         lines.append("chparam -set %s %s %s" % (name, value, args.top))
     lines += [
         "prep -top " + args.top,
-        "async2sync",
+        "clk2fflogic" if args.multiclock else "async2sync",
         "flatten",
         "memory_map",
         "opt_clean",
