@@ -145,9 +145,9 @@ Each survivor was traced through the RTL against the stimulus that the specifica
 was found to change a pad-level output. Mutant 24 stood in this table until the bench of ab09b96
 caught it; its row is kept below for the record. The tool's proofs did not decide them, so they stay
 survivors. Of our own, mutant 98 was proved equivalent at the ports of its module, mutant 94 at the
-ports of the sequencer and the multiplier together and mutant 90 at the ports of the chip's
-configuration segment (section Own proofs of mutants 98, 94 and 90); for the others no proof of our own
-was run.
+ports of the sequencer and the multiplier together, mutant 90 at the ports of the chip's
+configuration segment and mutant 91 at the ports and macro pins of the partition behind the chip's lane
+reader (section Own proofs of mutants 98, 94, 90 and 91); for the others no proof of our own was run.
 
 .. list-table::
    :header-rows: 1
@@ -190,11 +190,13 @@ was run.
        follow from it. Only in test mode, where RST_N bypasses the reset synchronizers, can the reset
        end without a core edge, and the extra strobe then copies a shadow that RST_N has also set to the
        reset configuration. ``make check-survivor-proof`` proves it equivalent at the ports of
-       ``chip_config`` with both clocks free (section Own proofs of mutants 98, 94 and 90)
+       ``chip_config`` with both clocks free (section Own proofs of mutants 98, 94, 90 and 91)
    * - 91
      - ``sample_q_q`` loads when ``smp_valid`` is low
      - the lane reader changes ``smp_i`` and ``smp_q`` only with ``smp_valid``, so the register holds
-       the new sample one cycle later, and the input ring write reads it two or more cycles later
+       the new sample one cycle later, and the input ring write reads it two or more cycles later. ``make
+       check-survivor-proof`` proves it equivalent at the partition's ports and macro pins behind the
+       chip's lane reader (section Own proofs of mutants 98, 94, 90 and 91)
    * - 92
      - ``srst`` ignored by ``gradient_valid_q``
      - the stray write comes in the second cycle of an ``srst`` of at least 6 cycles, and M rewrites the
@@ -203,21 +205,21 @@ was run.
      - ``srst`` ignored by ``multiply_start_q``
      - the stray start comes in the second cycle of an ``srst`` of at least 6 cycles and finds the
        multiplier in reset. ``make check-survivor-proof`` proves it equivalent at the ports of
-       ``frame_sequencer`` and ``bin_multiplier`` together (section Own proofs of mutants 98, 94 and 90)
+       ``frame_sequencer`` and ``bin_multiplier`` together (section Own proofs of mutants 98, 94, 90 and 91)
    * - 98
      - ``srst`` ignored by ``errors_ready_q``
      - the flag is read only in the wait for errors, and the first frame after ``srst`` clears it before
        the sequencer gets there. The tool's proof ended with ``Property proved`` in 0.19 s on the RTL of
        be69310 and is undecided on this RTL. ``make check-survivor-proof`` proves it equivalent at the
-       ports of ``frame_sequencer`` (section Own proofs of mutants 98, 94 and 90)
+       ports of ``frame_sequencer`` (section Own proofs of mutants 98, 94, 90 and 91)
    * - 93, 100
      - update pass reports its end early
      - the sequencer only returns to idle sooner. No frame starts before the next block is complete, which
        the skip rule keeps at least 74 cycles after the pass ends, and tap commands wait for the update
        pass's own busy signal, which the mutants leave alone
 
-Own proofs of mutants 98, 94 and 90
------------------------------------
+Own proofs of mutants 98, 94, 90 and 91
+---------------------------------------
 
 ``make check-survivor-proof`` (tools/survivors.mk) writes changed copies of the RTL modules
 (tools/survivors/mutate.py), builds a miter of each with Yosys and decides it with ABC (a signal
@@ -246,6 +248,19 @@ copies. Conditions on the inputs are written as logic in the miter, so that the 
   any edges in any order, and TEST_MODE keeps the value of the first step. The chip's reset synchronizers
   (``reset_sync``, bypassed in test mode) and its ring clock selection (CORE_CLK in test mode) stand in
   front, as in ``clock_ctrl``. Equivalent in about 11 s.
+- Mutant 91 (stream 0's ``sample_q_q`` loads when ``smp_valid`` is low; ``sample_i_q`` still loads when
+  it is high): the whole partition, with and without the change. tools/survivors/open_partition.py writes
+  copies of ``fde_stream`` whose SRAM macros are cut out: what the wrappers drive into a macro leaves on a
+  new port, and the macro's read data comes in on another. Both copies get the same read data, and the
+  miter compares what each drives into its macros as a macro reads it (enables always, an address with
+  its enable, write data with its write enable and bit mask), and the partition's ports. As long as the
+  two write the same words, two macros would hold the same contents and give the same read data, so
+  shared read data stands for them. In front stand the chip's ``clock_ctrl`` (reset synchronizers, ring
+  clock selection, ``srst``) and lane A's ``lane_reader``, which drives the samples; both clocks, RST_N,
+  the carrier reset bit, FIFO levels and data, errors, ring and scan inputs are free at every step, and
+  the kit's clock gate and clock multiplexer are written from their functions (tools/survivors/cells.sv).
+  Equivalent in about 4.5 minutes; the signal correspondence pass merges the two copies down to 112
+  registers, on which ``dprove`` finds an invariant.
 
 Every proof has a counterpart that must find a difference, or the check fails: a planted change that the
 ports show (``begin_frame`` no longer clears ``errors_ready_q``: a difference at frame 10; start wins
@@ -254,10 +269,13 @@ over ``sync_reset`` in the multiplier's pass control: frame 2), mutant 94's sequ
 and mutant 90 with the ring clock taken from its pad in test mode too (frame 10), which shows that test
 mode's clock selection is what hides that one: a ring update between RST_N and the first core edge would
 then let the extra strobe copy it early. A planted change in the ring segment (the shadow copied on every
-edge with the synchronized toggle high) shows at frame 10 as well.
+edge with the synchronized toggle high) shows at frame 10 as well. For 91, the partition with ``sample_q_q``
+loading ``smp_i`` shows at frame 26, and mutant 91 with stream 0's samples from free inputs in place of the
+lane reader shows at frame 26 too: the lane reader, which changes ``smp_q`` only with ``smp_valid`` and
+pops at most once in ten cycles, is what hides it.
 With Yosys off the path every verdict is undecided and the check fails. The proofs ran on the RTL of
-0920ce5, unchanged since, in the working tree before the commits that changed the check; 25 s for all
-nine.
+0920ce5, unchanged since, in the working tree before the commits that changed the check; 4 minutes 42 s
+for all twelve, with the three partition proofs side by side.
 
 Mutant 98's proof was first written for SymbiYosys (``abc pdr``), which also proved it in under a
 second. The same engine on the multiplier miter of mutant 94 ran for minutes without a verdict: with the
@@ -267,9 +285,9 @@ them and the rest is small. An earlier trial for 94, a miter of the sequencer an
 both copies with SymbiYosys ``abc pdr``, ran for 15 minutes without a verdict and was stopped.
 
 What stays unproved: 92 (a stray gradient write in the second cycle of ``srst``) acts through a bank, and
-its proof would need every reader of the gradient half; 93 and 100 rest on the interface's sample spacing
-and the skip rule over a whole frame; 91 rests on the lane reader, which holds ``smp_i`` and ``smp_q``
-between pulses of ``smp_valid``. For these, the tracing in the table above stands, without a proof.
+its proof would need the bank's contents, which the partition miter leaves out (the stray write itself
+differs at the macro pins); 93 and 100 rest on the sample spacing and the skip rule over a whole frame.
+For these, the tracing in the table above stands, without a proof.
 
 The tool's proofs have a CPU limit of 20 s each (``prlimit --cpu=20`` in every
 ``mutants/proofs/proofN.log.cmd``). A run of signoff 1.6d with ``patience = 10`` in a scratch checkout of

@@ -6,7 +6,7 @@ AIGER model with one output (the negated assertion). In a --multiclock miter eve
 at each step of the proof's global clock (clk2fflogic); otherwise every flop steps on one clock. Every
 register without a reset starts at 0 and every undefined value (an index out of range) is a free input.
 ABC's dprove decides whether that output can ever be 1, after a signal correspondence pass (&scorr) that
-merges the registers that are equal in both copies.
+merges the registers that are equal in both copies; its first bounded search runs 40 frames deep.
 
 Prints one line 'verdict: EQUIVALENT', 'verdict: DIFFERENT (frame N)' or 'verdict: UNDECIDED (reason)'
 and exits 0 for the first, 1 for the second and 2 for the third, or for any error on the way.
@@ -34,6 +34,8 @@ def main():
                         help="NAME=VALUE, a parameter of the RTL modules (read_slang -G)")
     parser.add_argument("--miter-param", action="append", default=[],
                         help="NAME=VALUE, a parameter of the miter (chparam)")
+    parser.add_argument("--drop-rtl-assertions", action="store_true",
+                        help="remove the RTL's own assertions, so that the miter's is the only one")
     parser.add_argument("--multiclock", action="store_true",
                         help="clocks are signals of the miter, stepped by its global clock")
     parser.add_argument("--timeout", type=int, default=600)
@@ -45,15 +47,17 @@ def main():
         module, paths = item.split("=", 1)
         params = " ".join("-G " + p for p in args.param)
         lines.append("read_slang %s --top %s %s" % (params, module, " ".join(paths.split(","))))
+    if args.drop_rtl_assertions:
+        lines.append("chformal -remove")
     lines.append("read_verilog -formal -sv " + args.miter)
     for item in args.miter_param:
         name, value = item.split("=", 1)
         lines.append("chparam -set %s %s %s" % (name, value, args.top))
     lines += [
         "prep -top " + args.top,
+        "memory_map",
         "clk2fflogic" if args.multiclock else "async2sync",
         "flatten",
-        "memory_map",
         "opt_clean",
         "setundef -undriven -anyseq",
         "setundef -init -zero",
@@ -84,7 +88,7 @@ def main():
     if run.returncode != 0 or not os.path.exists(os.path.join(args.out, "model.aig")):
         undecided("yosys failed, see " + os.path.join(args.out, "yosys_full.log"))
 
-    command = "read_aiger model.aig; print_stats; &get; &scorr; &put; print_stats; dprove -v"
+    command = "read_aiger model.aig; print_stats; &get; &scorr; &put; print_stats; dprove -v -A 40"
     try:
         run = subprocess.run(["yosys-abc", "-c", command], cwd=args.out, capture_output=True, text=True,
                              timeout=args.timeout)
@@ -98,10 +102,10 @@ def main():
     stats = re.findall(r"i/o =\s*(\d+)/\s*(\d+)", text)
     if not stats or any(outputs != "1" for _, outputs in stats):
         undecided("the model does not have exactly one output")
-    if re.search(r"^Networks are equivalent\.", text, re.M):
+    if re.search(r"^Networks are equivalent\.", text, re.M | re.I):
         print("verdict: EQUIVALENT")
         sys.exit(0)
-    if re.search(r"^Networks are not equivalent\.", text, re.M):
+    if re.search(r"^Networks are not equivalent\.", text, re.M | re.I):
         frame = re.search(r"was asserted in frame (\d+)", text)
         print("verdict: DIFFERENT (frame %s)" % (frame.group(1) if frame else "not given"))
         sys.exit(1)

@@ -57,7 +57,7 @@ typical corner and is an estimate.
 | bench runs on RTL, chip and partition configurations | all pass, twelve runs under 40 s | 18 of 18 items at the chip, 16 of 16 at the partition; about 19 s for the twelve runs with the fill cut | 0920ce5, chip run 5; 29ea09f, run 4; the same in run 5 and chip run 6; ab09b96 (`--only lock,design,bench,mutants`) | met |
 | line and branch coverage | at least 90% | pass at both levels | 29ea09f, run 4; 0920ce5, chip run 5; the same in run 5 and chip run 6 | met |
 | mutants caught, chip bench (all, control) | 26 of 30, 14 of 20 | 26 of 30, 13 of 20 (25 of 30 before the fill cut) | ab09b96, `signoff run --only lock,design,bench,mutants` on the RTL of 0920ce5; runs/mutants.rst | all: met; control: open, in signoff/pending |
-| mutants 98, 94 and 90 of the control draw (own check standing in for the tool's proof) | equivalent at the ports of the modules they act on | all three proved (Yosys and ABC `dprove`, 25 s for the nine proofs); each counterpart, three planted changes, 94 with one-cycle `sync_reset` pulses and 90 with the ring clock from its pad in test mode, shows a difference | 81aa60b on the RTL of 0920ce5, `make check-survivor-proof` (98 first in fda0d6c, 94 in 9795c80) | met; the tool's item stays pending |
+| mutants 98, 94, 90 and 91 of the control draw (own check standing in for the tool's proof) | equivalent at the ports of the modules they act on | all four proved (Yosys and ABC `dprove`, 4 min 42 s for the twelve proofs); each counterpart, four planted changes, 94 with one-cycle `sync_reset` pulses, 90 with the ring clock from its pad in test mode and 91 with free samples in place of the lane reader, shows a difference | this commit on the RTL of 0920ce5, `make check-survivor-proof` (98 first in fda0d6c, 94 in 9795c80, 90 in 81aa60b) | met; the tool's item stays pending |
 | mutants caught, partition | bars of the run | pass | 29ea09f, run 4; the same in 8d2b87a, run 5 | met |
 | partition setup slack, slow | at least 0 | +0.280 ns (run 4 and run 5) | 8d2b87a, run 5 | met |
 | partition hold slack, fast, func and shift | at least 0 | +0.041 ns (+0.039 ns in run 4, -0.0068 ns in run 3) | 8d2b87a, run 5 | met |
@@ -114,9 +114,10 @@ products.
   RTL and bench of d089ca9, the tool gave the same limit and the same 13 of 20. The own check that
   stands in, `make check-survivor-proof`, proves mutant 98 equivalent at the ports of the frame
   sequencer, mutant 94 at the ports of the sequencer and the multiplier together, given that `srst`
-  lasts at least 2 core cycles (it lasts 6 or more), and mutant 90 at the ports of the chip's
-  configuration segment with both clocks free; each proof's counterpart finds a difference. For 91 to 93
-  and 100 no proof of our own was written (runs/mutants.rst).
+  lasts at least 2 core cycles (it lasts 6 or more), mutant 90 at the ports of the chip's configuration
+  segment with both clocks free, and mutant 91 at the ports and macro pins of the whole partition behind
+  the chip's lane reader; each proof's counterpart finds a difference. For 92, 93 and 100 no proof of our
+  own was written (runs/mutants.rst).
 - The chip's 56 signal ports are its bond pads, on TopMetal2, and the locked `top_layer` of Metal5 counts
   them. The requirement routes top-level signals to Metal5, which holds: no signal wire runs above it.
   The item stands in `signoff/pending` as a limit that misstates the requirement.
@@ -163,7 +164,7 @@ products.
 | `signoff/` | sign-off configurations; the `*.limits.toml` files hold the specification's limits |
 | `doc/` | specification, interface and design review (reStructuredText) |
 | `runs/` | run table, run records and layout pictures |
-| `tools/` | the project's own checks: floorplan and scan targets, flat timing, clock tree, lane table, partition budget and IR split, scan shift and four-state simulations, stricter antenna deck, equivalence proofs of mutants 98, 94 and 90 |
+| `tools/` | the project's own checks: floorplan and scan targets, flat timing, clock tree, lane table, partition budget and IR split, scan shift and four-state simulations, stricter antenna deck, equivalence proofs of mutants 98, 94, 90 and 91 |
 
 ## Tools
 
@@ -175,7 +176,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout and Python 3
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants` on the chip, the equivalence proofs of mutants 98, 94 and 90 (`make check-survivor-proof`), the partition through global placement with the early sign-off of both levels and its constraint checks, and the partition floorplan and scan check (run once more with a planted fault, which must fail) |
+| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants` on the chip, the equivalence proofs of mutants 98, 94, 90 and 91 (`make check-survivor-proof`, about 5 minutes), the partition through global placement with the early sign-off of both levels and its constraint checks, and the partition floorplan and scan check (run once more with a planted fault, which must fail) |
 | `make place-fde_stream`, `make place-jarrah_chip` | a level through global placement |
 | `make views` | the partition's abstract views, one corner per session |
 | `make signoff` | every level to GDS, `signoff run` on the partition and then the chip, and the project's own checks (`make own-checks`); it takes hours |
