@@ -57,7 +57,7 @@ typical corner and is an estimate.
 | bench runs on RTL, chip and partition configurations | all pass, twelve runs under 40 s | 18 of 18 items at the chip, 16 of 16 at the partition; about 19 s for the twelve runs with the fill cut | 0920ce5, chip run 5; 29ea09f, run 4; the same in run 5 and chip run 6; ab09b96 (`--only lock,design,bench,mutants`) | met |
 | line and branch coverage | at least 90% | pass at both levels | 29ea09f, run 4; 0920ce5, chip run 5; the same in run 5 and chip run 6 | met |
 | mutants caught, chip bench (all, control) | 26 of 30, 14 of 20 | 26 of 30, 13 of 20 (25 of 30 before the fill cut) | ab09b96, `signoff run --only lock,design,bench,mutants` on the RTL of 0920ce5; runs/mutants.rst | all: met; control: open, in signoff/pending |
-| mutants 98, 94, 90 and 91 of the control draw (own check standing in for the tool's proof) | equivalent at the ports of the modules they act on | all four proved (Yosys and ABC `dprove`, 4 min 42 s for the twelve proofs); each counterpart, four planted changes, 94 with one-cycle `sync_reset` pulses, 90 with the ring clock from its pad in test mode and 91 with free samples in place of the lane reader, shows a difference | this commit on the RTL of 0920ce5, `make check-survivor-proof` (98 first in fda0d6c, 94 in 9795c80, 90 in 81aa60b) | met; the tool's item stays pending |
+| mutants 98, 94, 90 and 91 of the control draw (own check standing in for the tool's proof) | equivalent at the ports of the modules they act on | all four proved (Yosys and ABC `dprove`, 4 min 42 s for the twelve proofs); each counterpart, four planted changes, 94 with one-cycle `sync_reset` pulses, 90 with the ring clock from its pad in test mode and 91 with free samples in place of the lane reader, shows a difference | c49893a on the RTL of 0920ce5, `make check-survivor-proof` (98 first in fda0d6c, 94 in 9795c80, 90 in 81aa60b) | met; the tool's item stays pending |
 | mutants caught, partition | bars of the run | pass | 29ea09f, run 4; the same in 8d2b87a, run 5 | met |
 | partition setup slack, slow | at least 0 | +0.280 ns (run 4 and run 5) | 8d2b87a, run 5 | met |
 | partition hold slack, fast, func and shift | at least 0 | +0.041 ns (+0.039 ns in run 4, -0.0068 ns in run 3) | 8d2b87a, run 5 | met |
