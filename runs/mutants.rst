@@ -287,7 +287,9 @@ both copies with SymbiYosys ``abc pdr``, ran for 15 minutes without a verdict an
 What stays unproved: 92 (a stray gradient write in the second cycle of ``srst``) acts through a bank, and
 its proof would need the bank's contents, which the partition miter leaves out (the stray write itself
 differs at the macro pins); 93 and 100 rest on the sample spacing and the skip rule over a whole frame.
-For these, the tracing in the table above stands, without a proof.
+A trial for 93 in the partition miter (``lms_update`` giving ``done`` high in every cycle, the rest as for
+91) ran ``dprove`` for 50 minutes, the proof's time-out, without a verdict; it is not part of the check.
+For 92, 93 and 100 the tracing in the table above stands, without a proof.
 
 The tool's proofs have a CPU limit of 20 s each (``prlimit --cpu=20`` in every
 ``mutants/proofs/proofN.log.cmd``). A run of signoff 1.6d with ``patience = 10`` in a scratch checkout of
