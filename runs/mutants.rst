@@ -225,7 +225,10 @@ Own proofs of mutants 98, 94, 90 and 91
 (tools/survivors/mutate.py), builds a miter of each with Yosys and decides it with ABC (a signal
 correspondence pass, then ``dprove``; tools/survivors/prove.py). In every miter every input is free in
 every cycle after a first cycle with ``rst_n`` low, and registers without a reset start at 0 in both
-copies. Conditions on the inputs are written as logic in the miter, so that the engine sees one output.
+copies. The proofs therefore start both copies from one and the same state, as a mutant and the design
+would start on one chip, but not from every power-up state; other states of those registers are covered
+only as far as the free inputs reach them. Conditions on the inputs are written as logic in the miter, so
+that the engine sees one output.
 
 - Mutant 98 (in a ``sync_reset`` cycle ``errors_ready_q`` takes the value of the functional branch, as
   the tool's line describes it): all 36 output bits of ``frame_sequencer`` are equal in every cycle.
@@ -247,7 +250,8 @@ copies. Conditions on the inputs are written as logic in the miter, so that the 
   pad, RST_N and every input are free at every step of the proof's global clock, so the two clocks have
   any edges in any order, and TEST_MODE keeps the value of the first step. The chip's reset synchronizers
   (``reset_sync``, bypassed in test mode) and its ring clock selection (CORE_CLK in test mode) stand in
-  front, as in ``clock_ctrl``. Equivalent in about 11 s.
+  front, as in ``clock_ctrl``. A ``core_toggle_q`` of 1 when a reset begins, which the mutant keeps
+  without a core edge, is reached after an odd number of updates. Equivalent in about 11 s.
 - Mutant 91 (stream 0's ``sample_q_q`` loads when ``smp_valid`` is low; ``sample_i_q`` still loads when
   it is high): the whole partition, with and without the change. tools/survivors/open_partition.py writes
   copies of ``fde_stream`` whose SRAM macros are cut out: what the wrappers drive into a macro leaves on a
