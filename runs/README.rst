@@ -18,6 +18,8 @@ checkout before the chip stages ran. The release run is one ``make signoff`` fro
 Partition run 5 and chip run 6 add antenna diodes to those layouts by the routed ECO stage; they were built
 by the make targets in the working checkout from the release run's build folder, whose inputs matched, and
 the chip's stages from the floorplan on were redone (with the same result) once the partition's views changed.
+The release runs of df9b0f0 and d089ca9 are each one ``make signoff`` from a clean checkout, with the ECO
+stage; the second is the first to end by itself.
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +260,17 @@ the chip's stages from the floorplan on were redone (with the same result) once 
      - both
      - ``make signoff``: partition SIGNOFF PASS, chip SIGNOFF OPEN (mutants:control, routing pending), own
        checks pass; the target was stopped in a rebuild that the own checks started (fixed in b0770f4)
+     - +0.280 partition; +0.157 chip
+     - 0
+     - +0.041 partition; +0.123 chip
+     - 0
+     - 0 (main rules; density at the chip)
+     - both final databases equal to run 5's and chip run 6's
+   * - release run
+     - d089ca9
+     - both
+     - ``make signoff``: partition SIGNOFF PASS, chip SIGNOFF OPEN (mutants:control, routing pending), own
+       checks pass; the target ended by itself (exit 2 for the open chip)
      - +0.280 partition; +0.157 chip
      - 0
      - +0.041 partition; +0.123 chip

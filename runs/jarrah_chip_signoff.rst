@@ -549,7 +549,7 @@ passes. No clean ``make signoff`` of the present tree has been run: the release 
 its layouts are those of partition run 4 and chip run 5.
 
 Release run of df9b0f0: one make signoff with the routed ECO stage and the fill cut
-----------------------------------------------------------------------------------
+-----------------------------------------------------------------------------------
 
 A clean clone of df9b0f0, with ``build/`` empty, ran the single command ``make signoff`` on eight threads:
 both levels from synthesis through the routed ECO stage to GDS, each judged by ``signoff run`` (no
@@ -594,3 +594,41 @@ ran in the working tree (PASS).
 So the committed files of df9b0f0 rebuild both levels, through the routed ECO stage, to the layouts of
 partition run 5 and chip run 6, and every figure of the README that rests on them, with the one fault of
 the target above.
+
+Release run of d089ca9: make signoff ends on its own
+----------------------------------------------------
+
+A clean clone of d089ca9 (the target as mended in b0770f4; later commits up to d089ca9 change records
+only), with ``build/`` empty, ran ``make signoff`` on eight threads from 12:00 to 15:12: the partition to
+GDS and its sign-off by 12:45, the chip to GDS by 13:32, the chip's sign-off by 14:29, then the own checks
+with ``VIEWS_FROM=final``. No stage ran again after the sign-offs (no "inputs changed" in the log after
+``own-checks``), and the target ended by itself with exit status 2, as it must while a level is not at
+SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - against partition run 5 and chip run 6
+   * - ``fde_stream``
+     - SIGNOFF PASS, 29 checks
+     - final database byte for byte equal, GDS equal record by record but for the time stamps (6,148,660
+       records); setup +0.2797 ns, hold +0.0412 ns, 39.709 mW, cell area 674,616 um2; twelve runs 25.6 s
+   * - ``jarrah_chip``
+     - SIGNOFF OPEN, 29 checks pass; open only ``mutants`` (control draw, 13 of 20, bar 14) and ``routing``
+       (``top_layer``), both on the pending list
+     - final database byte for byte equal, GDS equal record by record but for the time stamps (34,193,374
+       records); setup +0.157 ns (func, slow), hold +0.123 ns, 220.92 mW, IR 0.749%, DRC (591 rules and
+       density) and LVS (23 of 23) pass; coverage 1,294 of 1,311 lines and 503 of 512 branches; twelve runs
+       27.9 s
+
+Own checks, all PASS on the release run's results: stricter antenna deck (no marker at either level), clock
+tree, flat timing (hold +0.168 ns slow and +0.049 ns fast in mode shift), IR split, lane table, partition
+budget, four-state simulation (5,503 samples, no unknown value), scan shift (partition chains 140 and
+3,589; chip chains 846, 846, 847, 847 and four of 3,590) and the survivor proof of that commit (mutant 98
+only; the proofs of 94, 90 and 91 came later and ran in the working tree).
+
+So one ``make signoff`` from a clean checkout now rebuilds both levels through the routed ECO stage to the
+layouts of partition run 5 and chip run 6, judges them and runs every own check without starting a stage
+again. The chip stays SIGNOFF OPEN, which is not signed off.

@@ -31,12 +31,12 @@ and density), LVS, IR, power, crossings, equivalence, the gate-level bench and `
 at 26 of 30 since the bench of ab09b96) and `routing:top_layer`, a locked
 limit that counts the bond pads on TopMetal2 and so misstates the requirement. SIGNOFF OPEN is not
 signed off. The stricter antenna deck now finds no gate over the kit's ratio at either level, and every
-own check passes on these layouts. One `make signoff` from a clean checkout of df9b0f0 (the release run,
-with the ECO stage and the present bench) rebuilt both final databases byte for byte equal to run 5's and
-chip run 6's, with the partition at SIGNOFF PASS (29 checks) and the chip at SIGNOFF OPEN (29 checks pass,
-only the two pending items open). Its own checks ran with the wrong `VIEWS_FROM` and started a rebuild of
-the chip, which was stopped; the scan shift then ran on the release run's databases, and b0770f4 mends the
-target (runs/jarrah_chip_signoff.rst).
+own check passes on these layouts. One `make signoff` from a clean checkout of d089ca9 (the release run,
+3 h 12 min on eight threads) rebuilt both final databases byte for byte equal to run 5's and chip run 6's,
+judged the partition SIGNOFF PASS (29 checks) and the chip SIGNOFF OPEN (29 checks pass, only the two
+pending items open), ran every own check (all pass) and ended by itself (runs/jarrah_chip_signoff.rst).
+Of the seven survivors of the control draw, the project's own proofs show four (98, 94, 90, 91) equivalent
+to the design; the tool's proofs decide none, since they stop at 20 s of CPU (runs/mutants.rst).
 
 ## Targets and results
 
@@ -51,12 +51,12 @@ typical corner and is an estimate.
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 8d2b87a, run 5 (29ea09f, run 4, before the diode) | met |
-| rebuild from committed files | `make signoff` from a clean checkout | both levels rebuilt through the ECO stage, final databases equal to run 5's and chip run 6's byte for byte (GDS but for time stamps); partition SIGNOFF PASS (29), chip SIGNOFF OPEN (29 pass, two pending); every own check passes, the scan shift run by hand on the same databases after the target's own checks started a rebuild | df9b0f0, release run (749080b for run 4 and chip run 5) | met, except that the target did not end on its own; mended in b0770f4, not run again |
-| chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, mutants (control draw) and routing:top_layer open | df9b0f0, release run (chip run 6's layout); 28 pass in 30dfdc4, chip run 6 | open, both items in signoff/pending |
+| rebuild from committed files | `make signoff` from a clean checkout | both levels rebuilt through the ECO stage, final databases equal to run 5's and chip run 6's byte for byte (GDS but for time stamps); partition SIGNOFF PASS (29), chip SIGNOFF OPEN (29 pass, two pending); every own check passes; the target ends by itself, no stage started again | d089ca9, release run (df9b0f0 before the target was mended; 749080b for run 4 and chip run 5) | met |
+| chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, mutants (control draw) and routing:top_layer open | d089ca9 and df9b0f0, release runs (chip run 6's layout); 28 pass in 30dfdc4, chip run 6 | open, both items in signoff/pending |
 | block period per stream (bench_block_cycles) | at most 2,112 cycles | 2,112 | 29ea09f, run 4; 0920ce5, chip run 5; the same in run 5 and chip run 6 | met |
 | bench runs on RTL, chip and partition configurations | all pass, twelve runs under 40 s | 18 of 18 items at the chip, 16 of 16 at the partition; about 19 s for the twelve runs with the fill cut | 0920ce5, chip run 5; 29ea09f, run 4; the same in run 5 and chip run 6; ab09b96 (`--only lock,design,bench,mutants`) | met |
 | line and branch coverage | at least 90% | pass at both levels | 29ea09f, run 4; 0920ce5, chip run 5; the same in run 5 and chip run 6 | met |
-| mutants caught, chip bench (all, control) | 26 of 30, 14 of 20 | 26 of 30, 13 of 20 (25 of 30 before the fill cut) | ab09b96, `signoff run --only lock,design,bench,mutants` on the RTL of 0920ce5; runs/mutants.rst | all: met; control: open, in signoff/pending |
+| mutants caught, chip bench (all, control) | 26 of 30, 14 of 20 | 26 of 30, 13 of 20 (25 of 30 before the fill cut) | ab09b96, `signoff run --only lock,design,bench,mutants` on the RTL of 0920ce5; the same at d089ca9, run again and in its release run; runs/mutants.rst | all: met; control: open, in signoff/pending |
 | mutants 98, 94, 90 and 91 of the control draw (own check standing in for the tool's proof) | equivalent at the ports of the modules they act on | all four proved (Yosys and ABC `dprove`, 4 min 42 s for the twelve proofs); each counterpart, four planted changes, 94 with one-cycle `sync_reset` pulses, 90 with the ring clock from its pad in test mode and 91 with free samples in place of the lane reader, shows a difference | c49893a on the RTL of 0920ce5, `make check-survivor-proof` (98 first in fda0d6c, 94 in 9795c80, 90 in 81aa60b) | met; the tool's item stays pending |
 | mutants caught, partition | bars of the run | pass | 29ea09f, run 4; the same in 8d2b87a, run 5 | met |
 | partition setup slack, slow | at least 0 | +0.280 ns (run 4 and run 5) | 8d2b87a, run 5 | met |
@@ -124,11 +124,6 @@ products.
 - The DRC deck's extra rules were not run on the chip: on the partition alone they took 89 minutes
   (no marker, runs/fde_stream_route.rst), and the chip has about seven times its area. The sign-off
   configurations leave them out, as a release of over 10,000 cells does.
-- The release run of df9b0f0 did not end on its own: `make signoff` ran its own checks with the default
-  `VIEWS_FROM=placed`, and the scan shift's dependency on the final databases started the chip again from
-  synthesis on views of the placed partition. The rebuild was stopped, and the scan shift ran on the
-  release run's untouched databases. b0770f4 passes `VIEWS_FROM=final` to the own checks; no release run
-  of that commit has been made.
 - The partition's ECO let the router rework 29 other nets, among them 22 clock-tree nets that carry the
   tree's non-default rule; its sign-off passes with them. The chip keeps its trunk's wires through the ECO
   (`ECO_KEEP_NDR_WIRES`), after a first version left 13 trunk nets open; an unused copy of the trunk's rule
