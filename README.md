@@ -176,9 +176,9 @@ Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout and Python 3
 | `make views` | the partition's abstract views, one corner per session |
 | `make signoff` | every level to GDS, `signoff run` on the partition and then the chip, and the project's own checks (`make own-checks`); it takes hours |
 
-`make ci` (through `.ci/run`, with HOME unset) ran in 21 minutes from a clean checkout of 8d08cb4, held to
-six cores beside a release run, ending `ci: 6 passed, 0 failed`; without the survivor proofs it took about
-12 minutes from a clean checkout of 8b5e630.
+`make ci` (through `.ci/run`, with HOME unset) ran in 12.3 minutes from a clean checkout of 9710dd0 on the
+otherwise idle machine, survivor proofs included, ending `ci: 6 passed, 0 failed` (21 minutes from one of
+8d08cb4 when held to six cores beside a release run).
 The flow now runs on eight threads at every stage, because placement and routing repeat exactly only at a
 fixed thread count.
 
