@@ -116,8 +116,9 @@ products.
   sequencer, mutant 94 at the ports of the sequencer and the multiplier together, given that `srst`
   lasts at least 2 core cycles (it lasts 6 or more), mutant 90 at the ports of the chip's configuration
   segment with both clocks free, and mutant 91 at the ports and macro pins of the whole partition behind
-  the chip's lane reader; each proof's counterpart finds a difference. For 92, 93 and 100 no proof of our
-  own was written (runs/mutants.rst).
+  the chip's lane reader; each proof's counterpart finds a difference. The proofs start both copies from
+  one state (registers without a reset at 0), not from every power-up state. For 92, 93 and 100 no proof
+  of our own was kept: a trial for 93 on the partition ran 50 minutes without a verdict (runs/mutants.rst).
 - The chip's 56 signal ports are its bond pads, on TopMetal2, and the locked `top_layer` of Metal5 counts
   them. The requirement routes top-level signals to Metal5, which holds: no signal wire runs above it.
   The item stands in `signoff/pending` as a limit that misstates the requirement.
