@@ -292,7 +292,9 @@ What stays unproved: 92 (a stray gradient write in the second cycle of ``srst``)
 its proof would need the bank's contents, which the partition miter leaves out (the stray write itself
 differs at the macro pins); 93 and 100 rest on the sample spacing and the skip rule over a whole frame.
 A trial for 93 in the partition miter (``lms_update`` giving ``done`` high in every cycle, the rest as for
-91) ran ``dprove`` for 50 minutes, the proof's time-out, without a verdict; it is not part of the check.
+91) ran ``dprove`` for 50 minutes, the proof's time-out, without a verdict, and so did one for 100
+(``done_q`` set by every bin that leaves the pipeline), stopped at 50 minutes still in the register
+correspondence; neither is part of the check.
 For 92, 93 and 100 the tracing in the table above stands, without a proof.
 
 The tool's proofs have a CPU limit of 20 s each (``prlimit --cpu=20`` in every

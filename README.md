@@ -118,7 +118,8 @@ products.
   segment with both clocks free, and mutant 91 at the ports and macro pins of the whole partition behind
   the chip's lane reader; each proof's counterpart finds a difference. The proofs start both copies from
   one state (registers without a reset at 0), not from every power-up state. For 92, 93 and 100 no proof
-  of our own was kept: a trial for 93 on the partition ran 50 minutes without a verdict (runs/mutants.rst).
+  of our own was kept: trials for 93 and 100 on the partition ran 50 minutes each without a verdict
+  (runs/mutants.rst).
 - The chip's 56 signal ports are its bond pads, on TopMetal2, and the locked `top_layer` of Metal5 counts
   them. The requirement routes top-level signals to Metal5, which holds: no signal wire runs above it.
   The item stands in `signoff/pending` as a limit that misstates the requirement.
