@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Partition outline at RTL freeze: 52% utilization of the placed design.
+[[goal]]
+figure = "die_area_um2"
+max = 2214100
