@@ -34,7 +34,7 @@ set_max_fanout 8 [current_design]
 # Both sides register at the boundary: the chip takes 4.5 ns, which leaves the partition 2.55 ns.
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {srst smp_valid smp_i[*] smp_q[*] err_valid err_i[*] err_q[*] scan_en scan_in[1]}]
-set core_outputs [get_ports {eq_valid eq_i[*] eq_q[*] scan_out[1]}]
+set core_outputs [get_ports {eq_valid eq_i[*] eq_q[*] scan_out[*]}]
 set_input_delay {*}$core_outside -max 4.5 $core_inputs
 set_input_delay {*}$core_outside -min 0.1 $core_inputs
 set_output_delay {*}$core_outside -max 4.5 $core_outputs
@@ -48,12 +48,20 @@ set_input_delay {*}$ring_outside -min 0.1 [get_ports {ring_din ring_update}]
 set_output_delay {*}$ring_outside -max 20.0 [get_ports ring_dout]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_dout]
 
-# Scan chain 0 ports
-# Chain 0 holds the ring flops only, so its ends are timed against the ring clock.
+# Scan chain 0 input
+# Chain 0 starts with the ring flops, so its input is timed against the ring clock.
 set_input_delay {*}$ring_outside -max 4.5 [get_ports {scan_in[0]}]
 set_input_delay {*}$ring_outside -min 0.1 [get_ports {scan_in[0]}]
-set_output_delay {*}$ring_outside -max 4.5 [get_ports {scan_out[0]}]
-set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[0]}]
+
+# Bound the lockup latch into the core flops of chain 0
+# The latch passes scan data from the ring flops to a core flop's scan input, which that flop ignores while
+# scan enable is held low. Mode shift times the path with both clock ports on CORE_CLK. The latch exists from
+# placement on, so synthesis finds nothing here.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+  set_max_delay 7.272 -ignore_clock_latency -through $lockup_outputs -to [get_clocks core_clk]
+  set_false_path -hold -through $lockup_outputs -to [get_clocks core_clk]
+}
 
 # Bound the asynchronous reset
 # RST_N is asserted asynchronously and released through the synchronizers, so only its delay to them is bounded.

@@ -29,7 +29,7 @@ set_max_fanout 8 [current_design]
 # The reset synchronizers are bypassed in test mode, so the tester drives RST_N as data against the test clock.
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {rst_n srst smp_valid smp_i[*] smp_q[*] err_valid err_i[*] err_q[*] scan_en scan_in[1]}]
-set core_outputs [get_ports {eq_valid eq_i[*] eq_q[*] scan_out[1]}]
+set core_outputs [get_ports {eq_valid eq_i[*] eq_q[*] scan_out[*]}]
 set_input_delay {*}$core_outside -max 4.5 $core_inputs
 set_input_delay {*}$core_outside -min 0.1 $core_inputs
 set_output_delay {*}$core_outside -max 4.5 $core_outputs
@@ -42,9 +42,8 @@ set_input_delay {*}$ring_outside -min 0.1 [get_ports {ring_din ring_update}]
 set_output_delay {*}$ring_outside -max 20.0 [get_ports ring_dout]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_dout]
 
-# Scan chain 0 ports
-# Chain 0 holds the ring flops only, so its ends are timed against the ring clock port's tree.
+# Scan chain 0 input
+# Chain 0 starts with the ring flops and ends in core flops behind a lockup latch, so its input is timed
+# against the ring clock port's tree and its output with the core domain's.
 set_input_delay {*}$ring_outside -max 4.5 [get_ports {scan_in[0]}]
 set_input_delay {*}$ring_outside -min 0.1 [get_ports {scan_in[0]}]
-set_output_delay {*}$ring_outside -max 4.5 [get_ports {scan_out[0]}]
-set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[0]}]

@@ -608,9 +608,11 @@ TEST_MODE switches every clock domain to CORE_CLK through a clock mux at that cl
 bypasses every ``reset_sync`` so that RST_N controls reset directly. SCAN_EN shifts. The design has
 eight scan chains. Chain ``c`` runs through segment ``c`` of the chip flops and then through chain
 ``c mod 2`` of the partition of stream ``c/2``. Lockup latches join segments on different clock
-trees, and no chain ends on the first stage of a synchronizer. A partition has two chains, chain 0
-through its 140 ring flops and chain 1 through its core flops, so neither changes clock tree and
-the partition needs no lockup latch. Shift runs at 25 MHz (40 ns) on the CORE_CLK pad.
+trees, and no chain ends on the first stage of a synchronizer. A partition has two chains of equal
+length. Chain 0 runs through the 140 ring flops and then, behind a lockup latch on ``ring_clk``,
+through 1,724 core flops. Chain 1 runs through the other 1,865 core flops. In test mode both clock
+ports of the partition carry CORE_CLK, so the latch only has to bridge the skew between the two
+trees. Shift runs at 25 MHz (40 ns) on the CORE_CLK pad.
 
 In mode ``shift`` the constraints hold TEST_MODE high and leave SCAN_EN free. The capture paths
 between clock domains (Gray pointers, FIFO data, ring shadows and the status crossing) are then
@@ -624,18 +626,20 @@ is held low while SCAN_EN is low, so the 10 pF scan output pads stay quiet in fu
 
 .. table:: Scan chains
 
-   ==========  ======================================  =========================  ==============
-   chains      chip segment                            partition chain            length
-   ==========  ======================================  =========================  ==============
-   0, 2, 4, 6  706 chip flops each, by clock tree,     chain 0 (ring_clk), 140    846
-               with a lockup latch at each change of
-               tree and before the partition
-   1, 3, 5, 7  one chip flop and a lockup latch        chain 1 (core_clk), 3,589  3,590
-   ==========  ======================================  =========================  ==============
+   ======  =======================================  ================================  ==============
+   chains  chip segment                             partition chain                   shift cycles
+   ======  =======================================  ================================  ==============
+   even    354 or 355 chip flops, by clock tree,    chain 0: 140 ring flops, a        2,218 or 2,219
+           with a lockup latch at each change of    lockup latch, 1,724 core flops
+           tree and before the partition
+   odd     353 or 354 chip flops, as above          chain 1: 1,865 core flops         2,218 or 2,219
+   ======  =======================================  ================================  ==============
 
-The partition's core chain sets the shift length of 3,590 cycles, so the chip's 2,828 flops all go on
-the even chains. Each synchronizer's first stage is stitched directly ahead of its second stage, so no
-segment ends on it.
+The chip's 2,830 scan flops are shared out so that every chain is 2,218 or 2,219 cycles long, against
+3,729 flops in each partition. Each synchronizer's first stage is stitched directly ahead of its second
+stage, so no segment ends on it. Where a cut would fall there, it moves by one flop, so a chain may be
+2,217 cycles long. The scan shift simulation holds the partition's chains at exactly 1,864 and 1,865
+and every chip chain between 2,217 and 2,219 cycles, within 1% of the longest.
 
 
 Normal operation

@@ -73,6 +73,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis and the chains are stitched on the placed design"
 
+# Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch joins chain 0's ring flops to its core flops, and it is transparent while ring_clk is low"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+modes = ["shift"]
+reason = "scan data from the ring flops into the first core flop of chain 0; in test mode both clock ports carry CORE_CLK, and the latch holds the bit from the falling edge of ring_clk to the next core edge"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node/update_toggle_q"]

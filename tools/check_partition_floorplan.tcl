@@ -44,6 +44,31 @@ if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) eq "orientation"} {
   $planted setPlacementStatus FIRM
 }
 
+# CHECK_FAULT=chain takes one flop out of the chains in memory
+# The next flop's scan input is moved onto the scan input of the one taken out.
+if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) eq "chain"} {
+  foreach inst [$block getInsts] {
+    set scan_input [$inst findITerm SCD]
+    if {$scan_input eq "NULL" || [$inst findITerm Q] eq "NULL" || [[$inst findITerm Q] getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set planted $inst
+        set next $iterm
+        break
+      }
+    }
+    if {[info exists planted]} {
+      break
+    }
+  }
+  puts "check_partition_floorplan: planted fault, [$planted getName] taken out of its chain"
+  set bypass [[$planted findITerm SCD] getNet]
+  $next disconnect
+  $next connect $bypass
+}
+
 # Check the routing layers in the flow settings
 if {[dict get $settings MAX_ROUTING_LAYER] eq "Metal5"} {
   pass "signals route up to Metal5"
@@ -203,6 +228,9 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
+# Expect two balanced chains, chain 0 with the ring flops and one lockup latch ahead of its core flops
+set expected_length {0 1864 1 1865}
+set expected_latches {0 1 1 0}
 set chained 0
 foreach chain {0 1} {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -212,6 +240,7 @@ foreach chain {0 1} {
   }
   set net [$bterm getNet]
   set length 0
+  set latches 0
   set reached ""
   while {$net ne "NULL"} {
     set input [$net getBTerms]
@@ -228,6 +257,9 @@ foreach chain {0 1} {
     if {[string match sg13g2_sdf* $master]} {
       incr length
       set net [[$inst findITerm SCD] getNet]
+    } elseif {[string match sg13g2_dllrq* $master] && [string match scan_lockup_* [$inst getName]]} {
+      incr latches
+      set net [[$inst findITerm D] getNet]
     } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master] || [string match sg13g2_dlygate* $master]} {
       foreach term [$inst getITerms] {
         if {[$term isInputSignal]} {
@@ -239,9 +271,13 @@ foreach chain {0 1} {
     }
   }
   if {$reached eq "scan_in\[$chain\]"} {
-    pass "chain $chain: scan_in\[$chain\] to scan_out\[$chain\] through $length flops"
+    pass "chain $chain: scan_in\[$chain\] to scan_out\[$chain\] through $length flops and $latches latches"
   } else {
     fail "chain $chain stops after $length flops without reaching scan_in\[$chain\]"
+  }
+  if {$length != [dict get $expected_length $chain] || $latches != [dict get $expected_latches $chain]} {
+    fail "chain $chain holds $length flops and $latches latches, expected [dict get $expected_length $chain]\
+      and [dict get $expected_latches $chain]"
   }
   incr chained $length
 }

@@ -31,15 +31,22 @@ $(SCAN_BUILD)/scan_shift/jarrah_chip.v: $(SCAN_CHIP_DB)
 .PHONY: scan-shift scan-shift-fde_stream scan-shift-jarrah_chip scan-shift-fault
 scan-shift: scan-shift-fde_stream scan-shift-jarrah_chip
 
+# Chain lengths of the balanced chains
+# The partition's are exact, in scan input order. A chip chain may lose or gain one flop where a segment cut
+# would fall on a synchronizer's first stage, so the chip's are a range.
+SCAN_PARTITION_LENGTHS := 1864 1865
+SCAN_CHIP_LENGTHS := 2217 2219
+
 # Flush both partition chains, core_clk and ring_clk driven by the shift clock
 scan-shift-fde_stream: $(SCAN_PARTITION_NETLIST)
 	$(SCAN_SHIFT) --block fde_stream --netlist $< --clocks core_clk ring_clk \
-		--work $(SCAN_BUILD)/scan_shift/fde_stream --fault $(SCAN_FAULT)
+		--lengths $(SCAN_PARTITION_LENGTHS) --work $(SCAN_BUILD)/scan_shift/fde_stream --fault $(SCAN_FAULT)
 
 # Flush the eight chip chains through the four partitions
 scan-shift-jarrah_chip: $(SCAN_CHIP_NETLIST) $(SCAN_PARTITION_NETLIST)
 	$(SCAN_SHIFT) --block jarrah_chip --netlist $(SCAN_CHIP_NETLIST) --partition $(SCAN_PARTITION_NETLIST) \
-		--clocks CORE_CLK --work $(SCAN_BUILD)/scan_shift/jarrah_chip --fault $(SCAN_FAULT)
+		--clocks CORE_CLK --length-range $(SCAN_CHIP_LENGTHS) --max-spread 1 \
+		--work $(SCAN_BUILD)/scan_shift/jarrah_chip --fault $(SCAN_FAULT)
 
 # Run the partition once more with one SCD tied low, which must fail
 scan-shift-fault: $(SCAN_PARTITION_NETLIST)

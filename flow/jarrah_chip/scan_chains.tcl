@@ -1,32 +1,6 @@
 # Chip scan chains
 
-# Find the net that roots a clock pin's tree, through buffers and clock gates
-proc scan_clock_root {net} {
-  while {1} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        break
-      }
-    }
-    if {$driver eq "NULL"} {
-      return $net
-    }
-    set master [$driver getMaster]
-    if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
-      set next [[$driver findITerm A] getNet]
-    } elseif {[$master findMTerm GCLK] ne "NULL"} {
-      set next [[$driver findITerm CLK] getNet]
-    } else {
-      return $net
-    }
-    if {$next eq "NULL"} {
-      return $net
-    }
-    set net $next
-  }
-}
+source $::env(FLOW_ROOT)/flow/lib/scan_order.tcl
 
 # Tell whether a net carries scan enable, through buffers from the SCAN_EN pad
 proc scan_is_enable {net} {
@@ -142,11 +116,6 @@ proc scan_follow {net limit} {
   error "scan_chains: no chain end within $limit elements"
 }
 
-# Give the centre of a box in um
-proc scan_centre {box} {
-  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # Find the pad cell on a chip port
 proc scan_port_pad {block port} {
@@ -171,25 +140,6 @@ proc scan_permutations {items} {
     }
   }
   return $result
-}
-
-# Give a point's index along a Hilbert curve over a square of side 2^order
-proc scan_hilbert {x y order} {
-  set side [expr {1 << $order}]
-  set index 0
-  for {set half [expr {$side / 2}]} {$half > 0} {set half [expr {$half / 2}]} {
-    set right [expr {($x & $half) > 0}]
-    set up [expr {($y & $half) > 0}]
-    incr index [expr {$half * $half * ((3 * $right) ^ $up)}]
-    if {!$up} {
-      if {$right} {
-        set x [expr {$side - 1 - $x}]
-        set y [expr {$side - 1 - $y}]
-      }
-      lassign [list $y $x] x y
-    }
-  }
-  return $index
 }
 
 set chip_block [ord::get_db_block]
@@ -221,13 +171,16 @@ foreach bit {0 1} {
   if {$kind ne "port" || [$end getName] ne "scan_out\[$bit\]"} {
     error "scan_chains: partition chain $bit ends on $kind [$end getName]"
   }
-  if {[dict size $roots] != 1} {
-    error "scan_chains: partition chain $bit has flops on [dict keys $roots]"
+  set length 0
+  set clocks {}
+  dict for {root count} $roots {
+    incr length $count
+    lappend clocks $root
   }
-  dict set partition_clock $bit [lindex [dict keys $roots] 0]
-  dict set partition_length $bit [lindex [dict values $roots] 0]
-  puts "scan_chains: partition chain $bit on [dict get $partition_clock $bit],\
-    [dict get $partition_length $bit] flops, $latches latches"
+  dict set partition_clock $bit [join $clocks +]
+  dict set partition_length $bit $length
+  puts "scan_chains: partition chain $bit on [dict get $partition_clock $bit], $length flops ($roots),\
+    $latches latches"
 }
 odb::dbDatabase_destroy $partition_db
 
@@ -619,3 +572,11 @@ dict for {stage partner} $first_stage {
 }
 puts "scan_chains: $flop_total chip flops in $chain_count chains, longest\
   [tcl::mathfunc::max {*}[dict values $chain_total]] shift cycles"
+
+# Stop on chains that differ by more than 1%
+# Test time follows the longest chain, so the segments must even out the partition chains.
+set longest_total [tcl::mathfunc::max {*}[dict values $chain_total]]
+set shortest_total [tcl::mathfunc::min {*}[dict values $chain_total]]
+if {$longest_total - $shortest_total > 0.01 * $longest_total} {
+  error "scan_chains: chains of $shortest_total to $longest_total shift cycles differ by more than 1%"
+}

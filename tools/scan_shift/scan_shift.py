@@ -574,6 +574,12 @@ def main():
     parser.add_argument("--fault", choices=["none", "swap", "scd"], default="none",
                         help="plant a fault: swap two expected bits, or tie one SCD low in a copy of the netlist")
     parser.add_argument("--timeout", type=int, default=7200, help="seconds for each of build and run")
+    parser.add_argument("--lengths", type=int, nargs="+", default=None,
+                        help="expected length of each chain, in scan input order")
+    parser.add_argument("--length-range", type=int, nargs=2, default=None, metavar=("SHORTEST", "LONGEST"),
+                        help="range that every chain's length must lie in")
+    parser.add_argument("--max-spread", type=float, default=None,
+                        help="largest difference between chains, in percent of the longest")
     arguments = parser.parse_args()
     label = "scan-shift %s" % arguments.block
     try:
@@ -650,6 +656,26 @@ def shift(arguments):
     order = list(reversed(order))
     lengths = [chains[net]["length"] for net in order]
     inverted = [1 if chains[net]["inverted"] else 0 for net in order]
+
+    # Hold the chain lengths before simulating
+    if arguments.lengths is not None:
+        log("  expected lengths %s" % " ".join(str(value) for value in arguments.lengths))
+        if lengths != arguments.lengths:
+            raise NetlistError("chain lengths %s, expected %s"
+                               % (" ".join(str(value) for value in lengths),
+                                  " ".join(str(value) for value in arguments.lengths)))
+    if arguments.length_range is not None:
+        shortest, longest = arguments.length_range
+        log("  expected lengths from %d to %d" % (shortest, longest))
+        outside = [value for value in lengths if not shortest <= value <= longest]
+        if outside:
+            raise NetlistError("chain lengths %s outside %d to %d"
+                               % (" ".join(str(value) for value in outside), shortest, longest))
+    if arguments.max_spread is not None:
+        spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+        log("  chains differ by %.2f%% of the longest, at most %.2f%% allowed" % (spread, arguments.max_spread))
+        if spread > arguments.max_spread:
+            raise NetlistError("chains of %d to %d differ by %.2f%%" % (min(lengths), max(lengths), spread))
 
     # Plant a broken scan input in a copy of the netlist
     simulated = list(netlists)
