@@ -78,8 +78,8 @@ define sta_session
 endef
 
 # Each check writes its verdict to $(CHECK_OUT)/CHECK.log, the session logs go into folders below it
-OWN_CHECKS += check-flat-timing check-clock-tree check-lane-table check-partition-budget check-ir-split
-.PHONY: check-flat-timing check-clock-tree check-lane-table check-partition-budget check-ir-split
+OWN_CHECKS += check-flat-timing check-clock-tree check-lane-table check-partition-budget check-ir-split check-top-layer
+.PHONY: check-flat-timing check-clock-tree check-lane-table check-partition-budget check-ir-split check-top-layer
 
 # Flat timing, every mode at both corners
 check-flat-timing:
@@ -123,6 +123,21 @@ check-partition-budget:
 		> $(CHECK_OUT)/$@.log; true
 	@if ! tail -1 $(CHECK_OUT)/$@.log | grep -q '^$@: \(PASS\|FAIL\)'; then \
 		echo "$@: FAIL (the session ended without a verdict, see $(CHECK_OUT)/partition_budget/session.log)" >> $(CHECK_OUT)/$@.log; \
+	fi
+	@cat $(CHECK_OUT)/$@.log
+	@tail -1 $(CHECK_OUT)/$@.log | grep -q '^$@: PASS$$'
+
+# Signal layers of the routed chip
+# Stands in for the sign-off's top_layer item, which counts the bond pads on TopMetal2 as signal routing.
+check-top-layer:
+	@mkdir -p $(CHECK_OUT)/top_layer && rm -f $(CHECK_OUT)/$@.log
+	@echo "== $@: $(notdir $(CHECK_CHIP_DB)) of the chip"
+	@CHIP_DB=$(CHECK_CHIP_DB) $(check_env) timeout $(CHECK_TIMEOUT) \
+		openroad -no_init -exit -threads 1 $(CHECK_TOOLS)/top_layer.tcl > $(CHECK_OUT)/top_layer/session.log 2>&1; true
+	@grep -v -E '^(OpenROAD|Features|This program|Components|\[INFO ORD)' $(CHECK_OUT)/top_layer/session.log \
+		> $(CHECK_OUT)/$@.log; true
+	@if ! tail -1 $(CHECK_OUT)/$@.log | grep -q '^$@: \(PASS\|FAIL\)'; then \
+		echo "$@: FAIL (the session ended without a verdict, see $(CHECK_OUT)/top_layer/session.log)" >> $(CHECK_OUT)/$@.log; \
 	fi
 	@cat $(CHECK_OUT)/$@.log
 	@tail -1 $(CHECK_OUT)/$@.log | grep -q '^$@: PASS$$'
