@@ -50,19 +50,23 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 # Port budgets against the mean clock arrival
-# Both sides register at the boundary, so the chip side gets most of the period.
+# The ring ports get 20 ns outside, since each hop of the ring has that at 20 MHz. Both sides of every other port
+# register at the boundary, so the chip side gets most of the core period. The ring entry comes first, because
+# the first entry that matches a port binds it.
 [[timing.port]]
-name = "*"
-input_ns = [0.1, 4.5]
-output_ns = [0.0, 4.5]
+name = "ring_*"
+modes = ["func", "shift"]
+input_ns = [0.1, 20.0]
+output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 against = "mean"
 
 [[timing.port]]
-name = "ring_*"
-input_ns = [0.1, 20.0]
-output_ns = [0.0, 20.0]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.1, 4.5]
+output_ns = [0.0, 4.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 against = "mean"
