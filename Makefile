@@ -339,22 +339,32 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(BLOCKS)) $(BUILD)/signoff-early $(BUILD)/signoff
 
 # The test command of the README
-# The floorplan check runs once more with a planted fault and must fail then.
+# Each stage prints a line when it starts and one when it passes, which .ci/run counts. The floorplan check runs
+# once more for each planted fault and must fail then.
 .PHONY: ci
 ci:
-	@echo "== reference model self-test"
+	@echo "ci stage: reference model self-test"
 	python3 -m model.selftest
-	@echo "== lock, design, bench, coverage and mutants"
+	@echo "ci stage passed: reference model self-test"
+	@echo "ci stage: lock, design, bench, coverage and mutants"
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(TOP)
-	@echo "== equivalence proofs of surviving mutants (each with a counterpart that must differ)"
+	@echo "ci stage passed: lock, design, bench, coverage and mutants"
+	@echo "ci stage: equivalence proofs of surviving mutants (each with a counterpart that must differ)"
 	$(MAKE) --no-print-directory check-survivor-proof
-	@echo "== partition through global placement, early sign-off of every level"
+	@echo "ci stage passed: survivor proofs"
+	@echo "ci stage: partition through global placement, early sign-off of every level"
 	$(MAKE) --no-print-directory ci-place
-	@echo "== partition floorplan and scan targets"
+	@echo "ci stage passed: placement and early sign-off"
+	@echo "ci stage: partition floorplan and scan targets"
 	STAGE_DB=$(BUILD)/$(PARTITION)/placed.odb openroad -exit -no_init -threads $(NUM_CORES) tools/check_partition_floorplan.tcl
-	@if CHECK_FAULT=orientation STAGE_DB=$(BUILD)/$(PARTITION)/placed.odb \
-		openroad -exit -no_init -threads $(NUM_CORES) tools/check_partition_floorplan.tcl > $(BUILD)/ci/planted.log 2>&1; then \
-		echo "FAIL: the floorplan check passed a planted fault"; exit 1; \
-	else \
-		grep -c '^FAIL' $(BUILD)/ci/planted.log | sed 's/^/floorplan check with a planted fault: /; s/$$/ failures, as intended/'; \
-	fi
+	@echo "ci stage passed: floorplan and scan targets"
+	@echo "ci stage: floorplan check with planted faults"
+	@for fault in orientation chain; do \
+		if CHECK_FAULT=$$fault STAGE_DB=$(BUILD)/$(PARTITION)/placed.odb openroad -exit -no_init -threads $(NUM_CORES) \
+			tools/check_partition_floorplan.tcl > $(BUILD)/ci/planted_$$fault.log 2>&1; then \
+			echo "FAIL: the floorplan check passed the planted fault $$fault"; exit 1; \
+		fi; \
+		grep -q '^FAIL' $(BUILD)/ci/planted_$$fault.log || { echo "FAIL: planted $$fault stopped the check early"; exit 1; }; \
+		grep '^FAIL' $(BUILD)/ci/planted_$$fault.log | sed "s/^/planted $$fault, as intended: /"; \
+	done
+	@echo "ci stage passed: floorplan check with planted faults"
