@@ -21,6 +21,9 @@ the chip's stages from the floorplan on were redone (with the same result) once 
 The release runs of df9b0f0 and d089ca9 are each one ``make signoff`` from a clean checkout, with the ECO
 stage; the second is the first to end by itself.
 
+The results against the targets, the state of both levels and the open items are kept in
+`Results and run history <history.rst>`__.
+
 .. list-table::
    :header-rows: 1
 

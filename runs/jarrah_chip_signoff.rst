@@ -170,7 +170,8 @@ every other fault before the next full pass. It passed 15 checks and failed 15 (
      - final netlist not readable (name clash); the synthesized netlist fails every run from an all-ones
        start on the bank assertion ``!(a_enable_q && b_enable_q && (a_address_q == b_address_q))``
      - The bank enables are shifts and indices of registers without reset, the same fault as the
-       four-state check's (README). It needs the RTL change listed there.
+       four-state check's. It needs the RTL change that the Jarrah-FDE specification lists under RTL
+       freeze (c1ef025).
    * - routing
      - 1,970 shorts and spacing markers, almost all in the north band around ``tx_formatter``; 56 nets
        above Metal5

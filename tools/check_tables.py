@@ -6,6 +6,7 @@ import json
 import math
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 CORE_INSERTION_NS = 6.0
@@ -17,14 +18,35 @@ PARTITION_IR_PCT = 1.0
 CHIP_IR_PCT = 2.0
 TOTAL_IR_PCT = 3.0
 
-LANE_NOTE = ("Margins are the worst setup and hold slack against the pin window with the functional constraints, "
-             "and must not be negative. For each RX lane the spread is the range of data arrival minus clock arrival "
-             "over the six capture flops of one clock edge, for one data transition, and must stay within "
-             f"{LANE_SPREAD_NS} ns. Rise to fall is the largest difference between an input's falling and rising "
-             "arrival. The forwarded clock's insertion runs from the RX clock pin to the capture flops and must stay "
-             f"within {LANE_INSERTION_NS} ns. For the output lane the spread covers TXDATA and TXVALID at their pins, "
-             "and the insertion is TXCLK's falling edge at its pin from the CORE_CLK pin. Neither has a limit.")
-ESTIMATE_NOTE = "The parasitics are estimated from placement, so the figures are estimates."
+LANE_NOTE = f"""\
+Each row gives one lane at one corner, from static timing of the routed chip with its extracted
+parasitics and the functional constraints. The margins already include the clock uncertainty and
+derates of those constraints, so you can read them directly as time to spare at the pins.
+
+For lanes A and B, data is valid from 3.0 ns before to 3.0 ns after each RXCLK edge at the pins, and
+both edges capture. The setup and hold margins are the worst slack of the lane's six inputs against
+that window. The spread is taken at the capture flops, as data arrival minus the flop's own clock
+arrival, over the six flops that capture on one clock edge. It is given separately for rising and
+falling data, because the input pad's falling output is slower than its rising output and no route
+can make up for that. Rise to fall is the largest difference between an input's falling and rising
+arrival, and the margins already contain it. The RXCLK insertion is the latest clock arrival at a
+capture flop, counted from the RXCLK pin.
+
+For the output lane, every transition of TXDATA and TXVALID must fall within ±1.5 ns of TXCLK's
+falling edge at the pins, with a 10 pF load on each output. The late launch margin is the time by
+which the latest transition comes before the window closes, and the early launch margin is the time
+by which the earliest transition comes after it opens. The spread is the range of the latest
+arrivals over the 17 output pins, for rising and for falling transitions. Rise to fall is the latest
+falling arrival minus the latest rising one, so a negative value means that the falling outputs are
+faster. The TXCLK insertion runs from the clock pin of the divider flop, which toggles on every
+rising CORE_CLK edge, to TXCLK's falling edge at its pin. It contains the divider's clock-to-output
+delay, the TX clock mux, the tree of tx_div_clk, the inverter and the output pad.
+
+A lane passes when both of its margins are zero or more. An RX lane must also keep each spread
+within {LANE_SPREAD_NS} ns and its insertion within {LANE_INSERTION_NS} ns. Rise to fall, and the output lane's spread
+and insertion, have no limit of their own, because the margins already judge them against the
+window."""
+ESTIMATE_NOTE = "The parasitics of this table are estimated from placement, so every figure is an estimate."
 
 
 class CannotJudge(Exception):
@@ -165,53 +187,70 @@ def clock_tree(sessions):
     return misses
 
 
-def lane_table(sessions, rst_path):
-    header = ["lane", "corner", "setup margin", "hold margin", "spread rising", "spread falling",
-              "rise to fall", "clock insertion", "result"]
-    rows, misses = [], []
+def lane_table(sessions, rst_paths, run, command):
+    receive_header = ["lane", "corner", "setup margin", "hold margin", "spread rising", "spread falling",
+                      "rise to fall", "RXCLK insertion from pin", "result"]
+    transmit_header = ["lane", "corner", "late launch margin", "early launch margin", "spread rising",
+                       "spread falling", "rise to fall", "TXCLK insertion from divider", "result"]
+    names = {"A": "A (RXCLK_A)", "B": "B (RXCLK_B)", "TX": "output (TXCLK)"}
+    receive_rows, transmit_rows, misses, faults_planted = [], [], [], set()
     for session in sessions:
+        faults_planted |= {row[1] for row in session if row[0] == "fault"}
         lanes = [row for row in session if row[0] == "lane"]
-        if {row[1] for row in lanes} != {"A", "B", "TX"}:
+        if sorted(row[1] for row in lanes) != ["A", "B", "TX"]:
             raise CannotJudge(f"{session[0][2]} lacks a lane")
         for row in lanes:
             lane, corner = row[1], row[2]
-            setup, hold, spread_rise, spread_fall, rise_to_fall, insertion = (number(value) for value in row[3:9])
+            late, early, spread_rise, spread_fall, rise_to_fall, insertion = (number(value) for value in row[3:9])
             faults = []
-            if setup < 0:
-                faults.append("setup")
-            if hold < 0:
-                faults.append("hold")
+            if late < 0:
+                faults.append("late" if lane == "TX" else "setup")
+            if early < 0:
+                faults.append("early" if lane == "TX" else "hold")
             if lane != "TX":
                 if max(spread_rise, spread_fall) > LANE_SPREAD_NS:
                     faults.append("spread")
                 if insertion > LANE_INSERTION_NS:
                     faults.append("insertion")
             misses += [f"{lane} {corner} {fault}" for fault in faults]
-            name = {"A": "A (RXCLK_A)", "B": "B (RXCLK_B)", "TX": "output (TXCLK)"}[lane]
-            rows.append([name, corner, f"{setup:.3f}", f"{hold:.3f}", f"{spread_rise:.3f}", f"{spread_fall:.3f}",
-                         f"{rise_to_fall:.3f}", f"{insertion:.3f}", "fail: " + ", ".join(faults) if faults else "pass"])
-    order = {"A": 0, "B": 1, "o": 2}
-    rows.sort(key=lambda row: (order[row[0][0]], row[1] != "slow"))
-    table = rst(header, rows) + "\n\n" + LANE_NOTE
+            cells = [names[lane], corner] + [f"{value:.3f}" for value in
+                                             (late, early, spread_rise, spread_fall, rise_to_fall, insertion)]
+            cells.append("fail: " + ", ".join(faults) if faults else "pass")
+            (transmit_rows if lane == "TX" else receive_rows).append(cells)
+    receive_rows.sort(key=lambda cells: (cells[0], cells[1] != "slow"))
+    transmit_rows.sort(key=lambda cells: cells[1] != "slow")
+
+    text = [f".. Generated by {command} from {run} with tools/lane_table.tcl. Do not edit.", ""]
+    text.append(rst(f"Lane timing at the pins (ns), {run}", receive_header, receive_rows,
+                    transmit_header, transmit_rows))
+    text += ["", LANE_NOTE]
     if any(session[0][3] == "estimate" for session in sessions):
-        table += " " + ESTIMATE_NOTE
+        text += ["", ESTIMATE_NOTE]
+    for fault in sorted(faults_planted):
+        text += ["", textwrap.fill(f"A planted fault was active in this run ({fault}), so the table does not "
+                                   "describe the chip.", 100)]
+    table = "\n".join(text) + "\n"
     print(table)
-    if rst_path:
-        Path(rst_path).parent.mkdir(parents=True, exist_ok=True)
-        Path(rst_path).write_text(table + "\n")
-        print(f"table written to {rst_path}")
+    for path in rst_paths:
+        Path(path).parent.mkdir(parents=True, exist_ok=True)
+        Path(path).write_text(table)
+        print(f"table written to {path}")
     return misses
 
 
-def rst(header, rows):
-    widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
+def rst(title, header, rows, second_header, second_rows):
+    """A simple table with a second heading row ahead of the second group of rows."""
+    everything = [header] + rows + [second_header] + second_rows
+    widths = [max(len(str(row[index])) for row in everything) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
+    divider = "  ".join("-" * width for width in widths)
 
     def line(row):
         return "  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip()
 
-    body = [rule, line(header), rule] + [line(row) for row in rows] + [rule]
-    return "\n".join([".. table:: Lane timing at the pins (ns)", ""] + ["   " + text for text in body])
+    body = [rule, line(header), rule] + [line(row) for row in rows]
+    body += [divider, line(second_header), divider] + [line(row) for row in second_rows] + [rule]
+    return "\n".join([f".. table:: {title}", ""] + ["   " + text for text in body])
 
 
 def ir_drops(path):
@@ -272,7 +311,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("check", choices=["flat-timing", "clock-tree", "lane-table", "ir-split"])
     parser.add_argument("records", nargs="*")
-    parser.add_argument("--rst")
+    parser.add_argument("--rst", action="append", default=[])
+    parser.add_argument("--run")
+    parser.add_argument("--command")
     parser.add_argument("--partition-ir")
     parser.add_argument("--chip-ir")
     parser.add_argument("--fault", default="")
@@ -292,7 +333,12 @@ def main():
             require(sessions, ["func", "shift"] if args.check == "flat-timing" else ["func"])
             notes = notes_of(sessions)
             table = {"flat-timing": flat_timing, "clock-tree": clock_tree}.get(args.check)
-            misses = table(sessions) if table else lane_table(sessions, args.rst)
+            if table:
+                misses = table(sessions)
+            elif not args.run or not args.command:
+                raise CannotJudge("the lane table needs --run and --command for its first line")
+            else:
+                misses = lane_table(sessions, args.rst, args.run, args.command)
     except CannotJudge as error:
         print(f"{name}: FAIL ({error})")
         return 1

@@ -102,14 +102,30 @@ check-clock-tree:
 		$(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/clock_tree/$(corner).tsv)
 
 # Lane table at both corners, also written as reStructuredText for the run records
+# LANE_RUN names the run in the table. The build folder records no commit, so the default names the
+# checkout's, which is right only when the build was made from it.
+LANE_RUN ?= the build of $(shell git -C $(CHECK_ROOT) rev-parse --short HEAD)$(shell git -C $(CHECK_ROOT) diff --quiet HEAD || echo " with local changes")
+LANE_COMMAND ?= make check-lane-table
+LANE_COPY ?=
 check-lane-table:
-	@mkdir -p $(CHECK_OUT)/lane_table && rm -f $(CHECK_OUT)/$@.log
+	@if [ -n "$(LANE_COPY)" ] && [ -n "$(CHECK_FAULT)" ]; then \
+		echo "$@: FAIL (no table is written to $(LANE_COPY) with a planted fault)"; exit 1; \
+	fi
+	@mkdir -p $(CHECK_OUT)/lane_table && rm -f $(CHECK_OUT)/$@.log $(CHECK_OUT)/lane_table.rst
 	@$(call estimate_levels,$@)
 	@for corner in $(CHECK_CORNERS); do \
 		$(call sta_session,$@,lane_table.tcl,lane_table/$$corner,func,$$corner); \
 	done; true
-	@python3 $(CHECK_TOOLS)/check_tables.py lane-table --log $(CHECK_OUT)/$@.log --rst $(CHECK_OUT)/lane_table.rst \
+	@python3 $(CHECK_TOOLS)/check_tables.py lane-table --log $(CHECK_OUT)/$@.log --run "$(LANE_RUN)" \
+		--command "$(LANE_COMMAND)" --rst $(CHECK_OUT)/lane_table.rst $(if $(LANE_COPY),--rst $(LANE_COPY)) \
 		$(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/lane_table/$(corner).tsv)
+
+# Regenerate tools/lane_table.rst from the current build
+# The table is written even when a lane fails, and the target then fails with the check.
+.PHONY: lane-table
+lane-table: LANE_COMMAND = make lane-table
+lane-table: LANE_COPY = $(CHECK_TOOLS)/lane_table.rst
+lane-table: check-lane-table
 
 # Partition utilization and channel widths
 # The script prints its own verdict, so a session that ends without one has crashed.

@@ -20,6 +20,7 @@ if {$fault eq "lane-table"} {
     }
   }
   puts "$check: planted fault, pad [get_full_name $pad] of [get_full_name $planted] three times slower"
+  record fault "the pad of [get_full_name $planted] is made three times slower"
   set_timing_derate -early -cell_delay 3.0 $pad
   set_timing_derate -late -cell_delay 3.0 $pad
 }
@@ -114,11 +115,21 @@ foreach {lane clock_port data_ports} $receive_lanes {
     [format %.3f $spread_fall] falling, rise to fall [format %.3f $rise_to_fall], insertion [format %.3f $insertion]"
 }
 
+# Check the output loads
+# The TX window holds for 10 pF at every pin, so a session with any other load is stopped.
+set ports [get_ports $transmit_ports]
+foreach port [concat $ports [get_ports TXCLK]] {
+  set load [expr {[sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+    + [sta::capacitance_sta_ui [sta::port_ext_wire_cap $port max]]}]
+  if {abs($load - 10.0) > 0.001} {
+    stop "[get_full_name $port] is loaded with [format %.3f $load] pF, not 10 pF"
+  }
+}
+
 # Measure the output lane
 # Arrivals at the pins count from the core clock's edge, so they compare directly with TXCLK's.
-set ports [get_ports $transmit_ports]
-set setup [worst_slack max -to $ports]
-set hold [worst_slack min -to $ports]
+set late [worst_slack max -to $ports]
+set early [worst_slack min -to $ports]
 set arrivals {}
 foreach port $ports {
   foreach transition {rise fall} {
@@ -133,13 +144,40 @@ set spread_rise [expr {[tcl::mathfunc::max {*}[dict get $arrivals rise]] - [tcl:
 set spread_fall [expr {[tcl::mathfunc::max {*}[dict get $arrivals fall]] - [tcl::mathfunc::min {*}[dict get $arrivals fall]]}]
 set rise_to_fall [expr {[tcl::mathfunc::max {*}[dict get $arrivals fall]] - [tcl::mathfunc::max {*}[dict get $arrivals rise]]}]
 
-# Take TXCLK's falling edge at its pin from the hold check's capture path, which is late
+# Find the divider flop that drives the TX clock mux
+set mux [get_cells -of_objects [lindex [get_property [get_clocks tx_div_clk] sources] 0]]
+set registers [lmap cell [all_registers -cells] {get_full_name $cell}]
+set dividers {}
+foreach input [get_pins -of_objects $mux -filter "direction == input"] {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    if {[get_full_name $cell] in $registers} {
+      lappend dividers $cell
+    }
+  }
+}
+if {[llength $dividers] != 1} {
+  stop "[llength $dividers] registers drive the TX clock mux [get_full_name $mux], not one"
+}
+set divider [lindex $dividers 0]
+set divider_clock [get_pins -of_objects $divider -filter "is_clock"]
+set divider_arrival [get_property $divider_clock arrival_max_rise]
+
+# Take TXCLK's falling edge at its pin from the early check's capture path, which is late
+# The divider's late clock arrival is taken off, so the insertion runs from its clock pin to the pin.
 set ends [find_timing_paths -path_delay min -to $ports -sort_by_slack]
-set insertion [sta::time_sta_ui [[lindex $ends 0] target_clk_delay]]
-record lane TX $corner $setup $hold [format %.3f $spread_rise] [format %.3f $spread_fall] \
+set path_end [lindex $ends 0]
+if {[get_name [$path_end target_clk]] ne "txclk" || [[$path_end target_clk_edge] transition] ne "v"} {
+  stop "the early check of the output lane is not against TXCLK's falling edge"
+}
+set txclk_fall [sta::time_sta_ui [$path_end target_clk_delay]]
+set insertion [expr {$txclk_fall - $divider_arrival}]
+puts [format "%s: output lane divider %s clock %.3f, TXCLK fall at the pin %.3f" \
+  $check [get_full_name $divider_clock] $divider_arrival $txclk_fall]
+record lane TX $corner $late $early [format %.3f $spread_rise] [format %.3f $spread_fall] \
   [format %.3f $rise_to_fall] [format %.3f $insertion]
-puts "$check: output lane setup $setup hold $hold spread [format %.3f $spread_rise] rising\
-  [format %.3f $spread_fall] falling, TXCLK fall at [format %.3f $insertion]"
+puts "$check: output lane late $late early $early spread [format %.3f $spread_rise] rising\
+  [format %.3f $spread_fall] falling, rise to fall [format %.3f $rise_to_fall], TXCLK insertion [format %.3f $insertion]"
 
 record done
 close $record_stream
