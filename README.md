@@ -30,7 +30,8 @@ in detail are kept in [Results and run history](runs/history.rst).
 |---|---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 in the release run) | 8d2b87a, run 5; d089ca9, release run | met |
 | chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, two pending | d089ca9, release run | open |
-| rebuild from a clean checkout | `make signoff` | both final databases equal to run 5's and chip run 6's, every own check passes | d089ca9, release run | met |
+| rebuild from a clean checkout | `make lane-table` | the lane table at both corners from the current build, written to `tools/lane_table.rst` with the run that `LANE_RUN` names; it fails as the own check does |
+| `make signoff` | both final databases equal to run 5's and chip run 6's, every own check passes | d089ca9, release run | met |
 | block period per stream | at most 2,112 cycles | 2,112 | 29ea09f, run 4; 0920ce5, chip run 5 | met |
 | LMS deadline after block n | 4,400 cycles | 4,064 cycles | RTL schedule | met |
 | chip setup slack, slow / typical / fast | at least 0 | +0.157 / +0.513 / +0.684 ns | 0920ce5, chip run 5; 30dfdc4, chip run 6 | met |
