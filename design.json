@@ -81,10 +81,10 @@
       "+test=fifo +seed=6",
       "+test=review1 +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=creset +seed=8",
-      "+test=creset_b +seed=9",
       "+test=ring_start +seed=10",
       "+test=limits +seed=11",
-      "+test=fixed +seed=12"
+      "+test=fixed +seed=12",
+      "+test=echo +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,7 +24,7 @@ was shown with a failing case and fixed in the plan. The last four rows come fro
    * - A carrier reset cleared the partitions' configuration copies, so ring writes and tap commands sent during it were refused and the carrier came back on defaults while RING_DOUT showed the new values.
      - serious
      - Configuration copies and the tap command logic are reset by RST_N alone, and tap commands are served during ``srst``.
-     - ``creset`` and ``creset_b`` runs
+     - ``creset`` run (cases ``creset`` and ``creset_b``)
    * - A host that started RING_CLK after RST_N lost the first two bits to the ring's reset synchronizer, and every field landed two bits off.
      - minor
      - The ring shift registers have no reset.

@@ -517,6 +517,32 @@ def case_replay(builder, skip=0):
     builder.wait_sent((0, 1))
 
 
+def case_echo(builder):
+    count = 16 * NEW_SAMPLES + LATENCY
+    channels = [builder.carrier(0, 1, count=count), builder.carrier(1, 0, count=count)]
+
+    # Adapt at the largest step (mu_shift 0) from flat taps, so every bin moves well clear of its fill
+    configure(builder, (1, 0), (builder.settings["xstep"],) * 2, (1,) * 4, (0,) * 4)
+    flat = builder.flat_tap()
+    builder.ring(streams={stream: {"command": ("fill", 0, (flat, 0))} for stream in range(4)})
+    builder.send(0, count)
+    builder.send(1, count)
+    builder.wait_sent((0, 1))
+    tap_reads(builder, [list(range(fde.POINTS))] * 4)
+
+    # report each stream's channel and how far its taps moved
+    for stream in range(4):
+        channel = channels[stream // 2]
+        response = channel.taps_v if stream % 2 else channel.taps_h
+        coupling = channel.coupling_v if stream % 2 else channel.coupling_h
+        partition = builder.chip.partitions[stream]
+        moved = int(np.sum((partition.tap_re != flat) | (partition.tap_im != 0)))
+        echoes = " ".join(f"{abs(value):.3f}" for value in np.delete(response, 1))
+        builder.notes.append(f"stream {stream}: precursor and echoes {echoes}, cross-polar "
+                             f"{abs(coupling[0]):.3f} and {abs(coupling[1]):.3f}, {partition.updates} updates, "
+                             f"{moved} of {fde.POINTS} bins moved from the fill")
+
+
 CASES = {
     "workload": (1, case_workload, "Sustained workload: lane A 256-QAM, lane B 64-QAM, channels without echoes, MMSE start taps, "
                  "LMS and XPIC adapting, 17 blocks + 291 symbols per lane, tap read-back"),
@@ -531,6 +557,8 @@ CASES = {
                "fill taps with two distinct bins, fifo_af = 7"),
     "limits": (9, case_limits, "Product and gradient copy limits: lane A with large flat taps and zero LMS steps, "
                "lane B 16-QAM with a strong tone and LMS adapting, tap read-back"),
+    "echo": (10, case_echo, "Multipath: lane A 16-QAM, lane B QPSK over channels with echoes and cross-polar coupling, "
+             "LMS adapting from flat taps for 16 blocks, read-back of all 256 bins of every stream"),
 }
 
 

@@ -328,12 +328,14 @@ Open items
   once or not at all, so a tap command in the earlier one is lost. A trial with CORE_CLK stopped after
   RST_N showed it (`Mutants <mutants.rst>`__). The interface specification (section Protocol) now states
   the spacing; the design was not changed.
-- The bench's workload runs on echo-free channels, so that one fill loads each stream's taps and the
-  twelve runs take 24 s. No run equalizes an echo channel through the RTL or writes all 256 bins one by
-  one; tap addressing rests on the fixed case (eight bins per stream), the replay case and the tap
-  read-back. The model's self-test still equalizes echo channels.
-- The partition's two scan chains are unbalanced (140 ring-clock flops and 3,589 core flops), so the
-  chip's longest chain is 3,590 shift cycles where about 2,220 would do.
+- The bench's workload runs on echo-free channels, so that one fill loads each stream's taps. The run
+  ``echo`` equalizes echo channels instead: each stream has a precursor, three echoes and cross-polar
+  leakage, its taps adapt from the fill for 16 blocks, every output is compared with the model, and all
+  256 bins of every stream are read back through the ring at the end. To stay within the command's
+  twelve runs, ``creset`` and ``creset_b`` share one run. Power still comes from the echo-free workload.
+- Until the chains were balanced, the partition's two scan chains held 140 ring-clock flops and 3,589
+  core flops, so the chip's longest chain was 3,590 shift cycles. Now the partition's chains hold 1,864
+  and 1,865 flops and the chip's 2,218 to 2,219.
 - The partition's power rose from 28.05 mW (run 3) to 39.71 mW (run 4) with the change of bench, not of
   the design. Sign-off's breakdown puts the rise in the SRAMs (0.07 to 2.76 mW) and the combinational
   logic (0.40 to 3.89 mW), with clock and registers up by 2.6 and 2.9 mW. Its activity runs of the

@@ -296,6 +296,7 @@ module jarrah_tb;
 
   logic [RING_BITS-1:0] config_image;
   longint tap_command_cycle = -100000;
+  bit hold_ring_update = 1'b0;
 
   function automatic bit has_tap_command(input logic [RING_BITS-1:0] image);
     for (int stream = 0; stream < 4; stream++)
@@ -314,12 +315,18 @@ module jarrah_tb;
     return image;
   endfunction
 
+  // Delay the update edge instead of the start with hold_ring_update
+  // RING_CLK then stands low before the update, the next transfer starts at once and its status is still at
+  // RING_DOUT, so a read-back of every bin costs one transfer per bin and not two.
+  always @(posedge CORE_CLK)
+    u_ring.hold_update = hold_ring_update && core_cycle <= tap_command_cycle + TAP_COMMAND_CYCLES;
+
   // Transfer, leaving a running tap command its 2,400 core cycles before the next update
   task automatic ring_transfer(input logic [RING_BITS-1:0] image, output logic [RING_BITS-1:0] seen,
                                input bit keep_status = 1'b1);
     longint transfer_cycles;
     transfer_cycles = longint'((RING_BITS + 1) * u_ring.period_ns / core_period_ns);
-    while (core_cycle + transfer_cycles < tap_command_cycle + TAP_COMMAND_CYCLES)
+    while (!hold_ring_update && core_cycle + transfer_cycles < tap_command_cycle + TAP_COMMAND_CYCLES)
       @(posedge CORE_CLK);
 
     // Start at once when the status waiting at RING_DOUT is not wanted
@@ -1444,6 +1451,7 @@ module jarrah_tb;
   initial begin
     string test;
     int seed;
+    string creset_cases [2] = '{"creset", "creset_b"};
     RST_N = 1'b0;
     TEST_MODE = 1'b0;
     SCAN_EN = 1'b0;
@@ -1470,8 +1478,19 @@ module jarrah_tb;
         pulse_rst_n(RST_N_MIN_NS, real'($urandom % 1000) / 1000.0);
         test_limits();
       end
-      "creset", "creset_b", "fixed": begin
+      // Run both carrier reset cases in one run, because the bench has room for twelve runs only
+      "creset": begin
         deadline_us = 8000.0;
+        foreach (creset_cases[index])
+          test_case(creset_cases[index]);
+      end
+      "creset_b", "fixed": begin
+        deadline_us = 8000.0;
+        test_case(test);
+      end
+      "echo": begin
+        deadline_us = 8000.0;
+        hold_ring_update = 1'b1;
         test_case(test);
       end
       default: check(1'b0, $sformatf("unknown test %s", test));

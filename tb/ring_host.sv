@@ -17,6 +17,7 @@ module ring_host (
   bit start_now = 1'b0;
   bit quick_pending = 1'b0;
   int quick_step = 0;
+  bit hold_update = 1'b0;
 
   logic [RING_BITS-1:0] request_image;
   logic [RING_BITS-1:0] seen_image;
@@ -69,6 +70,10 @@ module ring_host (
     phase = 0;
     forever begin
       wait (running);
+
+      // Hold RING_CLK low ahead of an update edge while the bench asks for it
+      if (updating && !quick_pending)
+        wait (!hold_update);
       ring_update = 1'b0;
       if (quick_pending) begin
         ring_update = quick_step == 1;

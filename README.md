@@ -30,8 +30,7 @@ in detail are kept in [Results and run history](runs/history.rst).
 |---|---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 in the release run) | 8d2b87a, run 5; d089ca9, release run | met |
 | chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, two pending | d089ca9, release run | open |
-| rebuild from a clean checkout | `make lane-table` | the lane table at both corners from the current build, written to `tools/lane_table.rst` with the run that `LANE_RUN` names; it fails as the own check does |
-| `make signoff` | both final databases equal to run 5's and chip run 6's, every own check passes | d089ca9, release run | met |
+| rebuild from a clean checkout | `make signoff` | both final databases equal to run 5's and chip run 6's, every own check passes | d089ca9, release run | met |
 | block period per stream | at most 2,112 cycles | 2,112 | 29ea09f, run 4; 0920ce5, chip run 5 | met |
 | LMS deadline after block n | 4,400 cycles | 4,064 cycles | RTL schedule | met |
 | chip setup slack, slow / typical / fast | at least 0 | +0.157 / +0.513 / +0.684 ns | 0920ce5, chip run 5; 30dfdc4, chip run 6 | met |
@@ -60,7 +59,7 @@ Every timing, clock, lane, power grid, IR drop, DRC, LVS and antenna target is m
 - The chip's two pending items above. The project's own proofs (`make check-survivor-proof`) show four
   of the seven surviving control mutants equivalent to the design.
 - The DRC deck's extra rules were not run on the chip.
-- Power and IR drop rest on the typical corner, and the workload runs on echo-free channels.
+- Power and IR drop rest on the typical corner, on the echo-free workload.
 - The partition's scan chains are unbalanced, so the chip's longest chain has 3,590 shift cycles where
   about 2,220 would do.
 - Ring updates closer than 5 core clock edges are merged. The Jarrah-FDE interface specification, section
@@ -80,6 +79,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout and Python 3
 | `make ci` | model self-test, `signoff run --only lock,design,bench,coverage,mutants` on the chip, the equivalence proofs of surviving mutants, the partition through global placement with the early sign-off of both levels and its constraint checks, and the partition floorplan and scan check (run once more with a planted fault, which must fail) |
 | `make place-fde_stream`, `make place-jarrah_chip` | a level through global placement |
 | `make views` | the partition's abstract views, one corner per session |
+| `make lane-table` | the lane table at both corners from the current build, written to `tools/lane_table.rst` with the run that `LANE_RUN` names; it fails as the own check does |
 | `make signoff` | every level to GDS, `signoff run` on the partition and then the chip, and the project's own checks (`make own-checks`), in about three hours |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, and the hand-off manifest in `runs/` |
 
