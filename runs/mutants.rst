@@ -313,6 +313,51 @@ compared with the same run without a mutant (``+signoff_mutant=150``). All 144 t
 their reference, and all 156 runs pass, so no cycle of the present runs, checked or not, tells a survivor
 apart at the pads.
 
+Directed trials for 92, 93 and 100
+----------------------------------
+
+A trial build of the chip bench on the RTL of 1fa204f, which is not one of the bench's builds and was
+not kept, took copies of ``bin_multiplier``, ``lms_update`` and ``frame_sequencer`` in which a plusarg
+switches on each change in its own stream, and display-only probes mark the state that the change
+alters. The bench itself was not changed. Each of the twelve runs was simulated with ``+pad_trace``
+without a change and with each of the three, and ``limits`` also with seeds 1 to 60. Every run passed.
+
+Mutant 92 needs a carrier reset that begins in a cycle in which stream 0's multiplier has a gradient
+pair due (``valid_q[8]`` with an odd ``write_position``). The ``limits`` run resets carrier A in the
+middle of M with a random offset of up to 6 samples, and with 29 of the 60 seeds the reset begins in
+such a cycle. The mutant then writes the pair in the second cycle of ``srst``, as the probe showed for
+seed 12 (bank 0, address 0xC5). The stray pairs of those seeds fell in both gradient halves and in all
+four banks. For 14 of the seeds the pad traces with the change were identical to those without, and
+so were those of the tool's own mutant netlist of the draw below for the same seeds
+(``+signoff_mutant`` 92 and 100 against 150). The stray word is never read. After ``srst`` the first
+frame's M writes all 128 pairs of half 0 and the second frame's M all of half 1, and the first U
+after the reset runs in the second frame and reads half 0. Every word that a U reads has therefore
+been written again since the reset, whatever the timing of the reset, so no case can show the mutant
+and none was added.
+
+Mutants 93 and 100 change only the cycle in which the sequencer leaves UPDATE, and that state only
+holds back ``begin_frame``. The status that the ring samples (``update_skipped``, ``block_count``,
+``tap_busy``, ``tap_rd``) depends on the state only through ``begin_frame``, and tap commands wait
+for the pass's own ``busy``. The tap read in ``limits`` is taken about 1.6 us before stream 1 (mutant
+100) ends U(0), and the status that this update loads leaves on RING_DOUT in the next transfer. Its
+trace was identical with each change. A difference therefore needs a frame to start during the
+design's UPDATE. In all 218 update passes of the twelve runs, the sequencer left UPDATE exactly
+819 cycles after its decision to start E, against the 828 that the skip rule reserves. The rule
+starts E only if 828 + i ≤ 10R + 1, and the R samples still missing need at least 10R - i cycles
+from the decision at the interface's minimum spacing of 10 cycles. The next frame therefore starts at
+least 7 cycles after the pass has ended under any legal stimulus, and 7 cycles more than the rule's
+margin at the decision. The smallest margin at a decision in the bench was 83 cycles, which gives 90
+at the minimum spacing. The closest frame start measured was 115 cycles after the pass (``fifo``,
+where a lowered ``fifo_ae`` drains a backlog at the minimum spacing), and 184 at the nominal spacing
+of 11 cycles. No case was added.
+
+The draw was run again on the unchanged bench (``signoff run signoff/jarrah_chip.toml --only
+lock,design,bench,mutants -j 4``, 673 s for the mutants item) and gave the same verdicts::
+
+   fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+92, 93 and 100 stay survivors, and ``mutants:control`` stays open at 13 of 20 (bar 14).
+
 Stopped core clock after RST_N
 ------------------------------
 
