@@ -148,20 +148,20 @@ $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/routed.sum
 	@test -s $(call results,$(1))/5_route.odb
 	cp $(call results,$(1))/5_route.odb $$@
 
-# Routed ECO: antenna diodes beside the gates that flow/BLOCK/eco_diodes.txt names
-# The list comes from the stricter antenna deck on the block's last layout. Without a list the routed
-# database passes unchanged. The ECO reads the routing's own result, so it is redone from the routed
-# database whenever that or the list changes.
+# Routed ECO: antenna diodes and buffers that flow/BLOCK/eco.txt names
+# The list is written for the block's last layout, from the stricter antenna deck and sign-off's timing.
+# Without a list the routed database passes unchanged. The ECO reads the routing's own result, so it is
+# redone from the routed database whenever that or the list changes.
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/routed.odb FORCE
-	$$(call write_sum,$(1),$(BUILD)/$(1)/routed.odb flow/lib/eco_diodes.tcl flow/$(1)/eco_diodes.txt $(VIEWS_INPUTS_$(1)),cat flow/$(1)/config.mk)
+	$$(call write_sum,$(1),$(BUILD)/$(1)/routed.odb flow/lib/eco.tcl flow/$(1)/eco.txt $(VIEWS_INPUTS_$(1)),cat flow/$(1)/config.mk)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
 	cp $(BUILD)/$(1)/routed.odb $(call results,$(1))/5_route.odb
-	@if [ -f flow/$(1)/eco_diodes.txt ]; then \
-		echo "== routed ECO of $(1): antenna diodes"; \
-		$$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_diodes.tcl ECO_LIST=$(FLOW_ROOT)/flow/$(1)/eco_diodes.txt \
+	@if [ -f flow/$(1)/eco.txt ]; then \
+		echo "== routed ECO of $(1)"; \
+		$$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco.tcl ECO_LIST=$(FLOW_ROOT)/flow/$(1)/eco.txt \
 			ECO_OUTPUT=$$@.new > $(BUILD)/$(1)/eco.log 2>&1 || { tail -40 $(BUILD)/$(1)/eco.log; exit 1; }; \
-		grep -E '^eco_diodes|Number of violations = [0-9]+\.$$$$' $(BUILD)/$(1)/eco.log | tail -12; \
+		grep -E '^eco:|Number of violations = [0-9]+\.$$$$' $(BUILD)/$(1)/eco.log | tail -12; \
 		test -s $$@.new && mv $$@.new $$@; \
 	else \
 		cp $(BUILD)/$(1)/routed.odb $$@; \

@@ -84,12 +84,6 @@ names = ["scan_lockup_*"]
 reason = "the lockup latch joins chain 0's ring flops to its core flops, and it is transparent while ring_clk is low"
 
 [[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-modes = ["shift"]
-reason = "scan data from the ring flops into the first core flop of chain 0; in test mode both clock ports carry CORE_CLK, and the latch holds the bit from the falling edge of ring_clk to the next core edge"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node/update_toggle_q"]
 reason = "the ring update toggle enters the core domain through sync_2ff"

@@ -91,5 +91,5 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Routed ECO
 # Judged by its non-default rule, the double-width clock trunk drew 272 spacing markers from the antenna ECO's
 # router, which reworked 61 clock nets and left 13 open; its nets keep their routed wires instead
-# (flow/lib/eco_diodes.tcl).
+# (flow/lib/eco.tcl).
 export ECO_KEEP_NDR_WIRES = 1
