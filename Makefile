@@ -336,7 +336,7 @@ check-scan-shift:
 own-checks: $(OWN_CHECKS)
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(BLOCKS)) $(BUILD)/signoff-early $(BUILD)/signoff
+	rm -rf $(addprefix $(BUILD)/,$(BLOCKS)) $(BUILD)/signoff-early $(BUILD)/signoff $(BUILD)/handoff
 
 # The test command of the README
 # Each stage prints a line when it starts and one when it passes, which .ci/run counts. The floorplan check runs

@@ -412,29 +412,31 @@ project's IR split check (``make check-ir-split``).
 Hand-off
 ========
 
-``make handoff`` writes the hand-off views into ``build/handoff/`` and the hand-off manifest into
-``runs/``. It works from the final databases of both levels, which make builds first when they are
-missing or one of their inputs has changed.
+``make handoff`` writes the hand-off views of both levels into ``build/handoff/`` from the final
+databases that ``make signoff`` leaves, reads every view back, and writes the hand-off manifest into
+``runs/`` with each file's size and SHA-256. The Hand-off views document gives each file, the
+extraction and the read-back in full.
 
 .. table:: Hand-off views
 
    ===============  ==============================================  ==========================================
    view             ``jarrah_chip``                                 ``fde_stream``
    ===============  ==============================================  ==========================================
-   GDS              with seal ring and fill                         included
+   GDS              with seal ring and fill                         included, fill is drawn by the chip
    LEF                                                              included
    Liberty                                                          slow, typical and fast
-   Verilog netlist  with and without supply pins                    included
-   SPEF             slow, typical and fast                          included
-   SDC              modes func and shift                            included
+   Verilog netlist  with and without supply pins                    with and without supply pins
+   SPEF             slow, typical and fast                          slow, typical and fast
+   SDC              modes func and shift                            modes func and shift
    ===============  ==============================================  ==========================================
 
-The hand-off SDC stands alone. The implementation constraints give a partition's port delays against the
-mean clock arrival at its port registers, which a helper of the sign-off command measures on the built
-clock tree at each corner. The hand-off SDC writes the same budgets as plain numbers against a clock
-latency stated in the file, so that any timing tool reads it without the helper. The two describe the
-same boundary for the layout that the hand-off was built from. When the clock tree of a level changes,
-rebuild the hand-off so that the stated latency follows it.
+The hand-off SDC stands alone. The implementation constraints give a partition's port delays against
+the mean clock arrival at its registers, which a helper of the sign-off command measures on the built
+clock tree at each corner. The hand-off SDC is written from them with the same budgets, but each port
+delay names with ``-reference_pin`` the register clock pin that arrives nearest that mean, so the
+budget follows the tree at every corner in any timing tool, without the helper. The mean arrivals are
+listed in the file's header. A fixed latency could not serve all corners, because the core clock's mean
+arrival moves by more than 1 ns between the slow and the fast corner.
 
 The chip is not signed off, so its hand-off comes from its best routed database.
 
