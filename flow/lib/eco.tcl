@@ -4,8 +4,9 @@
 # line as the database spells the names ('#' starts a comment):
 #   diode INSTANCE PIN            an sg13g2_antennanp beside the gate, on the gate's net, so that the diode
 #                                 and the gate meet on the lowest metal
-#   buffer INSTANCE PIN MASTER    a buffer of that master beside the driver, which takes over every load of
-#                                 the driver's output net
+#   buffer INSTANCE PIN MASTER [LOAD_INSTANCE LOAD_PIN]...
+#                                 a buffer of that master beside the driver, which takes over the named loads
+#                                 of the driver's output net, or every load if none is named
 # Only the new cells move in legalisation, and only the touched nets lose their wires and are routed again.
 # Writes ECO_OUTPUT. Any name that the database lacks, a cell that can't be placed, or a net left unrouted
 # stops the run.
@@ -29,8 +30,9 @@ foreach line [split [read $list_file] "\n"] {
   # Split on blanks, not as a Tcl list, so that the names keep their backslashes
   set fields [regexp -all -inline {\S+} $line]
   set kind [lindex $fields 0]
-  if { !(($kind eq "diode" && [llength $fields] == 3) || ($kind eq "buffer" && [llength $fields] == 4)) } {
-    error "eco: line '$line' of $::env(ECO_LIST) is neither 'diode INSTANCE PIN' nor 'buffer INSTANCE PIN MASTER'"
+  set count [llength $fields]
+  if { !(($kind eq "diode" && $count == 3) || ($kind eq "buffer" && $count >= 4 && $count % 2 == 0)) } {
+    error "eco: line '$line' of $::env(ECO_LIST) is neither 'diode INSTANCE PIN' nor 'buffer INSTANCE PIN MASTER \[LOAD_INSTANCE LOAD_PIN\]...'"
   }
   lappend changes $fields
 }
@@ -108,6 +110,7 @@ set diodes 0
 set buffers 0
 foreach change $changes {
   lassign $change kind inst_name pin_name master_name
+  set named_loads [lrange $change 4 end]
   set inst [$block findInst $inst_name]
   if { $inst eq "NULL" } {
     error "eco: no instance $inst_name"
@@ -143,18 +146,30 @@ foreach change $changes {
     set cell [odb::dbInst_create $block $master "eco_buffer_$buffers"]
     set output [odb::dbNet_create $block "eco_buffer_${buffers}_out"]
     incr buffers
-    set loads 0
-    foreach load [$net getITerms] {
-      if { $load ne $iterm } {
-        $load disconnect
-        $load connect $output
-        incr loads
+    set moving {}
+    foreach {load_name load_pin} $named_loads {
+      set load_inst [$block findInst $load_name]
+      set load [expr { $load_inst eq "NULL" ? "NULL" : [$load_inst findITerm $load_pin] }]
+      if { $load eq "NULL" || [$load getNet] ne $net || ![$load isInputSignal] } {
+        error "eco: $load_name/$load_pin is not a load of [$net getName]"
+      }
+      lappend moving $load
+    }
+    if { [llength $named_loads] == 0 } {
+      foreach load [$net getITerms] {
+        if { $load ne $iterm } {
+          lappend moving $load
+        }
+      }
+      foreach port [$net getBTerms] {
+        $port disconnect
+        $port connect $output
       }
     }
-    foreach port [$net getBTerms] {
-      $port disconnect
-      $port connect $output
-      incr loads
+    set loads [llength $moving]
+    foreach load $moving {
+      $load disconnect
+      $load connect $output
     }
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $output
