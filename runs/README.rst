@@ -21,6 +21,11 @@ the chip's stages from the floorplan on were redone (with the same result) once 
 The release runs of df9b0f0 and d089ca9 are each one ``make signoff`` from a clean checkout, with the ECO
 stage; the second is the first to end by itself.
 
+Partition run 6 and chip run 7 are one ``make signoff RECORD=--record`` from a clean checkout of 0102ff8
+with the balanced scan chains, whose chip sign-off was stopped by the kernel for want of memory; chip
+run 8 is chip run 7's routing with a routed ECO, in a copy of that build folder
+(`Closure pass with balanced scan chains <closure_pass.rst>`__).
+
 The results against the targets, the state of both levels and the open items are kept in
 `Results and run history <history.rst>`__.
 
@@ -280,3 +285,36 @@ The results against the targets, the state of both levels and the open items are
      - 0
      - 0 (main rules; density at the chip)
      - both final databases equal to run 5's and chip run 6's
+   * - partition run 6 (closure pass)
+     - 0102ff8
+     - fde_stream
+     - balanced scan chains; ``make signoff RECORD=--record`` from a clean checkout, routed ECO with one
+       buffer and one diode: SIGNOFF PASS, and with ``--release``
+     - +0.058
+     - 0
+     - +0.095 (fast)
+     - 0
+     - 0 (main rules)
+     - die 1509.6 x 1466.64, utilization 51.68%
+   * - chip run 7 (closure pass)
+     - 0102ff8
+     - jarrah_chip
+     - balanced scan chains, no ECO list; the same ``make signoff``: slack fails (setup), mutants and
+       routing pending
+     - -0.128 on 4 endpoints (XPIC B selects)
+     - -0.334
+     - not judged (stopped)
+     - 0
+     - not run (stopped)
+     - die 4140 x 3858.76
+   * - chip run 8
+     - 64d9c86
+     - jarrah_chip
+     - chip run 7's routing with one buffer and one diode by routed ECO, in a copy of the pass's build;
+       ``signoff run --record``: SIGNOFF OPEN (mutants, routing pending)
+     - +0.144; TX window see lane table
+     - 0
+     - +0.052 (func, fast)
+     - 0
+     - 0 (main rules and density)
+     - die 4140 x 3858.76

@@ -10,6 +10,17 @@ results.
 State of both levels
 --------------------
 
+The latest layouts have balanced scan chains. Partition run 6 and chip run 7 are one ``make signoff
+RECORD=--record`` from a clean checkout of 0102ff8. The partition ends SIGNOFF PASS (29 checks, 30 with
+the release bars of ``signoff run --release``), with its outline goal met. Chip run 7 missed setup by
+0.128 ns on four XPIC B endpoints. Chip run 8 is chip run 7's routed layout with a buffer and a diode
+added by the routed ECO stage of 64d9c86, built by the make targets in a copy of the pass's build folder
+and judged in full: SIGNOFF OPEN, 28 checks pass, and only the two ``tool:`` rows of
+``signoff/pending`` stay open (`Closure pass with balanced scan chains <closure_pass.rst>`__).
+
+The paragraphs below describe the state before the closure pass.
+
+
 The partition ``fde_stream`` is signed off. The chip ends SIGNOFF OPEN, with its two open items on the
 pending list. Partition run 5 (run 4's routed layout, from a clean checkout of 29ea09f, with one antenna
 diode added by the routed ECO stage of 8d2b87a) is judged by a complete ``signoff run --record`` and ends
