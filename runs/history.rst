@@ -44,8 +44,8 @@ equivalent to the design. The tool's proofs decide none, since they stop at 20 s
 .. figure:: fde_stream_routed.png
    :alt: fde_stream after routing
 
-   The routed partition of run 5, which is run 4's layout from a clean checkout of 29ea09f with one
-   antenna diode (picture by ``flow/lib/picture.tcl``). The banks stand along the north and south edges
+   The routed partition of run 6, from a clean checkout of 0102ff8 with the balanced scan chains and
+   the routed ECO's buffer and diode (picture by ``flow/lib/picture.tcl``). The banks stand along the north and south edges
    with their pins facing the band, the tap RAM sits at the band's east end, and the engine is drawn in
    dark green.
 
