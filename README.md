@@ -55,7 +55,7 @@ corner and are estimates. The full table, the earlier runs and the open items in
 | scan chains | balanced within 1% | partition 1,864 and 1,865, chip 2,218 to 2,219 shift cycles (3,590 before) | 0102ff8, run 6 and chip run 7 | met |
 | scan shift simulation | every chain flushes | no mismatch on 8 chip chains (2,218 x6, 2,219 x2) and 2 partition chains (1,864, 1,865) | 64d9c86, chip run 8 | met |
 | four-state simulation | no unknown control after reset | none in 5,503 samples | 64d9c86, `make xcheck` | met |
-| CI | about 20 minutes | 23.8 minutes, `ci: 6 passed, 0 failed` (pinned to 6 cores beside the closure pass) | 0102ff8, `.ci/run` | met beside the pass |
+| CI | about 20 minutes | 14.6 minutes on an idle machine, `ci: 6 passed, 0 failed` (23.8 minutes for 0102ff8 on 6 cores beside the closure pass) | 83334a3, `.ci/run` from a clean checkout, HOME unset | met |
 | die | about 4.1 by 3.4 mm planned | 4,140 x 3,858.76 um | 0102ff8, chip run 7 | planned size corrected |
 
 ## Closed and open
@@ -91,7 +91,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout and Python 3
 | `make signoff` | every level to GDS, `signoff run` on the partition and then the chip, and the project's own checks (`make own-checks`), in about three hours |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, and the hand-off manifest in `runs/` |
 
-`.ci/run` took 12.3 minutes from a clean checkout of 9710dd0 on an otherwise idle machine, and 23.8 minutes for 0102ff8 on 6 cores beside the closure pass. The flow runs on eight threads at every
+`.ci/run` took 14.6 minutes from a clean checkout of 83334a3 on an otherwise idle machine, and 23.8 minutes for 0102ff8 on 6 cores beside the closure pass. The flow runs on eight threads at every
 stage, because placement and routing repeat exactly only at a fixed thread count. `build/` holds all
 results. Make it a link to a folder outside the checkout if you want results to survive a fresh checkout.
 A stage is redone when the content of one of its inputs changes.
