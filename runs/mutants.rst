@@ -2,6 +2,20 @@
 Mutants
 =======
 
+The tool's proofs tried again (b3945e9)
+---------------------------------------
+
+``signoff run signoff/jarrah_chip.toml --only lock,design,bench,mutants -j 4`` of signoff 1.6d, run again
+on the bench and RTL of b3945e9, as every 'tool:' row is tried again before a release, took 766 s for the
+mutants item. It drew the same 50 mutants with the same verdicts, and the same seven control survivors
+(90, 91, 92, 93, 94, 98 and 100). The tool's line::
+
+   fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+All 55 proof command lines still carry ``prlimit --cpu=20``, so the pending row keeps its 'tool:' reason.
+The draw over all modules passes. The top-layer row was tried again by the release run (see the run
+record Release 1.0).
+
 The tool's proofs tried again (d089ca9)
 ---------------------------------------
 
