@@ -26,6 +26,11 @@ with the balanced scan chains, whose chip sign-off was stopped by the kernel for
 run 8 is chip run 7's routing with a routed ECO, in a copy of that build folder
 (`Closure pass with balanced scan chains <closure_pass.rst>`__).
 
+The release run of b3945e9 (release 1.0) is one ``make signoff RECORD=--record`` from a clean checkout of
+that commit with nothing copied in, followed by ``make handoff`` and ``signoff run --release`` on both levels
+(`Release 1.0 <release_1.0.rst>`__). Its routed databases are byte for byte those of partition run 6 and
+chip run 8.
+
 The results against the targets, the state of both levels and the open items are kept in
 `Results and run history <history.rst>`__.
 
@@ -318,3 +323,15 @@ The results against the targets, the state of both levels and the open items are
      - 0
      - 0 (main rules and density)
      - die 4140 x 3858.76
+   * - release run (release 1.0)
+     - b3945e9
+     - fde_stream, jarrah_chip
+     - ``make signoff RECORD=--record`` from a clean checkout, ``make handoff``, ``signoff run --release``:
+       partition SIGNOFF PASS (29; 30 with the release bars), chip SIGNOFF OPEN (28; SIGNOFF FAIL with the
+       release bars), open only the two ``tool:`` rows; every own check passes
+     - +0.058 partition; +0.144 chip
+     - 0
+     - +0.095 partition; +0.052 chip (func, fast)
+     - 0
+     - 0 (main rules and density)
+     - both final databases equal to run 6's and chip run 8's

@@ -4,10 +4,10 @@
 Hand-off manifest
 =================
 
-``make handoff`` wrote these views from partition run 6 (0102ff8) and chip run 8 (64d9c86), at commit 64d9c86.
-Their sources are named from ``build``. The SPEF files of a level come from one extraction with
-rcx_patterns.rules, the platform's only rule set, with capacitance times 1.12 at the slow corner and 0.88 at
-the fast corner. Every view was read back: 22 read cleanly, 0 failed.
+``make handoff`` wrote these views from the release run of b3945e9 (release 1.0), partition and chip from one
+make signoff of a clean checkout, at commit b3945e9. Their sources are named from ``build``. The SPEF files of
+a level come from one extraction with rcx_patterns.rules, the platform's only rule set, with capacitance times
+1.12 at the slow corner and 0.88 at the fast corner. Every view was read back: 22 read cleanly, 0 failed.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +34,8 @@ the fast corner. Every view was read back: 22 read cleanly, 0 failed.
      - ``e84ff426d5b17d2e7161f4e9c9ecc01b2d8992689ab83c14e865a2ba017edb69``
      - ``fde_stream/views/fast/fde_stream.lib``, copied
    * - ``fde_stream/fde_stream.fast_1p32V_m40C.spef``
-     - 43,492,079
-     - ``93ebf06181aeb6f782557426d8c61019a00e16bf482d4cf414536917f1d51c88``
+     - 43,492,081
+     - ``0e4001f1ee1d75d208c8915f6d7e26f779fdf21b7ccafb24f43a64ffac37175e``
      - ``fde_stream/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``fde_stream/fde_stream.func.sdc``
      - 5,535
@@ -43,7 +43,7 @@ the fast corner. Every view was read back: 22 read cleanly, 0 failed.
      - ``constraints/fde_stream.func.sdc`` and ``fde_stream/final.odb``, tools/handoff/sdc.tcl
    * - ``fde_stream/fde_stream.gds``
      - 61,279,184
-     - ``eb362bde08ebb326c7a2fc1824884949b41eb7da0afc11ec61572bf74ffe8959``
+     - ``34e6fbdc7a27e52cb2f970886e356f58cbb2f6a753f231c4fb3bbbe20e2f54e1``
      - ``fde_stream/final.gds``, copied
    * - ``fde_stream/fde_stream.lef``
      - 15,531
@@ -62,24 +62,24 @@ the fast corner. Every view was read back: 22 read cleanly, 0 failed.
      - ``43cfee6ae7bcfa69bb23d33af98ebe8a60a1d02062268b874cc5add61ed9e6e8``
      - ``fde_stream/views/slow/fde_stream.lib``, copied
    * - ``fde_stream/fde_stream.slow_1p08V_125C.spef``
-     - 43,471,265
-     - ``c166ece78c5f4bd355776be159b53d97ea0914f04f4d4dd6d140b428d4b29b78``
+     - 43,471,267
+     - ``a4a8a362b5f5ffa1bd2c77047175f6d113b2dbf7cb15cd100262ba038a9d5667``
      - ``fde_stream/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``fde_stream/fde_stream.typ_1p20V_25C.lib``
      - 50,339
      - ``3d8a58a9630009a559a97e713a10604edda5d734898e10c7b4e114ba75ec25e5``
      - ``fde_stream/views/typ/fde_stream.lib``, copied
    * - ``fde_stream/fde_stream.typ_1p20V_25C.spef``
-     - 43,488,102
-     - ``f327fee9cc48b3ddbed49ff82e529ad173b853d67ecd17ffdefb9648f7a051bc``
+     - 43,488,104
+     - ``01b8ac4172009570b9f7eb9f98dd019cea31e03273631dd07f662b66432fca75``
      - ``fde_stream/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``fde_stream/fde_stream.v``
      - 7,160,067
      - ``ec6d0796b162e8e13a3c984d1ea31e3bafcc6c21891356378f495ddb110a822c``
      - ``fde_stream/final.odb``, write_verilog
    * - ``jarrah_chip/jarrah_chip.fast_1p32V_m40C.spef``
-     - 39,866,784
-     - ``be52088dddc54b6fb6ab81d9b35495b8465a549cb2ff506f8c9e9dcecd1ef09c``
+     - 39,866,786
+     - ``e4505f921ef7b2667cbf376e1e65f152abd77ec84cd114ec9b6cb058e2d03937``
      - ``jarrah_chip/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``jarrah_chip/jarrah_chip.func.sdc``
      - 6,301
@@ -98,12 +98,12 @@ the fast corner. Every view was read back: 22 read cleanly, 0 failed.
      - ``e84da3dcade2a827742cc9c796c6976e1e8765b284265026f7bd575b33a5660b``
      - ``constraints/jarrah_chip.shift.sdc`` and ``jarrah_chip/final.odb``, tools/handoff/sdc.tcl
    * - ``jarrah_chip/jarrah_chip.slow_1p08V_125C.spef``
-     - 39,848,888
-     - ``759c75b5e01b108e9d3543749d1b1fbb2f2623dbed8ec99ce462beda08242271``
+     - 39,848,890
+     - ``59746dd16638a6a909458e698119f92a99f7baf6bce64df8549e97c78d8f0654``
      - ``jarrah_chip/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``jarrah_chip/jarrah_chip.typ_1p20V_25C.spef``
-     - 39,864,552
-     - ``3cd76227137d4103fb676f7fa04f936a024e687eaaf4ea252006fce00427ea87``
+     - 39,864,554
+     - ``da4db86595ab944225ec41fb1d0d2079f38db2a361ef0ea498ef70b2167d266a``
      - ``jarrah_chip/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``jarrah_chip/jarrah_chip.v``
      - 5,308,546

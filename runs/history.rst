@@ -10,6 +10,13 @@ results.
 State of both levels
 --------------------
 
+Release 1.0 is commit b3945e9. Its release run, one ``make signoff RECORD=--record`` from a clean checkout
+followed by ``make handoff`` and ``signoff run --release`` on both levels, rebuilt both levels byte for byte
+as partition run 6 and chip run 8 (`Release 1.0 <release_1.0.rst>`__). The partition ends SIGNOFF PASS (29
+checks; 30 with the release bars). The chip ends SIGNOFF OPEN (28 checks pass; SIGNOFF FAIL with the
+release bars), with only the two ``tool:`` rows of ``signoff/pending`` open, and every own check passes.
+The figures below from partition run 6 and chip run 8 are therefore also the release run's.
+
 The latest layouts have balanced scan chains. Partition run 6 and chip run 7 are one ``make signoff
 RECORD=--record`` from a clean checkout of 0102ff8. The partition ends SIGNOFF PASS (29 checks, 30 with
 the release bars of ``signoff run --release``), with its outline goal met. Chip run 7 missed setup by
