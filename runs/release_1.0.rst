@@ -68,6 +68,16 @@ of 23 items, 393,148 instances compared), IR drop, power and ``levels``, and ``r
    ==================================  =======================================================
 
 
+Timing views of the partition
+-----------------------------
+
+The views rule of the Makefile writes the partition's Liberty views one corner per session, from the
+routed block, so that a view never carries another corner's delays. Read in the release build, the arc
+from ``core_clk`` to ``eq_valid`` at the smallest load gives 2.80 ns in the slow view, 1.81 ns in the
+typical view and 1.26 ns in the fast view, so the chip's hold at the fast corner is judged against the fast
+clock-to-output. The three views are identical to those of partition run 6.
+
+
 Own checks
 ----------
 
