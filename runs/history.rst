@@ -333,7 +333,9 @@ Open items
   (`Mutants <mutants.rst>`__).
 - The chip's 56 signal ports are its bond pads, on TopMetal2, and the locked ``top_layer`` of Metal5 counts
   them. The requirement routes top-level signals to Metal5, which holds: no signal wire runs above it.
-  The item stands in ``signoff/pending`` as a limit that misstates the requirement.
+  The command cannot judge this on a padded chip, so the item stands in ``signoff/pending`` as a ``tool:``
+  row, and ``make check-top-layer`` stands in for it (every signal and clock wire and via outside the pad
+  cells at Metal5 or below; it passes in the release run of b3945e9).
 - The DRC deck's extra rules were not run on the chip: on the partition alone they took 89 minutes
   (no marker, `First routed partition <fde_stream_route.rst>`__), and the chip has about seven times its
   area. The sign-off configurations leave them out, as a release of over 10,000 cells does.
