@@ -370,7 +370,8 @@ Power and IR drop
 Power comes from sign-off's power item on the bench's sustained workload (``test=workload``, seed 1,
 about 0.48 ms of simulated time) in mode func at the typical corner (1.20 V, 25 C), with extracted
 parasitics. The activity comes from a run without cell delays, so glitch power is left out. The figures
-rest on the typical corner alone and are estimates. The workload runs on echo-free channels.
+rest on the typical corner alone and are estimates. The workload runs on echo-free channels; the
+echo-channel run's figures follow below.
 
 .. table:: Power on the workload (estimate, typical corner)
 
@@ -406,6 +407,32 @@ The pads' own current is left out, and IOVDD and IOVSS, which feed no logic, are
 
 Each level stays within its share, 1.0% for the partition and 2.0% for the chip. The sum is the
 project's IR split check (``make check-ir-split``).
+
+The sustained workload runs on echo-free channels. ``make power-echo`` runs sign-off's power and IR items
+on the bench run ``echo`` instead, from 60 to 295 us, while every stream equalizes a channel with a
+precursor, three echoes and cross-polar leakage and its taps adapt in every bin; the chip counts each
+partition at the partition's figure from the same window. The LMS unit then writes the tap RAM in every
+block, so the partition draws a third more than on the workload, and the output pads toggle more. The
+figures rest on the typical corner alone and are estimates, made on the databases of release 1.0 with
+the target of 7ceb5e2.
+
+.. table:: Power and static IR drop on the echo-channel run (estimate, typical corner)
+
+   ==========================  ======================  =============================
+   part                        ``fde_stream``          ``jarrah_chip``
+   ==========================  ======================  =============================
+   clock network               21.08 mW                15.23 mW
+   registers                   16.92 mW                12.50 mW
+   combinational logic         7.07 mW                 4.60 mW
+   SRAMs                       7.82 mW
+   four partitions                                     211.58 mW
+   pads                        0                       42.42 mW
+   total                       52.89 mW                286.32 mW
+   IR drop VDD                 0.106%                  0.965% (1.071% together)
+   IR drop VSS                 0.123%                  0.620% (0.742% together)
+   ==========================  ======================  =============================
+
+Each level stays within its share of the IR drop on this run too.
 
 
 Hand-off

@@ -352,7 +352,14 @@ Open items
   ``echo`` equalizes echo channels instead: each stream has a precursor, three echoes and cross-polar
   leakage, its taps adapt from the fill for 16 blocks, every output is compared with the model, and all
   256 bins of every stream are read back through the ring at the end. To stay within the command's
-  twelve runs, ``creset`` and ``creset_b`` share one run. Power still comes from the echo-free workload.
+  twelve runs, ``creset`` and ``creset_b`` share one run. Sign-off's power still comes from the echo-free
+  workload. ``make power-echo`` (7ceb5e2) runs sign-off's power and IR items on the run ``echo`` from 60
+  to 295 us, while the streams equalize and adapt: on the databases of release 1.0 the partition draws
+  52.89 mW (39.68 on the workload; SRAMs 7.82 against 2.75 mW) and the chip 286.32 mW with its partitions
+  at that figure (220.46), and the static IR drop together is 1.071% on VDD and 0.742% on VSS (limit 3%).
+  These rest on the typical corner and are estimates. A first trial over the whole run ``echo`` without a
+  window (4.86 ms, mostly the ring read-back) gave only 28.28 mW for the partition, so the window was taken
+  from the run's pad trace (``+pad_trace``), where TXDATA toggles at its full rate.
 - Until the chains were balanced, the partition's two scan chains held 140 ring-clock flops and 3,589
   core flops, so the chip's longest chain was 3,590 shift cycles. Now the partition's chains hold 1,864
   and 1,865 flops and the chip's 2,218 to 2,219.

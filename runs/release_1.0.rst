@@ -117,6 +117,35 @@ lock,design,bench,mutants``): the same 50 mutants, 13 of 20 control mutants caug
 line still cut at 20 s of CPU (the run record Mutants). Both rows therefore keep their ``tool:`` reason.
 
 
+After the release: power on the echo-channel run
+-------------------------------------------------
+
+Sign-off's power and IR figures come from the echo-free workload. ``make power-echo``, added in 7ceb5e2
+after the release, runs sign-off's bench, power and ir items on the streaming window of the bench run
+``echo`` (60 to 295 us) on the release build's databases, the chip counting each partition at the
+partition's figure from the same window. It gave, at the typical corner (estimates)::
+
+   Power on the run test=echo,seed=13 from 60 to 295 us, mode func, typical corner (estimate)
+   part                           fde_stream (mW)  jarrah_chip (mW)
+   clock network                            21.08             15.23
+   registers                                16.92             12.50
+   combinational logic                       7.07              4.60
+   SRAMs                                     7.82
+   four partitions                                           211.58
+   pads                                      0.00             42.42
+   total                                    52.89            286.32
+   of which leakage                         0.010             0.007
+
+   static IR drop (%)            fde_stream jarrah_chip    together
+   VDD                                0.106       0.965       1.071
+   VSS                                0.123       0.620       0.742
+
+The partition draws a third more than on the workload, mostly in the SRAMs, whose taps the LMS unit writes
+in every block, and in the combinational logic. Each level stays within its IR share. The script that reads
+the reports failed, as it should, on a chip report that counted the partitions at the workload's figure
+and on a report without a power check.
+
+
 Not run or open
 ---------------
 
@@ -126,7 +155,8 @@ Not run or open
   A run of the sign-off's DRC with the extra rules on the same chip GDS (chip run 8's build,
   ``--only drc`` with ``extra_rules = true`` in a scratch copy of the configuration) had not ended when
   this record was written.
-- Power and IR drop rest on the typical corner and on the echo-free workload, and are estimates.
+- Power and IR drop rest on the typical corner and are estimates; sign-off's figures come from the
+  echo-free workload, and ``make power-echo`` gives those of the echo-channel run.
 - Ring updates closer than 5 core clock edges are merged; the Jarrah-FDE interface specification, section
   Protocol, states the spacing that the host must keep.
 - Mutants 92, 93 and 100 are not proved equivalent; the project's survivor proofs start from one reset

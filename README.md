@@ -52,8 +52,8 @@ items in detail are kept in [Results and run history](runs/history.rst).
 | TX window, slow / fast | at least 0 | late launch margin +0.300 / +0.685, early +0.801 / +1.185 ns; TXCLK insertion from the divider 7.201 / 2.701 ns | b3945e9, release run; own lane table | met |
 | core clock insertion, skew, slow | 6.0 ns, 0.8 ns | 5.027 ns, 0.542 ns | b3945e9, release run; own clock tree check | met |
 | partition utilization | 52% | 51.68% | b3945e9, release run | met |
-| static IR drop, partition and chip together | 3% (1.0% and 2.0%) | VDD 0.854%, VSS 0.618% (estimate) | b3945e9, release run | met |
-| power on the workload | reported | 39.68 mW partition, 220.46 mW chip (typical, estimate) | b3945e9, release run | estimate |
+| static IR drop, partition and chip together | 3% (1.0% and 2.0%) | VDD 0.854%, VSS 0.618% on the workload; 1.071% and 0.742% on the echo-channel run (estimates) | b3945e9, release run; `make power-echo` of 7ceb5e2 on its databases | met |
+| power on the workload | reported | 39.68 mW partition, 220.46 mW chip; 52.89 mW and 286.32 mW on the echo-channel run (typical, estimates) | b3945e9, release run; `make power-echo` of 7ceb5e2 on its databases | estimate |
 | chip DRC (main rules, density), LVS | clean | no marker (main rules and density), LVS 23 of 23 | b3945e9, release run | met |
 | antenna ratios, stricter deck | none over 200 | no marker at either level | b3945e9, release run | met |
 | mutants caught, chip control draw | 14 of 20 | 13 of 20; 98, 94, 90 and 91 proved equivalent by the project | b3945e9, release run and `make check-survivor-proof` | open, `tool:` row |
@@ -76,7 +76,8 @@ These stay open:
   no difference for 92, 93 and 100, which stay unproved. Both rows were tried again with the release.
 - The DRC deck's extra rules are left out of the chip's sign-off, as for a design of over 10,000 cells,
   and no run of them on the chip has ended yet.
-- Power and IR drop rest on the typical corner, on the echo-free workload.
+- Power and IR drop rest on the typical corner and are estimates. Sign-off's figures come from the
+  echo-free workload; `make power-echo` gives them on the echo-channel run, a third higher per partition.
 - Ring updates closer than 5 core clock edges are merged. The Jarrah-FDE interface specification, section
   Protocol, states the spacing that the host must keep.
 
@@ -97,6 +98,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout and Python 3
 | `make lane-table` | the lane table at both corners from the current build, written to `tools/lane_table.rst` with the run that `LANE_RUN` names; it fails as the own check does |
 | `make signoff` | every level to GDS, `signoff run` on the partition and then the chip, and the project's own checks (`make own-checks`), in about three hours (2 hours 56 minutes in the release run) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, and the hand-off manifest in `runs/` |
+| `make power-echo` | sign-off's power and IR items on the streaming window of the bench run `echo`, at both levels (an estimate beside sign-off's workload figures), in about 20 minutes |
 
 `.ci/run` took 14.6 minutes from a clean checkout of 83334a3 on an otherwise idle machine, and 20.0
 minutes for b3945e9 beside the release run. The flow runs on eight threads at every
