@@ -119,4 +119,4 @@ A stage is redone when the content of one of its inputs changes.
 | `signoff/` | sign-off configurations, with the specification's limits in the `*.limits.toml` files |
 | `doc/` | specification, interface specification, integration notes, hand-off views and design review (reStructuredText) |
 | `runs/` | run table, run records, results and run history, and layout pictures |
-| `tools/` | the project's own checks (floorplan and scan targets, flat timing, clock tree, lane table, partition budget and IR split, signal layers of the chip, scan shift and four-state simulations, stricter antenna deck, equivalence proofs of mutants 98, 94, 90 and 91) and the hand-off scripts |
+| `tools/` | the project's own checks (floorplan and scan targets, flat timing, clock tree, lane table, partition budget and IR split, signal layers of the chip, scan shift and four-state simulations, stricter antenna deck, equivalence proofs of mutants 98, 94, 90 and 91), the hand-off scripts and the echo-channel power run (`make power-echo`) |
