@@ -61,7 +61,7 @@ items in detail are kept in [Results and run history](runs/history.rst).
 | scan chains | balanced within 1% | partition 1,864 and 1,865, chip 2,218 to 2,219 shift cycles (3,590 before) | b3945e9, release run | met |
 | scan shift simulation | every chain flushes | no mismatch on 8 chip chains (2,218 x6, 2,219 x2) and 2 partition chains (1,864, 1,865) | b3945e9, release run | met |
 | four-state simulation | no unknown control after reset | none in 5,503 samples | b3945e9, release run, `make xcheck` | met |
-| CI | about 20 minutes | 20.0 minutes beside the release run, `ci: 6 passed, 0 failed` (14.6 minutes for 83334a3 on an idle machine) | b3945e9, `.ci/run` from a clean checkout, HOME unset | met |
+| CI | about 20 minutes | 13.3 minutes for d82e552 and 20.0 minutes for the release commit beside the release run, each `ci: 6 passed, 0 failed` | d82e552 and b3945e9, `.ci/run` from a clean checkout, HOME unset | met |
 | die | about 4.1 by 3.4 mm planned | 4,140 x 3,858.76 um | b3945e9, release run | planned size corrected |
 
 ## Closed and open
@@ -100,8 +100,8 @@ Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout and Python 3
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, and the hand-off manifest in `runs/` |
 | `make power-echo` | sign-off's power and IR items on the streaming window of the bench run `echo`, at both levels (an estimate beside sign-off's workload figures), in about 20 minutes |
 
-`.ci/run` took 14.6 minutes from a clean checkout of 83334a3 on an otherwise idle machine, and 20.0
-minutes for b3945e9 beside the release run. The flow runs on eight threads at every
+`.ci/run` took 13.3 minutes from a clean checkout of d82e552 beside a single-threaded DRC run, 14.6
+minutes for 83334a3 on an otherwise idle machine, and 20.0 minutes for b3945e9 beside the release run. The flow runs on eight threads at every
 stage, because placement and routing repeat exactly only at a fixed thread count. `build/` holds all
 results. Make it a link to a folder outside the checkout if you want results to survive a fresh checkout.
 A stage is redone when the content of one of its inputs changes.
