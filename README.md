@@ -20,15 +20,15 @@ clean checkout of b3945e9 followed by `make handoff` and `signoff run --release`
 
 - `fde_stream`: SIGNOFF PASS (29 checks), and SIGNOFF PASS with the release bars (30 checks). The
   partition is signed off.
-- `jarrah_chip`: SIGNOFF OPEN (28 checks pass), which is not a pass, and SIGNOFF FAIL (29 checks pass) with the
-  release bars, which let no item stay open. Two items stay open in `signoff/pending`, each with a reason that
-  starts with `tool:` because the `signoff` command cannot judge it: the control draw of mutants, whose
+- `jarrah_chip`: SIGNOFF OPEN (28 checks pass), which is not a pass, and SIGNOFF FAIL (29 checks pass)
+  with the release bars, which let no item stay open. Two items stay open in `signoff/pending`, each with
+  a reason that starts with `tool:` because the `signoff` command cannot judge it: the control draw of mutants, whose
   survivors its proofs, cut at 20 s of CPU, do not decide (13 of 20 caught, bar 14), and the top-layer
   limit, which counts the chip's bond pads on TopMetal2 as signal wires above Metal5. Own checks stand in
   for both (`make check-survivor-proof`, `make check-top-layer`), and every own check passes.
 
 The routed databases of the release run are byte for byte those of partition run 6 and chip run 8, so
-every figure below is also theirs ([Release 1.0](runs/release_1.0.rst)). The hand-off views and their
+every figure of the release run below is also theirs ([Release 1.0](runs/release_1.0.rst)). The hand-off views and their
 manifest come from the release run ([Hand-off manifest](runs/handoff_manifest.rst)).
 
 ## Targets and results
