@@ -256,7 +256,7 @@ are estimates, and power rests on the typical corner and is an estimate.
      - no marker in the main rules and density; LVS 23 of 23; 1,021 markers where bond pads meet their I/O
        cells are the kit's own, inside black boxes, and not counted
      - 0920ce5, chip run 5; 30dfdc4, chip run 6 (DRC 53 minutes)
-     - met; extra rules not run
+     - met; extra rules not run in these runs (see the open items)
    * - levels: the partition's own run on the same GDS
      - PASS
      - pass
@@ -336,9 +336,17 @@ Open items
   The command cannot judge this on a padded chip, so the item stands in ``signoff/pending`` as a ``tool:``
   row, and ``make check-top-layer`` stands in for it (every signal and clock wire and via outside the pad
   cells at Metal5 or below; it passes in the release run of b3945e9).
-- The DRC deck's extra rules were not run on the chip: on the partition alone they took 89 minutes
-  (no marker, `First routed partition <fde_stream_route.rst>`__), and the chip has about seven times its
-  area. The sign-off configurations leave them out, as a release of over 10,000 cells does.
+- The DRC deck's extra rules are left out of the sign-off configurations, as a release of over 10,000
+  cells does; on the partition alone they took 89 minutes (no marker, `First routed partition
+  <fde_stream_route.rst>`__). After release 1.0, the DRC deck with its extra rules (``extra_rules = true``
+  in a scratch copy of the chip's configuration, ``signoff run --only drc``) ran on the GDS of chip run 8,
+  which the release run rebuilt byte for byte: PASS, 863 rules and density in 4 hours 23 minutes on one
+  thread, no marker in the chip's own layout. Its 1,312 markers (minimum metal area: M2.d 283, M3.d 43 and
+  M4.d 2 in each of the four partition copies) all lie inside the partitions, which the command takes as
+  black boxes and does not count. At a marker that was read, the command's checked layout holds the
+  partition's wire but not the via cells beside it, which in the partition's own GDS join that wire into a
+  shape of about 0.150 um2; a KLayout probe of the partition's GDS finds no Metal2, Metal3 or Metal4 shape
+  under 0.144 um2.
 - The partition's ECO let the router rework 29 other nets, among them 22 clock-tree nets that carry the
   tree's non-default rule; its sign-off passes with them. The chip keeps its trunk's wires through the ECO
   (``ECO_KEEP_NDR_WIRES``), after a first version left 13 trunk nets open; an unused copy of the trunk's rule

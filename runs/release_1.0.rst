@@ -152,9 +152,14 @@ Not run or open
 - The chip is not signed off: ``mutants:control`` and ``routing:top_layer`` stay open as ``tool:`` rows,
   with own checks standing in.
 - The DRC deck's extra rules are left out of the chip's sign-off, as for a design of over 10,000 cells.
-  A run of the sign-off's DRC with the extra rules on the same chip GDS (chip run 8's build,
-  ``--only drc`` with ``extra_rules = true`` in a scratch copy of the configuration) had not ended when
-  this record was written.
+  After the release, the DRC deck with its extra rules (``extra_rules = true`` in a scratch copy of the
+  chip's configuration, ``signoff run --only drc``) ran on the GDS of chip run 8, which the release run
+  rebuilt byte for byte: PASS, 863 rules and density in 4 hours 23 minutes on one thread, no marker in the
+  chip's own layout. Its 1,312 markers (minimum metal area: M2.d 283, M3.d 43 and M4.d 2 in each of the
+  four partition copies) all lie inside the partitions, which the command takes as black boxes and does
+  not count. At a marker that was read, the command's checked layout holds the partition's wire but not
+  the via cells beside it, which in the partition's own GDS join that wire into a shape of about 0.150
+  um2; a KLayout probe of the partition's GDS finds no Metal2, Metal3 or Metal4 shape under 0.144 um2.
 - Power and IR drop rest on the typical corner and are estimates; sign-off's figures come from the
   echo-free workload, and ``make power-echo`` gives those of the echo-channel run.
 - Ring updates closer than 5 core clock edges are merged; the Jarrah-FDE interface specification, section

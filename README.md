@@ -74,8 +74,9 @@ These stay open:
 - The chip's two pending items above, each a `tool:` row with an own check standing in. The project's own
   proofs show four of the seven surviving control mutants equivalent to the design; directed trials showed
   no difference for 92, 93 and 100, which stay unproved. Both rows were tried again with the release.
-- The DRC deck's extra rules are left out of the chip's sign-off, as for a design of over 10,000 cells,
-  and no run of them on the chip has ended yet.
+- The DRC deck's extra rules are left out of the chip's sign-off, as for a design of over 10,000 cells. A
+  run of them on the released chip's GDS passed, with no marker in the chip's own layout; the partition
+  copies are black boxes there ([Release 1.0](runs/release_1.0.rst)).
 - Power and IR drop rest on the typical corner and are estimates. Sign-off's figures come from the
   echo-free workload; `make power-echo` gives them on the echo-channel run, a third higher per partition.
 - Ring updates closer than 5 core clock edges are merged. The Jarrah-FDE interface specification, section
