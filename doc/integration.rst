@@ -509,7 +509,8 @@ Some things were not run or are left to other checks:
 - The DRC deck's extra rules are not part of the chip's sign-off, which leaves them out for a design of
   over 10,000 cells. A run of them on the released chip's GDS passed with no marker in the chip's own
   layout; inside the partitions, which it takes as black boxes, its markers are not counted (the run
-  record Release 1.0). On the partition alone they ran twice with no marker, on earlier layouts.
+  record Release 1.0). On the partition alone they found no marker, on earlier layouts and on the GDS of
+  release 1.0.
 - The chip's DRC and LVS take the partitions and the kit's pad cells as black boxes, and the
   partition's DRC takes its SRAMs as black boxes. The partition's own sign-off passed DRC and LVS on the
   GDS that the chip merges. The 1,021 markers where a bond pad meets its pad cell lie inside the kit's

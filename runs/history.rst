@@ -346,7 +346,8 @@ Open items
   black boxes and does not count. At a marker that was read, the command's checked layout holds the
   partition's wire but not the via cells beside it, which in the partition's own GDS join that wire into a
   shape of about 0.150 um2; a KLayout probe of the partition's GDS finds no Metal2, Metal3 or Metal4 shape
-  under 0.144 um2.
+  under 0.144 um2. The partition's own GDS of the release run passed the same deck with its extra rules
+  (862 rules, ``--only drc`` on the partition, 58 minutes): no marker.
 - The partition's ECO let the router rework 29 other nets, among them 22 clock-tree nets that carry the
   tree's non-default rule; its sign-off passes with them. The chip keeps its trunk's wires through the ECO
   (``ECO_KEEP_NDR_WIRES``), after a first version left 13 trunk nets open; an unused copy of the trunk's rule

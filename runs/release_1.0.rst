@@ -159,7 +159,9 @@ Not run or open
   four partition copies) all lie inside the partitions, which the command takes as black boxes and does
   not count. At a marker that was read, the command's checked layout holds the partition's wire but not
   the via cells beside it, which in the partition's own GDS join that wire into a shape of about 0.150
-  um2; a KLayout probe of the partition's GDS finds no Metal2, Metal3 or Metal4 shape under 0.144 um2.
+  um2; a KLayout probe of the partition's GDS finds no Metal2, Metal3 or Metal4 shape under 0.144 um2. The
+  partition's own GDS of the release run passed the same deck with its extra rules (862 rules, ``--only
+  drc`` on the partition, 58 minutes): no marker.
 - Power and IR drop rest on the typical corner and are estimates; sign-off's figures come from the
   echo-free workload, and ``make power-echo`` gives those of the echo-channel run.
 - Ring updates closer than 5 core clock edges are merged; the Jarrah-FDE interface specification, section

@@ -54,7 +54,7 @@ items in detail are kept in [Results and run history](runs/history.rst).
 | partition utilization | 52% | 51.68% | b3945e9, release run | met |
 | static IR drop, partition and chip together | 3% (1.0% and 2.0%) | VDD 0.854%, VSS 0.618% on the workload; 1.071% and 0.742% on the echo-channel run (estimates) | b3945e9, release run; `make power-echo` of 7ceb5e2 on its databases | met |
 | power on the workload | reported | 39.68 mW partition, 220.46 mW chip; 52.89 mW and 286.32 mW on the echo-channel run (typical, estimates) | b3945e9, release run; `make power-echo` of 7ceb5e2 on its databases | estimate |
-| chip DRC (main rules, density), LVS | clean | no marker (main rules and density), LVS 23 of 23 | b3945e9, release run | met |
+| chip DRC (main rules, density), LVS | clean | no marker (main rules and density), LVS 23 of 23; with the extra rules no marker in the chip's own layout or in the partition's GDS | b3945e9, release run; extra rules by `signoff run --only drc` on its GDS after the release | met |
 | antenna ratios, stricter deck | none over 200 | no marker at either level | b3945e9, release run | met |
 | mutants caught, chip control draw | 14 of 20 | 13 of 20; 98, 94, 90 and 91 proved equivalent by the project | b3945e9, release run and `make check-survivor-proof` | open, `tool:` row |
 | top-level signal routing | Metal5 at most | no signal or clock wire or via above Metal5, the 56 ports above it on bond pads | b3945e9, release run, `make check-top-layer` | met by the own check; the tool's row is a `tool:` row |
@@ -76,7 +76,8 @@ These stay open:
   no difference for 92, 93 and 100, which stay unproved. Both rows were tried again with the release.
 - The DRC deck's extra rules are left out of the chip's sign-off, as for a design of over 10,000 cells. A
   run of them on the released chip's GDS passed, with no marker in the chip's own layout; the partition
-  copies are black boxes there ([Release 1.0](runs/release_1.0.rst)).
+  copies are black boxes there, and the partition's own GDS passed them alone with no marker
+  ([Release 1.0](runs/release_1.0.rst)).
 - Power and IR drop rest on the typical corner and are estimates. Sign-off's figures come from the
   echo-free workload; `make power-echo` gives them on the echo-channel run, a third higher per partition.
 - Ring updates closer than 5 core clock edges are merged. The Jarrah-FDE interface specification, section
