@@ -323,6 +323,7 @@ OWN_CHECKS :=
 SCAN_PARTITION_DB ?= $(BUILD)/$(PARTITION)/final.odb
 SCAN_CHIP_DB ?= $(BUILD)/$(TOP)/final.odb
 -include $(sort $(wildcard tools/*.mk))
+-include eco/eco.mk
 
 # Flush every chain of both levels on the final databases
 OWN_CHECKS += check-scan-shift
