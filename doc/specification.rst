@@ -531,6 +531,27 @@ XPIC no closer than 10 core cycles, which is one frame, so a queue of two per st
 overflows. A sample that finds its queue full is dropped and counted in
 ``tx_queue_overflow``.
 
+From release 1.1 the lane can also send training frames, with which the receiver deskews and checks
+its 16 data pins before it takes data. While ``tx_pattern`` is set, every frame keeps the five-word
+rhythm and TXVALID on its first word, but all five words carry a PRBS-15 sequence (x^15 + x^14 + 1)
+in place of the header and the samples. The generator is a 15-flop register, ``prbs_q``, in
+``tx_formatter`` on ``core_clk``. It steps 16 bits at each word and its word goes into the existing
+word register ``word_q``, so the output registers, their clock ``tx_div_clk`` and the TXCLK inverter
+are the same as in release 1.0. The frame kind is chosen where the word index lives. At each header
+word the setting is copied into ``pattern_q``, which is ``tx_pattern_on``, and the first training
+frame after data frames restarts the generator from its seed. A switch in either direction therefore
+falls on a frame start and never inside a frame.
+
+Taking every sixteenth bit of a maximal-length sequence gives the same sequence again, shifted,
+because 16 is a power of two and the period of 32,767 is odd. Each TXDATA pin therefore carries the
+PRBS-15 sequence at its own phase, so a receiver can lock and check every pin alone. The interface
+specification gives the bit order, the seed and the phases.
+
+``frame_count`` keeps counting in training frames and is not sent in them. The partitions and
+XPICs keep running. The queue counts ``count_q`` are held at zero for the whole of a training frame,
+from its header cycle on, so samples that reach the lane then are discarded without setting
+``tx_queue_overflow``, and the first data frame after training carries no sample.
+
 
 Configuration ring
 ------------------
@@ -579,7 +600,7 @@ and the last in bit 31 of the chip segment.
    25:22  ``xstep_a``          zero                                               0
    29:26  ``xstep_b``          zero                                               0
    30     ``status_clear``     zero                                               0
-   31     zero                 zero                                               0
+   31     ``tx_pattern``       ``tx_pattern_on``                                  0
    =====  ===================  =================================================  =====
 
 .. table:: Partition segment
@@ -793,15 +814,16 @@ lane's strip and its ``eq``, ``err``, clock, reset, ring and scan ports face the
      | W |  u_stream0 (R0)   | center |  u_stream2 (MY)   | E |
      | s |                   |  band  |                   | s |
      | t |---- channel ------|  xpic  |---- channel ------| t |
-     | r |  u_stream1 (MX)   |  ring  |  u_stream3 (R180) | r |
+     | r |  u_stream1 (MX)   |        |  u_stream3 (R180) | r |
      | A |                   |        |                   | B |
      |        clock entry, ring, test and reset (south)        |
      +-----------------------------------------------------+
        CORE_CLK pad at the south-west corner
 
 The west strip holds lane A's capture, FIFOs and reader beside its pads and the east strip mirrors
-it for lane B. The XPICs and the chip's ring segment sit in the center band, the ``tx_formatter``
-along the north edge and the clock entry, reset and test logic along the south edge. Partitions
+it for lane B. The XPICs sit in the center band, the ``tx_formatter`` along the north edge, and the
+clock entry, reset and test logic and the chip's ring segment (``u_chip_config``) along the south
+edge beside the ring pads. Partitions
 route Metal1 to Metal5 and block those layers, so chip signals pass only through the channels and
 the band. A plain channel between partitions is at most 40 um wide.
 
@@ -1096,3 +1118,9 @@ Changes after the freeze:
      - Sign-off found the FIFO read side 1.31 ns (chip run 2) and 1.76 ns (chip run) short at the slow
        corner, about 20 gates from the write pointer's synchronizer through the pop decision into the
        read pointer. Pops stay 10 cycles apart, so no FIFO is read below its threshold.
+   * - release 1.1 ECO
+     - ``tx_formatter`` sends training frames (PRBS-15 on TXDATA) while the new chip segment bit 31,
+       ``tx_pattern``, is set, and status bit 31 reports ``tx_pattern_on``. The change is a patch of
+       the ECO, applied to a copy of the released RTL, which stays as it is.
+     - Functional change of release 1.1. The output lane gets a known pattern, so that the receiver
+       can deskew and check each data pin before it takes data.

@@ -182,8 +182,38 @@ class Chip:
 
 # output lane
 
+PRBS_SEED = 0x7FFF
+PRBS_PERIOD = 32767
+
+
+def prbs_word(state):
+    """Sixteen steps of PRBS-15 (x^15 + x^14 + 1) from a 15-bit state; returns (word, next state).
+
+    Each step shifts in s[14] ^ s[13], and the first bit of a word is its bit 15.
+    """
+    word = 0
+    for _ in range(16):
+        bit = ((state >> 14) ^ (state >> 13)) & 1
+        state = ((state << 1) | bit) & 0x7FFF
+        word = (word << 1) | bit
+    return word, state
+
+
+def prbs_words(count, state=PRBS_SEED):
+    """The first count training words from a state."""
+    words = []
+    for _ in range(count):
+        word, state = prbs_word(state)
+        words.append(word)
+    return words
+
+
 class TxFormatter:
-    """Per-stream queues of two and five-word frames on tx_div_clk."""
+    """Per-stream queues of two and five-word frames on tx_div_clk.
+
+    tx_pattern is the setting as the core domain holds it. It is sampled at each frame start, and training
+    frames carry the PRBS-15 words in place of the header and the samples.
+    """
 
     def __init__(self):
         self.queues = [deque() for _ in range(4)]
@@ -191,8 +221,13 @@ class TxFormatter:
         self.word = 0
         self.current = [None] * 4
         self.overflow = [0] * 4
+        self.tx_pattern = 0
+        self.pattern_on = 0
+        self.prbs = PRBS_SEED
 
     def push(self, stream, soft):
+        if self.pattern_on:
+            return
         if len(self.queues[stream]) == 2:
             self.overflow[stream] = 1
             return
@@ -201,6 +236,18 @@ class TxFormatter:
     def clock(self):
         """One tx_div_clk cycle; returns (TXDATA, TXVALID)."""
         if self.word == 0:
+            if self.tx_pattern and not self.pattern_on:
+                self.prbs = PRBS_SEED
+            self.pattern_on = self.tx_pattern
+            if self.pattern_on:
+                for queue in self.queues:
+                    queue.clear()
+        if self.pattern_on:
+            data, self.prbs = prbs_word(self.prbs)
+            valid = int(self.word == 0)
+            if self.word == 0:
+                self.frame_count = (self.frame_count + 1) % 4096
+        elif self.word == 0:
             flags = 0
             for stream in range(4):
                 self.current[stream] = self.queues[stream].popleft() if self.queues[stream] else None
@@ -253,13 +300,13 @@ PARTITION_STATUS = {
 CHIP_CONFIG = {
     "carrier_reset_a": (0, 1), "carrier_reset_b": (1, 1), "fifo_ae_a": (2, 4), "fifo_af_a": (6, 4),
     "fifo_ae_b": (10, 4), "fifo_af_b": (14, 4), "qam_a": (18, 2), "qam_b": (20, 2),
-    "xstep_a": (22, 4), "xstep_b": (26, 4), "status_clear": (30, 1),
+    "xstep_a": (22, 4), "xstep_b": (26, 4), "status_clear": (30, 1), "tx_pattern": (31, 1),
 }
 CHIP_STATUS = {
     "fifo_overflow_a": (0, 1), "fifo_overflow_b": (1, 1), "almost_full_a": (2, 1),
     "frame_error_a": (3, 1), "almost_full_b": (4, 1), "frame_error_b": (5, 1),
     "tx_queue_overflow": (6, 4), "pair_mismatch_a": (10, 1), "pair_mismatch_b": (11, 1),
-    "zero_31_12": (12, 20),
+    "zero_30_12": (12, 19), "tx_pattern_on": (31, 1),
 }
 CHIP_DEFAULTS = {"fifo_af_a": 6, "fifo_af_b": 6}
 

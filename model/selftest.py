@@ -300,6 +300,68 @@ def output_lane_frames():
 
 
 @test
+def training_pattern():
+    state = chipmodel.PRBS_SEED
+    period = 0
+    while True:
+        state = ((state << 1) | (((state >> 14) ^ (state >> 13)) & 1)) & 0x7FFF
+        period += 1
+        if state == chipmodel.PRBS_SEED:
+            break
+    check(period == chipmodel.PRBS_PERIOD, f"bit period {period}")
+
+    # every pin carries the sequence, each 2,048 bits ahead of the pin above it
+    words = chipmodel.prbs_words(chipmodel.PRBS_PERIOD + 1)
+    check(words[-1] == words[0], "word sequence does not repeat after 32,767 words")
+    check(words[0] == 0x0002, f"first word {words[0]:04x}")
+    words = words[:-1]
+    pins = [[(word >> pin) & 1 for word in words] for pin in range(16)]
+    for pin in range(16):
+        bits = pins[pin]
+        check(all(bits[k] == bits[k - 14] ^ bits[k - 15] for k in range(15, len(bits))), f"pin {pin} recursion")
+        if pin < 15:
+            shifted = pins[pin + 1][2048:] + pins[pin + 1][:2048]
+            check(bits == shifted, f"pin {pin} is not pin {pin + 1} 2,048 bits ahead")
+    return f"period 32,767 bits and words, pins 2,048 bits apart, first word {words[0]:04x}"
+
+
+@test
+def output_lane_training():
+    formatter = chipmodel.TxFormatter()
+    before = []
+    after = []
+    words = []
+    for cycle in range(400):
+        # one sample per stream every 11 core cycles, and the setting changed mid-frame
+        if cycle % 11 in (0, 6):
+            soft = (cycle % 100, -(cycle % 90))
+            if cycle < 55:
+                before.append(soft)
+            if cycle >= 205:
+                after.append(soft)
+            for stream in range(4):
+                formatter.push(stream, soft)
+        if cycle == 52:
+            formatter.tx_pattern = 1
+        if cycle == 203:
+            formatter.tx_pattern = 0
+        words.append(formatter.clock())
+        check(formatter.pattern_on == (55 <= cycle < 205), f"tx_pattern_on {formatter.pattern_on} in word {cycle}")
+
+    training = [word for word, _ in words[55:205]]
+    check(training == chipmodel.prbs_words(150), "training words differ from the sequence")
+    check([valid for _, valid in words] == [int(cycle % 5 == 0) for cycle in range(400)], "TXVALID rhythm")
+    check(words[205] == (41 << 4, 1), f"first data header {words[205][0]:04x}, expected count 41 and no sample")
+    check(not any(formatter.overflow), "overflow while training")
+    received = chipmodel.decode_frames(words[:55])
+    check(all(received[stream] == before[:len(received[stream])] for stream in range(4)), "samples before training")
+    received = chipmodel.decode_frames(words[205:])
+    check(all(received[stream] == after[:len(received[stream])] for stream in range(4)), "samples after training")
+    check(len(received[0]) >= len(after) - 2, "samples lost after training")
+    return "switch at frame starts, 30 training frames from the seed, first data frame empty"
+
+
+@test
 def ring_layout():
     chip_word = chipmodel.pack_fields(chipmodel.CHIP_CONFIG, {"carrier_reset_a": 1})
     words = [chipmodel.pack_fields(chipmodel.PARTITION_CONFIG, {"adapt_en": 1}) if s == 3 else 0 for s in range(4)]
