@@ -28,14 +28,15 @@ $(SCAN_BUILD)/scan_shift/fde_stream.v: $(SCAN_PARTITION_DB)
 $(SCAN_BUILD)/scan_shift/jarrah_chip.v: $(SCAN_CHIP_DB)
 	$(scan_netlist)
 
-.PHONY: scan-shift scan-shift-fde_stream scan-shift-jarrah_chip scan-shift-fault
+.PHONY: scan-shift scan-shift-fde_stream scan-shift-jarrah_chip scan-shift-fault scan-shift-spare-fault
 scan-shift: scan-shift-fde_stream scan-shift-jarrah_chip
 
 # Chain lengths of the balanced chains
 # The partition's are exact, in scan input order. A chip chain may lose or gain one flop where a segment cut
 # would fall on a synchronizer's first stage, so the chip's are a range.
+# A layout with other chains, such as the ECO chip, passes its own range.
 SCAN_PARTITION_LENGTHS := 1864 1865
-SCAN_CHIP_LENGTHS := 2217 2219
+SCAN_CHIP_LENGTHS ?= 2217 2219
 
 # Flush both partition chains, core_clk and ring_clk driven by the shift clock
 scan-shift-fde_stream: $(SCAN_PARTITION_NETLIST)
@@ -59,3 +60,17 @@ scan-shift-fault: $(SCAN_PARTITION_NETLIST)
 	@grep -q 'FAIL (chain' $(SCAN_BUILD)/scan_shift/fault.log || \
 		{ echo "FAIL: the planted fault stopped the run before the simulation"; exit 1; }
 	@echo "scan-shift-fault: the broken SCD connection was found, as intended"
+
+# Run the chip once more with one spare scan flop's D on a functional net, which must fail
+# Tied spare flops are left out of the chains, and an untied one must stop the run before the simulation.
+scan-shift-spare-fault: $(SCAN_CHIP_NETLIST) $(SCAN_PARTITION_NETLIST)
+	@mkdir -p $(SCAN_BUILD)/scan_shift
+	@if $(SCAN_SHIFT) --block jarrah_chip --netlist $(SCAN_CHIP_NETLIST) --partition $(SCAN_PARTITION_NETLIST) \
+		--clocks CORE_CLK --work $(SCAN_BUILD)/scan_shift/jarrah_chip_spare_fault --fault spare \
+		> $(SCAN_BUILD)/scan_shift/spare_fault.log 2>&1; then \
+		echo "FAIL: the scan shift simulation passed a netlist with an untied spare scan flop"; exit 1; \
+	fi
+	@grep -E '^(fault:|error:|scan-shift)' $(SCAN_BUILD)/scan_shift/spare_fault.log
+	@grep -q '^error: .*spare_[^ ]* (D not tied)' $(SCAN_BUILD)/scan_shift/spare_fault.log || \
+		{ echo "FAIL: the run stopped before it judged the untied spare flop"; exit 1; }
+	@echo "scan-shift-spare-fault: the untied spare scan flop was found, as intended"

@@ -28,6 +28,11 @@ TOKEN = re.compile(
 PLAIN_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 BUFFER_CELL = re.compile(r"^sg13g2_(buf|dlygate\w+|inv)_\d+$")
 ENABLE_GATE = re.compile(r"^sg13g2_(nand2|and2)_\d+$")
+TIE_CELL = re.compile(r"^sg13g2_tie(lo|hi)(_\d+)?$")
+CONSTANT = re.compile(r"^1'b[01]$")
+
+# Spare scan flops carry this prefix and stay out of the chains while every input is tied
+SPARE_PREFIX = "spare_"
 
 
 class NetlistError(Exception):
@@ -242,12 +247,33 @@ class Design:
                 for name, net in zip(names, bits):
                     table = self.drivers if direction == "output" else self.loads
                     table.setdefault(net, []).append((instance, name))
+        self.assign_source = {}
         for left, right in module.assigns:
             self.assign_loads.setdefault(right, []).append(left)
+            self.assign_source[left] = right
         self.outputs = set()
         for port, direction in module.direction.items():
             if direction == "output":
                 self.outputs.update(expand(port, module.ranges))
+
+    def tied(self, net, depth=0):
+        """Tell whether a net is a constant or is driven by a tie cell alone."""
+        if CONSTANT.match(net):
+            return True
+        if net in self.assign_source and depth < 64:
+            return self.tied(self.assign_source[net], depth + 1)
+        drivers = self.drivers.get(net, [])
+        return len(drivers) == 1 and bool(TIE_CELL.match(drivers[0][0].cell))
+
+    def untied_inputs(self, instance):
+        """List the input pins of a cell that are open or not tied."""
+        untied = []
+        for pin, (direction, width) in sorted(self.pin_info(instance.cell).items()):
+            if direction != "input":
+                continue
+            if pin not in instance.pins or not all(self.tied(net) for net in instance.pins[pin]):
+                untied.append(pin)
+        return untied
 
     def net_of(self, instance, pin):
         info = self.pin_info(instance.cell)
@@ -398,9 +424,28 @@ def trace_all(design, blocks, label):
                ", inverted" if chain["inverted"] else ""))
     scan_flops = [instance for instance in module.instances
                   if classify(instance.cell, design.pin_info(instance.cell)) == "flop"]
-    chained = sum(len(chain["flops"]) for chain in chains.values())
-    if chained != len(scan_flops):
-        raise NetlistError("%s: %d scan flops, %d of them in chains" % (label, len(scan_flops), chained))
+    chained = set(flop.name for chain in chains.values() for flop in chain["flops"])
+
+    # Leave out the spare flops whose inputs are all tied, and fail on any other flop outside a chain
+    spares = []
+    loose = []
+    for instance in scan_flops:
+        if instance.name in chained:
+            continue
+        untied = design.untied_inputs(instance)
+        if instance.name.startswith(SPARE_PREFIX) and not untied:
+            spares.append(instance.name)
+        elif instance.name.startswith(SPARE_PREFIX):
+            loose.append("%s (%s not tied)" % (instance.name, ", ".join(untied)))
+        else:
+            loose.append(instance.name)
+    log("scan-shift: %s left out %d tied spare scan flops" % (label, len(spares)))
+    for name in sorted(spares):
+        log("  left out %s" % name)
+    if loose:
+        raise NetlistError("%s: %d scan flops, %d of them in chains, %d tied spares left out, %d outside a chain: %s%s"
+                           % (label, len(scan_flops), len(chained), len(spares), len(loose),
+                              ", ".join(loose[:6]), ", ..." if len(loose) > 6 else ""))
     return chains
 
 
@@ -547,6 +592,28 @@ def break_scan_input(text, module, instance_name, path):
         stream.write(text[:start] + broken + text[end:])
 
 
+def untie_spare(text, module, path):
+    """Write a copy of a netlist in which one spare scan flop's D takes a functional flop's output."""
+    flops = [instance for instance in module.instances if "SCD" in instance.pins and "D" in instance.pins]
+    spares = sorted(instance.name for instance in flops if instance.name.startswith(SPARE_PREFIX))
+    donors = [instance.name for instance in flops if not instance.name.startswith(SPARE_PREFIX)
+              and "Q" in instance.pins]
+    if not spares or not donors:
+        raise NetlistError("no spare scan flop to untie in %s" % module.name)
+    start, end = module.span[donors[0]]
+    output = re.search(r"\.Q\s*\(([^)]*)\)", text[start:end])
+    if output is None:
+        raise NetlistError("no Q pin on %s" % donors[0])
+    start, end = module.span[spares[0]]
+    statement = text[start:end]
+    untied, count = re.subn(r"\.D\s*\([^)]*\)", lambda match: ".D(%s)" % output.group(1), statement)
+    if count != 1:
+        raise NetlistError("no D pin on %s" % spares[0])
+    with open(path, "w") as stream:
+        stream.write(text[:start] + untied + text[end:])
+    return spares[0], output.group(1).strip()
+
+
 def run(command, cwd, label, timeout):
     log("  %s" % " ".join(command[:6] + (["..."] if len(command) > 6 else [])))
     started = time.time()
@@ -571,8 +638,9 @@ def main():
     parser.add_argument("--work", required=True, help="folder for models, testbench and build")
     parser.add_argument("--clocks", nargs="+", required=True, help="ports that get the shift clock")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--fault", choices=["none", "swap", "scd"], default="none",
-                        help="plant a fault: swap two expected bits, or tie one SCD low in a copy of the netlist")
+    parser.add_argument("--fault", choices=["none", "swap", "scd", "spare"], default="none",
+                        help="plant a fault: swap two expected bits, tie one SCD low, or connect one spare scan "
+                        "flop's D to a functional net, each in a copy of the netlist")
     parser.add_argument("--timeout", type=int, default=7200, help="seconds for each of build and run")
     parser.add_argument("--lengths", type=int, nargs="+", default=None,
                         help="expected length of each chain, in scan input order")
@@ -613,6 +681,20 @@ def shift(arguments):
         modules.update(found)
     if arguments.block not in modules:
         raise NetlistError("no module %s in %s" % (arguments.block, arguments.netlist))
+
+    # Untie a spare scan flop in a copy of the netlist
+    # The copy replaces the netlist before the chains are traced, so the run must stop at that flop.
+    if arguments.fault == "spare":
+        path, text = texts[arguments.block]
+        copy = os.path.join(arguments.work, "fault_" + os.path.basename(path))
+        victim, net = untie_spare(text, modules[arguments.block], copy)
+        log("fault: D of %s connected to %s in %s" % (victim, net, copy))
+        found, text = parse_verilog(copy)
+        for name in found:
+            texts[name] = (copy, text)
+        modules.update(found)
+        netlists[0] = copy
+
     cells = set()
     for module in modules.values():
         cells.update(instance.cell for instance in module.instances)
