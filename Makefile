@@ -298,16 +298,18 @@ ci-place: place-$(PARTITION) early
 	done
 
 # Full sign-off from a clean checkout
-# Every level is built to GDS with the partition's views from its routed database, then judged in order, and
-# the project's own checks run on the results. The own checks take VIEWS_FROM=final too: the chip's stages
+# Every level is built to GDS with the partition's views from its routed database, release 1.0's chip is
+# rebuilt as the start of the ECO (eco/eco.mk), release 1.1 is made from it and judged with the ECO's
+# configuration, and the project's own checks run on the results. Release 1.0's chip keeps its own
+# sign-off target, signoff-jarrah_chip. The own checks take VIEWS_FROM=final too: the chip's stages
 # count the partition's views, and with the default (views from the placed database) the scan shift's
 # dependency on the final databases rebuilt the chip on other views. The target fails unless every level
 # says SIGNOFF PASS and every own check passes, after all have run.
 signoff:
 	$(MAKE) --no-print-directory VIEWS_FROM=final signoff-$(PARTITION)
-	$(MAKE) --no-print-directory VIEWS_FROM=final views-$(PARTITION) signoff-$(TOP)
-	-$(MAKE) --no-print-directory -k VIEWS_FROM=final own-checks
-	@fail=0; for block in $(PARTITION) $(TOP); do \
+	$(MAKE) --no-print-directory VIEWS_FROM=final views-$(PARTITION) signoff-$(ECO)
+	-$(MAKE) --no-print-directory -k VIEWS_FROM=final own-checks-eco
+	@fail=0; for block in $(PARTITION) $(ECO); do \
 		verdict=$$(tail -1 $(BUILD)/signoff-$$block.log); echo "$$block: $$verdict"; \
 		case "$$verdict" in "SIGNOFF PASS"*) ;; *) fail=1 ;; esac; \
 	done; \
@@ -347,9 +349,13 @@ ci:
 	@echo "ci stage: reference model self-test"
 	python3 -m model.selftest
 	@echo "ci stage passed: reference model self-test"
-	@echo "ci stage: lock, design, bench, coverage and mutants"
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(TOP)
-	@echo "ci stage passed: lock, design, bench, coverage and mutants"
+	@echo "ci stage: lock, design and bench of release 1.0"
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/ci/$(TOP)
+	@echo "ci stage passed: lock, design and bench of release 1.0"
+	@echo "ci stage: lock, design, bench, coverage and mutants of the patched design"
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/$(ECO).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(ECO)
+	@echo "ci stage passed: lock, design, bench, coverage and mutants of the patched design"
 	@echo "ci stage: equivalence proofs of surviving mutants (each with a counterpart that must differ)"
 	$(MAKE) --no-print-directory check-survivor-proof
 	@echo "ci stage passed: survivor proofs"

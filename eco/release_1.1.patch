@@ -252,7 +252,7 @@ index 079ead4..35d7e32 100644
    // Script operations
    localparam logic [7:0] OP_RING = 8'h01;
 diff --git a/tb/jarrah_tb.sv b/tb/jarrah_tb.sv
-index 736fa4e..6c23688 100644
+index 736fa4e..88da2f8 100644
 --- a/tb/jarrah_tb.sv
 +++ b/tb/jarrah_tb.sv
 @@ -8,6 +8,7 @@ module jarrah_tb;
@@ -423,7 +423,7 @@ index 736fa4e..6c23688 100644
 +  task automatic test_pattern();
 +    int stretches;
 +    int frames;
-+    deadline_us = $realtime / 1000.0 + 2000.0;
++    deadline_us = 2000.0;
 +    power_up();
 +    for (int stream = 0; stream < 4; stream++)
 +      stream_mode[stream] = IGNORED;
@@ -521,7 +521,7 @@ index 736fa4e..6c23688 100644
    initial begin
      string test;
      int seed;
-@@ -1463,12 +1684,21 @@ module jarrah_tb;
+@@ -1463,12 +1684,17 @@ module jarrah_tb;
      void'($value$plusargs("period_ns=%f", core_period_ns));
      u_ring.running = test != "ring_start";
      progress($sformatf("test %s, core clock %0.3f ns", test, core_period_ns));
@@ -534,12 +534,7 @@ index 736fa4e..6c23688 100644
        "resets": test_resets();
        "reset_min": test_reset_min();
        "release_phases": test_release_phases();
--      "ring": test_ring();
-+      // Run the training pattern after the ring test, because the bench has room for twelve runs only
-+      "ring": begin
-+        test_ring();
-+        test_pattern();
-+      end
+       "ring": test_ring();
 +      "pattern": test_pattern();
        "fifo": test_fifo();
        "review1": test_review1();

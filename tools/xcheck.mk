@@ -4,6 +4,7 @@ XCHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 XCHECK_OUT ?= $(XCHECK_ROOT)/build/checks
 XCHECK_WORK ?= $(XCHECK_OUT)/xcheck
 XCHECK_FAULT ?= none
+XCHECK_DESIGN_ROOT ?= $(XCHECK_ROOT)
 XCHECK_TIMEOUT ?= 1800
 XCHECK_PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
@@ -31,7 +32,7 @@ xcheck:
 	@for model in $(XCHECK_MODELS); do \
 		if [ ! -r $$model ]; then echo "xcheck: FAIL (missing model $$model)" | tee $(XCHECK_OUT)/xcheck.log; exit 1; fi; \
 	done
-	@$(XCHECK_PYTHON) $(XCHECK_ROOT)/tools/xcheck/prepare.py --root $(XCHECK_ROOT) --work $(XCHECK_WORK) \
+	@$(XCHECK_PYTHON) $(XCHECK_ROOT)/tools/xcheck/prepare.py --root $(XCHECK_DESIGN_ROOT) --work $(XCHECK_WORK) \
 		--fault $(XCHECK_FAULT) > $(XCHECK_OUT)/xcheck.log 2>&1; status=$$?; cat $(XCHECK_OUT)/xcheck.log; exit $$status
 	@echo "== xcheck: compiling with Icarus"
 	@iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s xcheck_tb -o $(XCHECK_WORK)/xcheck.vvp \
