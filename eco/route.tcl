@@ -144,7 +144,8 @@ check_placement -verbose
 global_route -end_incremental
 
 # Hold the held nets
-# Each becomes special for the routing session, so that the router leaves it alone, and its wires are
+# They are the nets of the TX output registers, their D nets, the tx_div_clk tree and the TXCLK inverter,
+# and the nets of the double-width clock trunk whose pins the patch leaves alone. Each becomes special for the routing session, so that the router leaves it alone, and its wires are
 # taken off meanwhile, because the router writes the wires of special nets anew. Routing obstructions of
 # exactly its shapes make the router route the other nets around it. Special wires would not serve: the
 # router extends each of their boxes by half its width, and found spacing errors against the extension
@@ -172,49 +173,6 @@ dict for {name items} $held_shapes {
   }
 }
 puts "eco: [dict size $held_shapes] held nets taken off the router with [llength $obstructions] obstructions"
-
-# Keep the routed wires of nets with a non-default rule
-# As in the routed ECO of release 1.0, the double-width clock trunk keeps its own wires: the router sees
-# each such net with a copy of its rule at the default spacing and a copy of its wires.
-set kept {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if { $rule eq "NULL" || [lsearch -exact $routed $net] >= 0 || [lsearch -exact $held $net] >= 0 } {
-    continue
-  }
-  set name "[$rule getName]_eco"
-  set copy [$block findNonDefaultRule $name]
-  if { $copy eq "NULL" } {
-    set copy [odb::dbTechNonDefaultRule_create $block $name]
-    foreach layer [$tech getLayers] {
-      set layer_rule [$rule getLayerRule $layer]
-      if { $layer_rule ne "NULL" } {
-        set copy_rule [odb::dbTechLayerRule_create $copy $layer]
-        $copy_rule setWidth [$layer_rule getWidth]
-        $copy_rule setSpacing [$layer getSpacing]
-      }
-    }
-  }
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    error "eco: [$net getName] has a non-default rule and no wires"
-  }
-  $wire detach
-  set working [odb::dbWire_create $net]
-  $working append $wire
-  $net setNonDefaultRule $copy
-  lappend kept [list $net $rule $wire]
-}
-puts "eco: [llength $kept] nets with a non-default rule keep their wires"
-
-proc restore_kept { kept } {
-  foreach entry $kept {
-    lassign $entry net rule wire
-    odb::dbWire_destroy [$net getWire]
-    $wire attach $net
-    $net setNonDefaultRule $rule
-  }
-}
 
 # Route, then repair antennas and route again until the router's check is clean
 set_propagated_clock [all_clocks]
@@ -295,7 +253,6 @@ if { $unrouted > 0 } {
   orfs_write_db $::env(ECO_OUTPUT).unrouted
   error "eco: $unrouted nets are not routed"
 }
-restore_kept $kept
 
 # Release the held nets
 foreach obstruction $obstructions {
