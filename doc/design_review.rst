@@ -3,7 +3,8 @@ Design review
 =============
 
 Before design work began, the plan was checked by working concrete cases through it. Each fault below
-was shown with a failing case and fixed in the plan. The last four rows come from a second review.
+was shown with a failing case and fixed in the plan. The next four rows come from a second review, and the last five from a review of the plan of release 1.1
+(the training pattern and spare cells as an ECO on release 1.0's routed chip).
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +78,23 @@ was shown with a failing case and fixed in the plan. The last four rows come fro
      - plan change
      - The first output goes with the 100th sample after its block, and the latency is 291 samples instead of 287.
      - ``workload`` run, frame schedule of the specification
+   * - The pattern register was planned on ``tx_div_clk``. Its 15 new sinks either break the fanout limit of 8 on a leaf or add leaves to the tree that sets TXCLK against the output registers, whose late launch margin is +0.300 ns at the slow corner. A mux ahead of the output registers would also make them changed registers, whose cones the ECO reroutes beside the pad nets.
+     - serious
+     - The pattern is made in the core domain, where ``word_q`` and the word index live. The TX output registers, their D nets, the ``tx_div_clk`` tree and the TXCLK inverter stay as released and are held while the ECO routes, and the new flops hang on two new core clock leaves in the north band.
+     - lane table of release 1.1 at both corners beside release 1.0's; the ECO's check that the 106 held nets keep their wires; ``frozen`` in sign-off
+   * - The queue counts of streams 2 and 3 change, so their cones are copied from the new synthesis. Those cones start at ``u_xpic_b/soft_valid``, so the copies would load the flop's own net again, release 1.0's buffer for the far load would be swept as dead, and the -0.128 ns setup miss of chip run 7 on four XPIC B select endpoints would return.
+     - serious
+     - Each copied cone reads the net that the replaced cone read, so release 1.0's ECO buffer and diode keep their loads, and timing is repaired on every endpoint that fails in any mode and corner.
+     - sign-off slack of release 1.1 in every mode and corner; the ECO record, which lists the nets that the copied cones read
+   * - Each spare cluster holds a scan flop with tied inputs. The scan shift check stops unless every scan flop is in a chain, and holds the chip's chains to 2,217 to 2,219 cycles, which the new chained flops overrun.
+     - serious
+     - Spare cells carry the prefix ``spare_``, the scan check leaves out tied scan flops of that prefix and prints how many, and the chain lengths of release 1.1 are in the specification's scan table and the check's targets.
+     - ``check-scan-shift`` on release 1.1, and ``scan-shift-spare-fault``, which must fail on an untied spare flop
+   * - ``tx_pattern`` and ``tx_pattern_on`` run about 3 mm between the south and north bands. The ECO's router repairs no antenna, and long rerouted nets break the rule again, so both antenna checks would fail on the new GDS.
+     - serious
+     - Both nets get repeaters along the center band, and the ECO repairs antennas and routes again until the router's antenna check is clean, before fill.
+     - ``antenna`` in the sign-off of release 1.1 and ``check-antenna-strict`` on its GDS
+   * - A ``[frozen]`` table in the chip's configuration conflicts with rebuilding release 1.0: with the new RTL in ``design.json`` the start no longer rebuilds byte for byte, and with the old one the RTL, bench and gate checks judge the new layout against old RTL.
+     - serious
+     - The released RTL, scripts, ``design.json`` and chip configuration stay. The RTL and bench change is a patch in ``eco/`` that make applies to a copy, and ``signoff/jarrah_chip_eco.toml`` includes the chip's limits, names the patched design and holds ``[frozen]`` and the ECO's own goals.
+     - ``make signoff`` from a clean checkout, which checks the rebuilt start against release 1.0's checksum and signs off release 1.1 with the ECO's configuration

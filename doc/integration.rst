@@ -325,7 +325,7 @@ through chain ``c mod 2`` of the partition of stream ``c/2``, and ends at SCAN_O
 join segments on different clock trees, and no chain ends on the first stage of a synchronizer.
 Partition chain 0 holds the 140 ``ring_clk`` flops and then ``core_clk`` flops behind a lockup latch,
 and chain 1 holds ``core_clk`` flops only. A load takes as many shift cycles as the longest chain,
-about 89 us at 25 MHz.
+about 89 us at 25 MHz. In release 1.1 the chip chains are 2,218 to 2,224 cycles long (see Release 1.1).
 
 .. table:: Scan chains
 
@@ -434,6 +434,35 @@ the target of 7ceb5e2.
    ==========================  ======================  =============================
 
 Each level stays within its share of the IR drop on this run too.
+
+
+Release 1.1
+===========
+
+Release 1.1 adds training frames to the output lane and spare cells for later metal-only changes. Set
+``tx_pattern`` (bit 31 of the chip segment) and the lane sends a PRBS-15 on TXDATA in the usual frame
+rhythm, so that the receiver can deskew and check each data pin before it takes data. The Jarrah-FDE
+interface specification, section Training frames, gives the bit order, the seed, the first frames and
+what the host reads in each case. A host written for release 1.0 writes bit 31 as zero and sees no
+change.
+
+The partition is that of release 1.0. The chip is made from release 1.0's routed chip by an ECO, which
+keeps its pins, outline and every placed cell where it was. The TX output registers, their D nets, the
+``tx_div_clk`` tree and the TXCLK inverter keep their wires, so the TX window at the pins is that of
+release 1.0. The ECO adds 18 scan flops to the chains, whose lengths are in the specification's scan
+table of release 1.1; shift as many cycles as the longest chain has flops, 2,224.
+
+Spare cells
+-----------
+
+Five clusters of spare cells stand in the chip's own rows, one in each band and lane strip, 335 cells in
+all. Each holds two-input NAND and NOR gates, inverters, buffers, two-input multiplexers, AND-OR gates
+and a scan flop, with every input tied low by a tie cell beside it and every output open. Their names
+begin with ``spare_``. For a metal-only change, take a spare's inputs off its tie net and route them and
+its output to the logic that needs it. The scan shift check leaves the tied spare scan flops out of the
+chains and reports how many it left out; a spare flop that is put into use must be stitched into a chain.
+
+.. include:: spare_map.rst
 
 
 Hand-off

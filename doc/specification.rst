@@ -662,6 +662,31 @@ stage, so no segment ends on it. Where a cut would fall there, it moves by one f
 2,217 cycles long. The scan shift simulation holds the partition's chains at exactly 1,864 and 1,865
 and every chip chain between 2,217 and 2,219 cycles, within 1% of the longest.
 
+In release 1.1 the ECO adds 18 scan flops (``pattern_on``, ``prbs_q``, and bit 31 of the ring segment's
+shadow and core copies) and stitches each into a chain beside registers of its own clock tree, without
+moving the release 1.0 cuts. The formatter's 16 go to the three chains that pass through the formatter
+(chains 0, 4 and 5), and the ring segment's two to chain 3. The spare clusters' scan flops have every
+input tied and stay out of the chains.
+
+.. table:: Scan chains of release 1.1
+
+   =====  ===================  ==============
+   chain  new flops            shift cycles
+   =====  ===================  ==============
+   0      6                    2,224
+   1      none                 2,218
+   2      none                 2,218
+   3      2                    2,220
+   4      5                    2,223
+   5      5                    2,223
+   6      none                 2,219
+   7      none                 2,219
+   =====  ===================  ==============
+
+The chains of release 1.1 differ by 6 cycles, 0.27% of the longest, and the scan shift simulation holds
+them between 2,218 and 2,224 cycles. It leaves out scan flops named ``spare_`` whose inputs are all tied,
+and reports how many.
+
 
 Normal operation
 ================
