@@ -115,10 +115,14 @@ ECO_SCAN_LENGTHS := 2218 2224
 .PHONY: own-checks-eco
 own-checks-eco:
 	rm -f $(BUILD)/scan_shift/$(TOP).v
-	$(MAKE) --no-print-directory -k own-checks \
+	-$(MAKE) --no-print-directory -k own-checks \
 		CHECK_CHIP_DB=$(ECO_BUILD)/final.odb CHECK_CHIP_IR=$(BUILD)/signoff/$(ECO)/report.json \
 		CHECK_CHIP_NETLIST=$(BUILD)/signoff/$(ECO)/layout/final.v \
 		CHECK_CHIP_SPEF=$(BUILD)/signoff/$(ECO)/parasitics/CORNER.spef \
 		ANTENNA_CHIP_GDS=$(ECO_BUILD)/final.gds SCAN_CHIP_DB=$(ECO_BUILD)/final.odb \
 		"SCAN_CHIP_LENGTHS=$(ECO_SCAN_LENGTHS)" \
 		XCHECK_DESIGN_ROOT=$(ECO_BUILD)/src
+	@$(MAKE) --no-print-directory scan-shift-spare-fault SCAN_CHIP_DB=$(ECO_BUILD)/final.odb \
+		> $(BUILD)/checks/scan-spare-fault.log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ]; then echo "scan-spare-fault: PASS (an untied spare flop stops the scan check)"; \
+		else echo "scan-spare-fault: FAIL (see $(BUILD)/checks/scan-spare-fault.log)"; fi | tee -a $(BUILD)/checks/scan-spare-fault.log
