@@ -325,7 +325,8 @@ through chain ``c mod 2`` of the partition of stream ``c/2``, and ends at SCAN_O
 join segments on different clock trees, and no chain ends on the first stage of a synchronizer.
 Partition chain 0 holds the 140 ``ring_clk`` flops and then ``core_clk`` flops behind a lockup latch,
 and chain 1 holds ``core_clk`` flops only. A load takes as many shift cycles as the longest chain,
-about 89 us at 25 MHz. In release 1.1 the chip chains are 2,218 to 2,224 cycles long (see Release 1.1).
+about 89 us at 25 MHz. In release 1.1 the chip chains are 2,218 to 2,224 cycles long (see Release
+1.1).
 
 .. table:: Scan chains
 
@@ -461,6 +462,9 @@ and a scan flop, with every input tied low by a tie cell beside it and every out
 begin with ``spare_``. For a metal-only change, take a spare's inputs off its tie net and route them and
 its output to the logic that needs it. The scan shift check leaves the tied spare scan flops out of the
 chains and reports how many it left out; a spare flop that is put into use must be stitched into a chain.
+
+The map below was written by ``make spare-map`` from the routed chip of ECO run 1 (commit 9cd9bcd), the
+first release 1.1 chip built by ``make eco``.
 
 .. include:: spare_map.rst
 

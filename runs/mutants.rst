@@ -432,3 +432,21 @@ written. It would count for the partition's own draw only.
 
 The draw over all modules passes at 26 of 30 since ab09b96. No kill was found in the control draw, so
 ``mutants:control`` stays open at 13 of 20 (bar 14), in ``signoff/pending``.
+
+Release 1.1
+-----------
+
+The sign-off of the patched design (``signoff run signoff/jarrah_chip_eco.toml --only
+lock,design,bench,coverage,mutants`` with four jobs, on the patch of 21c6d20) draws the
+same 50 mutants as release 1.0, because the draw falls in no line that the patch adds. The draw over all
+modules catches 26 of 30 (bar 26), with survivors 9, 20, 21 and 25, and the control draw 13 of 20 (bar 14),
+with the same seven survivors 90 to 94, 98 and 100. The pattern run, an extra bench of the same top, runs
+in every mutant's simulation and catches none of them; no mutant lies in the training logic. Coverage is
+98.7% of lines (1,319 of 1,336) and 98.3% of branches (516 of 525), the same with the twelve released
+runs alone, because ``reset_min``'s random images already switch training on. The row
+``jarrah_chip_eco:mutants:control`` in ``signoff/pending`` carries the control draw over with the same
+reason as the released chip's.
+
+Four hand-made changes of the training logic in the patched copy were each caught by the bench (a wrong
+seed, counts not cleared in training, a switch one frame late, no restart at the seed); the last made the
+pattern run read training word 0 as 0x4e83 where 0x0002 was due.
