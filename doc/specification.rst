@@ -1143,7 +1143,7 @@ Changes after the freeze:
      - Sign-off found the FIFO read side 1.31 ns (chip run 2) and 1.76 ns (chip run) short at the slow
        corner, about 20 gates from the write pointer's synchronizer through the pop decision into the
        read pointer. Pops stay 10 cycles apart, so no FIFO is read below its threshold.
-   * - release 1.1 ECO
+   * - 688b38b, e282685 (release 1.1)
      - ``tx_formatter`` sends training frames (PRBS-15 on TXDATA) while the new chip segment bit 31,
        ``tx_pattern``, is set, and status bit 31 reports ``tx_pattern_on``. The change is a patch of
        the ECO, applied to a copy of the released RTL, which stays as it is.

@@ -1,12 +1,14 @@
-=================================
-Release 1.1 ECO: development runs
-=================================
+===============
+Release 1.1 ECO
+===============
 
 The ECO of release 1.1 was brought up on release 1.0's routed chip, ``final.odb`` of the release build of
 b3945e9 (MD5 ``76128fc3d68ba0d79488941b3a952858``), with the synthesis of the patched RTL from
-``eco/config.mk``. Each run below ran ``eco/patch_netlist.py`` and ``eco/route.tcl`` by hand in a scratch
-folder, on eight threads, with the scripts as they stood at the time. The netlist patch was the same in
-every run: 79 changed sinks (the D inputs of ``word_q``, ``count_q`` and the ring segment's ``shift_q[31]``,
+``eco/config.mk``. Runs E1 to E6 ran ``eco/patch_netlist.py`` and ``eco/route.tcl`` by hand in a scratch folder, on eight
+threads, with the scripts as they stood at the time; S1 is a sign-off of E6's result. ECO runs 1 and 2 are
+``make eco`` in clean clones of 9cd9bcd and b6faa5e, each with a copy of release 1.0's partition and chip
+build, whose stage sums matched, so that only the ECO's own stages ran; each was then judged by ``signoff
+run signoff/jarrah_chip_eco.toml``. The netlist patch of E1 to E6 was: 79 changed sinks (the D inputs of ``word_q``, ``count_q`` and the ring segment's ``shift_q[31]``,
 and 18 new registers), 296 copied gates, 158 nets of the routed chip read by the copied cones, 139 dead
 gates swept, two new clock leaves in the north band, 12 repeaters on the two pattern nets and 26 fanout
 buffers.
@@ -65,3 +67,79 @@ buffers.
        before it is written; with the old search that check stops on ``word_q[14]``. New loads that
        outnumber the lost ones go behind one buffer (18 nets), the hold cells at the end of a replaced
        cone are kept, and the clock trunk is held like the TX nets.
+   * - ECO run 1
+     - 9cd9bcd. Routed with no violation after one round of antenna repair, and the 170 held nets (106 of
+       the TX outputs and ``tx_div_clk``, 64 of the clock trunk) kept their wires. Sign-off passed
+       ``frozen``, ``equiv``, ``rtl``, ``gatesim`` (24 of 24), ``power`` and ``ir``, and every setup and
+       hold item.
+     - ``slack``: recovery -0.814 ns at the slow corner into the ring segment's new ``config_q[31]`` and 13
+       other endpoints; ``electrical``: 654.5 fF on ``eco_isolation_13`` (at most 600). A synthesized net
+       was mapped to one routed net for every sink, so the ring segment's new registers in the south band
+       took the reset net that the formatter's 16 in the north band had picked, 3 mm away.
+     - A synthesized net is mapped once for each 1,000 um region of the chip, so sinks far apart read
+       routed nets beside them. The sign-off was stopped after these were read, before DRC and LVS.
+   * - ECO run 2
+     - b6faa5e. Routed as run 1, with the south band's new registers on a south band reset net.
+     - See below.
+     -
+
+ECO run 2
+---------
+
+``make eco`` patched 79 sinks: the D inputs of ``word_q[15:0]``, ``count_q[7:0]`` and the ring segment's
+``shift_q[31]``, and 18 new registers. It copied 296 gates, read 159 nets of the routed chip, put
+the new loads of 18 routed nets behind one buffer each, kept the three hold cells ahead of
+``shift_q[31]``, and swept 139 gates of the replaced cones. The new flops hang on two new core clock
+leaves in the north band (``clkbuf_eco_leaf_0_north`` and ``_1_north``, eight registers each) and on the
+ring segment's leaves of bit 30; ``tx_pattern`` and ``tx_pattern_on`` each got six repeaters along the
+center band at x = 2,070 um. 371 new cells stood at most 59.9 um from their targets. The patched netlist
+equalled the patched synthesis at all 8,826 sinks on 65,536 new vectors. Release 1.0's ECO buffer on
+``u_xpic_b/soft_valid`` (``eco_buffer_0``) and its diode keep their loads: the net ``eco_buffer_0_out``
+has the same three pins in both netlists that sign-off wrote. The router ended with no
+violation, the router's antenna check was clean after one round of repair, and the 170 held nets kept
+their wires.
+
+Sign-off (``signoff run signoff/jarrah_chip_eco.toml``) against release 1.0's chip (chip run 8, judged in
+the release run of b3945e9), worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, release 1.0
+     - setup, release 1.1
+     - hold, release 1.0
+     - hold, release 1.1
+   * - func, slow
+     - +0.144
+     - +0.145
+     - +0.443
+     - +0.410
+   * - func, typical
+     - +0.511
+     - +0.508
+     - +0.265
+     - +0.266
+   * - func, fast
+     - +0.685
+     - +0.683
+     - +0.052
+     - +0.052
+   * - shift, slow
+     - +1.403
+     - +1.388
+     - +0.205
+     - +0.208
+   * - shift, typical
+     - +4.617
+     - +4.614
+     - +0.133
+     - +0.140
+   * - shift, fast
+     - +6.161
+     - +6.159
+     - +0.053
+     - +0.057
+
+No endpoint failed in any mode or corner, so the ECO's timing repair changed nothing after routing; the
+repair of the first sign-off's misses lies in the patch (isolation buffers, kept hold cells, regions).
