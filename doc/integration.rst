@@ -505,6 +505,14 @@ Sign-off state), so its views are those of its best routed database, which that 
 Sign-off state
 ==============
 
+Release 1.1 has no release run yet. Its chip, ECO run 2 (commit b6faa5e, built by ``make eco`` from
+release 1.0's routed chip), was judged with ``signoff/jarrah_chip_eco.toml``: 28 checks pass, among them
+slack in every mode and corner, ``frozen``, equivalence with the patched synthesis, the gate-level bench,
+DRC, LVS, antenna, IR drop and power. It is not signed off: the ECO's own goal of at most 800 rerouted
+nets was missed (1,010, a row of ``signoff/pending``), and the two ``tool:`` rows below carry over under
+the ECO configuration's name. Every own check passes on it. The run record Release 1.1 ECO gives the
+figures.
+
 Release 1.0 is commit b3945e9. Its release run is one ``make signoff`` from a clean checkout of that
 commit, followed by ``make handoff`` and by ``signoff run --release`` on both levels. Its routed databases
 are byte for byte those of partition run 6 and chip run 8.

@@ -31,6 +31,11 @@ that commit with nothing copied in, followed by ``make handoff`` and ``signoff r
 (`Release 1.0 <release_1.0.rst>`__). Its routed databases are byte for byte those of partition run 6 and
 chip run 8.
 
+Release 1.1 is made by the ECO stage (``make eco``) from release 1.0's routed chip. ECO runs 1 and 2 are
+``make eco`` in clean clones of 9cd9bcd and b6faa5e, each with a copy of release 1.0's build whose stage
+sums matched, judged by ``signoff run signoff/jarrah_chip_eco.toml``; the trial runs before them are in
+`Release 1.1 ECO <release_1.1_eco.rst>`__. Release 1.1 has no release run yet.
+
 The results against the targets, the state of both levels and the open items are kept in
 `Results and run history <history.rst>`__.
 
@@ -335,3 +340,39 @@ The results against the targets, the state of both levels and the open items are
      - 0
      - 0 (main rules and density)
      - both final databases equal to run 6's and chip run 8's
+   * - ECO trial S1
+     - 21c6d20 + scripts
+     - jarrah_chip (release 1.1)
+     - ECO by hand on release 1.0's chip; sign-off stopped after frozen, equiv, slack, routing and gatesim
+       failed (wrong stand-in net for ``word_q[14]``, loaded ``word_index_q[0]``, lost hold cells, spacing
+       beside the clock trunk)
+     - -0.562 on 32 endpoints
+     - -9.185
+     - -0.841 (func, slow)
+     - 0
+     - not run
+     - die 4140 x 3858.76
+   * - ECO run 1
+     - 9cd9bcd
+     - jarrah_chip (release 1.1)
+     - ``make eco``; sign-off stopped after slack (recovery) and electrical failed: the south band's new
+       registers on a north band reset net
+     - +0.145 setup; recovery -0.814 on 14 endpoints
+     - -1.738 (recovery)
+     - +0.052 (func, fast)
+     - 0
+     - not run (stopped)
+     - die 4140 x 3858.76
+   * - ECO run 2
+     - b6faa5e
+     - jarrah_chip (release 1.1)
+     - ``make eco`` and ``signoff run signoff/jarrah_chip_eco.toml``: SIGNOFF FAIL, 28 checks pass; goal ``nets_rerouted``
+       (1,010, at most 800) and ``record`` (no row yet) failed, the two ``tool:`` rows open; every own check
+       passes
+     - +0.145
+     - 0
+     - +0.052 (func, fast)
+     - 0
+     - 0 (main rules and density)
+     - die 4140 x 3858.76
+

@@ -10,6 +10,14 @@ results.
 State of both levels
 --------------------
 
+Release 1.1 (the training pattern and spare cells) is made by ``make eco`` from release 1.0's routed chip
+and judged with ``signoff/jarrah_chip_eco.toml``. ECO run 2 (b6faa5e) ends SIGNOFF FAIL with 28 checks passed, slack within 15 ps of release
+1.0's in every mode and corner, DRC and LVS clean, and every own check passing; it failed the ECO's own goal
+``nets_rerouted`` (1,010, at most 800) and ``record`` (no row for the new configuration, written since),
+and the two ``tool:`` rows stay open. Its
+figures and the trial runs before it are in `Release 1.1 ECO <release_1.1_eco.rst>`__. Release 1.1 has no
+release run yet, so none of its figures come from a clean ``make signoff``.
+
 Release 1.0 is commit b3945e9. Its release run, one ``make signoff RECORD=--record`` from a clean checkout
 followed by ``make handoff`` and ``signoff run --release`` on both levels, rebuilt both levels byte for byte
 as partition run 6 and chip run 8 (`Release 1.0 <release_1.0.rst>`__). The partition ends SIGNOFF PASS (29

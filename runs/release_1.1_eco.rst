@@ -143,3 +143,102 @@ the release run of b3945e9), worst slack in ns:
 
 No endpoint failed in any mode or corner, so the ECO's timing repair changed nothing after routing; the
 repair of the first sign-off's misses lies in the patch (isolation buffers, kept hold cells, regions).
+
+The rest of the sign-off of ECO run 2 ended as follows (``SIGNOFF FAIL jarrah_chip_eco: 28 passed;
+failed: goals, record; open: mutants, routing``).
+
+- ``frozen``: PASS. No start cell moved, 706 cells added (371 of the patch, 335 spares), 139 removed, none
+  resized; pins, pin order and outline unchanged. The routing script's own check found the 170 held nets
+  (the 17 TX output registers' D and Q nets, the ``tx_div_clk`` tree, the TXCLK inverter's nets and the
+  64 nets of the clock trunk) with their wires unchanged.
+- ``equiv``, ``rtl``, ``gatesim`` (24 of 24), ``structure``, ``crossings``, ``electrical``, ``clocks``,
+  ``antenna``, ``grid``, DRC (main rules and density, 3,010 s) and LVS (23 of 23): PASS.
+- ``power``: 220.76 mW on the workload (220.46 in release 1.0), ``ir``: VDD 0.759% of the supply (0.757).
+- ``goals``: ``cells_added`` 706 (at most 760), ``cells_removed`` 139 (at most 160), ``cells_moved`` 0,
+  and ``nets_rerouted`` 1,010 against at most 800, which fails. Beside the 580 patched nets, the 65 tie
+  nets of the spares and the antenna repair, the router moved neighbouring nets while it cleared its
+  violations around the new cells; only the TX nets and the clock trunk were held. The goal stays, and
+  the miss is a row of ``signoff/pending``; holding every net whose pins the patch leaves alone is the
+  next fix.
+- ``record``: no row for ``jarrah_chip_eco`` yet. ``signoff run --only size,placement,parasitics,slack,power
+  --record`` on the same build wrote it (setup +0.1446, hold +0.0516 ns, 220.76 mW).
+- ``mutants`` (control draw 13 of 20) and ``routing:top_layer`` stay open on their ``tool:`` rows.
+
+The project's own checks on ECO run 2 (``make`` targets of own-checks-eco, run by hand on copies of the
+two final databases so that no second make read the stage sums of the build) all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-scan-shift``
+     - PASS: partition 1,864 and 1,865; chip 2,224, 2,218, 2,218, 2,220, 2,223, 2,223, 2,219, 2,219
+       cycles; 5 tied spare flops left out
+   * - ``scan-shift-spare-fault``
+     - fails as it must: with ``spare_center_sdfrbpq_0``'s D on a working net, "1 outside a chain:
+       spare_center_sdfrbpq_0 (D not tied)"
+   * - ``check-antenna-strict``
+     - PASS on the GDS of release 1.1 and on the partition's
+   * - ``check-flat-timing``
+     - PASS: setup +0.075 ns (func, slow), hold +0.051 ns (func, fast)
+   * - ``check-clock-tree``
+     - PASS: core clock insertion 5.035 ns and skew 0.542 ns at the slow corner (5.027 and 0.542 in
+       release 1.0)
+   * - ``check-lane-table``
+     - PASS, below
+   * - ``check-ir-split``
+     - PASS: VDD 0.097% partition, 0.759% chip, 0.856% together; VSS 0.113%, 0.505%, 0.619%
+   * - ``xcheck``, ``check-top-layer``, ``check-partition-budget``, ``check-survivor-proof``
+     - PASS
+
+Lane table of release 1.1 (ECO run 2) beside release 1.0's (release run of b3945e9), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane, corner
+     - margins, release 1.0
+     - margins, release 1.1
+     - insertion, release 1.0
+     - insertion, release 1.1
+   * - A, slow
+     - setup 3.087, hold 1.441
+     - setup 3.088, hold 1.441
+     - 2.083
+     - 2.083
+   * - A, fast
+     - setup 2.905, hold 2.340
+     - setup 2.906, hold 2.339
+     - 0.845
+     - 0.846
+   * - B, slow
+     - setup 3.220, hold 1.351
+     - setup 3.222, hold 1.349
+     - 2.174
+     - 2.175
+   * - B, fast
+     - setup 2.958, hold 2.313
+     - setup 2.959, hold 2.313
+     - 0.873
+     - 0.873
+   * - TX, slow
+     - late 0.300, early 0.801
+     - late 0.295, early 0.805
+     - 7.201
+     - 7.232
+   * - TX, fast
+     - late 0.685, early 1.185
+     - late 0.683, early 1.187
+     - 2.701
+     - 2.712
+
+The TX output registers, their D nets, the ``tx_div_clk`` tree and the TXCLK inverter kept their cells
+and wires, so the TX window moved only with the extracted coupling of the new wires beside them and with
+the core clock at the divider flop: the late launch margin at the slow corner went from +0.300 to +0.295
+ns. The TXCLK insertion is counted from the divider's clock pin and includes its clock-to-output delay.
+
+Not run: the release run of release 1.1 (one ``make signoff`` and ``make handoff`` from a clean checkout,
+and ``signoff run --release`` on the partition and on the ECO configuration). ECO run 2 was built by the
+ECO's make targets in a clone whose release 1.0 build was copied in, and its own checks were run by hand,
+so ``make signoff`` with the ECO has not yet been run from start to end.

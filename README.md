@@ -7,11 +7,35 @@ stream (256-point overlap-save blocks of 192 new samples, a radix-4 engine, FD-L
 four times in the chip level `jarrah_chip`, which holds the pad ring, lane capture, FIFOs, XPICs, output
 lane and configuration ring.
 
-![jarrah_chip after routing](runs/jarrah_chip_routed.png)
+![jarrah_chip of release 1.1 after the ECO](runs/jarrah_chip_eco_routed.png)
 
-The routed chip of release 1.0, drawn by `flow/lib/picture.tcl` from chip run 8, whose database the
-release run rebuilt byte for byte. The four partitions stand around the center band with the XPICs, the
-lane strips lie at the west and east edges, and `tx_formatter` is spread along the north band.
+The routed chip of release 1.1, drawn by `flow/lib/picture.tcl` from ECO run 2. The four partitions stand
+around the center band with the XPICs, the lane strips lie at the west and east edges, and
+`tx_formatter` is spread along the north band. Release 1.1 keeps every cell of release 1.0's routed chip
+where it was; the picture of chip run 8, release 1.0's layout, is [jarrah_chip_routed.png](runs/jarrah_chip_routed.png).
+
+## Release 1.1 (in progress)
+
+Release 1.1 adds training frames to the output lane (a PRBS-15 on TXDATA while the chip segment's
+`tx_pattern` bit is set) and 335 spare cells in five clusters, as an ECO on release 1.0's routed chip.
+The partition is release 1.0's. **Release 1.1 has no release run yet, and the chip is not signed off.**
+
+- `make eco` rebuilds release 1.0's chip, checks its database against release 1.0's checksum, applies
+  the patch in `eco/` to a copy of the RTL and bench, synthesizes the patched chip, copies the changed
+  cones into the routed chip, adds the spares, routes the changed nets with the TX output nets and the
+  clock trunk held, repairs antennas and writes the GDS. The released RTL, scripts, `design.json` and
+  `signoff/jarrah_chip.toml` are unchanged.
+- ECO run 2 (`make eco` at b6faa5e, in a clean clone with release 1.0's build copied in, then
+  `signoff run signoff/jarrah_chip_eco.toml`) ended SIGNOFF FAIL with 28 checks passed: slack in every
+  mode and corner within 15 ps of release 1.0's, `frozen` (no start cell moved, 706 cells added, 139
+  removed), equivalence with the patched synthesis, the RTL check, 24 of 24 gate-level runs, DRC, LVS,
+  antenna, IR drop and power. It failed the ECO's own goal `nets_rerouted` (1,010 against at most 800,
+  now a pending row) and `record`, which had no row for the new configuration (written since by `signoff
+  run --record` on the same build). The two `tool:` rows of release 1.0 stay open under the ECO
+  configuration's name. Every own check passes on it ([Release 1.1 ECO](runs/release_1.1_eco.rst)).
+- Not done yet: the release run of release 1.1 (one `make signoff` and `make handoff` from a clean
+  checkout, and `signoff run --release` on the partition and on the ECO configuration). The hand-off views
+  in `runs/handoff_manifest.rst` are still release 1.0's.
 
 ## Release 1.0
 
@@ -33,12 +57,18 @@ manifest come from the release run ([Hand-off manifest](runs/handoff_manifest.rs
 
 ## Targets and results
 
-Each figure names the commit and run that gave it; "release run" is the release run of b3945e9. Power
+Each figure names the commit and run that gave it; "release run" is the release run of b3945e9, and "ECO
+run 2" the build and sign-off of release 1.1 described above, which is not a release run. Power
 and IR drop rest on the typical corner and are estimates. The full table, the earlier runs and the open
 items in detail are kept in [Results and run history](runs/history.rst).
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
+| chip sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass; goal `nets_rerouted` 1,010 (at most 800) and `record` failed, two `tool:` rows open | b6faa5e, ECO run 2 | open |
+| chip setup / hold slack, release 1.1 | at least 0 | setup +0.145 / +0.508 / +0.683, hold +0.052 (func, fast; shift +0.057) ns | b6faa5e, ECO run 2 | met |
+| TX window, release 1.1, slow / fast | at least 0 | late launch margin +0.295 / +0.683, early +0.805 / +1.187 ns | b6faa5e, ECO run 2; own lane table | met |
+| ECO frozen layout | no start cell moved | 0 moved, 706 added, 139 removed; 170 held nets keep their wires | b6faa5e, ECO run 2 | met |
+| scan chains, release 1.1 | within 1% | 2,218 to 2,224 shift cycles, every chain flushed, 5 tied spare flops left out | b6faa5e, ECO run 2 | met |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars | b3945e9, release run | met |
 | partition outline | at most 2,214,100 um2 | 2,214,040 um2 (1,509.6 x 1,466.64 um) | b3945e9, release run | met |
 | chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, two `tool:` rows pending; SIGNOFF FAIL with the release bars on the same two items | b3945e9, release run | open |
@@ -71,7 +101,15 @@ every own check passes in the release run of b3945e9. Chip run 8, which was judg
 closure pass's build, is now reproduced byte for byte by one `make signoff` from a clean checkout.
 These stay open:
 
-- The chip's two pending items above, each a `tool:` row with an own check standing in. The project's own
+- Release 1.1 has no release run. ECO run 2 misses the ECO's own goal of at most 800 rerouted nets
+  (1,010), because the router moves neighbours of the new cells that are not held; `make signoff` with
+  the ECO has not yet run from a clean checkout to its end.
+- The training-pattern run is an extra bench of the patched design, because a bench takes twelve runs at
+  most and the released twelve stay as they are. Sign-off runs it in coverage and mutants but not in
+  `bench`, and a release counts it in neither. The TX domain's reset alone cannot be driven from the pins
+  or forced by the bench, so that case is not simulated.
+- The chip's two pending items above, each a `tool:` row with an own check standing in, for release 1.0
+  and again under the ECO configuration's name for release 1.1. The project's own
   proofs show four of the seven surviving control mutants equivalent to the design; directed trials showed
   no difference for 92, 93 and 100, which stay unproved. Both rows were tried again with the release.
 - The DRC deck's extra rules are left out of the chip's sign-off, as for a design of over 10,000 cells. A
@@ -94,11 +132,14 @@ Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout and Python 3
 | command | what it does |
 |---|---|
 | `.ci/run` | the CI test command, which checks the tools and runs `make ci` |
-| `make ci` | model self-test, `signoff run --only lock,design,bench,coverage,mutants` on the chip, the equivalence proofs of surviving mutants, the partition through global placement with the early sign-off of both levels and its constraint checks, and the partition floorplan and scan check (run once more with each of two planted faults, which must fail) |
+| `make ci` | model self-test, `signoff run --only lock,design,bench` on release 1.0's chip and `--only lock,design,bench,coverage,mutants` on the patched design of release 1.1, the equivalence proofs of surviving mutants, the partition through global placement with the early sign-off of both levels and its constraint checks, and the partition floorplan and scan check (run once more with each of two planted faults, which must fail) |
 | `make place-fde_stream`, `make place-jarrah_chip` | a level through global placement |
 | `make views` | the partition's abstract views, one corner per session |
 | `make lane-table` | the lane table at both corners from the current build, written to `tools/lane_table.rst` with the run that `LANE_RUN` names; it fails as the own check does |
-| `make signoff` | every level to GDS, `signoff run` on the partition and then the chip, and the project's own checks (`make own-checks`), in about three hours (2 hours 56 minutes in the release run) |
+| `make signoff` | every level to GDS, release 1.0's chip rebuilt as the start of the ECO, release 1.1 made by `make eco`, `signoff run` on the partition and on the ECO configuration, and the project's own checks on release 1.1 (`make own-checks-eco`); release 1.0's run took 2 hours 56 minutes, and the ECO adds about 40 minutes and its sign-off |
+| `make eco` | release 1.1 from release 1.0's routed chip: the patched sources (`make eco-source`), their synthesis, the netlist patch, the routing and the GDS, in `build/jarrah_chip_eco/` (about 40 minutes) |
+| `make final-jarrah_chip`, `make signoff-jarrah_chip` | release 1.0's chip to GDS and its own sign-off, as released |
+| `make spare-map SPARE_DB=...` | the map of the spare clusters in a database, written to `doc/spare_map.rst` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, and the hand-off manifest in `runs/` |
 | `make power-echo` | sign-off's power and IR items on the streaming window of the bench run `echo`, at both levels (an estimate beside sign-off's workload figures), in about 20 minutes |
 
@@ -118,7 +159,8 @@ A stage is redone when the content of one of its inputs changes.
 | `tests/cases/` | vectors generated by `python3 -m model.gen_cases` |
 | `constraints/` | SDC by block and mode (`func`, `shift`) |
 | `flow/` | the Tcl library (`lib/`, with the routed ECO stage `eco.tcl`) and the setup, floorplan, scan, power and clock scripts per block, with each block's list of ECO diodes and buffers (`eco.txt`) |
-| `signoff/` | sign-off configurations, with the specification's limits in the `*.limits.toml` files |
+| `signoff/` | sign-off configurations, with the specification's limits in the `*.limits.toml` files; `jarrah_chip_eco.toml` judges release 1.1 |
+| `eco/` | the ECO of release 1.1: the RTL and bench patch, the netlist patch, the routing script, the spare clusters, the start checksum and the make rules |
 | `doc/` | specification, interface specification, integration notes, hand-off views and design review (reStructuredText) |
 | `runs/` | run table, run records, results and run history, and layout pictures |
 | `tools/` | the project's own checks (floorplan and scan targets, flat timing, clock tree, lane table, partition budget and IR split, signal layers of the chip, scan shift and four-state simulations, stricter antenna deck, equivalence proofs of mutants 98, 94, 90 and 91), the hand-off scripts and the echo-channel power run (`make power-echo`) |
