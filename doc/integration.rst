@@ -463,8 +463,8 @@ begin with ``spare_``. For a metal-only change, take a spare's inputs off its ti
 its output to the logic that needs it. The scan shift check leaves the tied spare scan flops out of the
 chains and reports how many it left out; a spare flop that is put into use must be stitched into a chain.
 
-The map below was written by ``make spare-map`` from the routed chip of ECO run 1 (commit 9cd9bcd), the
-first release 1.1 chip built by ``make eco``.
+The map below was written by ``make spare-map`` from the routed chip of ECO run 2 (commit b6faa5e), built
+by ``make eco``.
 
 .. include:: spare_map.rst
 
