@@ -110,7 +110,9 @@ signoff-$(ECO): eco
 # The project's own checks on release 1.1
 # The chip's checks read the ECO's layout and its sign-off; the partition's are those of release 1.0. The
 # chains of release 1.1 are 2,218 to 2,224 cycles long (the specification's scan table). The scan netlist
-# of the chip is written again from the ECO's database, since its rule goes by dates.
+# of the chip is written again from the ECO's database, since its rule goes by dates. The planted spare
+# fault's own output, whose scan check fails as intended, stays out of build/checks, where the signoff
+# target reads every verdict.
 ECO_SCAN_LENGTHS := 2218 2224
 .PHONY: own-checks-eco
 own-checks-eco:
@@ -122,7 +124,8 @@ own-checks-eco:
 		ANTENNA_CHIP_GDS=$(ECO_BUILD)/final.gds SCAN_CHIP_DB=$(ECO_BUILD)/final.odb \
 		"SCAN_CHIP_LENGTHS=$(ECO_SCAN_LENGTHS)" \
 		XCHECK_DESIGN_ROOT=$(ECO_BUILD)/src
+	@mkdir -p $(BUILD)/checks $(BUILD)/scan_shift
 	@$(MAKE) --no-print-directory scan-shift-spare-fault SCAN_CHIP_DB=$(ECO_BUILD)/final.odb \
-		> $(BUILD)/checks/scan-spare-fault.log 2>&1; status=$$?; \
+		> $(BUILD)/scan_shift/spare_fault_run.log 2>&1; status=$$?; \
 		if [ $$status -eq 0 ]; then echo "scan-spare-fault: PASS (an untied spare flop stops the scan check)"; \
-		else echo "scan-spare-fault: FAIL (see $(BUILD)/checks/scan-spare-fault.log)"; fi | tee -a $(BUILD)/checks/scan-spare-fault.log
+		else echo "scan-spare-fault: FAIL (see $(BUILD)/scan_shift/spare_fault_run.log)"; fi | tee $(BUILD)/checks/scan-spare-fault.log
