@@ -24,7 +24,9 @@ The partition is release 1.0's. **Release 1.1 has no release run yet, and the ch
   the patch in `eco/` to a copy of the RTL and bench, synthesizes the patched chip, copies the changed
   cones into the routed chip, adds the spares, routes the changed nets with the TX output nets and the
   clock trunk held, repairs antennas and writes the GDS. The released RTL, scripts, `design.json` and
-  `signoff/jarrah_chip.toml` are unchanged.
+  `signoff/jarrah_chip.toml` are unchanged, so release 1.0's chip is still built by
+  `make final-jarrah_chip` and judged by `make signoff-jarrah_chip`, and `make eco` stops unless that
+  build's routed database has release 1.0's MD5.
 - ECO run 2 (`make eco` at b6faa5e, in a clean clone with release 1.0's build copied in, then
   `signoff run signoff/jarrah_chip_eco.toml`) ended SIGNOFF FAIL with 28 checks passed: slack in every
   mode and corner within 15 ps of release 1.0's, `frozen` (no start cell moved, 706 cells added, 139
