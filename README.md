@@ -93,7 +93,7 @@ items in detail are kept in [Results and run history](runs/history.rst).
 | scan chains | balanced within 1% | partition 1,864 and 1,865, chip 2,218 to 2,219 shift cycles (3,590 before) | b3945e9, release run | met |
 | scan shift simulation | every chain flushes | no mismatch on 8 chip chains (2,218 x6, 2,219 x2) and 2 partition chains (1,864, 1,865) | b3945e9, release run | met |
 | four-state simulation | no unknown control after reset | none in 5,503 samples | b3945e9, release run, `make xcheck` | met |
-| CI | about 20 minutes | 13.3 minutes for d82e552 and 20.0 minutes for the release commit beside the release run, each `ci: 6 passed, 0 failed` | d82e552 and b3945e9, `.ci/run` from a clean checkout, HOME unset | met |
+| CI | about 20 minutes | 15.8 minutes for 729657f and 15.7 minutes for 6950598, each `ci: 7 passed, 0 failed` with the release 1.1 stages; 13.3 minutes for d82e552 and 20.0 minutes for b3945e9 with six stages | 729657f, 6950598, d82e552 and b3945e9, `.ci/run` from a clean checkout, HOME unset | met |
 | die | about 4.1 by 3.4 mm planned | 4,140 x 3,858.76 um | b3945e9, release run | planned size corrected |
 
 ## Closed and open
