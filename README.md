@@ -145,7 +145,8 @@ Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout and Python 3
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, and the hand-off manifest in `runs/` |
 | `make power-echo` | sign-off's power and IR items on the streaming window of the bench run `echo`, at both levels (an estimate beside sign-off's workload figures), in about 20 minutes |
 
-`.ci/run` took 13.3 minutes from a clean checkout of d82e552 beside a single-threaded DRC run, 14.6
+`.ci/run` took 15.8 minutes from a clean checkout of 729657f, with the stages of release 1.1 and beside
+other runs, 13.3 minutes from a clean checkout of d82e552 beside a single-threaded DRC run, 14.6
 minutes for 83334a3 on an otherwise idle machine, and 20.0 minutes for b3945e9 beside the release run. The flow runs on eight threads at every
 stage, because placement and routing repeat exactly only at a fixed thread count. `build/` holds all
 results. Make it a link to a folder outside the checkout if you want results to survive a fresh checkout.
