@@ -9,6 +9,10 @@ HANDOFF_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 HANDOFF_LEVELS := $(PARTITION) $(TOP)
+# The folder of each level's final database under HANDOFF_FROM: the chip's views come from release 1.1,
+# the ECO on release 1.0's routed chip (eco/eco.mk); the partition is unchanged.
+HANDOFF_DB_$(PARTITION) := $(PARTITION)
+HANDOFF_DB_$(TOP) ?= $(TOP)_eco
 HANDOFF_WRITERS := $(addprefix tools/handoff/,corners.tcl extract.tcl sdc.tcl same_layout.py)
 HANDOFF_READERS := $(addprefix tools/handoff/,corners.tcl readback.sh read_views.tcl read_gds.py)
 
@@ -23,14 +27,15 @@ handoff: $(HANDOFF_MANIFEST)
 # Sum the inputs of the hand-off
 # The sum passes over a file that is missing, so each input is looked for first.
 $(HANDOFF_OUT)/handoff.sum: FORCE
-	@for file in $(addprefix $(HANDOFF_FROM)/,$(addsuffix /final.odb,$(HANDOFF_LEVELS)) $(addsuffix /final.gds,$(HANDOFF_LEVELS))) \
+	@for file in $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_FROM)/$(HANDOFF_DB_$(level))/final.odb $(HANDOFF_FROM)/$(HANDOFF_DB_$(level))/final.gds) \
 		$(HANDOFF_FROM)/$(PARTITION)/views/$(PARTITION).lef $(HANDOFF_FROM)/$(PARTITION)/views/$(PARTITION).gds \
 		$(foreach corner,slow typ fast,$(HANDOFF_FROM)/$(PARTITION)/views/$(corner)/$(PARTITION).lib); do \
 		test -s $$file || { echo "handoff: missing $$file; run make signoff first, or name a build with HANDOFF_FROM"; exit 1; }; \
 	done
-	$(call write_sum,,$(HANDOFF_FROM)/*/final.odb $(HANDOFF_FROM)/*/final.gds $(HANDOFF_FROM)/$(PARTITION)/views/*/$(PARTITION).lib \
+	$(call write_sum,,$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_FROM)/$(HANDOFF_DB_$(level))/final.odb $(HANDOFF_FROM)/$(HANDOFF_DB_$(level))/final.gds) \
+		$(HANDOFF_FROM)/$(PARTITION)/views/*/$(PARTITION).lib \
 		$(HANDOFF_FROM)/$(PARTITION)/views/$(PARTITION).lef constraints/*.func.sdc constraints/*.shift.sdc $(HANDOFF_WRITERS) \
-		$(HANDOFF_RULES) /opt/signoff/sdc.tcl,echo $(HANDOFF_CORNERS) $(HANDOFF_MODES))
+		$(HANDOFF_RULES) /opt/signoff/sdc.tcl,echo $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DB_$(level))))
 
 # Copy the partition's GDS, LEF and Liberty
 # The views rule writes its Liberty from the routed block only with VIEWS_FROM=final, and then copies the
@@ -51,11 +56,11 @@ $(handoff_part).gds $(handoff_part).lef $(foreach corner,$(HANDOFF_CORNERS),$(ha
 	cp $(HANDOFF_FROM)/$(PARTITION)/views/typ/$(PARTITION).lib $(handoff_part).typ_1p20V_25C.lib
 	cp $(HANDOFF_FROM)/$(PARTITION)/views/fast/$(PARTITION).lib $(handoff_part).fast_1p32V_m40C.lib
 
-# Copy the chip's GDS with seal ring and fill
+# Copy the chip's GDS with seal ring and fill (release 1.1's)
 $(HANDOFF_OUT)/$(TOP)/$(TOP).gds: $(HANDOFF_OUT)/handoff.sum
 	@mkdir -p $(@D)
 	@echo "== hand-off: $(TOP) GDS"
-	cp $(HANDOFF_FROM)/$(TOP)/final.gds $@
+	cp $(HANDOFF_FROM)/$(HANDOFF_DB_$(TOP))/final.gds $@
 
 # Netlists, parasitics and constraints of one level
 # $(1) level
@@ -64,7 +69,7 @@ $(HANDOFF_OUT)/$(1)/$(1).v $(HANDOFF_OUT)/$(1)/$(1).pg.v $(foreach corner,$(HAND
 		$(HANDOFF_OUT)/handoff.sum
 	@mkdir -p $(HANDOFF_OUT)/$(1) $(HANDOFF_OUT)/logs
 	@echo "== hand-off: $(1) netlists and parasitics"
-	$(handoff_env) HANDOFF_LEVEL=$(1) HANDOFF_LEVEL_DIR=$(HANDOFF_OUT)/$(1) HANDOFF_DB=$(HANDOFF_FROM)/$(1)/final.odb \
+	$(handoff_env) HANDOFF_LEVEL=$(1) HANDOFF_LEVEL_DIR=$(HANDOFF_OUT)/$(1) HANDOFF_DB=$(HANDOFF_FROM)/$(HANDOFF_DB_$(1))/final.odb \
 		HANDOFF_RULES=$(HANDOFF_RULES) $(handoff_openroad) $(FLOW_ROOT)/tools/handoff/extract.tcl \
 		> $(HANDOFF_OUT)/logs/$(1).extract.log 2>&1 || { tail -20 $(HANDOFF_OUT)/logs/$(1).extract.log; exit 1; }
 	@grep '^extract:' $(HANDOFF_OUT)/logs/$(1).extract.log
@@ -72,7 +77,7 @@ $(HANDOFF_OUT)/$(1)/$(1).v $(HANDOFF_OUT)/$(1)/$(1).pg.v $(foreach corner,$(HAND
 $(HANDOFF_OUT)/$(1)/$(1).%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(1).$(corner).spef) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(handoff_part).$(corner).lib)
 	@echo "== hand-off: $(1) constraints of mode $$*"
-	$(handoff_env) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$* HANDOFF_DB=$(HANDOFF_FROM)/$(1)/final.odb \
+	$(handoff_env) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$* HANDOFF_DB=$(HANDOFF_FROM)/$(HANDOFF_DB_$(1))/final.odb \
 		$(handoff_openroad) $(FLOW_ROOT)/tools/handoff/sdc.tcl \
 		> $(HANDOFF_OUT)/logs/$(1).$$*.sdc.log 2>&1 || { tail -20 $(HANDOFF_OUT)/logs/$(1).$$*.sdc.log; exit 1; }
 	@grep '^sdc:' $(HANDOFF_OUT)/logs/$(1).$$*.sdc.log
@@ -101,4 +106,5 @@ handoff-readback:
 # List every view with its size, sum and origin
 $(HANDOFF_MANIFEST): $(HANDOFF_OUT)/logs/readback.pass tools/handoff/manifest.py
 	python3 tools/handoff/manifest.py --folder $(HANDOFF_OUT) --levels $(HANDOFF_LEVELS) --source $(HANDOFF_FROM) \
+		$(foreach level,$(HANDOFF_LEVELS),--database $(level)=$(HANDOFF_DB_$(level))) \
 		--run "$(HANDOFF_RUN)" --rules $(HANDOFF_RULES) --readback $(HANDOFF_OUT)/logs/readback.log --output $@

@@ -11,12 +11,20 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--folder", required=True)
 parser.add_argument("--levels", nargs="+", required=True)
 parser.add_argument("--source", required=True)
+parser.add_argument("--database", action="append", default=[],
+                    help="LEVEL=FOLDER: the folder under --source that holds a level's final database, if not LEVEL")
 parser.add_argument("--run", required=True)
 parser.add_argument("--rules", required=True)
 parser.add_argument("--readback", required=True)
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+folders = {level: level for level in arguments.levels}
+for item in arguments.database:
+    level, _, folder = item.partition("=")
+    if level not in folders or not folder:
+        parser.error(f"--database {item}: not LEVEL=FOLDER with one of the levels")
+    folders[level] = folder
 
 
 def sha256(path):
@@ -47,22 +55,23 @@ short_corner = {"slow_1p08V_125C": "slow", "typ_1p20V_25C": "typ", "fast_1p32V_m
 
 
 def origin(level, name):
+    database = folders[level]
     if name == f"{level}.gds":
-        return f"``{level}/final.gds``, copied"
+        return f"``{database}/final.gds``, copied"
     if name == f"{level}.lef":
         return f"``{level}/views/{level}.lef``, copied"
     match = re.fullmatch(rf"{level}\.(\w+)\.lib", name)
     if match:
         return f"``{level}/views/{short_corner[match.group(1)]}/{level}.lib``, copied"
     if name == f"{level}.v":
-        return f"``{level}/final.odb``, write_verilog"
+        return f"``{database}/final.odb``, write_verilog"
     if name == f"{level}.pg.v":
-        return f"``{level}/final.odb``, write_verilog -include_pwr_gnd"
+        return f"``{database}/final.odb``, write_verilog -include_pwr_gnd"
     if name.endswith(".spef"):
-        return f"``{level}/final.odb``, extract_parasitics with {rules}"
+        return f"``{database}/final.odb``, extract_parasitics with {rules}"
     match = re.fullmatch(rf"{level}\.(\w+)\.sdc", name)
     if match:
-        return f"``constraints/{level}.{match.group(1)}.sdc`` and ``{level}/final.odb``, tools/handoff/sdc.tcl"
+        return f"``constraints/{level}.{match.group(1)}.sdc`` and ``{database}/final.odb``, tools/handoff/sdc.tcl"
     return "not a hand-off view"
 
 
@@ -76,8 +85,8 @@ for level in arguments.levels:
         rows.append((f"{level}/{name}", os.path.getsize(path), sha256(path), origin(level, name)))
 databases = []
 for level in arguments.levels:
-    path = os.path.join(arguments.source, level, "final.odb")
-    databases.append((f"{level}/final.odb", os.path.getsize(path), sha256(path)))
+    path = os.path.join(arguments.source, folders[level], "final.odb")
+    databases.append((f"{folders[level]}/final.odb", os.path.getsize(path), sha256(path)))
 with open(arguments.readback) as log:
     readback = [line.strip() for line in log if line.startswith("readback:")]
 verdict = readback[-1].removeprefix("readback: ") if readback else "no read-back result"
