@@ -5,9 +5,12 @@ Hand-off views
 Jarrah-FDE is handed over at two levels: the chip ``jarrah_chip`` and its equalizer partition
 ``fde_stream``, which the chip places four times. ``make handoff`` writes the views of both from
 their final routed databases into ``build/handoff/``, reads every view back and lists each file with
-its size and SHA-256 in the Hand-off manifest of the runs folder. Run it after ``make signoff``,
-whose results it reads. To take the databases of another build folder, give
-``HANDOFF_FROM=FOLDER``. The target runs OpenROAD on two threads and takes about five minutes.
+its size and SHA-256 in the Hand-off manifest of the runs folder. The chip's views come from release
+1.1, the ECO on release 1.0's routed chip (``build/jarrah_chip_eco/``); the partition is the same in
+both releases. Run it after ``make signoff``, whose results it reads. To take the databases of another
+build folder, give ``HANDOFF_FROM=FOLDER``; ``HANDOFF_DB_jarrah_chip=jarrah_chip`` takes release 1.0's
+routed chip instead. The views keep the design's names (``jarrah_chip``) in both releases. The target
+runs OpenROAD on two threads and takes about five minutes.
 
 Views
 =====
