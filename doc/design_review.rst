@@ -84,7 +84,7 @@ was shown with a failing case and fixed in the plan. The next four rows come fro
      - lane table of release 1.1 at both corners beside release 1.0's; the ECO's check that the 106 held nets keep their wires; ``frozen`` in sign-off
    * - The queue counts of streams 2 and 3 change, so their cones are copied from the new synthesis. Those cones start at ``u_xpic_b/soft_valid``, so the copies would load the flop's own net again, release 1.0's buffer for the far load would be swept as dead, and the -0.128 ns setup miss of chip run 7 on four XPIC B select endpoints would return.
      - serious
-     - Each copied cone reads the net that the replaced cone read, so release 1.0's ECO buffer and diode keep their loads, and timing is repaired on every endpoint that fails in any mode and corner.
+     - Each copied cone reads the net that the replaced cone read, so release 1.0's ECO buffer and diode keep their loads. The patch keeps the hold cells that end a replaced cone and puts new loads that outnumber the lost ones behind a buffer, which mended every endpoint that failed in the first sign-off of the ECO. The ECO has no general timing repair after routing: an endpoint that failed there would stop the release at sign-off.
      - sign-off slack of release 1.1 in every mode and corner; the ECO record, which lists the nets that the copied cones read
    * - Each spare cluster holds a scan flop with tied inputs. The scan shift check stops unless every scan flop is in a chain, and holds the chip's chains to 2,217 to 2,219 cycles, which the new chained flops overrun.
      - serious

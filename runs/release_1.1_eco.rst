@@ -238,7 +238,54 @@ and wires, so the TX window moved only with the extracted coupling of the new wi
 the core clock at the divider flop: the late launch margin at the slow corner went from +0.300 to +0.295
 ns. The TXCLK insertion is counted from the divider's clock pin and includes its clock-to-output delay.
 
-Not run: the release run of release 1.1 (one ``make signoff`` and ``make handoff`` from a clean checkout,
-and ``signoff run --release`` on the partition and on the ECO configuration). ECO run 2 was built by the
-ECO's make targets in a clone whose release 1.0 build was copied in, and its own checks were run by hand,
-so ``make signoff`` with the ECO has not yet been run from start to end.
+ECO run 2's scripts are those of release 1.1 (commit 13da982), whose release run rebuilt the same
+routed chip byte for byte; its record is Release 1.1.
+
+
+Trials on the rerouted-net goal
+-------------------------------
+
+The ECO's own goal allows at most 800 rerouted nets, and ECO run 2 rerouted 1,010. A comparison net by
+net of the two DEF files that ``frozen`` writes finds 1,012 (two more than the tool): the 436 nets that the
+patch and the spares made, the 139 nets of swept gates, the 209 routed nets whose pins the patch changed,
+and 228 neighbouring nets whose pins the patch left alone but which the router moved while it cleared its
+violations (12 of them clock nets). Without those neighbours the count is about 782, so the goal leaves
+the router about 18 of them. Trials K1 to K3 held every neighbour; they ran ``eco/route.tcl`` as
+changed for each trial on a copy of ECO run 2's build, on six threads, outside ``make eco``, and none gave
+a database. The scripts of K3 are kept on the branch ``eco-kept-nets``, not on the main line.
+Trials with the router alone (six to three threads) ran beside the release run of release 1.1 and took
+the memory that its first ECO sign-off needed (Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - what the router did
+   * - K1
+     - The 33,016 routed nets whose pins the patch leaves alone are kept like the held nets, behind
+       965,900 obstructions of their exact wires.
+     - Violations fell from 1,752 to 796 in five iterations and stayed, mostly shorts on Metal2 against
+       kept wires; stopped.
+   * - K2
+     - The patch's new cells keep 0.2 um off kept wires on Metal1 and Metal2 (up to 121 um from their
+       targets, against 60 um in ECO run 2); spares off kept Metal1.
+     - 1,305 violations fell to 303 in six iterations. Every one lay in a spare cluster: the spares' tie
+       nets against kept Metal2 wires above the spares' inputs.
+   * - K3
+     - The spares' pins also keep off kept wires on Metal1 and Metal2, within 120 rows of each cluster.
+     - No violation after six iterations, and no kept net had to be given back. OpenROAD's detailed
+       router then stopped with a double free as it ended, so the routed database was never written.
+
+The stop in K3 was narrowed down with the router's first iteration alone, keeping only the first N kept
+nets in name order: 500 kept nets (41,185 obstructions) ran, 550 (45,728) stopped, whether a kept net was
+made special or had its pins taken off, while the 50 nets between them ran alone. Kept as special nets
+with special wires of their shapes instead of obstructions (4,434 obstructions in all), the 33,016 nets
+stopped the router the same way. The stop thus follows how many nets are taken off the router, not one
+net or the obstructions. The sign-off tool's notes on closing (section ECOs) report the same stop for a
+routing session that reads the database, and a clean route from a scratch session that reads the layout
+as DEF, whose routed wires are then spliced back. Trial K4 wrote the layout of K3's routing session, with
+the kept nets as special wires, as DEF with the global route's guides, and a second session that read
+LEF, DEF and guides ran the router's first iteration to its end (1,066 violations, against 1,069 in the
+session that read the database) without the stop. The goal stays at 800, and its pending row stays;
+routing in such a scratch session and splicing the wires back is the next step.
