@@ -34,7 +34,12 @@ chip run 8.
 Release 1.1 is made by the ECO stage (``make eco``) from release 1.0's routed chip. ECO runs 1 and 2 are
 ``make eco`` in clean clones of 9cd9bcd and b6faa5e, each with a copy of release 1.0's build whose stage
 sums matched, judged by ``signoff run signoff/jarrah_chip_eco.toml``; the trial runs before them are in
-`Release 1.1 ECO <release_1.1_eco.rst>`__. Release 1.1 has no release run yet.
+`Release 1.1 ECO <release_1.1_eco.rst>`__. The release run of 13da982 (release 1.1) is ``make signoff
+RECORD=--record`` from a clean checkout of that commit with nothing copied in, run twice in that checkout
+because the kernel stopped the first run's ECO sign-off for want of memory, followed by ``signoff run
+--release`` on both levels and ``make handoff`` (`Release 1.1 <release_1.1.rst>`__). Its routed databases
+are byte for byte those of the release run of b3945e9 and ECO run 2. Trials K1 to K4 on the rerouted-net
+goal ran the ECO's routing alone and gave no database.
 
 The results against the targets, the state of both levels and the open items are kept in
 `Results and run history <history.rst>`__.
@@ -375,4 +380,16 @@ The results against the targets, the state of both levels and the open items are
      - 0
      - 0 (main rules and density)
      - die 4140 x 3858.76
-
+   * - release run of 13da982 (release 1.1)
+     - 13da982
+     - both levels
+     - ``make signoff RECORD=--record`` (twice in one clean checkout), ``--release`` on both levels and
+       ``make handoff``: partition SIGNOFF PASS (30 with the release bars); chip SIGNOFF OPEN, 28 checks
+       pass, open: goal ``nets_rerouted`` (1,010) and the two ``tool:`` rows; SIGNOFF FAIL (29 checks pass) with the release
+       bars; every own check passes
+     - +0.145
+     - 0
+     - +0.052 (func, fast)
+     - 0
+     - 0 (main rules and density)
+     - die 4140 x 3858.76

@@ -4,10 +4,11 @@
 Hand-off manifest
 =================
 
-``make handoff`` wrote these views from the release run of b3945e9 (release 1.0), partition and chip from one
-make signoff of a clean checkout, at commit b3945e9. Their sources are named from ``build``. The SPEF files of
-a level come from one extraction with rcx_patterns.rules, the platform's only rule set, with capacitance times
-1.12 at the slow corner and 0.88 at the fast corner. Every view was read back: 22 read cleanly, 0 failed.
+``make handoff`` wrote these views from the release run of 13da982 (release 1.1), whose databases one make
+signoff built from a clean checkout, at commit 13da982 with uncommitted changes. Their sources are named from
+``build``. The SPEF files of a level come from one extraction with rcx_patterns.rules, the platform's only
+rule set, with capacitance times 1.12 at the slow corner and 0.88 at the fast corner. Every view was read
+back: 22 read cleanly, 0 failed.
 
 .. list-table::
    :header-rows: 1
@@ -18,9 +19,9 @@ a level come from one extraction with rcx_patterns.rules, the platform's only ru
    * - ``fde_stream/final.odb``
      - 117,619,803
      - ``954c573727e13690238172808e45887ee651e643ef0a970e2d4220fa2751cbf9``
-   * - ``jarrah_chip/final.odb``
-     - 133,029,991
-     - ``40e25f23af01d930ace427eb6c35def8af3a996a017a9733132dfed6aa5bdd0d``
+   * - ``jarrah_chip_eco/final.odb``
+     - 133,502,686
+     - ``6add407e2e5536bad64e70a26deaaaa49019ede729fca7752bc6494b33e82316``
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ a level come from one extraction with rcx_patterns.rules, the platform's only ru
      - ``fde_stream/views/fast/fde_stream.lib``, copied
    * - ``fde_stream/fde_stream.fast_1p32V_m40C.spef``
      - 43,492,081
-     - ``0e4001f1ee1d75d208c8915f6d7e26f779fdf21b7ccafb24f43a64ffac37175e``
+     - ``9d2ef509d3be5510b1b46b263f793ab15a6020484593dd5b9f305df360422c62``
      - ``fde_stream/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``fde_stream/fde_stream.func.sdc``
      - 5,535
@@ -43,7 +44,7 @@ a level come from one extraction with rcx_patterns.rules, the platform's only ru
      - ``constraints/fde_stream.func.sdc`` and ``fde_stream/final.odb``, tools/handoff/sdc.tcl
    * - ``fde_stream/fde_stream.gds``
      - 61,279,184
-     - ``34e6fbdc7a27e52cb2f970886e356f58cbb2f6a753f231c4fb3bbbe20e2f54e1``
+     - ``07da28e5fbdd6106f94a338c72787b55bd7ab47dbd3cf8d6a795c63af4fe0047``
      - ``fde_stream/final.gds``, copied
    * - ``fde_stream/fde_stream.lef``
      - 15,531
@@ -63,7 +64,7 @@ a level come from one extraction with rcx_patterns.rules, the platform's only ru
      - ``fde_stream/views/slow/fde_stream.lib``, copied
    * - ``fde_stream/fde_stream.slow_1p08V_125C.spef``
      - 43,471,267
-     - ``a4a8a362b5f5ffa1bd2c77047175f6d113b2dbf7cb15cd100262ba038a9d5667``
+     - ``2c899bf6ed241cb1781c8f3af5e10c56ade922b55b50a50072c3ffbfeb104ac7``
      - ``fde_stream/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``fde_stream/fde_stream.typ_1p20V_25C.lib``
      - 50,339
@@ -71,41 +72,41 @@ a level come from one extraction with rcx_patterns.rules, the platform's only ru
      - ``fde_stream/views/typ/fde_stream.lib``, copied
    * - ``fde_stream/fde_stream.typ_1p20V_25C.spef``
      - 43,488,104
-     - ``01b8ac4172009570b9f7eb9f98dd019cea31e03273631dd07f662b66432fca75``
+     - ``7289c7adf462fc87360c0dace3a56e58e5889f84ed9d122aae70ec01412da05a``
      - ``fde_stream/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``fde_stream/fde_stream.v``
      - 7,160,067
      - ``ec6d0796b162e8e13a3c984d1ea31e3bafcc6c21891356378f495ddb110a822c``
      - ``fde_stream/final.odb``, write_verilog
    * - ``jarrah_chip/jarrah_chip.fast_1p32V_m40C.spef``
-     - 39,866,786
-     - ``e4505f921ef7b2667cbf376e1e65f152abd77ec84cd114ec9b6cb058e2d03937``
-     - ``jarrah_chip/final.odb``, extract_parasitics with rcx_patterns.rules
+     - 40,401,785
+     - ``92cef8bb6a67f775ac318872fda474d92f771523475db5380d0ffeee612f3c1a``
+     - ``jarrah_chip_eco/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``jarrah_chip/jarrah_chip.func.sdc``
      - 6,301
      - ``c16ae36a522b661ffd4139b27d7b09886a25af446d6f9d5f580b67f8e759c79c``
-     - ``constraints/jarrah_chip.func.sdc`` and ``jarrah_chip/final.odb``, tools/handoff/sdc.tcl
+     - ``constraints/jarrah_chip.func.sdc`` and ``jarrah_chip_eco/final.odb``, tools/handoff/sdc.tcl
    * - ``jarrah_chip/jarrah_chip.gds``
-     - 404,561,888
-     - ``79738e13a47d127db20caed9a0f7326ab58a1af32f86b264dbd4bc4c5023a27f``
-     - ``jarrah_chip/final.gds``, copied
+     - 404,981,570
+     - ``4e74ac76a677f475357fa264b013872efa5e08fb6684c0f8be92d9a798c2d352``
+     - ``jarrah_chip_eco/final.gds``, copied
    * - ``jarrah_chip/jarrah_chip.pg.v``
-     - 6,325,606
-     - ``d4af8141846cf78df822e69103992fe4933d761ec5743ad0c441d1df05aa7f47``
-     - ``jarrah_chip/final.odb``, write_verilog -include_pwr_gnd
+     - 6,399,318
+     - ``b4e1e47ae41e5b44f34c9f762f7921f3a41ec831e74a6b39b9fe18def8855dac``
+     - ``jarrah_chip_eco/final.odb``, write_verilog -include_pwr_gnd
    * - ``jarrah_chip/jarrah_chip.shift.sdc``
      - 2,017
      - ``e84da3dcade2a827742cc9c796c6976e1e8765b284265026f7bd575b33a5660b``
-     - ``constraints/jarrah_chip.shift.sdc`` and ``jarrah_chip/final.odb``, tools/handoff/sdc.tcl
+     - ``constraints/jarrah_chip.shift.sdc`` and ``jarrah_chip_eco/final.odb``, tools/handoff/sdc.tcl
    * - ``jarrah_chip/jarrah_chip.slow_1p08V_125C.spef``
-     - 39,848,890
-     - ``59746dd16638a6a909458e698119f92a99f7baf6bce64df8549e97c78d8f0654``
-     - ``jarrah_chip/final.odb``, extract_parasitics with rcx_patterns.rules
+     - 40,383,520
+     - ``9e0a2b631fb861a782092731d8f90425e8ab99a16316e89e0eb8a21957e87484``
+     - ``jarrah_chip_eco/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``jarrah_chip/jarrah_chip.typ_1p20V_25C.spef``
-     - 39,864,554
-     - ``da4db86595ab944225ec41fb1d0d2079f38db2a361ef0ea498ef70b2167d266a``
-     - ``jarrah_chip/final.odb``, extract_parasitics with rcx_patterns.rules
+     - 40,399,455
+     - ``fac4bb38ea4b0cb45f4a62670fc8d5bd226078be5566c0463058017357bbb936``
+     - ``jarrah_chip_eco/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``jarrah_chip/jarrah_chip.v``
-     - 5,308,546
-     - ``01114cfdec10c80b9a050326478071d7429c54bf6bc8e485dd677767ea153dc5``
-     - ``jarrah_chip/final.odb``, write_verilog
+     - 5,365,098
+     - ``d2377c86d40093f48c88a8385763e92494a38c30962597ef04fb9cc0420bfd3e``
+     - ``jarrah_chip_eco/final.odb``, write_verilog

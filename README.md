@@ -9,35 +9,42 @@ lane and configuration ring.
 
 ![jarrah_chip of release 1.1 after the ECO](runs/jarrah_chip_eco_routed.png)
 
-The routed chip of release 1.1, drawn by `flow/lib/picture.tcl` from ECO run 2. The four partitions stand
+The routed chip of release 1.1, drawn by `flow/lib/picture.tcl` from ECO run 2, whose layout the release run
+of 13da982 rebuilt byte for byte. The four partitions stand
 around the center band with the XPICs, the lane strips lie at the west and east edges, and
 `tx_formatter` is spread along the north band. Release 1.1 keeps every cell of release 1.0's routed chip
 where it was; the picture of chip run 8, release 1.0's layout, is [jarrah_chip_routed.png](runs/jarrah_chip_routed.png).
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Release 1.1 adds training frames to the output lane (a PRBS-15 on TXDATA while the chip segment's
-`tx_pattern` bit is set) and 335 spare cells in five clusters, as an ECO on release 1.0's routed chip.
-The partition is release 1.0's. **Release 1.1 has no release run yet, and the chip is not signed off.**
+**Release 1.1 is commit 13da982. The chip is not signed off.** Release 1.1 adds training frames to the
+output lane (a PRBS-15 on TXDATA while the chip segment's `tx_pattern` bit is set) and 335 spare cells in
+five clusters, as an ECO on release 1.0's routed chip. The partition is release 1.0's. The release run,
+`make signoff` from a clean checkout of 13da982 with `signoff run --release` on both levels and
+`make handoff`, ended ([Release 1.1](runs/release_1.1.rst)):
 
+- `fde_stream`: SIGNOFF PASS (29 checks), and SIGNOFF PASS with the release bars (30 checks). The
+  partition is signed off.
+- `jarrah_chip_eco` (release 1.1's chip): SIGNOFF OPEN (28 checks pass), which is not a pass, and
+  SIGNOFF FAIL (29 checks pass) with the release bars. Open are the two `tool:` rows carried over from release 1.0 (the
+  control draw of mutants and the top-layer limit on a padded chip, each with an own check standing in)
+  and the ECO's own goal `nets_rerouted`: 1,010 against at most 800, which is not a `tool:` row. Every other
+  check passes, among them slack in every mode and corner, `frozen` (no start cell moved, 706 added, 139
+  removed), equivalence with the patched synthesis, 24 of 24 gate-level runs, DRC, LVS, antenna, IR drop
+  and power. Every own check passes.
+- The run rebuilt release 1.0's chip byte for byte (its MD5 is checked by `make eco`) and release 1.1's
+  chip byte for byte as ECO run 2. Its first `make signoff` was stopped by the kernel's out-of-memory
+  killer in the ECO's sign-off, while routing trials ran beside it; a second `make signoff` in the same
+  checkout rebuilt nothing but the chip's synthesis (with the same result) and gave the verdicts above. The hand-off views are release 1.1's
+  ([Hand-off manifest](runs/handoff_manifest.rst)).
 - `make eco` rebuilds release 1.0's chip, checks its database against release 1.0's checksum, applies
   the patch in `eco/` to a copy of the RTL and bench, synthesizes the patched chip, copies the changed
   cones into the routed chip, adds the spares, routes the changed nets with the TX output nets and the
   clock trunk held, repairs antennas and writes the GDS. The released RTL, scripts, `design.json` and
   `signoff/jarrah_chip.toml` are unchanged, so release 1.0's chip is still built by
   `make final-jarrah_chip` and judged by `make signoff-jarrah_chip`, and `make eco` stops unless that
-  build's routed database has release 1.0's MD5.
-- ECO run 2 (`make eco` at b6faa5e, in a clean clone with release 1.0's build copied in, then
-  `signoff run signoff/jarrah_chip_eco.toml`) ended SIGNOFF FAIL with 28 checks passed: slack in every
-  mode and corner within 15 ps of release 1.0's, `frozen` (no start cell moved, 706 cells added, 139
-  removed), equivalence with the patched synthesis, the RTL check, 24 of 24 gate-level runs, DRC, LVS,
-  antenna, IR drop and power. It failed the ECO's own goal `nets_rerouted` (1,010 against at most 800,
-  now a pending row) and `record`, which had no row for the new configuration (written since by `signoff
-  run --record` on the same build). The two `tool:` rows of release 1.0 stay open under the ECO
-  configuration's name. Every own check passes on it ([Release 1.1 ECO](runs/release_1.1_eco.rst)).
-- Not done yet: the release run of release 1.1 (one `make signoff` and `make handoff` from a clean
-  checkout, and `signoff run --release` on the partition and on the ECO configuration). The hand-off views
-  in `runs/handoff_manifest.rst` are still release 1.0's.
+  build's routed database has release 1.0's MD5. `make handoff HANDOFF_DB_jarrah_chip=jarrah_chip` writes
+  release 1.0's chip views.
 
 ## Release 1.0
 
@@ -59,18 +66,20 @@ manifest come from the release run ([Hand-off manifest](runs/handoff_manifest.rs
 
 ## Targets and results
 
-Each figure names the commit and run that gave it; "release run" is the release run of b3945e9, and "ECO
-run 2" the build and sign-off of release 1.1 described above, which is not a release run. Power
+Each figure names the commit and run that gave it; "release run" is the release run of b3945e9 (release
+1.0) and "release run 1.1" that of 13da982 (release 1.1), whose chip is byte for byte ECO run 2's. Power
 and IR drop rest on the typical corner and are estimates. The full table, the earlier runs and the open
 items in detail are kept in [Results and run history](runs/history.rst).
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| chip sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass; goal `nets_rerouted` 1,010 (at most 800) and `record` failed, two `tool:` rows open | b6faa5e, ECO run 2 | open |
-| chip setup / hold slack, release 1.1 | at least 0 | setup +0.145 / +0.508 / +0.683, hold +0.052 (func, fast; shift +0.057) ns | b6faa5e, ECO run 2 | met |
-| TX window, release 1.1, slow / fast | at least 0 | late launch margin +0.295 / +0.683, early +0.805 / +1.187 ns | b6faa5e, ECO run 2; own lane table | met |
-| ECO frozen layout | no start cell moved | 0 moved, 706 added, 139 removed; 170 held nets keep their wires | b6faa5e, ECO run 2 | met |
-| scan chains, release 1.1 | within 1% | 2,218 to 2,224 shift cycles, every chain flushed, 5 tied spare flops left out | b6faa5e, ECO run 2 | met |
+| chip sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; open: goal `nets_rerouted` and the two `tool:` rows; SIGNOFF FAIL (29 checks pass) with the release bars | 13da982, release run 1.1 | open |
+| ECO's own goals | cells added at most 760, removed at most 160, moved 0, nets rerouted at most 800 | 706 added, 139 removed, 0 moved, 1,010 nets rerouted | 13da982, release run 1.1 | open: nets rerouted |
+| chip setup / hold slack, release 1.1 | at least 0 | setup +0.145 / +0.507 / +0.683, hold +0.052 (func, fast; shift +0.057) ns | 13da982, release run 1.1 | met |
+| TX window, release 1.1, slow / fast | at least 0 | late launch margin +0.295 / +0.683, early +0.805 / +1.187 ns | 13da982, release run 1.1; own lane table | met |
+| ECO frozen layout | no start cell moved | 0 moved, 706 added, 139 removed; 170 held nets keep their wires | 13da982, release run 1.1 | met |
+| scan chains, release 1.1 | within 1% | 2,218 to 2,224 shift cycles, every chain flushed, 5 tied spare flops left out | 13da982, release run 1.1 | met |
+| power / IR drop, release 1.1 | reported / 2.0% | 220.76 mW, VDD 0.759% (typical, estimates) | 13da982, release run 1.1 | estimate |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars | b3945e9, release run | met |
 | partition outline | at most 2,214,100 um2 | 2,214,040 um2 (1,509.6 x 1,466.64 um) | b3945e9, release run | met |
 | chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, two `tool:` rows pending; SIGNOFF FAIL with the release bars on the same two items | b3945e9, release run | open |
@@ -93,19 +102,24 @@ items in detail are kept in [Results and run history](runs/history.rst).
 | scan chains | balanced within 1% | partition 1,864 and 1,865, chip 2,218 to 2,219 shift cycles (3,590 before) | b3945e9, release run | met |
 | scan shift simulation | every chain flushes | no mismatch on 8 chip chains (2,218 x6, 2,219 x2) and 2 partition chains (1,864, 1,865) | b3945e9, release run | met |
 | four-state simulation | no unknown control after reset | none in 5,503 samples | b3945e9, release run, `make xcheck` | met |
-| CI | about 20 minutes | 15.8 minutes for 729657f and 15.7 minutes for 6950598, each `ci: 7 passed, 0 failed` with the release 1.1 stages; 13.3 minutes for d82e552 and 20.0 minutes for b3945e9 with six stages | 729657f, 6950598, d82e552 and b3945e9, `.ci/run` from a clean checkout, HOME unset | met |
+| CI | about 20 minutes | 15.2 minutes for b290063 (release 1.1's code) beside the release run of 13da982, 15.8 minutes for 729657f and 15.7 minutes for 6950598, each `ci: 7 passed, 0 failed` with the release 1.1 stages; 13.3 minutes for d82e552 and 20.0 minutes for b3945e9 with six stages | b290063, 729657f, 6950598, d82e552 and b3945e9, `.ci/run` from a clean checkout, HOME unset | met |
 | die | about 4.1 by 3.4 mm planned | 4,140 x 3,858.76 um | b3945e9, release run | planned size corrected |
 
 ## Closed and open
 
 Every timing, clock, lane, power grid, IR drop, DRC, LVS and antenna target is met at both levels, and
-every own check passes in the release run of b3945e9. Chip run 8, which was judged in a copy of the
-closure pass's build, is now reproduced byte for byte by one `make signoff` from a clean checkout.
-These stay open:
+every own check passes, in the release runs of b3945e9 (release 1.0) and 13da982 (release 1.1). Both
+releases' routed chips are reproduced byte for byte from a clean checkout. These stay open:
 
-- Release 1.1 has no release run. ECO run 2 misses the ECO's own goal of at most 800 rerouted nets
-  (1,010), because the router moves neighbours of the new cells that are not held; `make signoff` with
-  the ECO has not yet run from a clean checkout to its end.
+- Release 1.1 misses the ECO's own goal of at most 800 rerouted nets (1,010): the patch's own nets and
+  the spares' tie nets are about 782, and the router moved 228 neighbouring nets. Holding every such net
+  routed clean on a copy, but OpenROAD's router then stopped at its end in a session that reads the
+  database; a scratch routing session from DEF did not stop, and is the next step ([Release 1.1
+  ECO](runs/release_1.1_eco.rst), trials K1 to K4, branch `eco-kept-nets`).
+- The release run of release 1.1 took two `make signoff` runs in one clean checkout: the first built every
+  layout, and the kernel stopped its ECO sign-off for want of memory while routing trials ran beside it.
+  Review row 17 (one clean `make signoff`) is therefore met in part.
+- The ECO has no general timing repair after routing; no endpoint failed in release 1.1.
 - The training-pattern run is an extra bench of the patched design, because a bench takes twelve runs at
   most and the released twelve stay as they are. Sign-off runs it in coverage and mutants but not in
   `bench`, and a release counts it in neither. The TX domain's reset alone cannot be driven from the pins
@@ -113,7 +127,8 @@ These stay open:
 - The chip's two pending items above, each a `tool:` row with an own check standing in, for release 1.0
   and again under the ECO configuration's name for release 1.1. The project's own
   proofs show four of the seven surviving control mutants equivalent to the design; directed trials showed
-  no difference for 92, 93 and 100, which stay unproved. Both rows were tried again with the release.
+  no difference for 92, 93 and 100, which stay unproved. Both rows were tried again with each release,
+  the last time with signoff 1.6d in the release run of 13da982.
 - The DRC deck's extra rules are left out of the chip's sign-off, as for a design of over 10,000 cells. A
   run of them on the released chip's GDS passed, with no marker in the chip's own layout; the partition
   copies are black boxes there, and the partition's own GDS passed them alone with no marker
@@ -138,14 +153,15 @@ Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout and Python 3
 | `make place-fde_stream`, `make place-jarrah_chip` | a level through global placement |
 | `make views` | the partition's abstract views, one corner per session |
 | `make lane-table` | the lane table at both corners from the current build, written to `tools/lane_table.rst` with the run that `LANE_RUN` names; it fails as the own check does |
-| `make signoff` | every level to GDS, release 1.0's chip rebuilt as the start of the ECO, release 1.1 made by `make eco`, `signoff run` on the partition and on the ECO configuration, and the project's own checks on release 1.1 (`make own-checks-eco`); release 1.0's run took 2 hours 56 minutes, and the ECO adds about 40 minutes and its sign-off |
-| `make eco` | release 1.1 from release 1.0's routed chip: the patched sources (`make eco-source`), their synthesis, the netlist patch, the routing and the GDS, in `build/jarrah_chip_eco/` (about 40 minutes) |
+| `make signoff` | every level to GDS, release 1.0's chip rebuilt as the start of the ECO, release 1.1 made by `make eco`, `signoff run` on the partition and on the ECO configuration, and the project's own checks on release 1.1 (`make own-checks-eco`); release 1.0's run took 2 hours 56 minutes; release 1.1's built every layout in 1 hour 26 minutes, its ECO sign-off took 52 minutes and the own checks 50 |
+| `make eco` | release 1.1 from release 1.0's routed chip: the patched sources (`make eco-source`), their synthesis, the netlist patch, the routing and the GDS, in `build/jarrah_chip_eco/` (about 20 minutes after release 1.0's chip) |
 | `make final-jarrah_chip`, `make signoff-jarrah_chip` | release 1.0's chip to GDS and its own sign-off, as released |
 | `make spare-map SPARE_DB=...` | the map of the spare clusters in a database, written to `doc/spare_map.rst` |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`, and the hand-off manifest in `runs/` |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` (the chip's from release 1.1; `HANDOFF_DB_jarrah_chip=jarrah_chip` for release 1.0's), and the hand-off manifest in `runs/` |
 | `make power-echo` | sign-off's power and IR items on the streaming window of the bench run `echo`, at both levels (an estimate beside sign-off's workload figures), in about 20 minutes |
 
-`.ci/run` took 15.8 minutes from a clean checkout of 729657f, with the stages of release 1.1 and beside
+`.ci/run` took 15.2 minutes from a clean checkout of b290063 beside the release run of release 1.1, 15.8
+minutes from a clean checkout of 729657f, with the stages of release 1.1 and beside
 other runs, 13.3 minutes from a clean checkout of d82e552 beside a single-threaded DRC run, 14.6
 minutes for 83334a3 on an otherwise idle machine, and 20.0 minutes for b3945e9 beside the release run. The flow runs on eight threads at every
 stage, because placement and routing repeat exactly only at a fixed thread count. `build/` holds all
