@@ -38,7 +38,7 @@ sums matched, judged by ``signoff run signoff/jarrah_chip_eco.toml``; the trial 
 RECORD=--record`` from a clean checkout of that commit with nothing copied in, run twice in that checkout
 because the kernel stopped the first run's ECO sign-off for want of memory, followed by ``signoff run
 --release`` on both levels and ``make handoff`` (`Release 1.1 <release_1.1.rst>`__). Its routed databases
-are byte for byte those of the release run of b3945e9 and ECO run 2. Trials K1 to K4 on the rerouted-net
+are byte for byte those of the release run of b3945e9 and ECO run 2. Trials K1 to K5 on the rerouted-net
 goal ran the ECO's routing alone and gave no database.
 
 The results against the targets, the state of both levels and the open items are kept in

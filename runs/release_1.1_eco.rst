@@ -250,11 +250,11 @@ net of the two DEF files that ``frozen`` writes finds 1,012 (two more than the t
 patch and the spares made, the 139 nets of swept gates, the 209 routed nets whose pins the patch changed,
 and 228 neighbouring nets whose pins the patch left alone but which the router moved while it cleared its
 violations (12 of them clock nets). Without those neighbours the count is about 782, so the goal leaves
-the router about 18 of them. Trials K1 to K3 held every neighbour; they ran ``eco/route.tcl`` as
-changed for each trial on a copy of ECO run 2's build, on six threads, outside ``make eco``, and none gave
-a database. The scripts of K3 are kept on the branch ``eco-kept-nets``, not on the main line.
-Trials with the router alone (six to three threads) ran beside the release run of release 1.1 and took
-the memory that its first ECO sign-off needed (Release 1.1).
+the router about 18 of them. Trials K1 to K5 held every neighbour; they ran ``eco/route.tcl`` as
+changed for each trial on a copy of ECO run 2's build, on three to eight threads, outside ``make eco``,
+and none gave a routed database. The scripts of K3 are kept on the branch ``eco-kept-nets``, not on the
+main line. Trials with the router alone ran beside the release run of release 1.1 and took the memory
+that its first ECO sign-off needed (Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -287,5 +287,11 @@ routing session that reads the database, and a clean route from a scratch sessio
 as DEF, whose routed wires are then spliced back. Trial K4 wrote the layout of K3's routing session, with
 the kept nets as special wires, as DEF with the global route's guides, and a second session that read
 LEF, DEF and guides ran the router's first iteration to its end (1,066 violations, against 1,069 in the
-session that read the database) without the stop. The goal stays at 800, and its pending row stays;
-routing in such a scratch session and splicing the wires back is the next step.
+session that read the database) without the stop. Trial K5 ran that scratch session to the end (24 iterations at most, eight threads):
+the router ended with no violation after five iterations (1,066, 304, 233, 2, 0), routed the 580
+patched nets and the 65 tie nets of the spares, and left the kept nets' special wires as they were. The
+kept nets were drawn there as special wires shortened at each end by half their width, since the router
+lengthens a special wire by that much (trial E6); whether the new wires keep their spacing to the kept
+nets' own wires is not yet known, since no database was spliced and no DRC has run. The goal stays at
+800, and its pending row stays; splicing the scratch session's wires into the patched database, with
+antenna repair and a DRC run, is the next step.

@@ -114,8 +114,9 @@ releases' routed chips are reproduced byte for byte from a clean checkout. These
 - Release 1.1 misses the ECO's own goal of at most 800 rerouted nets (1,010): the patch's own nets and
   the spares' tie nets are about 782, and the router moved 228 neighbouring nets. Holding every such net
   routed clean on a copy, but OpenROAD's router then stopped at its end in a session that reads the
-  database; a scratch routing session from DEF did not stop, and is the next step ([Release 1.1
-  ECO](runs/release_1.1_eco.rst), trials K1 to K4, branch `eco-kept-nets`).
+  database; a scratch routing session from DEF did not stop and routed every patched net with no
+  violation, and splicing its wires back with a DRC run is the next step ([Release 1.1
+  ECO](runs/release_1.1_eco.rst), trials K1 to K5, branch `eco-kept-nets`).
 - The release run of release 1.1 took two `make signoff` runs in one clean checkout: the first built every
   layout, and the kernel stopped its ECO sign-off for want of memory while routing trials ran beside it.
   Review row 17 (one clean `make signoff`) is therefore met in part.
