@@ -61,8 +61,8 @@ clean checkout of b3945e9 followed by `make handoff` and `signoff run --release`
   for both (`make check-survivor-proof`, `make check-top-layer`), and every own check passes.
 
 The routed databases of the release run are byte for byte those of partition run 6 and chip run 8, so
-every figure of the release run below is also theirs ([Release 1.0](runs/release_1.0.rst)). The hand-off views and their
-manifest come from the release run ([Hand-off manifest](runs/handoff_manifest.rst)).
+every figure of the release run below is also theirs ([Release 1.0](runs/release_1.0.rst)). Release 1.0's
+hand-off views came from that run; the hand-off manifest in `runs/` now lists release 1.1's.
 
 ## Targets and results
 
