@@ -103,7 +103,7 @@ Hand-off
 
 ``make handoff`` wrote the 20 hand-off views of both levels from the release build and read every one back:
 22 read-backs clean, 0 failed. The manifest (``runs/handoff_manifest.rst`` from 02d76e7 to
-before; release 1.1's since) lists each file with its size and SHA-256. Against the manifest of chip run 8 only the SPEF files (their date line) and the
+da33343; release 1.1's since) lists each file with its size and SHA-256. Against the manifest of chip run 8 only the SPEF files (their date line) and the
 partition's GDS (its time stamps) differ; the databases have the same checksums.
 
 
