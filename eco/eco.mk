@@ -62,18 +62,34 @@ $(ECO_BUILD)/patched.odb: $(ECO_BUILD)/patched.sum
 	@grep -E '^eco: ([0-9]+ |chains|clock leaf|new register|wrote)' $(ECO_BUILD)/patch.log
 	mv $@.new $@
 
-# Spare clusters, routing of the patched nets with the held nets kept, antenna repair and fill
+# Spare clusters, routing of the patched nets with the held and kept nets fixed, antenna repair and fill
+# Four sessions: route.tcl places the spares, saves the prepared chip and writes the scratch layout;
+# route_scratch.tcl routes the patched nets in it from DEF; splice_routes.py puts their wires (and any
+# diode of the antenna repair) into the prepared chip; route_finish.tcl checks and fills it.
+ECO_WORK := $(ECO_BUILD)/route
 $(ECO_BUILD)/routed.sum: $(ECO_BUILD)/patched.odb FORCE
-	$(call write_sum,$(ECO),$(ECO_BUILD)/patched.odb $(ECO_BUILD)/nets.txt $(ECO_BUILD)/held.txt eco/route.tcl eco/spares.tcl $(BUILD)/$(TOP)/final.sdc $(VIEWS_INPUTS_$(TOP)),cat flow/$(TOP)/config.mk)
+	$(call write_sum,$(ECO),$(ECO_BUILD)/patched.odb $(ECO_BUILD)/nets.txt $(ECO_BUILD)/held.txt eco/route.tcl eco/route_scratch.tcl eco/splice_routes.py eco/route_finish.tcl eco/spares.tcl $(BUILD)/$(TOP)/final.sdc $(VIEWS_INPUTS_$(TOP)),cat flow/$(TOP)/config.mk)
 
 $(ECO_BUILD)/routed.odb: $(ECO_BUILD)/routed.sum
 	@echo "== routing of the ECO"
-	mkdir -p $(ECO_RESULTS)
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
 	cp $(ECO_BUILD)/patched.odb $(ECO_RESULTS)/5_route.odb
 	cp $(BUILD)/$(TOP)/final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(eco_orfs) run RUN_SCRIPT=$(FLOW_ROOT)/eco/route.tcl ECO_NETS=$(ECO_BUILD)/nets.txt ECO_HELD=$(ECO_BUILD)/held.txt ECO_OUTPUT=$@.new \
-		> $(ECO_BUILD)/route.log 2>&1 || { tail -40 $(ECO_BUILD)/route.log; exit 1; }
-	@grep -E '^(eco|spares):|Number of violations = [0-9]+\.$$' $(ECO_BUILD)/route.log | tail -16
+	$(eco_orfs) run RUN_SCRIPT=$(FLOW_ROOT)/eco/route.tcl ECO_NETS=$(ECO_BUILD)/nets.txt ECO_HELD=$(ECO_BUILD)/held.txt \
+		ECO_WORK=$(ECO_WORK) > $(ECO_BUILD)/route.log 2>&1 || { tail -40 $(ECO_BUILD)/route.log; exit 1; }
+	@grep -E '^(eco|spares):' $(ECO_BUILD)/route.log | tail -8
+	$(eco_orfs) run RUN_SCRIPT=$(FLOW_ROOT)/eco/route_scratch.tcl ECO_WORK=$(ECO_WORK) \
+		> $(ECO_BUILD)/route_scratch.log 2>&1 || { tail -40 $(ECO_BUILD)/route_scratch.log; exit 1; }
+	@grep -E '^eco:|Number of violations = [0-9]+\.$$' $(ECO_BUILD)/route_scratch.log | tail -8
+	ECO_PREPARED=$(ECO_WORK)/prepared.odb ECO_LEFS=$(ECO_WORK)/lefs.txt ECO_ROUTED_DEF=$(ECO_WORK)/routed.def \
+		ECO_NETS=$(ECO_BUILD)/nets.txt ECO_OUTPUT=$(ECO_WORK)/spliced.odb \
+		openroad -python -exit $(FLOW_ROOT)/eco/splice_routes.py > $(ECO_BUILD)/splice.log 2>&1 || { tail -30 $(ECO_BUILD)/splice.log; exit 1; }
+	@grep -E '^eco:' $(ECO_BUILD)/splice.log
+	cp $(ECO_WORK)/spliced.odb $(ECO_RESULTS)/5_route.odb
+	$(eco_orfs) run RUN_SCRIPT=$(FLOW_ROOT)/eco/route_finish.tcl ECO_OUTPUT=$@.new \
+		> $(ECO_BUILD)/route_finish.log 2>&1 || { tail -40 $(ECO_BUILD)/route_finish.log; exit 1; }
+	@grep -E '^eco:' $(ECO_BUILD)/route_finish.log
 	mv $@.new $@
 
 # Final report, parasitics and the flow's GDS, then seal ring and fill

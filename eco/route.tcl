@@ -1,4 +1,8 @@
-# Routing of the functional ECO
+# Routing of the functional ECO, first part: the prepared chip and the scratch layout
+# The spare clusters are placed and the patched nets get their global routes; the prepared chip is saved,
+# and a scratch layout is written in which only the patched nets can be routed. The scratch session
+# (route_scratch.tcl) routes them, splice_routes.py puts their wires into the prepared chip, and
+# route_finish.tcl checks and fills it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
@@ -7,9 +11,12 @@ source $::env(FASTROUTE_TCL)
 
 set block [ord::get_db_block]
 
-# Read the nets to route and the nets to hold
+# Read the nets to route, the nets to hold and the nets to keep
+# A held net (TX output registers, tx_div_clk tree, clock trunk) and a kept net (every other routed net
+# whose pins the patch leaves alone) keep their wires; they differ only in what the spares keep off.
 set routed {}
 set held {}
+set kept {}
 set list_file [open $::env(ECO_NETS)]
 foreach line [split [read $list_file] "\n"] {
   if { $line eq "" } {
@@ -24,29 +31,17 @@ foreach line [split [read $list_file] "\n"] {
   switch $kind {
     route { lappend routed $net }
     hold { lappend held $net }
-    default { error "eco: line '$line' of $::env(ECO_NETS) is neither route nor hold" }
+    keep { lappend kept $net }
+    default { error "eco: line '$line' of $::env(ECO_NETS) is neither route, hold nor keep" }
   }
 }
-puts "eco: [llength $routed] nets to route, [llength $held] nets held"
+puts "eco: [llength $routed] nets to route, [llength $held] nets held, [llength $kept] nets kept"
 
-# Note the held nets' wires
-proc wire_signature { net } {
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    return "none"
-  }
-  set entries {}
-  for { set index 0 } { $index < [$wire length] } { incr index } {
-    lappend entries [$wire getOpcode $index] [$wire getData $index]
-  }
-  return $entries
-}
-set held_before [dict create]
-foreach net $held {
+# Every held and kept net must have its wires
+foreach net [concat $held $kept] {
   if { [$net getWire] eq "NULL" } {
-    error "eco: held net [$net getName] has no wires"
+    error "eco: held or kept net [$net getName] has no wires"
   }
-  dict set held_before [$net getName] [wire_signature $net]
 }
 
 # Start the incremental global route and mark the patched nets
@@ -85,46 +80,74 @@ foreach net $routed {
 }
 puts "eco: $remade new nets made again for the router"
 
-# Read the held nets' wires
+# Read the held and kept nets' wires
 set tech [ord::get_db_tech]
+set held_names [dict create]
+foreach net $held {
+  dict set held_names [$net getName] 1
+}
+set kept_names [dict create]
+foreach net $kept {
+  dict set kept_names [$net getName] 1
+}
 set held_shapes [dict create]
+set kept_shapes [dict create]
 set held_file [open $::env(ECO_HELD)]
-foreach line [split [read $held_file] "\n"] {
+set target ""
+while { [gets $held_file line] >= 0 } {
   set fields [regexp -all -inline {\S+} $line]
   switch [lindex $fields 0] {
     net {
       set name [lindex $fields 1]
-      set net [$block findNet $name]
-      if { $net eq "NULL" || [lsearch -exact $held $net] < 0 } {
-        error "eco: $name of $::env(ECO_HELD) is not a held net"
+      if { [dict exists $held_names $name] } {
+        set target held_shapes
+      } elseif { [dict exists $kept_names $name] } {
+        set target kept_shapes
+      } else {
+        error "eco: $name of $::env(ECO_HELD) is neither a held nor a kept net"
       }
-      dict set held_shapes $name {}
+      dict set $target $name {}
     }
     box - techvia - via {
-      dict lappend held_shapes $name $fields
+      dict lappend $target $name $fields
     }
     {} {}
     default { error "eco: line '$line' of $::env(ECO_HELD)" }
   }
 }
 close $held_file
+if { [dict size $held_shapes] != [llength $held] || [dict size $kept_shapes] != [llength $kept] } {
+  error "eco: $::env(ECO_HELD) lacks the wires of some held or kept nets"
+}
 
 # Place the spare clusters in the free rows, off the held wires of the two lowest metals
-# Soft placement blockages stand for those wires while the clusters are placed, so that no spare pin lies
-# where the router could not reach it; the placement check does not count soft ones.
-set margin [ord::microns_to_dbu 0.5]
+# Soft placement blockages stand for the held wires while the clusters are placed, so that no spare pin
+# lies where the router could not reach it; the placement check does not count soft ones. Kept wires on
+# the two lowest metals bar only the spares' pins (::spare_pin_keep_out, read by the spare script), by
+# 0.2 um: barring whole cells left the west lane strip no room for a scan flop within 120 rows, and with
+# kept wires on Metal1 alone the spares' tie nets met kept Metal2 wires above the spares' inputs in 238
+# places.
 set keep_out {}
-dict for {name shapes} $held_shapes {
-  foreach shape $shapes {
-    lassign $shape kind what x1 y1 x2 y2
-    if { $kind eq "box" && $what in {Metal1 Metal2} } {
-      lappend keep_out [odb::dbBlockage_create $block [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
-        [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-    } elseif { $kind ne "box" } {
-      set via [expr {$kind eq "techvia" ? [$tech findVia $what] : [$block findVia $what]}]
-      if { [[$via getBottomLayer] getName] in {Metal1 Metal2} } {
-        lappend keep_out [odb::dbBlockage_create $block [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
-          [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+set ::spare_pin_keep_out {}
+foreach {margin kind shapes} [list [ord::microns_to_dbu 0.5] held $held_shapes [ord::microns_to_dbu 0.2] kept $kept_shapes] {
+  dict for {name items} $shapes {
+    foreach shape $items {
+      lassign $shape what layer x1 y1 x2 y2
+      if { $what eq "box" && $layer in {Metal1 Metal2} } {
+        set keep_box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+      } elseif { $what ne "box" } {
+        set via [expr {$what eq "techvia" ? [$tech findVia $layer] : [$block findVia $layer]}]
+        if { [[$via getBottomLayer] getName] ni {Metal1 Metal2} } {
+          continue
+        }
+        set keep_box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+      } else {
+        continue
+      }
+      if { $kind eq "held" } {
+        lappend keep_out [odb::dbBlockage_create $block {*}$keep_box]
+      } else {
+        lappend ::spare_pin_keep_out $keep_box
       }
     }
   }
@@ -143,144 +166,65 @@ check_placement -verbose
 
 global_route -end_incremental
 
-# Hold the held nets
-# They are the nets of the TX output registers, their D nets, the tx_div_clk tree and the TXCLK inverter,
-# and the nets of the double-width clock trunk whose pins the patch leaves alone. Each becomes special for the routing session, so that the router leaves it alone, and its wires are
-# taken off meanwhile, because the router writes the wires of special nets anew. Routing obstructions of
-# exactly its shapes make the router route the other nets around it. Special wires would not serve: the
-# router extends each of their boxes by half its width, and found spacing errors against the extension
-# beside pins that release 1.0 reaches at the minimum spacing. The wires go back unchanged afterwards.
-set obstructions {}
-set detached [dict create]
-dict for {name items} $held_shapes {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  $wire detach
-  dict set detached $name $wire
-  $net setSpecial
-  $net clearGuides
-  foreach shape $items {
-    lassign $shape kind what x1 y1 x2 y2
-    if { $kind eq "box" } {
-      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $what] $x1 $y1 $x2 $y2]
+# Save the prepared chip
+# Every held and kept net has its wires, the patched nets have none and have their global routes.
+file mkdir $::env(ECO_WORK)
+write_db $::env(ECO_WORK)/prepared.odb
+
+# Write the scratch layout, in which only the patched nets can be routed
+# A session that reads the database crashed (double free) as its detailed route ended once more than
+# about 500 nets were held, whichever way they were held, so the patched nets are routed in a session of
+# their own that reads the layout from DEF, and their wires go into the prepared chip afterwards. In the
+# scratch layout each held net is special, without wires, under routing obstructions of exactly its
+# shapes; each kept net is special, with its wires as special wires. The router lengthens a special wire
+# by half its width at each end, so each kept wire is drawn that much shorter, and the router sees it as
+# it is. The kept and held nets' wires in the prepared chip are not touched by any of this.
+foreach {kind shapes} [list held $held_shapes kept $kept_shapes] {
+  dict for {name items} $shapes {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    $net clearGuides
+    $net setSpecial
+    if { $kind eq "held" } {
+      foreach shape $items {
+        lassign $shape what layer x1 y1 x2 y2
+        if { $what eq "box" } {
+          odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+        } else {
+          set via [expr {$what eq "techvia" ? [$tech findVia $layer] : [$block findVia $layer]}]
+          foreach box [$via getBoxes] {
+            odb::dbObstruction_create $block [$box getTechLayer] [expr {$x1 + [$box xMin]}] \
+              [expr {$y1 + [$box yMin]}] [expr {$x1 + [$box xMax]}] [expr {$y1 + [$box yMax]}]
+          }
+        }
+      }
       continue
     }
-    set via [expr {$kind eq "techvia" ? [$tech findVia $what] : [$block findVia $what]}]
-    foreach box [$via getBoxes] {
-      lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
-        [expr {$x1 + [$box xMin]}] [expr {$y1 + [$box yMin]}] [expr {$x1 + [$box xMax]}] [expr {$y1 + [$box yMax]}]]
-    }
-  }
-}
-puts "eco: [dict size $held_shapes] held nets taken off the router with [llength $obstructions] obstructions"
-
-# Route, then repair antennas and route again until the router's check is clean
-set_propagated_clock [all_clocks]
-# The router's repair stops after 24 iterations: a violation against a held net that it has not mended
-# by then is routed again from a new global route below.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 24]
-detailed_route {*}$route_args
-set round 0
-while { [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas_$round.log] } {
-  incr round
-  if { $round > 4 } {
-    error "eco: antenna violations remain after four rounds of repair"
-  }
-  puts "eco: antenna repair round $round"
-  repair_antennas
-  detailed_route {*}$route_args
-}
-puts "eco: the router's antenna check is clean after $round rounds of repair"
-
-# Route the nets of any remaining violation again from a new global route
-# A violation against a held net can't be mended by moving the held net, and the router's repair keeps
-# the other net's guide; a new global route of that net finds another way round.
-set retry 0
-while { 1 } {
-  set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
-  set violations 0
-  set dirty {}
-  foreach line [split [read $report] "\n"] {
-    if { [string match "violation type:*" [string trim $line]] } {
-      incr violations
-    }
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if { $net ne "NULL" && [lsearch -exact $held $net] < 0 && [lsearch -exact $dirty $net] < 0 } {
-        lappend dirty $net
+    set swire [odb::dbSWire_create $net "ROUTED"]
+    foreach shape $items {
+      lassign $shape what layer x1 y1 x2 y2
+      if { $what eq "box" } {
+        set width [expr {$x2 - $x1}]
+        set height [expr {$y2 - $y1}]
+        if { $width > $height } {
+          set x1 [expr {$x1 + $height / 2}]
+          set x2 [expr {$x2 - $height / 2}]
+        } elseif { $height > $width } {
+          set y1 [expr {$y1 + $width / 2}]
+          set y2 [expr {$y2 - $width / 2}]
+        }
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 "NONE"
+      } elseif { $what eq "techvia" } {
+        odb::dbSBox_create $swire [$tech findVia $layer] $x1 $y1 "NONE"
+      } else {
+        odb::dbSBox_create $swire [$block findVia $layer] $x1 $y1 "NONE"
       }
     }
   }
-  close $report
-  puts "eco: $violations routing violations after round $retry"
-  if { $violations == 0 } {
-    break
-  }
-  incr retry
-  if { $retry > 3 || [llength $dirty] == 0 } {
-    error "eco: $violations routing violations remain"
-  }
-  global_route -start_incremental
-  foreach net $dirty {
-    puts "eco: [$net getName] routed again"
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    set pin [lindex [$net getITerms] 0]
-    $pin disconnect
-    $pin connect $net
-  }
-  global_route -end_incremental
-  detailed_route {*}$route_args
-  if { [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas_retry_$retry.log] } {
-    error "eco: antenna violations after routing violations were routed again"
-  }
 }
-
-# Check that every net with two pins or more has wires
-set unrouted 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  if { [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL" } {
-    puts "eco: net [$net getName] is not routed"
-    incr unrouted
-  }
-}
-if { $unrouted > 0 } {
-  orfs_write_db $::env(ECO_OUTPUT).unrouted
-  error "eco: $unrouted nets are not routed"
-}
-
-# Release the held nets
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
-foreach net $held {
-  $net clearSpecial
-  if { [$net getWire] ne "NULL" } {
-    error "eco: the router wrote wires for held net [$net getName]"
-  }
-  [dict get $detached [$net getName]] attach $net
-}
-
-# Check the held nets
-set changed 0
-foreach net $held {
-  if { [wire_signature $net] ne [dict get $held_before [$net getName]] } {
-    puts "eco: held net [$net getName] was rerouted"
-    incr changed
-  }
-}
-if { $changed > 0 } {
-  error "eco: $changed held nets were rerouted"
-}
-puts "eco: [llength $held] held nets keep their wires"
-
-# Fill, supplies and the final checks
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-orfs_write_db $::env(ECO_OUTPUT)
+write_guides $::env(ECO_WORK)/guides.txt
+write_def $::env(ECO_WORK)/scratch.def
+set lef_file [open $::env(ECO_WORK)/lefs.txt w]
+puts $lef_file [join [concat [list $::env(TECH_LEF)] $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] "\n"]
+close $lef_file
+puts "eco: prepared chip and scratch layout written, [dict size $held_shapes] held and [dict size $kept_shapes] kept nets fixed in it"

@@ -127,10 +127,76 @@ namespace eval spares {
     }
   }
 
+  # Mark the row space where a pin may not stand
+  # The routing script lists the kept wires of the two lowest metals in ::spare_pin_keep_out. A cell may
+  # stand under them, but none of its signal pins may, or the router could not reach the pin. Each row
+  # keeps its stretches merged and sorted, with their left ends in a list of their own for a binary search.
+  set pin_keep [dict create]
+  if {[info exists ::spare_pin_keep_out]} {
+    set spans [dict create]
+    foreach keep_box $::spare_pin_keep_out {
+      lassign $keep_box x1 y1 x2 y2
+      set low [expr {int(floor(double($y1 - $first_row) / $row_height))}]
+      set high [expr {int(ceil(double($y2 - $first_row) / $row_height))}]
+      for {set index [expr {max($low, 0)}]} {$index < $high} {incr index} {
+        dict lappend spans [expr {$first_row + $index * $row_height}] [list $x1 $x2]
+      }
+    }
+    dict for {row_y list} $spans {
+      set merged {}
+      foreach span [lsort -integer -index 0 $list] {
+        lassign $span x1 x2
+        if {[llength $merged] > 0 && $x1 <= [lindex $merged end 1]} {
+          lset merged end 1 [expr {max([lindex $merged end 1], $x2)}]
+        } else {
+          lappend merged [list $x1 $x2]
+        }
+      }
+      dict set pin_keep $row_y [list [lmap span $merged {lindex $span 0}] $merged]
+    }
+  }
+
+  # Whether no pin of a cell at a spot of a row stands under a kept wire
+  # Pins are given as stretches from the cell's left edge; rows flip cells about x only.
+  proc pins_free {spot row_y pins} {
+    variable pin_keep
+    if {![dict exists $pin_keep $row_y]} {
+      return 1
+    }
+    lassign [dict get $pin_keep $row_y] lefts spans
+    foreach pin $pins {
+      lassign $pin left right
+      set index [lsearch -integer -sorted -bisect $lefts [expr {$spot + $right - 1}]]
+      if {$index >= 0 && [lindex $spans $index 1] > $spot + $left} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  # The signal pins of a master, as stretches from its left edge on Metal1
+  proc signal_pins {master} {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "Metal1"} {
+            lappend pins [list [$box xMin] [$box xMax]]
+          }
+        }
+      }
+    }
+    return $pins
+  }
+
   # Find the free sites nearest to a point, inside an area, for a cell of a given width
-  # Rows are searched up to 40 rows from the point, and the stretch taken is marked at once, so that
-  # cells of a cluster never overlap.
-  proc free_site {x y width area} {
+  # Rows are searched up to 120 rows from the point, and the stretch taken is marked at once, so that
+  # cells of a cluster never overlap. Kept wires bar much of the row space (see the routing script), so a
+  # cluster may spread further than 40 rows.
+  proc free_site {x y width area {pins {}}} {
     variable rows
     variable row_height
     variable site_width
@@ -141,7 +207,7 @@ namespace eval spares {
     foreach row $rows {
       lassign [$row getOrigin] row_x row_y
       set distance [expr {abs($row_y + $row_height / 2 - $y)}]
-      if {$distance > 40 * $row_height || $distance >= $best_cost} {
+      if {$distance > 120 * $row_height || $distance >= $best_cost} {
         continue
       }
       if {$row_y < $bottom || $row_y + $row_height > $top} {
@@ -159,10 +225,31 @@ namespace eval spares {
         if {$end - $start >= $width && $lowest <= $highest} {
           set wanted [expr {$row_x + round(double($x - $width / 2 - $row_x) / $site_width) * $site_width}]
           set spot [expr {min(max($wanted, $lowest), $highest)}]
-          set cost [expr {abs($spot + $width / 2 - $x) + $distance}]
-          if {$cost < $best_cost} {
-            set best_cost $cost
-            set best [list $spot $row_y [$row getOrient]]
+          # Step away from the wanted spot, a site at a time, until no pin stands under a kept wire
+          set step 0
+          while {![pins_free $spot $row_y $pins]} {
+            incr step
+            set right_spot [expr {min(max($wanted, $lowest), $highest) + $step * $site_width}]
+            set left_spot [expr {min(max($wanted, $lowest), $highest) - $step * $site_width}]
+            if {$right_spot <= $highest && [pins_free $right_spot $row_y $pins]} {
+              set spot $right_spot
+              break
+            }
+            if {$left_spot >= $lowest && [pins_free $left_spot $row_y $pins]} {
+              set spot $left_spot
+              break
+            }
+            if {($right_spot > $highest && $left_spot < $lowest) || $step > 400} {
+              set spot {}
+              break
+            }
+          }
+          if {$spot ne {}} {
+            set cost [expr {abs($spot + $width / 2 - $x) + $distance}]
+            if {$cost < $best_cost} {
+              set best_cost $cost
+              set best [list $spot $row_y [$row getOrient]]
+            }
           }
         }
         set start [expr {max($start, $span_right)}]
@@ -172,7 +259,7 @@ namespace eval spares {
       }
     }
     if {$best eq {}} {
-      error "spares: no free stretch of [expr {$width / $site_width}] sites within 40 rows of $x $y"
+      error "spares: no free stretch of [expr {$width / $site_width}] sites within 120 rows of $x $y"
     }
     lassign $best spot row_y
     dict lappend occupied $row_y [list $spot [expr {$spot + $width}]]
@@ -181,7 +268,7 @@ namespace eval spares {
 
   # Place a new cell on free sites and keep it there
   proc place_cell {cell x y area} {
-    lassign [free_site $x $y [[$cell getMaster] getWidth] $area] spot row_y orient
+    lassign [free_site $x $y [[$cell getMaster] getWidth] $area [signal_pins [$cell getMaster]]] spot row_y orient
     $cell setOrient $orient
     $cell setLocation $spot $row_y
     $cell setPlacementStatus FIRM

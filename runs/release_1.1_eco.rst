@@ -292,6 +292,45 @@ the router ended with no violation after five iterations (1,066, 304, 233, 2, 0)
 patched nets and the 65 tie nets of the spares, and left the kept nets' special wires as they were. The
 kept nets were drawn there as special wires shortened at each end by half their width, since the router
 lengthens a special wire by that much (trial E6); whether the new wires keep their spacing to the kept
-nets' own wires is not yet known, since no database was spliced and no DRC has run. The goal stays at
-800, and its pending row stays; splicing the scratch session's wires into the patched database, with
-antenna repair and a DRC run, is the next step.
+nets' own wires was not known then, since no database was spliced and no DRC had run. ECO run 3 below
+makes this the ECO's routing stage.
+
+ECO run 3
+---------
+
+ECO run 3 is the routing stage of K5 made whole and scripted (``eco/route.tcl``,
+``eco/route_scratch.tcl``, ``eco/splice_routes.py``, ``eco/route_finish.tcl``, driven by ``make eco``),
+with the netlist patch, legalizer and spare placement of K3. It ran on a copy of the release build of
+13da982 (release 1.0's chip with MD5 ``76128fc3...``, and the patched synthesis of that build), stage by
+stage as the make rule runs them, on eight threads:
+
+1. ``route.tcl`` places the spares (pins off kept Metal1 and Metal2 wires), runs the incremental global
+   route of the 580 patched nets and the 65 tie nets, and saves the prepared chip, in which every held
+   and kept net keeps its wires. It then writes the scratch layout as DEF with the global routes: the 170
+   held nets special, without wires, under obstructions of exactly their shapes; the 33,016 kept nets
+   special, with their wires as special wires drawn half a width shorter at each end.
+2. ``route_scratch.tcl`` reads LEF, DEF and global routes in a session of its own, with the chip's
+   routing layers (Metal2 to Metal5) and global-route settings, and routes. The router ended with no
+   violation; the router's antenna check then found 2 nets, and two rounds of repair added 7 diodes. The
+   repair put 4 of them with their pin under a kept Metal1 or Metal2 wire, where the router could not
+   reach it (in a first try, without the move, two shorts stayed at such a diode for 20 iterations); each
+   is moved to the nearest free sites where its pin keeps 0.3 um off the kept wires, and its net is
+   routed again. The router ended clean and the antenna check clean after the second round.
+3. ``splice_routes.py`` reads the routed scratch layout into a database of its own beside the prepared
+   chip, checks that every cell stands where it stands in the prepared chip, adds the 7 diodes, and
+   writes the wires of the 645 nets that have none in the prepared chip, path by path from the DEF text;
+   each net's encoding in the database equals the scratch layout's (opcodes, coordinates, layers, vias by
+   name). No net that has wires in the prepared chip is touched.
+4. ``route_finish.tcl`` checks that every net with two pins or more is routed and that the antenna check
+   is clean, fills and connects the supplies.
+
+The splice's own checks were run once on bad input, each on ECO run 3's prepared chip: a scratch layout
+with one cell (``ANTENNA_1``) moved by one site stopped it (``cell ANTENNA_1 differs between the
+prepared chip and the scratch layout``), and one with the wires of the patched net
+``clknet_3_5__leaf_clock_north_4_out`` taken out stopped it (``1 nets have no wires``).
+
+``signoff run --only frozen,goals`` on the result: ``frozen`` PASS (no pin, pin order, outline or start
+cell changed; 139 removals allowed by ``frozen.except``); goals ``cells_added`` 706 (at most 760),
+``cells_removed`` 139 (at most 160), ``cells_moved`` 0, ``nets_rerouted`` 784 (at most 800), against
+1,010 in ECO run 2. The release run of the release commit judges the whole configuration; its record is
+Release 1.1.

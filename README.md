@@ -39,8 +39,9 @@ five clusters, as an ECO on release 1.0's routed chip. The partition is release 
   ([Hand-off manifest](runs/handoff_manifest.rst)).
 - `make eco` rebuilds release 1.0's chip, checks its database against release 1.0's checksum, applies
   the patch in `eco/` to a copy of the RTL and bench, synthesizes the patched chip, copies the changed
-  cones into the routed chip, adds the spares, routes the changed nets with the TX output nets and the
-  clock trunk held, repairs antennas and writes the GDS. The released RTL, scripts, `design.json` and
+  cones into the routed chip, adds the spares, routes the changed nets in a scratch layout read from DEF
+  in which every other routed net is fixed (the TX output nets and the clock trunk among them), repairs
+  antennas there, splices the new wires into the chip and writes the GDS. The released RTL, scripts, `design.json` and
   `signoff/jarrah_chip.toml` are unchanged, so release 1.0's chip is still built by
   `make final-jarrah_chip` and judged by `make signoff-jarrah_chip`, and `make eco` stops unless that
   build's routed database has release 1.0's MD5. `make handoff HANDOFF_DB_jarrah_chip=jarrah_chip` writes
@@ -111,12 +112,11 @@ Every timing, clock, lane, power grid, IR drop, DRC, LVS and antenna target is m
 every own check passes, in the release runs of b3945e9 (release 1.0) and 13da982 (release 1.1). Both
 releases' routed chips are reproduced byte for byte from a clean checkout. These stay open:
 
-- Release 1.1 misses the ECO's own goal of at most 800 rerouted nets (1,010): the patch's own nets and
-  the spares' tie nets are about 782, and the router moved 228 neighbouring nets. Holding every such net
-  routed clean on a copy, but OpenROAD's router then stopped at its end in a session that reads the
-  database; a scratch routing session from DEF did not stop and routed every patched net with no
-  violation, and splicing its wires back with a DRC run is the next step ([Release 1.1
-  ECO](runs/release_1.1_eco.rst), trials K1 to K5, branch `eco-kept-nets`).
+- Release 1.1 as released at 13da982 misses the ECO's own goal of at most 800 rerouted nets (1,010): the
+  router moved 228 neighbouring nets. The ECO now routes the patched nets in a scratch layout read from
+  DEF with every other routed net fixed and splices their wires back; on a copy of that release build
+  (ECO run 3) `frozen` passed and 784 nets were rerouted, the patch's own nets alone ([Release 1.1
+  ECO](runs/release_1.1_eco.rst)). A new release run of release 1.1 judges it.
 - The release run of release 1.1 took two `make signoff` runs in one clean checkout: the first built every
   layout, and the kernel stopped its ECO sign-off for want of memory while routing trials ran beside it.
   Review row 17 (one clean `make signoff`) is therefore met in part.
