@@ -81,7 +81,7 @@ was shown with a failing case and fixed in the plan. The next four rows come fro
    * - The pattern register was planned on ``tx_div_clk``. Its 15 new sinks either break the fanout limit of 8 on a leaf or add leaves to the tree that sets TXCLK against the output registers, whose late launch margin is +0.300 ns at the slow corner. A mux ahead of the output registers would also make them changed registers, whose cones the ECO reroutes beside the pad nets.
      - serious
      - The pattern is made in the core domain, where ``word_q`` and the word index live. The TX output registers, their D nets, the ``tx_div_clk`` tree and the TXCLK inverter stay as released and are held while the ECO routes, and the new flops hang on two new core clock leaves in the north band.
-     - lane table of release 1.1 at both corners beside release 1.0's; the ECO's check that the 106 held nets keep their wires; ``frozen`` in sign-off
+     - lane table of release 1.1 at both corners beside release 1.0's; the ECO's splice, which writes wires only into nets that have none and stops if the scratch layout routed a held or kept net; ``frozen`` and the goal ``nets_rerouted`` in sign-off
    * - The queue counts of streams 2 and 3 change, so their cones are copied from the new synthesis. Those cones start at ``u_xpic_b/soft_valid``, so the copies would load the flop's own net again, release 1.0's buffer for the far load would be swept as dead, and the -0.128 ns setup miss of chip run 7 on four XPIC B select endpoints would return.
      - serious
      - Each copied cone reads the net that the replaced cone read, so release 1.0's ECO buffer and diode keep their loads. The patch keeps the hold cells that end a replaced cone and puts new loads that outnumber the lost ones behind a buffer, which mended every endpoint that failed in the first sign-off of the ECO. The ECO has no general timing repair after routing: an endpoint that failed there would stop the release at sign-off.

@@ -463,8 +463,8 @@ begin with ``spare_``. For a metal-only change, take a spare's inputs off its ti
 its output to the logic that needs it. The scan shift check leaves the tied spare scan flops out of the
 chains and reports how many it left out; a spare flop that is put into use must be stitched into a chain.
 
-The map below was written by ``make spare-map`` from the routed chip of ECO run 2 (commit b6faa5e), built
-by ``make eco``, which the release run of 13da982 (release 1.1) rebuilt byte for byte.
+The map below was written by ``make spare-map`` from the routed chip of the release run of ff8c6c6
+(release 1.1), built by ``make eco`` and byte for byte that of ECO run 3.
 
 .. include:: spare_map.rst
 
@@ -498,7 +498,7 @@ budget follows the tree at every corner in any timing tool, without the helper. 
 listed in the file's header. A fixed latency could not serve all corners, because the core clock's mean
 arrival moves by more than 1 ns between the slow and the fast corner.
 
-The hand-off comes from the release run of 13da982 (release 1.1): the partition's views are release
+The hand-off comes from the release run of ff8c6c6 (release 1.1): the partition's views are release
 1.0's partition, and the chip's views are release 1.1's routed chip. The chip is not signed off (see
 Sign-off state), so its views are those of its best routed database, which that run rebuilt.
 
@@ -506,15 +506,15 @@ Sign-off state), so its views are those of its best routed database, which that 
 Sign-off state
 ==============
 
-Release 1.1 is commit 13da982. Its release run is ``make signoff`` from a clean checkout of that commit
-(run twice in that checkout, because the kernel stopped the first run's ECO sign-off for want of memory),
-followed by ``signoff run --release`` on both levels and by ``make handoff``. Its chip, built by ``make
-eco`` from release 1.0's routed chip and judged with ``signoff/jarrah_chip_eco.toml``, ended SIGNOFF OPEN
-with 28 checks passed, among them slack in every mode and corner, ``frozen``, equivalence with the
-patched synthesis, the gate-level bench, DRC, LVS, antenna, IR drop and power, and SIGNOFF FAIL (29 checks pass) under the
-release bars. It is not signed off: the ECO's own goal of at most 800 rerouted nets was missed (1,010, a
-row of ``signoff/pending`` that is not a ``tool:`` row), and the two ``tool:`` rows below carry over under
-the ECO configuration's name. Every own check passes on it. The run record Release 1.1 gives the figures.
+Release 1.1 is commit ff8c6c6. Its release run is one ``make signoff`` from a clean checkout of that
+commit, followed by ``signoff run --release`` on both levels and by ``make handoff``. Its chip, built by
+``make eco`` from release 1.0's routed chip and judged with ``signoff/jarrah_chip_eco.toml``, ended SIGNOFF
+OPEN with 29 checks passed, among them the ECO's own goals, slack in every mode and corner, ``frozen``,
+equivalence with the patched synthesis, the gate-level bench, DRC, LVS, antenna, IR drop and power, and
+SIGNOFF FAIL (30 checks pass) on the same two items under the release bars. It is not signed off: the two ``tool:`` rows below carry over under
+the ECO configuration's name, each with its own check standing in, and every own check passes on it. The
+run record Release 1.1 gives the figures, and that of the first release commit of release 1.1, 13da982,
+which missed the ECO's goal of at most 800 rerouted nets.
 
 Release 1.0 is commit b3945e9. Its release run is one ``make signoff`` from a clean checkout of that
 commit, followed by ``make handoff`` and by ``signoff run --release`` on both levels. Its routed databases

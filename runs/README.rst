@@ -33,13 +33,15 @@ chip run 8.
 
 Release 1.1 is made by the ECO stage (``make eco``) from release 1.0's routed chip. ECO runs 1 and 2 are
 ``make eco`` in clean clones of 9cd9bcd and b6faa5e, each with a copy of release 1.0's build whose stage
-sums matched, judged by ``signoff run signoff/jarrah_chip_eco.toml``; the trial runs before them are in
-`Release 1.1 ECO <release_1.1_eco.rst>`__. The release run of 13da982 (release 1.1) is ``make signoff
-RECORD=--record`` from a clean checkout of that commit with nothing copied in, run twice in that checkout
-because the kernel stopped the first run's ECO sign-off for want of memory, followed by ``signoff run
---release`` on both levels and ``make handoff`` (`Release 1.1 <release_1.1.rst>`__). Its routed databases
-are byte for byte those of the release run of b3945e9 and ECO run 2. Trials K1 to K5 on the rerouted-net
-goal ran the ECO's routing alone and gave no database.
+sums matched, judged by ``signoff run signoff/jarrah_chip_eco.toml``; the trial runs before them and ECO
+run 3 (the routing stages of ff8c6c6, run stage by stage on a copy of the release build of 13da982) are in
+`Release 1.1 ECO <release_1.1_eco.rst>`__. The release run of ff8c6c6 (release 1.1) is one ``make signoff
+RECORD=--record`` from a clean checkout of that commit with nothing copied in, followed by ``signoff run
+--release`` on both levels and ``make handoff`` (`Release 1.1 <release_1.1.rst>`__); its routed databases are
+byte for byte those of the release run of b3945e9 and ECO run 3. The first release run of release 1.1,
+of 13da982, ran ``make signoff`` twice in one clean checkout, because the kernel stopped the first run's
+ECO sign-off for want of memory; its chip is ECO run 2's. Trials K1 to K5 on the rerouted-net goal ran the
+ECO's routing alone and gave no database.
 
 The results against the targets, the state of both levels and the open items are kept in
 `Results and run history <history.rst>`__.
@@ -390,6 +392,31 @@ The results against the targets, the state of both levels and the open items are
      - +0.145
      - 0
      - +0.052 (func, fast)
+     - 0
+     - 0 (main rules and density)
+     - die 4140 x 3858.76
+   * - ECO run 3
+     - ff8c6c6 (scripts), on 13da982's release build
+     - jarrah_chip (release 1.1)
+     - the ECO's routing from a scratch layout with every untouched net kept, stage by stage outside
+       ``make``; ``signoff run --only frozen,goals``: ``frozen`` PASS, ``nets_rerouted`` 784 (at most 800);
+       its full sign-off on the copy was stopped by the kernel beside the release run; the release run
+       rebuilt its database byte for byte, so the release run's figures are its own
+     - +0.080
+     - 0
+     - +0.053 (func, fast)
+     - 0
+     - 0 (main rules and density)
+     - die 4140 x 3858.76
+   * - release run of ff8c6c6 (release 1.1)
+     - ff8c6c6
+     - both levels
+     - one ``make signoff RECORD=--record``, ``--release`` on both levels and ``make handoff``: partition
+       SIGNOFF PASS (30 with the release bars); chip SIGNOFF OPEN, 29 checks pass, open only the two
+       ``tool:`` rows; SIGNOFF FAIL (30 checks pass) on the same two items with the release bars; every own check passes
+     - +0.080
+     - 0
+     - +0.053 (func, fast)
      - 0
      - 0 (main rules and density)
      - die 4140 x 3858.76

@@ -4,8 +4,8 @@
 Hand-off manifest
 =================
 
-``make handoff`` wrote these views from the release run of 13da982 (release 1.1), whose databases one make
-signoff built from a clean checkout, at commit 13da982 with uncommitted changes. Their sources are named from
+``make handoff`` wrote these views from the release run of ff8c6c6 (release 1.1), partition and chip from one
+make signoff of a clean checkout, at commit ff8c6c6 with uncommitted changes. Their sources are named from
 ``build``. The SPEF files of a level come from one extraction with rcx_patterns.rules, the platform's only
 rule set, with capacitance times 1.12 at the slow corner and 0.88 at the fast corner. Every view was read
 back: 22 read cleanly, 0 failed.
@@ -20,8 +20,8 @@ back: 22 read cleanly, 0 failed.
      - 117,619,803
      - ``954c573727e13690238172808e45887ee651e643ef0a970e2d4220fa2751cbf9``
    * - ``jarrah_chip_eco/final.odb``
-     - 133,502,686
-     - ``6add407e2e5536bad64e70a26deaaaa49019ede729fca7752bc6494b33e82316``
+     - 133,354,044
+     - ``4ccc8e912825db88d638f0ba6ffb7dd4a3178da99bffa354194f5a88a0057047``
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ back: 22 read cleanly, 0 failed.
      - ``fde_stream/views/fast/fde_stream.lib``, copied
    * - ``fde_stream/fde_stream.fast_1p32V_m40C.spef``
      - 43,492,081
-     - ``9d2ef509d3be5510b1b46b263f793ab15a6020484593dd5b9f305df360422c62``
+     - ``52c9aad3ce36ed5ed1e987bd2ab7029e6d1be2250a273fa0ad74fe6e65d503d3``
      - ``fde_stream/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``fde_stream/fde_stream.func.sdc``
      - 5,535
@@ -44,7 +44,7 @@ back: 22 read cleanly, 0 failed.
      - ``constraints/fde_stream.func.sdc`` and ``fde_stream/final.odb``, tools/handoff/sdc.tcl
    * - ``fde_stream/fde_stream.gds``
      - 61,279,184
-     - ``07da28e5fbdd6106f94a338c72787b55bd7ab47dbd3cf8d6a795c63af4fe0047``
+     - ``35d97bf2adf9639144fdd55e5f0f752dcadf09ad8292a1bf641bb69fcdb9fa70``
      - ``fde_stream/final.gds``, copied
    * - ``fde_stream/fde_stream.lef``
      - 15,531
@@ -64,7 +64,7 @@ back: 22 read cleanly, 0 failed.
      - ``fde_stream/views/slow/fde_stream.lib``, copied
    * - ``fde_stream/fde_stream.slow_1p08V_125C.spef``
      - 43,471,267
-     - ``2c899bf6ed241cb1781c8f3af5e10c56ade922b55b50a50072c3ffbfeb104ac7``
+     - ``99e29596775f9c49b166a64dce45c6a757fe8809875d12e1cb272c1699a00745``
      - ``fde_stream/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``fde_stream/fde_stream.typ_1p20V_25C.lib``
      - 50,339
@@ -72,41 +72,41 @@ back: 22 read cleanly, 0 failed.
      - ``fde_stream/views/typ/fde_stream.lib``, copied
    * - ``fde_stream/fde_stream.typ_1p20V_25C.spef``
      - 43,488,104
-     - ``7289c7adf462fc87360c0dace3a56e58e5889f84ed9d122aae70ec01412da05a``
+     - ``86d15af75c5f22e659f1df6bc8c4590640706a25e8bf951087f66d265d54f586``
      - ``fde_stream/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``fde_stream/fde_stream.v``
      - 7,160,067
      - ``ec6d0796b162e8e13a3c984d1ea31e3bafcc6c21891356378f495ddb110a822c``
      - ``fde_stream/final.odb``, write_verilog
    * - ``jarrah_chip/jarrah_chip.fast_1p32V_m40C.spef``
-     - 40,401,785
-     - ``92cef8bb6a67f775ac318872fda474d92f771523475db5380d0ffeee612f3c1a``
+     - 40,423,447
+     - ``9c88dbb2582a9a36bbd6bdd345c8ed40d4243a1ccf58904e38b7f03ad88ed11e``
      - ``jarrah_chip_eco/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``jarrah_chip/jarrah_chip.func.sdc``
      - 6,301
      - ``c16ae36a522b661ffd4139b27d7b09886a25af446d6f9d5f580b67f8e759c79c``
      - ``constraints/jarrah_chip.func.sdc`` and ``jarrah_chip_eco/final.odb``, tools/handoff/sdc.tcl
    * - ``jarrah_chip/jarrah_chip.gds``
-     - 404,981,570
-     - ``4e74ac76a677f475357fa264b013872efa5e08fb6684c0f8be92d9a798c2d352``
+     - 404,922,860
+     - ``7c0253b43e5b816a5f252f3fc603e95d9f031135db5643f0bbee62fe94bc0f42``
      - ``jarrah_chip_eco/final.gds``, copied
    * - ``jarrah_chip/jarrah_chip.pg.v``
-     - 6,399,318
-     - ``b4e1e47ae41e5b44f34c9f762f7921f3a41ec831e74a6b39b9fe18def8855dac``
+     - 6,399,481
+     - ``6ffee700652d6409fec7c53499a0ac3417985e9432f7ad38c2aba39846345e24``
      - ``jarrah_chip_eco/final.odb``, write_verilog -include_pwr_gnd
    * - ``jarrah_chip/jarrah_chip.shift.sdc``
      - 2,017
      - ``e84da3dcade2a827742cc9c796c6976e1e8765b284265026f7bd575b33a5660b``
      - ``constraints/jarrah_chip.shift.sdc`` and ``jarrah_chip_eco/final.odb``, tools/handoff/sdc.tcl
    * - ``jarrah_chip/jarrah_chip.slow_1p08V_125C.spef``
-     - 40,383,520
-     - ``9e0a2b631fb861a782092731d8f90425e8ab99a16316e89e0eb8a21957e87484``
+     - 40,404,940
+     - ``90d9620d3b7e892296c1ea760210f6fc4b9d68653a5c85dd40d2ab0efd1c1f50``
      - ``jarrah_chip_eco/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``jarrah_chip/jarrah_chip.typ_1p20V_25C.spef``
-     - 40,399,455
-     - ``fac4bb38ea4b0cb45f4a62670fc8d5bd226078be5566c0463058017357bbb936``
+     - 40,420,949
+     - ``92d2aa4912036fb661c0287c0dd616e6e14a78d8fe48570a7baef15ca1e4af0f``
      - ``jarrah_chip_eco/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``jarrah_chip/jarrah_chip.v``
-     - 5,365,098
-     - ``d2377c86d40093f48c88a8385763e92494a38c30962597ef04fb9cc0420bfd3e``
+     - 5,365,201
+     - ``1211c8fb5152ac4f16100809c9180a5d819a74375dfa6fba10d1649ff4b1278d``
      - ``jarrah_chip_eco/final.odb``, write_verilog

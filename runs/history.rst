@@ -10,15 +10,15 @@ results.
 State of both levels
 --------------------
 
-Release 1.1 (the training pattern and spare cells) is commit 13da982, made by ``make eco`` from release
-1.0's routed chip and judged with ``signoff/jarrah_chip_eco.toml``. Its release run rebuilt every layout
-from a clean checkout (release 1.0's chip and release 1.1's chip byte for byte as before) and ends
-SIGNOFF OPEN with 28 checks passed (SIGNOFF FAIL (29 checks pass) with the release bars): slack in every mode and corner,
-``frozen``, DRC and LVS pass, and every own check passes; open are the ECO's own goal ``nets_rerouted``
-(1,010, at most 800), which is not a ``tool:`` row, and the two ``tool:`` rows. The kernel stopped the
-first ``make signoff``'s ECO sign-off for want of memory while routing trials ran beside it, so the verdicts
-come from a second ``make signoff`` in the same checkout (`Release 1.1 <release_1.1.rst>`__). The ECO's
-trials are in `Release 1.1 ECO <release_1.1_eco.rst>`__.
+Release 1.1 (the training pattern and spare cells) is commit ff8c6c6, made by ``make eco`` from release
+1.0's routed chip and judged with ``signoff/jarrah_chip_eco.toml``. Its release run, one ``make signoff
+RECORD=--record`` from a clean checkout, rebuilt every layout (release 1.0's chip byte for byte, release
+1.1's chip byte for byte as ECO run 3) and ends SIGNOFF OPEN with 29 checks passed (SIGNOFF FAIL (30 checks pass) on the same two items with the
+release bars): the ECO's own goals (784 nets rerouted, at most 800), slack in every mode and corner,
+``frozen``, DRC and LVS pass, and every own check passes; open are only the two ``tool:`` rows
+(`Release 1.1 <release_1.1.rst>`__). A first release commit, 13da982, missed the goal ``nets_rerouted``
+(1,010) and is recorded there too. The ECO's runs and trials are in `Release 1.1 ECO
+<release_1.1_eco.rst>`__.
 
 Release 1.0 is commit b3945e9. Its release run, one ``make signoff RECORD=--record`` from a clean checkout
 followed by ``make handoff`` and ``signoff run --release`` on both levels, rebuilt both levels byte for byte

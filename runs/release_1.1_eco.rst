@@ -238,7 +238,7 @@ and wires, so the TX window moved only with the extracted coupling of the new wi
 the core clock at the divider flop: the late launch margin at the slow corner went from +0.300 to +0.295
 ns. The TXCLK insertion is counted from the divider's clock pin and includes its clock-to-output delay.
 
-ECO run 2's scripts are those of release 1.1 (commit 13da982), whose release run rebuilt the same
+ECO run 2's scripts are those of the first release commit of release 1.1 (13da982), whose release run rebuilt the same
 routed chip byte for byte; its record is Release 1.1.
 
 
@@ -310,10 +310,11 @@ stage as the make rule runs them, on eight threads:
    held nets special, without wires, under obstructions of exactly their shapes; the 33,016 kept nets
    special, with their wires as special wires drawn half a width shorter at each end.
 2. ``route_scratch.tcl`` reads LEF, DEF and global routes in a session of its own, with the chip's
-   routing layers (Metal2 to Metal5) and global-route settings, and routes. The router ended with no
+   routing layers (Metal2 to Metal5) and global-route settings, and routes (K5 and the first try of
+   this stage set no routing layers; whether their router used a layer above Metal5 was not read). The router ended with no
    violation; the router's antenna check then found 2 nets, and two rounds of repair added 7 diodes. The
    repair put 4 of them with their pin under a kept Metal1 or Metal2 wire, where the router could not
-   reach it (in a first try, without the move, two shorts stayed at such a diode for 20 iterations); each
+   reach it (in a first try, without the move, two shorts stayed at such a diode to the last of the router's 24 iterations); each
    is moved to the nearest free sites where its pin keeps 0.3 um off the kept wires, and its net is
    routed again. The router ended clean and the antenna check clean after the second round.
 3. ``splice_routes.py`` reads the routed scratch layout into a database of its own beside the prepared
@@ -332,5 +333,7 @@ prepared chip and the scratch layout``), and one with the wires of the patched n
 ``signoff run --only frozen,goals`` on the result: ``frozen`` PASS (no pin, pin order, outline or start
 cell changed; 139 removals allowed by ``frozen.except``); goals ``cells_added`` 706 (at most 760),
 ``cells_removed`` 139 (at most 160), ``cells_moved`` 0, ``nets_rerouted`` 784 (at most 800), against
-1,010 in ECO run 2. The release run of the release commit judges the whole configuration; its record is
+1,010 in ECO run 2: the patch's own new, removed and changed nets and the spares' tie nets, with no
+kept net moved. The release run of ff8c6c6 (release 1.1) rebuilt ECO run 3's routed chip byte for byte
+(``final.odb`` MD5 ``a190c6a5...``, GDS ``3f904a74...``) and judged the whole configuration; its record is
 Release 1.1.

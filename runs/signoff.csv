@@ -29,17 +29,17 @@ jarrah_chip,synth_cells,29127
 jarrah_chip,timed_endpoints,15986
 jarrah_chip,wire_length_um,1.75126e+06
 jarrah_chip_eco,bench_block_cycles,2112
-jarrah_chip_eco,cell_area_um2,499377
+jarrah_chip_eco,cell_area_um2,499388
 jarrah_chip_eco,core_area_um2,1.0786e+07
 jarrah_chip_eco,die_area_um2,1.59753e+07
 jarrah_chip_eco,excepted_endpoints,6188
 jarrah_chip_eco,exceptions,23
-jarrah_chip_eco,hold_slack_ns,0.051599
+jarrah_chip_eco,hold_slack_ns,0.052644
 jarrah_chip_eco,max_delays_ns,47
 jarrah_chip_eco,multicycles,-1
 jarrah_chip_eco,period_ns,7.272
-jarrah_chip_eco,power_mw,220.762
-jarrah_chip_eco,setup_slack_ns,0.144621
+jarrah_chip_eco,power_mw,220.778
+jarrah_chip_eco,setup_slack_ns,0.079743
 jarrah_chip_eco,synth_cells,29342
 jarrah_chip_eco,timed_endpoints,16112
-jarrah_chip_eco,wire_length_um,1.79298e+06
+jarrah_chip_eco,wire_length_um,1.80273e+06

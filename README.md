@@ -9,40 +9,40 @@ lane and configuration ring.
 
 ![jarrah_chip of release 1.1 after the ECO](runs/jarrah_chip_eco_routed.png)
 
-The routed chip of release 1.1, drawn by `flow/lib/picture.tcl` from ECO run 2, whose layout the release run
-of 13da982 rebuilt byte for byte. The four partitions stand
+The routed chip of release 1.1, drawn by `flow/lib/picture.tcl` from ECO run 3, whose layout the release
+run of ff8c6c6 rebuilt byte for byte. The four partitions stand
 around the center band with the XPICs, the lane strips lie at the west and east edges, and
 `tx_formatter` is spread along the north band. Release 1.1 keeps every cell of release 1.0's routed chip
 where it was; the picture of chip run 8, release 1.0's layout, is [jarrah_chip_routed.png](runs/jarrah_chip_routed.png).
 
 ## Release 1.1
 
-**Release 1.1 is commit 13da982. The chip is not signed off.** Release 1.1 adds training frames to the
-output lane (a PRBS-15 on TXDATA while the chip segment's `tx_pattern` bit is set) and 335 spare cells in
-five clusters, as an ECO on release 1.0's routed chip. The partition is release 1.0's. The release run,
-`make signoff` from a clean checkout of 13da982 with `signoff run --release` on both levels and
-`make handoff`, ended ([Release 1.1](runs/release_1.1.rst)):
+**Release 1.1 is commit ff8c6c6. The chip is not signed off: it is open only on two `tool:` rows.**
+Release 1.1 adds training frames to the output lane (a PRBS-15 on TXDATA while the chip segment's
+`tx_pattern` bit is set) and 335 spare cells in five clusters, as an ECO on release 1.0's routed chip.
+The partition is release 1.0's. The release run, one `make signoff` from a clean checkout of ff8c6c6 with
+`signoff run --release` on both levels and `make handoff`, ended ([Release 1.1](runs/release_1.1.rst)):
 
 - `fde_stream`: SIGNOFF PASS (29 checks), and SIGNOFF PASS with the release bars (30 checks). The
   partition is signed off.
-- `jarrah_chip_eco` (release 1.1's chip): SIGNOFF OPEN (28 checks pass), which is not a pass, and
-  SIGNOFF FAIL (29 checks pass) with the release bars. Open are the two `tool:` rows carried over from release 1.0 (the
-  control draw of mutants and the top-layer limit on a padded chip, each with an own check standing in)
-  and the ECO's own goal `nets_rerouted`: 1,010 against at most 800, which is not a `tool:` row. Every other
-  check passes, among them slack in every mode and corner, `frozen` (no start cell moved, 706 added, 139
-  removed), equivalence with the patched synthesis, 24 of 24 gate-level runs, DRC, LVS, antenna, IR drop
-  and power. Every own check passes.
+- `jarrah_chip_eco` (release 1.1's chip): SIGNOFF OPEN (29 checks pass), which is not a pass, and
+  SIGNOFF FAIL (30 checks pass) on the same two items with the release bars. Open are only the two `tool:` rows carried over from release 1.0
+  (the control draw of mutants and the top-layer limit on a padded chip), each with an own check standing
+  in that passes. Every other check passes, among them the ECO's own goals (706 cells added, 139 removed,
+  0 moved, 784 nets rerouted against at most 800), slack in every mode and corner, `frozen`, equivalence
+  with the patched synthesis, 24 of 24 gate-level runs, DRC, LVS, antenna, IR drop and power. Every own
+  check passes.
 - The run rebuilt release 1.0's chip byte for byte (its MD5 is checked by `make eco`) and release 1.1's
-  chip byte for byte as ECO run 2. Its first `make signoff` was stopped by the kernel's out-of-memory
-  killer in the ECO's sign-off, while routing trials ran beside it; a second `make signoff` in the same
-  checkout rebuilt nothing but the chip's synthesis (with the same result) and gave the verdicts above. The hand-off views are release 1.1's
-  ([Hand-off manifest](runs/handoff_manifest.rst)).
+  chip byte for byte as ECO run 3, in one `make signoff` with nothing stopped. The hand-off views are
+  release 1.1's ([Hand-off manifest](runs/handoff_manifest.rst)).
+- A first release commit, 13da982, missed the ECO's goal of at most 800 rerouted nets (1,010), because its
+  router moved 228 neighbouring nets; its run is kept in the same record.
 - `make eco` rebuilds release 1.0's chip, checks its database against release 1.0's checksum, applies
   the patch in `eco/` to a copy of the RTL and bench, synthesizes the patched chip, copies the changed
   cones into the routed chip, adds the spares, routes the changed nets in a scratch layout read from DEF
   in which every other routed net is fixed (the TX output nets and the clock trunk among them), repairs
-  antennas there, splices the new wires into the chip and writes the GDS. The released RTL, scripts, `design.json` and
-  `signoff/jarrah_chip.toml` are unchanged, so release 1.0's chip is still built by
+  antennas there, splices the new wires into the chip and writes the GDS. The released RTL, scripts,
+  `design.json` and `signoff/jarrah_chip.toml` are unchanged, so release 1.0's chip is still built by
   `make final-jarrah_chip` and judged by `make signoff-jarrah_chip`, and `make eco` stops unless that
   build's routed database has release 1.0's MD5. `make handoff HANDOFF_DB_jarrah_chip=jarrah_chip` writes
   release 1.0's chip views.
@@ -68,19 +68,19 @@ hand-off views came from that run; the hand-off manifest in `runs/` now lists re
 ## Targets and results
 
 Each figure names the commit and run that gave it; "release run" is the release run of b3945e9 (release
-1.0) and "release run 1.1" that of 13da982 (release 1.1), whose chip is byte for byte ECO run 2's. Power
+1.0) and "release run 1.1" that of ff8c6c6 (release 1.1), whose chip is byte for byte ECO run 3's. Power
 and IR drop rest on the typical corner and are estimates. The full table, the earlier runs and the open
 items in detail are kept in [Results and run history](runs/history.rst).
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| chip sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; open: goal `nets_rerouted` and the two `tool:` rows; SIGNOFF FAIL (29 checks pass) with the release bars | 13da982, release run 1.1 | open |
-| ECO's own goals | cells added at most 760, removed at most 160, moved 0, nets rerouted at most 800 | 706 added, 139 removed, 0 moved, 1,010 nets rerouted | 13da982, release run 1.1 | open: nets rerouted |
-| chip setup / hold slack, release 1.1 | at least 0 | setup +0.145 / +0.507 / +0.683, hold +0.052 (func, fast; shift +0.057) ns | 13da982, release run 1.1 | met |
-| TX window, release 1.1, slow / fast | at least 0 | late launch margin +0.295 / +0.683, early +0.805 / +1.187 ns | 13da982, release run 1.1; own lane table | met |
-| ECO frozen layout | no start cell moved | 0 moved, 706 added, 139 removed; 170 held nets keep their wires | 13da982, release run 1.1 | met |
-| scan chains, release 1.1 | within 1% | 2,218 to 2,224 shift cycles, every chain flushed, 5 tied spare flops left out | 13da982, release run 1.1 | met |
-| power / IR drop, release 1.1 | reported / 2.0% | 220.76 mW, VDD 0.759% (typical, estimates) | 13da982, release run 1.1 | estimate |
+| chip sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass; open only the two `tool:` rows; SIGNOFF FAIL (30 checks pass) on the same two items with the release bars | ff8c6c6, release run 1.1 | open, `tool:` rows |
+| ECO's own goals | cells added at most 760, removed at most 160, moved 0, nets rerouted at most 800 | 706 added, 139 removed, 0 moved, 784 nets rerouted (1,010 in the first release run, of 13da982) | ff8c6c6, release run 1.1 | met |
+| chip setup / hold slack, release 1.1 | at least 0 | setup +0.080 / +0.515 / +0.688, hold +0.053 (func, fast; shift +0.056) ns | ff8c6c6, release run 1.1 | met |
+| TX window, release 1.1, slow / fast | at least 0 | late launch margin +0.308 / +0.688, early +0.793 / +1.182 ns | ff8c6c6, release run 1.1; own lane table | met |
+| ECO frozen layout | no start cell moved | 0 moved, 706 added, 139 removed; the 170 held and 33,016 kept nets keep their wires | ff8c6c6, release run 1.1 | met |
+| scan chains, release 1.1 | within 1% | 2,218 to 2,224 shift cycles, every chain flushed, 5 tied spare flops left out | ff8c6c6, release run 1.1 | met |
+| power / IR drop, release 1.1 | reported / 2.0% | 220.78 mW, VDD 0.759% (typical, estimates) | ff8c6c6, release run 1.1 | estimate |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars | b3945e9, release run | met |
 | partition outline | at most 2,214,100 um2 | 2,214,040 um2 (1,509.6 x 1,466.64 um) | b3945e9, release run | met |
 | chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, two `tool:` rows pending; SIGNOFF FAIL with the release bars on the same two items | b3945e9, release run | open |
@@ -103,33 +103,30 @@ items in detail are kept in [Results and run history](runs/history.rst).
 | scan chains | balanced within 1% | partition 1,864 and 1,865, chip 2,218 to 2,219 shift cycles (3,590 before) | b3945e9, release run | met |
 | scan shift simulation | every chain flushes | no mismatch on 8 chip chains (2,218 x6, 2,219 x2) and 2 partition chains (1,864, 1,865) | b3945e9, release run | met |
 | four-state simulation | no unknown control after reset | none in 5,503 samples | b3945e9, release run, `make xcheck` | met |
-| CI | about 20 minutes | 15.5 minutes for 6da8c78 on an idle machine and 15.2 minutes for b290063 beside the release run of 13da982 (both with release 1.1's code), 15.8 minutes for 729657f and 15.7 minutes for 6950598, each `ci: 7 passed, 0 failed` with the release 1.1 stages; 13.3 minutes for d82e552 and 20.0 minutes for b3945e9 with six stages | 6da8c78, b290063, 729657f, 6950598, d82e552 and b3945e9, `.ci/run` from a clean checkout, HOME unset | met |
+| CI | about 20 minutes | 16.1 minutes for ff8c6c6 beside its release run, 15.5 minutes for 6da8c78 on an idle machine and 15.2 minutes for b290063 beside the release run of 13da982 (both with release 1.1's code), 15.8 minutes for 729657f and 15.7 minutes for 6950598, each `ci: 7 passed, 0 failed` with the release 1.1 stages; 13.3 minutes for d82e552 and 20.0 minutes for b3945e9 with six stages | ff8c6c6, 6da8c78, b290063, 729657f, 6950598, d82e552 and b3945e9, `.ci/run` from a clean checkout, HOME unset | met |
 | die | about 4.1 by 3.4 mm planned | 4,140 x 3,858.76 um | b3945e9, release run | planned size corrected |
 
 ## Closed and open
 
 Every timing, clock, lane, power grid, IR drop, DRC, LVS and antenna target is met at both levels, and
-every own check passes, in the release runs of b3945e9 (release 1.0) and 13da982 (release 1.1). Both
-releases' routed chips are reproduced byte for byte from a clean checkout. These stay open:
+every own check passes, in the release runs of b3945e9 (release 1.0) and ff8c6c6 (release 1.1). The ECO's
+own goals are met in release 1.1. Both releases' routed chips are reproduced byte for byte from a clean
+checkout. These stay open:
 
-- Release 1.1 as released at 13da982 misses the ECO's own goal of at most 800 rerouted nets (1,010): the
-  router moved 228 neighbouring nets. The ECO now routes the patched nets in a scratch layout read from
-  DEF with every other routed net fixed and splices their wires back; on a copy of that release build
-  (ECO run 3) `frozen` passed and 784 nets were rerouted, the patch's own nets alone ([Release 1.1
-  ECO](runs/release_1.1_eco.rst)). A new release run of release 1.1 judges it.
-- The release run of release 1.1 took two `make signoff` runs in one clean checkout: the first built every
-  layout, and the kernel stopped its ECO sign-off for want of memory while routing trials ran beside it.
-  Review row 17 (one clean `make signoff`) is therefore met in part.
+- Neither chip is signed off: each ends SIGNOFF OPEN on the two `tool:` rows below.
+- The ECO's splice of the scratch layout's wires depends on OpenROAD's DEF writer and on the router
+  lengthening special wires by half their width; the kept nets were drawn that much shorter for the
+  router, and DRC of the whole chip passed, but the scratch layout is not checked on its own.
 - The ECO has no general timing repair after routing; no endpoint failed in release 1.1.
 - The training-pattern run is an extra bench of the patched design, because a bench takes twelve runs at
   most and the released twelve stay as they are. Sign-off runs it in coverage and mutants but not in
   `bench`, and a release counts it in neither. The TX domain's reset alone cannot be driven from the pins
   or forced by the bench, so that case is not simulated.
-- The chip's two pending items above, each a `tool:` row with an own check standing in, for release 1.0
+- The two pending items of each chip configuration, each a `tool:` row with an own check standing in, for release 1.0
   and again under the ECO configuration's name for release 1.1. The project's own
   proofs show four of the seven surviving control mutants equivalent to the design; directed trials showed
   no difference for 92, 93 and 100, which stay unproved. Both rows were tried again with each release,
-  the last time with signoff 1.6d in the release run of 13da982.
+  the last time with signoff 1.6d in the release run of ff8c6c6.
 - The DRC deck's extra rules are left out of the chip's sign-off, as for a design of over 10,000 cells. A
   run of them on the released chip's GDS passed, with no marker in the chip's own layout; the partition
   copies are black boxes there, and the partition's own GDS passed them alone with no marker
@@ -154,8 +151,8 @@ Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout and Python 3
 | `make place-fde_stream`, `make place-jarrah_chip` | a level through global placement |
 | `make views` | the partition's abstract views, one corner per session |
 | `make lane-table` | the lane table at both corners from the current build, written to `tools/lane_table.rst` with the run that `LANE_RUN` names; it fails as the own check does |
-| `make signoff` | every level to GDS, release 1.0's chip rebuilt as the start of the ECO, release 1.1 made by `make eco`, `signoff run` on the partition and on the ECO configuration, and the project's own checks on release 1.1 (`make own-checks-eco`); release 1.0's run took 2 hours 56 minutes; release 1.1's built every layout in 1 hour 26 minutes, its ECO sign-off took 52 minutes and the own checks 50 |
-| `make eco` | release 1.1 from release 1.0's routed chip: the patched sources (`make eco-source`), their synthesis, the netlist patch, the routing and the GDS, in `build/jarrah_chip_eco/` (about 20 minutes after release 1.0's chip) |
+| `make signoff` | every level to GDS, release 1.0's chip rebuilt as the start of the ECO, release 1.1 made by `make eco`, `signoff run` on the partition and on the ECO configuration, and the project's own checks on release 1.1 (`make own-checks-eco`); release 1.0's run took 2 hours 56 minutes; release 1.1's (ff8c6c6) 3 hours 3 minutes: every layout in 1 hour 29 minutes, the ECO's sign-off 49 minutes and the own checks 45 |
+| `make eco` | release 1.1 from release 1.0's routed chip: the patched sources (`make eco-source`), their synthesis, the netlist patch, the routing and the GDS, in `build/jarrah_chip_eco/` (13 minutes after release 1.0's chip in the release run of ff8c6c6) |
 | `make final-jarrah_chip`, `make signoff-jarrah_chip` | release 1.0's chip to GDS and its own sign-off, as released |
 | `make spare-map SPARE_DB=...` | the map of the spare clusters in a database, written to `doc/spare_map.rst` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (the chip's from release 1.1; `HANDOFF_DB_jarrah_chip=jarrah_chip` for release 1.0's), and the hand-off manifest in `runs/` |
@@ -181,7 +178,7 @@ A stage is redone when the content of one of its inputs changes.
 | `constraints/` | SDC by block and mode (`func`, `shift`) |
 | `flow/` | the Tcl library (`lib/`, with the routed ECO stage `eco.tcl`) and the setup, floorplan, scan, power and clock scripts per block, with each block's list of ECO diodes and buffers (`eco.txt`) |
 | `signoff/` | sign-off configurations, with the specification's limits in the `*.limits.toml` files; `jarrah_chip_eco.toml` judges release 1.1 |
-| `eco/` | the ECO of release 1.1: the RTL and bench patch, the netlist patch, the routing script, the spare clusters, the start checksum and the make rules |
+| `eco/` | the ECO of release 1.1: the RTL and bench patch, the netlist patch, the routing sessions (preparation, scratch routing, splice, checks and fill), the spare clusters, the start checksum and the make rules |
 | `doc/` | specification, interface specification, integration notes, hand-off views and design review (reStructuredText) |
 | `runs/` | run table, run records, results and run history, and layout pictures |
 | `tools/` | the project's own checks (floorplan and scan targets, flat timing, clock tree, lane table, partition budget and IR split, signal layers of the chip, scan shift and four-state simulations, stricter antenna deck, equivalence proofs of mutants 98, 94, 90 and 91), the hand-off scripts and the echo-channel power run (`make power-echo`) |
