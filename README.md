@@ -103,7 +103,7 @@ items in detail are kept in [Results and run history](runs/history.rst).
 | scan chains | balanced within 1% | partition 1,864 and 1,865, chip 2,218 to 2,219 shift cycles (3,590 before) | b3945e9, release run | met |
 | scan shift simulation | every chain flushes | no mismatch on 8 chip chains (2,218 x6, 2,219 x2) and 2 partition chains (1,864, 1,865) | b3945e9, release run | met |
 | four-state simulation | no unknown control after reset | none in 5,503 samples | b3945e9, release run, `make xcheck` | met |
-| CI | about 20 minutes | 16.1 minutes for ff8c6c6 beside its release run, 15.5 minutes for 6da8c78 on an idle machine and 15.2 minutes for b290063 beside the release run of 13da982 (both with release 1.1's code), 15.8 minutes for 729657f and 15.7 minutes for 6950598, each `ci: 7 passed, 0 failed` with the release 1.1 stages; 13.3 minutes for d82e552 and 20.0 minutes for b3945e9 with six stages | ff8c6c6, 6da8c78, b290063, 729657f, 6950598, d82e552 and b3945e9, `.ci/run` from a clean checkout, HOME unset | met |
+| CI | about 20 minutes | 15.7 minutes for f1a379c on an otherwise idle machine, 16.1 minutes for ff8c6c6 beside its release run, 15.5 minutes for 6da8c78 on an idle machine and 15.2 minutes for b290063 beside the release run of 13da982 (both with release 1.1's code), 15.8 minutes for 729657f and 15.7 minutes for 6950598, each `ci: 7 passed, 0 failed` with the release 1.1 stages; 13.3 minutes for d82e552 and 20.0 minutes for b3945e9 with six stages | f1a379c, ff8c6c6, 6da8c78, b290063, 729657f, 6950598, d82e552 and b3945e9, `.ci/run` from a clean checkout, HOME unset | met |
 | die | about 4.1 by 3.4 mm planned | 4,140 x 3,858.76 um | b3945e9, release run | planned size corrected |
 
 ## Closed and open
@@ -158,7 +158,8 @@ Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout and Python 3
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (the chip's from release 1.1; `HANDOFF_DB_jarrah_chip=jarrah_chip` for release 1.0's), and the hand-off manifest in `runs/` |
 | `make power-echo` | sign-off's power and IR items on the streaming window of the bench run `echo`, at both levels (an estimate beside sign-off's workload figures), in about 20 minutes |
 
-`.ci/run` took 15.5 minutes from a clean checkout of 6da8c78, 15.2 minutes for b290063 beside the release
+`.ci/run` took 15.7 minutes from a clean checkout of f1a379c, 16.1 minutes for ff8c6c6 beside its release run,
+15.5 minutes from a clean checkout of 6da8c78, 15.2 minutes for b290063 beside the release
 run of release 1.1, 15.8
 minutes from a clean checkout of 729657f, with the stages of release 1.1 and beside
 other runs, 13.3 minutes from a clean checkout of d82e552 beside a single-threaded DRC run, 14.6
