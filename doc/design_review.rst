@@ -3,8 +3,10 @@ Design review
 =============
 
 Before design work began, the plan was checked by working concrete cases through it. Each fault below
-was shown with a failing case and fixed in the plan. The next four rows come from a second review, and the last five from a review of the plan of release 1.1
-(the training pattern and spare cells as an ECO on release 1.0's routed chip).
+was shown with a failing case and fixed in the plan. The next four rows come from a second review, the
+next five from a review of the plan of release 1.1 (the training pattern and spare cells as an ECO on
+release 1.0's routed chip), and the last three from a review of the plan of release 1.2 (data-frame
+numbering as a metal-only ECO on the spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +100,15 @@ was shown with a failing case and fixed in the plan. The next four rows come fro
      - serious
      - The released RTL, scripts, ``design.json`` and chip configuration stay. The RTL and bench change is a patch in ``eco/`` that make applies to a copy, and ``signoff/jarrah_chip_eco.toml`` includes the chip's limits, names the patched design and holds ``[frozen]`` and the ECO's own goals.
      - ``make signoff`` from a clean checkout, which checks the rebuilt start against release 1.0's checksum and signs off release 1.1 with the ECO's configuration
+   * - Release 1.1's make rules apply every ``eco/*.patch`` to a copy of ``rtl``, ``tb`` and ``design.json`` only. A release 1.2 patch placed beside it that changes the model stops release 1.1's stage, which has no model in its copy. One that changes only RTL and bench builds release 1.1 with the new count, so its routed chip no longer matches release 1.1's checksum and release 1.2's start check stops.
+     - serious
+     - Release 1.2's patch is in ``eco/release_1.2/``, which release 1.1's rules do not read. Its own rules copy the model and the vectors as well and apply release 1.1's patch and then its own. Release 1.1's rules and checksums stay as they are.
+     - ``make signoff`` from a clean checkout, which rebuilds releases 1.0 and 1.1 byte for byte and then makes release 1.2
+   * - A single spare NOR2 driving the twelve ``frame_count_q`` selects has a fanout of 12 against the limit of 8, and with an inverter in series adds about 0.9 to 1.0 ns at the slow corner behind ``header``. Those paths are the chip's tightest (+0.080 ns worst in release 1.1, and one extra load on ``word_index_q[0]`` once gave -0.562 ns on 32 endpoints).
+     - serious
+     - The inverter goes on ``pattern_request``, which changes only when a setting is taken. The AND is the north cluster's two ``a21o`` spares with B1 tied low, six selects each, so the header side gains one stage and only the ``frame_count_q`` selects leave the header net. The endpoints' slack is read from release 1.1's sign-off before mapping, and the change moves to a point of the cone that has the slack if it does not cover the stage.
+     - the ECO record with the ``frame_count_q`` endpoints' slack before and after; ``slack`` and ``electrical`` in the sign-off of release 1.2 in every mode and corner
+   * - The plan took the first frame after RST_N to be a data frame. A host can set ``tx_pattern`` before the TX domain leaves reset, as the released ``pattern`` run does, and the first frames are then training frames, so a model written from the plan numbers the first data frame wrongly.
+     - minor
+     - The first data frame after RST_N carries ``frame_count`` 0 whether or not training frames come first.
+     - ``pattern`` run of release 1.2, where ``tx_pattern`` is written while CORE_CLK stands after RST_N and the first data frame after the training frames must carry 0; the model's self-test of release 1.2

@@ -157,9 +157,11 @@ A frame is five TXCLK cycles, a header word followed by one word per stream.
 
 Frames follow one another without a gap from the end of reset, whether or not there are samples to
 send. ``new[s]`` is 1 when the word of stream ``s`` carries a new soft sample, and that word is zero
-otherwise. ``frame_count`` is 0 in the first frame after reset and wraps at 4,096. Soft samples are two's
-complement and lie within ±127. Each stream has a queue of two samples in the core domain. A sample
-that finds its queue full is dropped and ``tx_queue_overflow`` of its stream is set.
+otherwise. ``frame_count`` numbers the data frames. It is 0 in the first data frame after reset and one
+more in each data frame after that, modulo 4,096, so a receiver can count lost frames from it. Training
+frames (next section) do not advance it. Soft samples are two's complement and lie within ±127. Each
+stream has a queue of two samples in the core domain. A sample that finds its queue full is dropped and
+``tx_queue_overflow`` of its stream is set.
 
 Every transition of TXDATA and TXVALID falls within ±1.5 ns of TXCLK's falling edge at the pins
 with 10 pF loads. A receiver that samples on TXCLK's rising edge therefore sees data stable for at
@@ -217,8 +219,13 @@ The setting is taken by the core domain 3 to 4 core cycles after the update edge
 therefore falls on a frame start, and never inside a frame, at most 14 core cycles (102 ns) after
 the update edge.
 
-* ``frame_count`` keeps counting in training frames, which do not send it. After ``n`` training
-  frames the first data frame carries the last data frame's count plus ``n + 1``, modulo 4,096.
+* Training frames neither send ``frame_count`` nor advance it. The first data frame after any number
+  of training frames carries the last data frame's count plus one, modulo 4,096, so data frames are
+  numbered without a gap across training. A stretch of training frames that starts after data frame
+  4,095 is followed by data frame 0. The first data frame after RST_N carries 0 whether or not training
+  frames come first, which they do when the core domain takes a ``tx_pattern`` of 1 before the TX domain
+  leaves reset. In release 1.1 training frames advanced the count, and the first data frame after ``n``
+  of them carried the last data frame's count plus ``n + 1``.
 * The partitions and XPICs keep running. Samples that are still queued when the first training frame
   starts, and samples that reach the lane while training frames are sent, are discarded without
   setting ``tx_queue_overflow``. The queues are empty at the first data frame, so its ``new[3:0]`` is
@@ -506,7 +513,7 @@ behave as follows.
    TXDATA, TXVALID      TXVALID low and TXDATA zero while the TX domain is in reset. The first frame
                         after it carries ``frame_count`` 0, or is a training frame when the core
                         domain has taken a ``tx_pattern`` of 1 by then (for example from an update
-                        while CORE_CLK stood after RST_N)
+                        while CORE_CLK stood after RST_N), and the first data frame then carries 0
    RING_DIN, RING_DOUT  shifting goes on, because the shift registers have no reset
    RING_UPDATE          ignored while the ring domain is in reset
    ===================  =============================================================================

@@ -547,8 +547,13 @@ because 16 is a power of two and the period of 32,767 is odd. Each TXDATA pin th
 PRBS-15 sequence at its own phase, so a receiver can lock and check every pin alone. The interface
 specification gives the bit order, the seed and the phases.
 
-``frame_count`` keeps counting in training frames and is not sent in them. The partitions and
-XPICs keep running. The queue counts ``count_q`` are held at zero for the whole of a training frame,
+Training frames do not send ``frame_count``, and from release 1.2 they do not advance it either.
+``frame_count_q`` is enabled at a header only when ``pattern_request``, the kind of the frame that the
+header starts, is low. Data frames are therefore numbered without a gap across training, and the first
+data frame after RST_N carries 0 also when training frames come first. In release 1.1 the count advanced
+at every header, so a receiver that checks it for lost frames saw a gap of n + 1 after n training
+frames. Release 1.2 builds this enable from release 1.1's spare cells, so that only metal and via layers
+change, and adds no register. The partitions and XPICs keep running. The queue counts ``count_q`` are held at zero for the whole of a training frame,
 from its header cycle on, so samples that reach the lane then are discarded without setting
 ``tx_queue_overflow``, and the first data frame after training carries no sample.
 
@@ -754,8 +759,8 @@ not started stays in reset while the others run. A lane in reset writes nothing,
 finds the FIFOs empty and waits, its partitions stay idle and the output frames carry no new
 samples of its carrier. While the ring domain is in reset, updates are ignored and the core runs
 on the reset configuration. The TX domain leaves reset about 4 core cycles after the core domain,
-and the core side starts its first frame only when it sees the TX domain out of reset, so the
-first header at the pins carries frame count 0. The core domain leaves reset within 2 core
+and the core side starts its first frame only when it sees the TX domain out of reset, so no frame
+is lost before the pins and the first data frame carries frame count 0. The core domain leaves reset within 2 core
 cycles, before a lane can complete its first symbol (80 ns).
 
 **Carrier reset.** A carrier reset discards the symbols in its lane's FIFOs, the samples and
@@ -1149,3 +1154,11 @@ Changes after the freeze:
        the ECO, applied to a copy of the released RTL, which stays as it is.
      - Functional change of release 1.1. The output lane gets a known pattern, so that the receiver
        can deskew and check each data pin before it takes data.
+   * - release 1.2
+     - ``frame_count_q`` in ``tx_formatter`` advances only at the header of a data frame (enable
+       ``header`` and not ``pattern_request``). The change is a second patch, applied after release
+       1.1's to a copy of the released RTL, and is built on release 1.1's routed chip from its spare
+       cells.
+     - Functional change of release 1.2. Training frames advanced the count without sending it, so a
+       receiver that checks ``frame_count`` for lost frames saw a gap of n + 1 after every stretch of
+       n training frames.

@@ -15,7 +15,9 @@
 #
 # Mutant 90 (core_toggle_q of the chip's ring segment is never reset): all outputs of chip_config equal,
 # with CORE_CLK, RING_CLK, RST_N and every input free at every step, TEST_MODE fixed from the first step,
-# and the chip's reset synchronizers and test-mode ring clock selection in front (m90).
+# and the chip's reset synchronizers and test-mode ring clock selection in front (m90). Releases 1.1 and 1.2
+# draw the same mutant in the segment as release 1.1's patch leaves it, with tx_pattern_on in and
+# tx_pattern out, so the proof and its counterparts run on release 1.2's patched copy too (m90-pattern).
 #
 # Mutant 91 (stream 0's sample_q_q loads when smp_valid is low): the partition with the change and the RTL,
 # each with its SRAM macros cut out and fed the same read data, drive the same values into their macros and
@@ -40,6 +42,7 @@ SURVIVORS_SEQUENCER := $(SURVIVORS_ROOT)/rtl/fde_stream/frame_sequencer.sv
 SURVIVORS_MULTIPLIER := $(SURVIVORS_ROOT)/rtl/fde_stream/bin_multiplier.sv
 SURVIVORS_COMMON := $(SURVIVORS_ROOT)/rtl/common
 SURVIVORS_CONFIG := $(SURVIVORS_ROOT)/rtl/chip/chip_config.sv
+SURVIVORS_CONFIG_PATCHED := $(SURVIVORS_ROOT)/build/jarrah_chip_metal_eco/src/rtl/chip/chip_config.sv
 SURVIVORS_PARTITION := $(SURVIVORS_ROOT)/rtl/fde_stream
 survivors_empty :=
 survivors_space := $(survivors_empty) $(survivors_empty)
@@ -55,8 +58,9 @@ SURVIVORS_SEQUENCER_JOBS := m98:EQUIVALENT:m98:0:1 planted98:DIFFERENT:planted98
 	m94-sequencer:EQUIVALENT:m94:65536:2 m94-short-reset:DIFFERENT:m94:65536:1
 # name:wanted verdict:multiplier change of the second copy
 SURVIVORS_MULTIPLIER_JOBS := m94-multiplier:EQUIVALENT:gated planted94:DIFFERENT:planted94
-# name:wanted verdict:ring node change:TEST_CLOCK_MUX
-SURVIVORS_CONFIG_JOBS := m90:EQUIVALENT:m90:1 m90-ring-pad-clock:DIFFERENT:m90:0 planted90:DIFFERENT:planted90:1
+# name:wanted verdict:ring node change:TEST_CLOCK_MUX:PATTERN (PATTERN 1 takes the patched segment)
+SURVIVORS_CONFIG_JOBS := m90:EQUIVALENT:m90:1:0 m90-ring-pad-clock:DIFFERENT:m90:0:0 planted90:DIFFERENT:planted90:1:0 \
+	m90-pattern:EQUIVALENT:m90:1:1 m90-pattern-ring-pad-clock:DIFFERENT:m90:0:1 planted90-pattern:DIFFERENT:planted90:1:1
 # name:wanted verdict:partition change:LANE_READER
 SURVIVORS_PARTITION_JOBS := m91:EQUIVALENT:m91:1 m91-free-samples:DIFFERENT:m91:0 planted91:DIFFERENT:planted91:1
 
@@ -94,17 +98,19 @@ check-survivor-proof:
 		case "$$verdict" in "$$wanted"*) ;; *) status=1 ;; esac; \
 	done; \
 	for job in $(SURVIVORS_CONFIG_JOBS); do \
-		IFS=: read -r name wanted change clock_mux <<< "$$job"; work=$(SURVIVORS_OUT)/$$name; mkdir -p $$work; \
+		IFS=: read -r name wanted change clock_mux pattern <<< "$$job"; work=$(SURVIVORS_OUT)/$$name; mkdir -p $$work; \
+		config=$(SURVIVORS_CONFIG); if [ "$$pattern" = 1 ]; then config=$(SURVIVORS_CONFIG_PATCHED); fi; \
 		python3 $(SURVIVORS_TOOLS)/mutate.py --rtl $(SURVIVORS_COMMON)/ring_node.sv --change $$change \
 			--out $$work/ring_node_changed.sv \
-		&& python3 $(SURVIVORS_TOOLS)/mutate.py --rtl $(SURVIVORS_CONFIG) --change config \
+		&& python3 $(SURVIVORS_TOOLS)/mutate.py --rtl $$config --change config \
 			--out $$work/chip_config_changed.sv \
 		|| { echo "$$name: no changed copy" | tee -a $(SURVIVORS_LOG); status=1; continue; }; \
 		verdict=$$(python3 $(SURVIVORS_TOOLS)/prove.py --multiclock --out $$work --top survivor_config_miter \
 			--miter $(SURVIVORS_TOOLS)/miter_config.sv --rtl reset_sync=$(SURVIVORS_COMMON)/reset_sync.sv \
-			--rtl chip_config=$(SURVIVORS_CONFIG),$(SURVIVORS_COMMON)/ring_node.sv,$(SURVIVORS_COMMON)/sync_2ff.sv \
+			--rtl chip_config=$$config,$(SURVIVORS_COMMON)/ring_node.sv,$(SURVIVORS_COMMON)/sync_2ff.sv \
 			--rtl chip_config_changed=$$work/chip_config_changed.sv,$$work/ring_node_changed.sv,$(SURVIVORS_COMMON)/sync_2ff.sv \
-			--miter-param TEST_CLOCK_MUX=$$clock_mux --timeout $(SURVIVORS_TIMEOUT) | sed -n 's/^verdict: //p'); \
+			--miter-param TEST_CLOCK_MUX=$$clock_mux --miter-param PATTERN=$$pattern \
+			--timeout $(SURVIVORS_TIMEOUT) | sed -n 's/^verdict: //p'); \
 		echo "$$name: $${verdict:-no verdict} (wanted $$wanted), logs in $$work" | tee -a $(SURVIVORS_LOG); \
 		case "$$verdict" in "$$wanted"*) ;; *) status=1 ;; esac; \
 	done; \
@@ -127,6 +133,6 @@ check-survivor-proof:
 		echo "$$name: $${verdict:-no verdict} (wanted $$wanted), logs in $$work" | tee -a $(SURVIVORS_LOG); \
 		case "$$verdict" in "$$wanted"*) ;; *) status=1 ;; esac; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "survivor-proof: PASS (mutants 98, 94, 90 and 91 equivalent; each counterpart found)"; \
+	if [ $$status -eq 0 ]; then echo "survivor-proof: PASS (mutants 98, 94, 90 and 91 equivalent, 90 also in the patched segment; each counterpart found)"; \
 	else echo "survivor-proof: FAIL"; fi | tee -a $(SURVIVORS_LOG); \
 	exit $$status
