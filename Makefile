@@ -20,7 +20,8 @@ TOP := jarrah_chip
 
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_fde_stream := $(RTL_COMMON) $(sort $(wildcard rtl/fde_stream/*.sv))
-RTL_jarrah_chip := $(RTL_COMMON) $(sort $(wildcard rtl/chip/*.sv)) $(wildcard build/fde_stream/views/*/*.lib build/fde_stream/views/*.lef)
+# The views are left as patterns for the sum to expand when it runs, after the views rule.
+RTL_jarrah_chip := $(RTL_COMMON) $(sort $(wildcard rtl/chip/*.sv)) build/fde_stream/views/*/*.lib build/fde_stream/views/*.lef
 LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
 LIBRARY_FLOORPLAN := flow/lib/setup.tcl flow/lib/scan_order.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl
 LIBRARY_PLACE := $(LIBRARY_FLOORPLAN) flow/lib/place_repair.tcl
@@ -46,10 +47,17 @@ config_upto = awk '/^\# $(2)$$/ {exit} {print}' flow/$(1)/config.mk
 # The sum file is rewritten only when the content of an input changed, so the stage behind it is
 # redone on content and not on dates. Inputs are named from the checkout's root, so that another checkout
 # with the same content finds the same sums.
+# The lines are marked + so that make -n and make -q run them too and judge each stage by its sum's date.
+# A dry run moves a sum whose inputs changed aside to NAME.sum.dry instead of rewriting it, and the next run
+# puts it back before it compares, so that a dry run with other variables (VIEWS_FROM) leaves the build as it was.
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS)))
 define write_sum
-	@mkdir -p $(@D)
-	@{ sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(sort $(wildcard $(2)))) /dev/null; $(3); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	+@mkdir -p $(@D)
+	+@if [ -f $@.dry ]; then if [ -f $@ ]; then rm $@.dry; else mv $@.dry $@; fi; fi
+	+@{ sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(sort $(wildcard $(2)))) /dev/null; $(3); } | sha256sum > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; \
+	elif [ -n "$(dry_run)" ]; then rm $@.new; if [ -f $@ ]; then mv $@ $@.dry; fi; echo "$(notdir $@): inputs changed"; \
+	else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # Inputs of a block's stages beyond its own files
@@ -204,7 +212,9 @@ final-$(1): $(BUILD)/$(1)/final.gds
 
 # The signed-off GDS
 # A block's own script adds shapes that live only in the GDS (seal ring, fill); without one it is the flow's.
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(wildcard flow/$(1)/gds.py)
+# The script is one of the final sum's inputs and not a prerequisite, since a checkout dates it newer than a
+# restored GDS.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb
 	@if [ -f flow/$(1)/gds.py ]; then \
 		echo "== GDS of $(1) with seal ring and fill"; \
 		PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
@@ -298,18 +308,19 @@ ci-place: place-$(PARTITION) early
 	done
 
 # Full sign-off from a clean checkout
-# Every level is built to GDS with the partition's views from its routed database, release 1.0's chip is
-# rebuilt as the start of the ECO (eco/eco.mk), release 1.1 is made from it and judged with the ECO's
-# configuration, and the project's own checks run on the results. Release 1.0's chip keeps its own
-# sign-off target, signoff-jarrah_chip. The own checks take VIEWS_FROM=final too: the chip's stages
-# count the partition's views, and with the default (views from the placed database) the scan shift's
-# dependency on the final databases rebuilt the chip on other views. The target fails unless every level
-# says SIGNOFF PASS and every own check passes, after all have run.
+# Every level is built to GDS with the partition's views from its routed database. Release 1.0's chip is
+# rebuilt as the start of release 1.1's ECO (eco/eco.mk), release 1.1's chip as the start of release 1.2's
+# metal-only ECO (eco/release_1.2/metal_eco.mk), and release 1.2 is judged with its own configuration; the
+# project's own checks run on it. Releases 1.0 and 1.1 keep their own sign-off targets, signoff-jarrah_chip
+# and signoff-jarrah_chip_eco. The own checks take VIEWS_FROM=final too: the chip's stages count the
+# partition's views, and with the default (views from the placed database) the scan shift's dependency on
+# the final databases rebuilt the chip on other views. The target fails unless every level says SIGNOFF
+# PASS and every own check passes, after all have run.
 signoff:
 	$(MAKE) --no-print-directory VIEWS_FROM=final signoff-$(PARTITION)
-	$(MAKE) --no-print-directory VIEWS_FROM=final views-$(PARTITION) signoff-$(ECO)
-	-$(MAKE) --no-print-directory -k VIEWS_FROM=final own-checks-eco
-	@fail=0; for block in $(PARTITION) $(ECO); do \
+	$(MAKE) --no-print-directory VIEWS_FROM=final views-$(PARTITION) signoff-$(ECO12)
+	-$(MAKE) --no-print-directory -k VIEWS_FROM=final own-checks-eco12
+	@fail=0; for block in $(PARTITION) $(ECO12); do \
 		verdict=$$(tail -1 $(BUILD)/signoff-$$block.log); echo "$$block: $$verdict"; \
 		case "$$verdict" in "SIGNOFF PASS"*) ;; *) fail=1 ;; esac; \
 	done; \
@@ -326,6 +337,8 @@ SCAN_PARTITION_DB ?= $(BUILD)/$(PARTITION)/final.odb
 SCAN_CHIP_DB ?= $(BUILD)/$(TOP)/final.odb
 -include $(sort $(wildcard tools/*.mk))
 -include eco/eco.mk
+-include eco/release_1.2/source.mk
+-include eco/release_1.2/metal_eco.mk
 
 # Flush every chain of both levels on the final databases
 OWN_CHECKS += check-scan-shift
@@ -352,10 +365,16 @@ ci:
 	@echo "ci stage: lock, design and bench of release 1.0"
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/ci/$(TOP)
 	@echo "ci stage passed: lock, design and bench of release 1.0"
-	@echo "ci stage: lock, design, bench, coverage and mutants of the patched design"
+	@echo "ci stage: lock, design and bench of release 1.1"
 	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/$(ECO).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(ECO)
-	@echo "ci stage passed: lock, design, bench, coverage and mutants of the patched design"
+	signoff run signoff/$(ECO).toml --only lock,design,bench --out $(BUILD)/ci/$(ECO)
+	@echo "ci stage passed: lock, design and bench of release 1.1"
+	@echo "ci stage: reference model self-test of release 1.2"
+	$(MAKE) --no-print-directory eco12-model
+	@echo "ci stage passed: reference model self-test of release 1.2"
+	@echo "ci stage: lock, design, bench, coverage and mutants of release 1.2"
+	signoff run signoff/$(ECO12).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(ECO12)
+	@echo "ci stage passed: lock, design, bench, coverage and mutants of release 1.2"
 	@echo "ci stage: equivalence proofs of surviving mutants (each with a counterpart that must differ)"
 	$(MAKE) --no-print-directory check-survivor-proof
 	@echo "ci stage passed: survivor proofs"

@@ -469,6 +469,59 @@ The map below was written by ``make spare-map`` from the routed chip of the rele
 .. include:: spare_map.rst
 
 
+Metal-only changes
+==================
+
+Release 1.2 is the chip's first metal-only change. In it ``frame_count`` advances only at the header of a
+data frame, so data frames are numbered without a gap across training frames (Jarrah-FDE interface
+specification, section Training frames). It is built from release 1.1's spare cells, so every cell and
+every base-layer shape of release 1.1 stays, and so does the partition. ``make eco12`` makes it in
+``build/jarrah_chip_metal_eco/``, and a later change takes the same steps:
+
+#. Write the RTL, model and bench change as a patch in a folder of its own (``eco/release_1.2/``). Make
+   applies release 1.1's patch and then yours to a copy of the sources. The released sources stay as they
+   are, so make still rebuilds releases 1.0 and 1.1 byte for byte.
+#. The ECO reads release 1.1's routed chip and stops unless its MD5 is the one in the release record
+   (``eco/release_1.2/start.md5``).
+#. The ECO synthesizes the patched RTL, which ``equiv`` and ``rtl`` also use, and derives the gate change
+   from that synthesis. It evaluates the next-state cone of each changed register (the twelve
+   ``frame_count_q`` flops) in both netlists as a truth table of the registers that feed it. It shows that
+   the new tables are the old ones with the header replaced by header and not ``pattern_request``, and
+   finds the gate pins where the header enters the counter's logic, each with the polarity it must take.
+   Any other difference stops the ECO.
+#. Spares are chosen by query. A spare is free when every input is on a tie net and its output is open.
+   Each cut pin goes to the nearest free spare of its type in the named cluster (the north cluster beside
+   ``tx_formatter``): an AND-OR (``sg13g2_a21o_1``, B1 left tied low) for the enable, a NAND for its
+   inverse, and an inverter for ``pattern_request``. No spare may drive more than 8 pins.
+#. The ECO times release 1.1's chip with its extracted parasitics in both modes at every corner. Each
+   spare's header input comes from the header net with the most setup slack (mode func, slow corner) and
+   room for one more load within a fanout of 8. The inverter reads the nearest ``pattern_request`` net
+   with room. The inversion sits on ``pattern_request`` because it changes only when a setting is taken,
+   so the header path gains one stage at most.
+#. Each used spare's inputs are taken off their tie nets, and an unused spare stays tied. No cell is
+   added, removed, moved or resized. The edited counter must equal the synthesis on every input
+   combination.
+#. Only the changed nets are routed: the spares' new nets, the nets that gained or lost a pin, and the tie
+   nets that the spares left. As in release 1.1's ECO, they are routed in a scratch layout in which every
+   other net keeps its wires as fixed special wires, and the new wires are spliced into the chip.
+   Antennas are repaired by routing alone, because a diode would be a new cell on the base layers, and the
+   stage stops if the antenna check finds a net. Nothing is placed or filled.
+#. The ECO times release 1.2 in modes func and shift at the slow, typical and fast corners, with 5%
+   derating, and writes the slack of the frame counter and of the whole chip before and after. It stops on
+   negative slack or on a fanout, slew or capacitance violation. Repair a failing endpoint by the choice
+   of spare, a spare buffer or the routing layer, never by resizing.
+#. The GDS script draws seal ring and fill again, and the ECO compares the GDS with release 1.1's layer
+   by layer (the XOR of each cell's shapes, and its placements). It fails if a layer other than Metal1 to
+   Metal5 and Via1 to Via4 differs, so Activ and GatPoly fill must come out as before. The layers that
+   differ are the masks that the change needs (Hand-off views, section Masks of release 1.2).
+
+``signoff/jarrah_chip_metal_eco.toml`` judges the result with the chip's limits and the release 1.2
+design. Its ``[frozen]`` table starts from release 1.1's routed chip and keeps the base layers, pins, pin
+order, outline and TopVia1 to TopMetal2, and its goals allow no cell added, removed, moved or resized and
+at most 17 rerouted nets, the count that the mapping plans. Run it with ``make signoff-jarrah_chip_metal_eco`` and the own checks with
+``make own-checks-eco12``. ``make spare-map`` on the new chip shows the spares in use.
+
+
 Hand-off
 ========
 
@@ -501,6 +554,29 @@ arrival moves by more than 1 ns between the slow and the fast corner.
 The hand-off comes from the release run of ff8c6c6 (release 1.1): the partition's views are release
 1.0's partition, and the chip's views are release 1.1's routed chip. The chip is not signed off (see
 Sign-off state), so its views are those of its best routed database, which that run rebuilt.
+
+Restoring a build into another checkout
+---------------------------------------
+
+Make redoes a stage when the content of its inputs changes, and the stage sums under ``build/`` name
+every input from the checkout's root. A build made in one checkout therefore serves another checkout of
+the same tree at any path. Copy or link the build folder with the files' dates kept (``cp -a``, ``rsync
+-a`` or ``tar``), because make compares each stage with its sum by date. Give every target the
+``VIEWS_FROM`` that built it, which is ``final`` for a release build. With the default, ``placed``, the
+partition's views are written again from placement and every chip stage after them is rebuilt.
+
+Check the restored build with ``make -q`` or ``make -n`` before you run a target. The sum rules and the
+check of the ECO's start database run under both, so ``make -q VIEWS_FROM=final eco`` exits 0 on a
+complete build, and ``make -n`` then prints only sum commands. A dry run that finds changed inputs moves
+that sum aside to ``NAME.sum.dry``, and the next run puts it back before it compares, so the build is
+left as it was. Note that ``make -n`` lists only the first stage whose inputs changed, since the stages
+after it read that stage's output.
+
+Release 1.1's build was restored by hard links into a second clone at another path, and ``make -q
+VIEWS_FROM=final`` exited 0 there for ``eco``, ``final-fde_stream``, ``views-fde_stream`` and
+``$PWD/build/jarrah_chip/final.odb`` (file targets take the full path). ``final-jarrah_chip`` is not
+complete in that build, because ``make signoff`` leaves release 1.0's chip without its GDS with seal ring
+and fill. The run record Restoring a build gives the commands and their output.
 
 
 Sign-off state

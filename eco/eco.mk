@@ -42,12 +42,14 @@ $(ECO_BUILD)/synth.odb: $(ECO_BUILD)/synth.sum
 	cp $(ECO_RESULTS)/1_synth.odb $@
 
 # Start from release 1.0's routed chip, as its release record gives it
+# A checkout dates the record newer than a restored build, so the check is marked + to run again under
+# make -n and make -q rather than show the ECO out of date. It writes nothing but its own stamp.
 $(ECO_BUILD)/start.ok: $(BUILD)/$(TOP)/final.odb eco/start.md5
-	@mkdir -p $(@D)
-	@md5sum $< | awk '{print $$1}' | cmp -s - <(awk '{print $$1}' eco/start.md5) || \
+	+@mkdir -p $(@D)
+	+@md5sum $< | awk '{print $$1}' | cmp -s - <(awk '{print $$1}' eco/start.md5) || \
 		{ echo "FAIL: $< is not release 1.0's routed chip (MD5 $$(md5sum $< | awk '{print $$1}'), record $$(awk '{print $$1}' eco/start.md5))"; exit 1; }
-	@echo "eco: the start database is release 1.0's routed chip"
-	@touch $@
+	+@echo "eco: the start database is release 1.0's routed chip"
+	+@touch $@
 
 # Patch the netlist, place the new cells and stitch them into the chains
 $(ECO_BUILD)/patched.sum: $(ECO_BUILD)/synth.odb $(ECO_BUILD)/start.ok FORCE
@@ -107,7 +109,8 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.sum
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_BUILD)/final.sdc
 	cp $(ECO_RESULTS)/6_final.odb $@
 
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/$(TOP)/gds.py
+# The final sum reads gds.py, which is no prerequisite here because a checkout dates it newer than the GDS
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
 	@echo "== GDS of the ECO with seal ring and fill"
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
 		-r flow/$(TOP)/gds.py -rd input=$(ECO_BUILD)/flow.gds -rd output=$@.new \

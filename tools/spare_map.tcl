@@ -82,6 +82,7 @@ set rows {}
 set totals {}
 set spare_count 0
 set used_count 0
+set used_list {}
 foreach cluster $names {
   set x_min Inf
   set y_min Inf
@@ -109,6 +110,13 @@ foreach cluster $names {
         set tie_loads [expr {max($tie_loads, [llength [[$iterm getNet] getITerms]] - 1)}]
       } else {
         incr in_use
+        set pins {}
+        foreach pin [$inst getITerms] {
+          if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+            lappend pins "[[$pin getMTerm] getName] ``[[$pin getNet] getName]``"
+          }
+        }
+        lappend used_list [list [$inst getName] [[$inst getMaster] getName] [join $pins ", "]]
       }
     }
   }
@@ -177,6 +185,21 @@ puts $stream "Types: [join $kinds {, }]."
 puts $stream ""
 puts $stream "The clusters hold $spare_count cells, [format %.2f [expr {100.0 * $spare_count / $own}]]% of the chip's\
   $own other standard cells."
+
+# List the spares in use with their connections
+if {[llength $used_list] > 0} {
+  puts $stream ""
+  puts $stream ".. list-table:: Spare cells in use in $source"
+  puts $stream "   :header-rows: 1"
+  puts $stream ""
+  puts $stream "   * - Cell\n     - Type\n     - Pins"
+  foreach line [lsort -index 0 $used_list] {
+    lassign $line name type pins
+    puts $stream "   * - ``$name``"
+    puts $stream "     - $type"
+    puts $stream "     - $pins"
+  }
+}
 close $stream
 puts "spare_map: [dict size $clusters] clusters, $spare_count cells, written to $::env(SPARE_MAP)"
 
