@@ -139,7 +139,7 @@ $(ECO12_BUILD)/mask_layers.sum: $(ECO12_BUILD)/final.gds $(ECO_BUILD)/final.gds 
 
 $(ECO12_BUILD)/mask_layers.txt: $(ECO12_BUILD)/mask_layers.sum
 	@echo "== mask layers of release 1.2 against release 1.1"
-	klayout -b -r $(ECO12_DIR)/gds_layers.py -rd before=$(ECO_BUILD)/final.gds -rd after=$< -rd output=$@.new \
+	klayout -b -r $(ECO12_DIR)/gds_layers.py -rd before=$(ECO_BUILD)/final.gds -rd after=$(ECO12_BUILD)/final.gds -rd output=$@.new \
 		> $(ECO12_BUILD)/gds_layers.log 2>&1 || { tail -20 $(ECO12_BUILD)/gds_layers.log; exit 1; }
 	@cat $@.new
 	mv $@.new $@
