@@ -6,11 +6,12 @@ Jarrah-FDE is handed over at two levels: the chip ``jarrah_chip`` and its equali
 ``fde_stream``, which the chip places four times. ``make handoff`` writes the views of both from
 their final routed databases into ``build/handoff/``, reads every view back and lists each file with
 its size and SHA-256 in the Hand-off manifest of the runs folder. The chip's views come from release
-1.1, the ECO on release 1.0's routed chip (``build/jarrah_chip_eco/``); the partition is the same in
-both releases. Run it after ``make signoff``, whose results it reads. To take the databases of another
-build folder, give ``HANDOFF_FROM=FOLDER``; ``HANDOFF_DB_jarrah_chip=jarrah_chip`` takes release 1.0's
-routed chip instead. The views keep the design's names (``jarrah_chip``) in both releases. The target
-runs OpenROAD on two threads and takes about five minutes.
+1.2, the metal-only ECO on release 1.1's routed chip (``build/jarrah_chip_metal_eco/``); the partition is
+the same in every release. Run it after ``make signoff``, whose results it reads. To take the databases
+of another build folder, give ``HANDOFF_FROM=FOLDER``; ``HANDOFF_DB_jarrah_chip=jarrah_chip_eco`` takes
+release 1.1's routed chip instead, and ``HANDOFF_DB_jarrah_chip=jarrah_chip`` release 1.0's. The views
+keep the design's names (``jarrah_chip``) in every release. The target runs OpenROAD on two threads and
+takes about five minutes.
 
 Views
 =====
@@ -55,6 +56,35 @@ partition and that the GDS beside them holds the same layout as the final one.
 Both netlists leave out the cells that have no signal pin: fill, decap, pad fillers, corner cells
 and supply pads. The GDS and its LVS keep them. The kit's Liberty declares no supply pins, so a timer
 that reads ``LEVEL.pg.v`` must take the cells' supply pins from the LEF.
+
+Masks of release 1.2
+====================
+
+The chip's hand-off views come from release 1.2's routed chip. Release 1.2 changes only metal and via
+layers of release 1.1, so a wafer of release 1.2 needs new masks only for the layers that differ from
+release 1.1's GDS. ``make eco12`` compares the two GDS files layer by layer and writes the list to
+``build/jarrah_chip_metal_eco/mask_layers.txt``. In the release run of release 1.2 these layers differ:
+
+.. table:: Mask layers of release 1.2 (GDS layer/datatype)
+
+   ========  ==================================
+   layer     layers that differ
+   ========  ==================================
+   Metal1    8/0, pads of changed Via1 cuts
+   Via1      19/0
+   Metal2    10/0, fill 10/22
+   Via2      29/0
+   Metal3    30/0, fill 30/22
+   Via3      49/0
+   Metal4    50/0, fill 50/22
+   Via4      66/0
+   Metal5    67/0, fill 67/22
+   ========  ==================================
+
+Nine masks change: Metal1 to Metal5 and Via1 to Via4. Metal1's own fill (8/22) is unchanged.
+
+The comparison fails if any other layer differs, among them Activ, GatPoly and their fill, TopMetal1,
+TopMetal2 and their vias. The partition's layers are those of release 1.0.
 
 Parasitics
 ==========

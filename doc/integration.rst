@@ -463,8 +463,9 @@ begin with ``spare_``. For a metal-only change, take a spare's inputs off its ti
 its output to the logic that needs it. The scan shift check leaves the tied spare scan flops out of the
 chains and reports how many it left out; a spare flop that is put into use must be stitched into a chain.
 
-The map below was written by ``make spare-map`` from the routed chip of the release run of ff8c6c6
-(release 1.1), built by ``make eco`` and byte for byte that of ECO run 3.
+The map below was written by ``make spare-map`` from the routed chip of the release run of 7c4026c
+(release 1.2), built by ``make eco12``. Five spares of the north cluster are in use there, for release
+1.2's change (Metal-only changes); every other spare is still tied.
 
 .. include:: spare_map.rst
 
@@ -518,8 +519,9 @@ every base-layer shape of release 1.1 stays, and so does the partition. ``make e
 ``signoff/jarrah_chip_metal_eco.toml`` judges the result with the chip's limits and the release 1.2
 design. Its ``[frozen]`` table starts from release 1.1's routed chip and keeps the base layers, pins, pin
 order, outline and TopVia1 to TopMetal2, and its goals allow no cell added, removed, moved or resized and
-at most 17 rerouted nets, the count that the mapping plans. Run it with ``make signoff-jarrah_chip_metal_eco`` and the own checks with
-``make own-checks-eco12``. ``make spare-map`` on the new chip shows the spares in use.
+at most 17 rerouted nets, the count that the mapping plans. Run it with ``make
+signoff-jarrah_chip_metal_eco`` and the own checks with ``make own-checks-eco12``. ``make spare-map`` on
+the new chip shows the spares in use.
 
 
 Hand-off
@@ -551,9 +553,9 @@ budget follows the tree at every corner in any timing tool, without the helper. 
 listed in the file's header. A fixed latency could not serve all corners, because the core clock's mean
 arrival moves by more than 1 ns between the slow and the fast corner.
 
-The hand-off comes from the release run of ff8c6c6 (release 1.1): the partition's views are release
-1.0's partition, and the chip's views are release 1.1's routed chip. The chip is not signed off (see
-Sign-off state), so its views are those of its best routed database, which that run rebuilt.
+The hand-off comes from the release run of release 1.2: the partition's views are release 1.0's
+partition, and the chip's views are release 1.2's routed chip. The chip is not signed off (see Sign-off
+state), so its views are those of its best routed database, which that run rebuilt.
 
 Restoring a build into another checkout
 ---------------------------------------
@@ -582,6 +584,17 @@ and fill. The run record Restoring a build gives the commands and their output.
 Sign-off state
 ==============
 
+Release 1.2 is commit 7c4026c, with c84b6f2 for its mask comparison. Its release run is ``make signoff``
+from a clean checkout of 7c4026c, which built every layout and stopped at the mask comparison, and a
+second ``make signoff`` in that checkout at c84b6f2, followed by ``signoff run --release`` on both levels
+and by ``make handoff``. Its chip, built by ``make eco12`` from release 1.1's routed chip and judged with
+``signoff/jarrah_chip_metal_eco.toml``, ended SIGNOFF OPEN with 29 checks passed, among them the ECO's own goals (no cell added,
+removed, moved or resized, 17 nets rerouted), ``frozen`` on the base layers, slack in every mode and
+corner, equivalence with release 1.2's synthesis, the gate-level bench, DRC, LVS, antenna, IR drop and
+power, and SIGNOFF FAIL (30 checks pass) on the same two items under the release bars. It is not signed off: the two ``tool:`` rows
+below carry over under the new configuration's name, tried again there, each with its own check
+standing in, and every own check passes on it. The run record Release 1.2 gives the figures.
+
 Release 1.1 is commit ff8c6c6. Its release run is one ``make signoff`` from a clean checkout of that
 commit, followed by ``signoff run --release`` on both levels and by ``make handoff``. Its chip, built by
 ``make eco`` from release 1.0's routed chip and judged with ``signoff/jarrah_chip_eco.toml``, ended SIGNOFF
@@ -606,7 +619,7 @@ rules and density), LVS, IR drop, power, crossings, equivalence, the gate-level 
 own sign-off on the same GDS. Two items stay open, each as a row of ``signoff/pending`` whose reason starts
 with ``tool:``, and each has an own check that stands in for it and passes.
 
-.. table:: Pending rows of ``jarrah_chip``
+.. table:: Pending rows of ``jarrah_chip``, which stand under ``jarrah_chip_eco`` and ``jarrah_chip_metal_eco`` too
 
    ==================================  ===================================  ===========================================
    row                                 why the command cannot judge it      own check that stands in

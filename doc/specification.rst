@@ -1154,7 +1154,7 @@ Changes after the freeze:
        the ECO, applied to a copy of the released RTL, which stays as it is.
      - Functional change of release 1.1. The output lane gets a known pattern, so that the receiver
        can deskew and check each data pin before it takes data.
-   * - release 1.2
+   * - cc4c367 (function), 7c4026c (release 1.2)
      - ``frame_count_q`` in ``tx_formatter`` advances only at the header of a data frame (enable
        ``header`` and not ``pattern_request``). The change is a second patch, applied after release
        1.1's to a copy of the released RTL, and is built on release 1.1's routed chip from its spare

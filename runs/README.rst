@@ -43,8 +43,18 @@ of 13da982, ran ``make signoff`` twice in one clean checkout, because the kernel
 ECO sign-off for want of memory; its chip is ECO run 2's. Trials K1 to K5 on the rerouted-net goal ran the
 ECO's routing alone and gave no database.
 
-The results against the targets, the state of both levels and the open items are kept in
-`Results and run history <history.rst>`__.
+Release 1.2 is made by the metal-only ECO stage (``make eco12``) from release 1.1's routed chip, with the
+function of `Release 1.2 bench <release_1.2_bench.rst>`__. Metal ECO trial 1 is ``make eco12`` in a second
+checkout of the scripts of 7c4026c with a stand-in patch of the same RTL line, whose build folder linked
+release 1.1's release build (the release build of ff8c6c6) for the start, judged by ``signoff run
+signoff/jarrah_chip_metal_eco.toml`` in that checkout (`Release 1.2 ECO <release_1.2_eco.rst>`__). The
+release run of 7c4026c (release 1.2) is one ``make signoff RECORD=--record`` from a clean checkout of that
+commit with nothing copied in, followed by ``signoff run --release`` on the partition and on release 1.2 and
+``make handoff`` (`Release 1.2 <release_1.2.rst>`__). `Restoring a build <build_restore.rst>`__ records
+how a restored build was shown up to date in a second checkout.
+
+The results against the targets, the state of every level and the open items are kept in the README and
+in `Results and run history <history.rst>`__.
 
 .. list-table::
    :header-rows: 1
@@ -415,6 +425,35 @@ The results against the targets, the state of both levels and the open items are
        SIGNOFF PASS (30 with the release bars); chip SIGNOFF OPEN, 29 checks pass, open only the two
        ``tool:`` rows; SIGNOFF FAIL (30 checks pass) on the same two items with the release bars; every own check passes
      - +0.080
+     - 0
+     - +0.053 (func, fast)
+     - 0
+     - 0 (main rules and density)
+     - die 4140 x 3858.76
+   * - Metal ECO trial 1
+     - 7c4026c (scripts), stand-in RTL patch, on the release build of ff8c6c6
+     - jarrah_chip (release 1.2)
+     - ``make eco12`` in a second checkout, then ``signoff run signoff/jarrah_chip_metal_eco.toml``:
+       ``frozen``, ``goals`` (0 cells added, removed, moved or resized; 17 nets rerouted), equivalence,
+       slack, electrical, antenna, IR drop and power pass; the bench failed (the stand-in copy kept
+       release 1.1's bench), and DRC, LVS and ``levels`` judged the partition's inside because no
+       sign-off of the partition stood in that build; database byte for byte the release run's
+     - +0.079
+     - 0
+     - +0.053 (func, fast)
+     - 0
+     - not judged (see left)
+     - die 4140 x 3858.76
+   * - release run of 7c4026c (release 1.2)
+     - 7c4026c, c84b6f2 for the mask comparison
+     - both levels
+     - ``make signoff RECORD=--record`` from a clean checkout, which made every layout and stopped at the
+       mask comparison, then a second ``make signoff`` in that checkout at c84b6f2, ``--release`` on both
+       levels and ``make handoff``: partition SIGNOFF PASS (30 with the release bars); chip SIGNOFF OPEN,
+       29 checks pass, open only the two ``tool:`` rows; SIGNOFF FAIL (30 checks pass) on the same two items
+       with the release bars; ``goals`` 0 cells added, removed, moved or resized, 17 nets rerouted; every own
+       check passes
+     - +0.079
      - 0
      - +0.053 (func, fast)
      - 0

@@ -2,32 +2,271 @@
 Results and run history
 =======================
 
-This record keeps the full comparison of the targets with the measured results, the state of both levels
-with the runs behind it, and the open items in detail. The README keeps a short table of the same
-results.
+This record keeps the figures of every release that the current one has replaced, the state of both levels
+before release 1.0 with the runs behind it, and the open items in detail. The README gives the current
+release and its table.
 
 
-State of both levels
---------------------
+Release 1.1
+-----------
 
-Release 1.1 (the training pattern and spare cells) is commit ff8c6c6, made by ``make eco`` from release
-1.0's routed chip and judged with ``signoff/jarrah_chip_eco.toml``. Its release run, one ``make signoff
-RECORD=--record`` from a clean checkout, rebuilt every layout (release 1.0's chip byte for byte, release
-1.1's chip byte for byte as ECO run 3) and ends SIGNOFF OPEN with 29 checks passed (SIGNOFF FAIL (30 checks pass) on the same two items with the
-release bars): the ECO's own goals (784 nets rerouted, at most 800), slack in every mode and corner,
-``frozen``, DRC and LVS pass, and every own check passes; open are only the two ``tool:`` rows
-(`Release 1.1 <release_1.1.rst>`__). A first release commit, 13da982, missed the goal ``nets_rerouted``
-(1,010) and is recorded there too. The ECO's runs and trials are in `Release 1.1 ECO
-<release_1.1_eco.rst>`__.
+Release 1.1 is commit ff8c6c6. It adds training frames to the output lane (a PRBS-15 on TXDATA while the
+chip segment's ``tx_pattern`` bit is set) and 335 spare cells in five clusters, made by ``make eco`` as an
+ECO on release 1.0's routed chip and judged with ``signoff/jarrah_chip_eco.toml``. The partition is
+release 1.0's. The chip is not signed off: it is open only on two ``tool:`` rows.
 
-Release 1.0 is commit b3945e9. Its release run, one ``make signoff RECORD=--record`` from a clean checkout
-followed by ``make handoff`` and ``signoff run --release`` on both levels, rebuilt both levels byte for byte
-as partition run 6 and chip run 8 (`Release 1.0 <release_1.0.rst>`__). The partition ends SIGNOFF PASS (29
-checks; 30 with the release bars). The chip ends SIGNOFF OPEN (28 checks pass; SIGNOFF FAIL with the
-release bars), with only the two ``tool:`` rows of ``signoff/pending`` open, and every own check passes.
-The figures below from partition run 6 and chip run 8 are therefore also the release run's.
+The release run is one ``make signoff RECORD=--record`` from a clean checkout of ff8c6c6, followed by
+``signoff run --release`` on both levels and ``make handoff`` (`Release 1.1 <release_1.1.rst>`__). It
+ended:
 
-The latest layouts have balanced scan chains. Partition run 6 and chip run 7 are one ``make signoff
+- ``fde_stream``: SIGNOFF PASS (29 checks), and SIGNOFF PASS with the release bars (30 checks). The
+  partition is signed off.
+- ``jarrah_chip_eco`` (release 1.1's chip): SIGNOFF OPEN (29 checks pass), which is not a pass, and
+  SIGNOFF FAIL (30 checks pass) on the same two items with the release bars. Open are only the two
+  ``tool:`` rows carried over from release 1.0 (the control draw of mutants and the top-layer limit on a
+  padded chip), each with an own check standing in that passes. Every other check passes, among them the
+  ECO's own goals (706 cells added, 139 removed, 0 moved, 784 nets rerouted against at most 800), slack in
+  every mode and corner, ``frozen``, equivalence with the patched synthesis, 24 of 24 gate-level runs,
+  DRC, LVS, antenna, IR drop and power. Every own check passes.
+- The run rebuilt release 1.0's chip byte for byte (its MD5 is checked by ``make eco``) and release 1.1's
+  chip byte for byte as ECO run 3, in one ``make signoff`` with nothing stopped. Its hand-off views were
+  release 1.1's (`Hand-off manifest <handoff_manifest.rst>`__).
+- ``make signoff`` took 3 hours 3 minutes: every layout in 1 hour 29 minutes, the ECO's sign-off 49
+  minutes and the own checks 45. ``make eco`` took 13 minutes after release 1.0's chip.
+
+A first release commit, 13da982, missed the ECO's goal of at most 800 rerouted nets (1,010), because its
+router moved 228 neighbouring nets. Its run is kept in the same record, and the ECO's runs and trials are
+in `Release 1.1 ECO <release_1.1_eco.rst>`__.
+
+``make eco`` rebuilds release 1.0's chip, checks its database against release 1.0's checksum, applies the
+patch in ``eco/`` to a copy of the RTL and bench, synthesizes the patched chip, copies the changed cones
+into the routed chip, adds the spares, routes the changed nets in a scratch layout read from DEF in which
+every other routed net is fixed (the TX output nets and the clock trunk among them), repairs antennas
+there, splices the new wires into the chip and writes the GDS. The released RTL, scripts,
+``design.json`` and ``signoff/jarrah_chip.toml`` are unchanged, so release 1.0's chip is still built by
+``make final-jarrah_chip`` and judged by ``make signoff-jarrah_chip``, and ``make eco`` stops unless that
+build's routed database has release 1.0's MD5.
+
+.. figure:: jarrah_chip_eco_routed.png
+   :alt: jarrah_chip of release 1.1
+
+   The routed chip of release 1.1, drawn by ``flow/lib/picture.tcl`` from ECO run 3, whose layout the
+   release run of ff8c6c6 rebuilt byte for byte. The four partitions stand around the center band with the
+   XPICs, the lane strips lie at the west and east edges, and ``tx_formatter`` is spread along the north
+   band. Release 1.1 keeps every cell of release 1.0's routed chip where it was.
+
+Each figure names the commit and run that gave it. "Release run 1.1" is the release run of ff8c6c6, whose
+chip is byte for byte ECO run 3's. Power and IR drop rest on the typical corner and are estimates. The
+release record gives the figures that this table leaves out.
+
+.. list-table:: Release 1.1
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - commit, run
+     - state
+   * - chip sign-off, release 1.1
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, 29 checks pass; open only the two ``tool:`` rows; SIGNOFF FAIL (30 checks pass) on the
+       same two items with the release bars
+     - ff8c6c6, release run 1.1
+     - open, ``tool:`` rows
+   * - ECO's own goals
+     - cells added at most 760, removed at most 160, moved 0, nets rerouted at most 800
+     - 706 added, 139 removed, 0 moved, 784 nets rerouted (1,010 in the first release run, of 13da982)
+     - ff8c6c6, release run 1.1
+     - met
+   * - chip setup / hold slack, release 1.1
+     - at least 0
+     - setup +0.080 / +0.515 / +0.688, hold +0.053 (func, fast; shift +0.056) ns
+     - ff8c6c6, release run 1.1
+     - met
+   * - TX window, release 1.1, slow / fast
+     - at least 0
+     - late launch margin +0.308 / +0.688, early +0.793 / +1.182 ns
+     - ff8c6c6, release run 1.1; own lane table
+     - met
+   * - ECO frozen layout
+     - no start cell moved
+     - 0 moved, 706 added, 139 removed; the 170 held and 33,016 kept nets keep their wires
+     - ff8c6c6, release run 1.1
+     - met
+   * - scan chains, release 1.1
+     - within 1%
+     - 2,218 to 2,224 shift cycles, every chain flushed, 5 tied spare flops left out
+     - ff8c6c6, release run 1.1
+     - met
+   * - power / IR drop, release 1.1
+     - reported / 2.0%
+     - 220.78 mW, VDD 0.759% (typical, estimates)
+     - ff8c6c6, release run 1.1
+     - estimate
+
+
+Release 1.0
+-----------
+
+Release 1.0 is commit b3945e9. The chip is not signed off. Its release run, one ``make signoff
+RECORD=--record`` from a clean checkout followed by ``make handoff`` and ``signoff run --release`` on both
+levels, rebuilt both levels byte for byte as partition run 6 and chip run 8 (`Release 1.0
+<release_1.0.rst>`__), so every figure of the release run is also theirs. Its ``make signoff`` took 2
+hours 56 minutes. It ended:
+
+- ``fde_stream``: SIGNOFF PASS (29 checks), and SIGNOFF PASS with the release bars (30 checks). The
+  partition is signed off.
+- ``jarrah_chip``: SIGNOFF OPEN (28 checks pass), which is not a pass, and SIGNOFF FAIL (29 checks pass)
+  with the release bars, which let no item stay open. Two items stay open in ``signoff/pending``, each
+  with a reason that starts with ``tool:`` because the ``signoff`` command cannot judge it: the control
+  draw of mutants, whose survivors its proofs, cut at 20 s of CPU, do not decide (13 of 20 caught, bar
+  14), and the top-layer limit, which counts the chip's bond pads on TopMetal2 as signal wires above
+  Metal5. Own checks stand in for both (``make check-survivor-proof``, ``make check-top-layer``), and
+  every own check passes.
+
+Release 1.0's hand-off views came from that run. The hand-off manifest in the runs folder was later
+replaced by release 1.1's, and the release record names the commits that hold release 1.0's.
+
+.. figure:: jarrah_chip_routed.png
+   :alt: jarrah_chip of release 1.0
+
+   The routed chip of release 1.0, chip run 8.
+
+Each figure names the commit and run that gave it. "Release run" is the release run of b3945e9. Power and
+IR drop rest on the typical corner and are estimates.
+
+.. list-table:: Release 1.0
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - commit, run
+     - state
+   * - partition sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks; 30 with the release bars
+     - b3945e9, release run
+     - met
+   * - partition outline
+     - at most 2,214,100 um2
+     - 2,214,040 um2 (1,509.6 x 1,466.64 um)
+     - b3945e9, release run
+     - met
+   * - chip sign-off
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, 28 checks pass, two ``tool:`` rows pending; SIGNOFF FAIL with the release bars on the
+       same two items
+     - b3945e9, release run
+     - open
+   * - block period per stream
+     - at most 2,112 cycles
+     - 2,112
+     - b3945e9, release run
+     - met
+   * - LMS deadline after block n
+     - 4,400 cycles
+     - 4,064 cycles
+     - RTL schedule
+     - met
+   * - echo-channel run
+     - two echoes and leakage, 8 blocks of LMS, outputs and 256 bins read back
+     - three echoes, 0.08 leakage, 16 blocks, every output and 1,024 bins equal to the model
+     - b3945e9, release run, bench run ``echo``
+     - met
+   * - chip setup slack, slow / typical / fast
+     - at least 0
+     - +0.144 / +0.511 / +0.685 ns
+     - b3945e9, release run
+     - met
+   * - chip hold slack, func and shift
+     - at least 0
+     - +0.052 (func, fast; shift +0.053) ns
+     - b3945e9, release run
+     - met
+   * - partition setup / hold slack
+     - at least 0
+     - +0.058 / +0.095 ns
+     - b3945e9, release run
+     - met
+   * - RX lanes A / B, slow
+     - margins >= 0, spread 0.4 ns, insertion 2.5 ns
+     - setup +3.087 / +3.220, hold +1.441 / +1.351, spread at most 0.021, insertion 2.083 / 2.174 ns
+     - b3945e9, release run; own lane table
+     - met
+   * - TX window, slow / fast
+     - at least 0
+     - late launch margin +0.300 / +0.685, early +0.801 / +1.185 ns; TXCLK insertion from the divider 7.201 /
+       2.701 ns
+     - b3945e9, release run; own lane table
+     - met
+   * - core clock insertion, skew, slow
+     - 6.0 ns, 0.8 ns
+     - 5.027 ns, 0.542 ns
+     - b3945e9, release run; own clock tree check
+     - met
+   * - partition utilization
+     - 52%
+     - 51.68%
+     - b3945e9, release run
+     - met
+   * - static IR drop, partition and chip together
+     - 3% (1.0% and 2.0%)
+     - VDD 0.854%, VSS 0.618% on the workload; 1.071% and 0.742% on the echo-channel run (estimates)
+     - b3945e9, release run; ``make power-echo`` of 7ceb5e2 on its databases
+     - met
+   * - power on the workload
+     - reported
+     - 39.68 mW partition, 220.46 mW chip; 52.89 mW and 286.32 mW on the echo-channel run (typical, estimates)
+     - b3945e9, release run; ``make power-echo`` of 7ceb5e2 on its databases
+     - estimate
+   * - chip DRC (main rules, density), LVS
+     - clean
+     - no marker (main rules and density), LVS 23 of 23; with the extra rules no marker in the chip's own
+       layout or in the partition's GDS
+     - b3945e9, release run; extra rules by ``signoff run --only drc`` on its GDS after the release
+     - met
+   * - antenna ratios, stricter deck
+     - none over 200
+     - no marker at either level
+     - b3945e9, release run
+     - met
+   * - mutants caught, chip control draw
+     - 14 of 20
+     - 13 of 20; 98, 94, 90 and 91 proved equivalent by the project
+     - b3945e9, release run and ``make check-survivor-proof``
+     - open, ``tool:`` row
+   * - top-level signal routing
+     - Metal5 at most
+     - no signal or clock wire or via above Metal5, the 56 ports above it on bond pads
+     - b3945e9, release run, ``make check-top-layer``
+     - met by the own check; the tool's row is a ``tool:`` row
+   * - scan chains
+     - balanced within 1%
+     - partition 1,864 and 1,865, chip 2,218 to 2,219 shift cycles (3,590 before)
+     - b3945e9, release run
+     - met
+   * - scan shift simulation
+     - every chain flushes
+     - no mismatch on 8 chip chains (2,218 x6, 2,219 x2) and 2 partition chains (1,864, 1,865)
+     - b3945e9, release run
+     - met
+   * - four-state simulation
+     - no unknown control after reset
+     - none in 5,503 samples
+     - b3945e9, release run, ``make xcheck``
+     - met
+   * - die
+     - about 4.1 by 3.4 mm planned
+     - 4,140 x 3,858.76 um
+     - b3945e9, release run
+     - planned size corrected
+
+
+Before release 1.0
+------------------
+
+The layouts of release 1.0 have balanced scan chains. Partition run 6 and chip run 7 are one ``make signoff
 RECORD=--record`` from a clean checkout of 0102ff8. The partition ends SIGNOFF PASS (29 checks, 30 with
 the release bars of ``signoff run --release``), with its outline goal met. Chip run 7 missed setup by
 0.128 ns on four XPIC B endpoints. Chip run 8 is chip run 7's routed layout with a buffer and a diode
@@ -67,8 +306,8 @@ equivalent to the design. The tool's proofs decide none, since they stop at 20 s
    dark green.
 
 
-Targets and results
--------------------
+Targets and results before release 1.0
+--------------------------------------
 
 Each figure names the commit of the tree that made it and its run. "Run 4" is the partition's run from a
 clean checkout of 29ea09f, "chip run 5" the chip's from one of 0920ce5 on run 4's views. "Run 5" and "chip
@@ -398,3 +637,51 @@ the otherwise idle machine, survivor proofs included, ending ``ci: 6 passed, 0 f
 one of 8d08cb4 when held to six cores beside a release run). The equivalence proofs of mutants 98, 94, 90
 and 91 (``make check-survivor-proof``) take about 5 minutes of it. The flow runs on eight threads at every
 stage, because placement and routing repeat exactly only at a fixed thread count.
+
+Later runs of ``.ci/run``, each from a clean checkout with HOME unset, passed every stage. The runs with
+seven stages carry release 1.1's stages (the patched design's bench, coverage and mutants beside the
+released bench), and each ended ``ci: 7 passed, 0 failed``.
+
+.. list-table:: CI from a clean checkout
+   :header-rows: 1
+
+   * - commit
+     - stages
+     - minutes
+     - beside it on the machine
+   * - f1a379c
+     - 7
+     - 15.7
+     - nothing
+   * - ff8c6c6
+     - 7
+     - 16.1
+     - its release run
+   * - 6da8c78
+     - 7
+     - 15.5
+     - nothing
+   * - b290063
+     - 7
+     - 15.2
+     - the release run of 13da982
+   * - 729657f
+     - 7
+     - 15.8
+     - other runs
+   * - 6950598
+     - 7
+     - 15.7
+     - not noted
+   * - 83334a3
+     - 6
+     - 14.6
+     - nothing
+   * - d82e552
+     - 6
+     - 13.3
+     - a single-threaded DRC run
+   * - b3945e9
+     - 6
+     - 20.0
+     - its release run

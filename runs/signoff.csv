@@ -43,3 +43,18 @@ jarrah_chip_eco,setup_slack_ns,0.079743
 jarrah_chip_eco,synth_cells,29342
 jarrah_chip_eco,timed_endpoints,16112
 jarrah_chip_eco,wire_length_um,1.80273e+06
+jarrah_chip_metal_eco,bench_block_cycles,2112
+jarrah_chip_metal_eco,cell_area_um2,499388
+jarrah_chip_metal_eco,core_area_um2,1.0786e+07
+jarrah_chip_metal_eco,die_area_um2,1.59753e+07
+jarrah_chip_metal_eco,excepted_endpoints,6188
+jarrah_chip_metal_eco,exceptions,23
+jarrah_chip_metal_eco,hold_slack_ns,0.052644
+jarrah_chip_metal_eco,max_delays_ns,47
+jarrah_chip_metal_eco,multicycles,-1
+jarrah_chip_metal_eco,period_ns,7.272
+jarrah_chip_metal_eco,power_mw,220.78
+jarrah_chip_metal_eco,setup_slack_ns,0.078595
+jarrah_chip_metal_eco,synth_cells,29288
+jarrah_chip_metal_eco,timed_endpoints,16112
+jarrah_chip_metal_eco,wire_length_um,1.80325e+06
