@@ -35,7 +35,7 @@ release 1.2 ([Release 1.2](runs/release_1.2.rst)), and the ECO record is [Releas
 | top-level signal routing | Metal5 at most | every signal and clock wire on Metal5 or below (own check; the command's item is a `tool:` row) | release run 1.2, `make check-top-layer` | met by own check |
 | scan chains, scan shift and four-state simulations | within 1%, every chain flushes, no unknown control after reset | chip chains 2,218 to 2,224 cycles (5 tied spare flops left out), partition 1,864 and 1,865, every chain flushed; no unknown control | release run 1.2 | met |
 | block period per stream | at most 2,112 cycles | 2,112 cycles | release run 1.2 | met |
-| CI | about 20 minutes | 9 stages passed in 19.3 minutes, beside the release run | 7c4026c, `.ci/run` from a clean checkout | met |
+| CI | about 20 minutes | 9 stages passed in 19.3 minutes beside the release run (7c4026c) and in 20.7 minutes alone (b4a7419) | 7c4026c and b4a7419, `.ci/run` from a clean checkout | met |
 
 ## Closed and open
 
