@@ -308,24 +308,32 @@ ci-place: place-$(PARTITION) early
 	done
 
 # Full sign-off from a clean checkout
-# Every level is built to GDS with the partition's views from its routed database. Release 1.0's chip is
-# rebuilt as the start of release 1.1's ECO (eco/eco.mk), release 1.1's chip as the start of release 1.2's
-# metal-only ECO (eco/release_1.2/metal_eco.mk), and release 1.2 is judged with its own configuration; the
-# project's own checks run on it. Releases 1.0 and 1.1 keep their own sign-off targets, signoff-jarrah_chip
-# and signoff-jarrah_chip_eco. The own checks take VIEWS_FROM=final too: the chip's stages count the
-# partition's views, and with the default (views from the placed database) the scan shift's dependency on
-# the final databases rebuilt the chip on other views. The target fails unless every level says SIGNOFF
+# Every level is built to GDS, the chip with the partition's views from its routed database, and the project's
+# own checks run on the result. The own checks take VIEWS_FROM=final too: the chip's stages count the
+# partition's views, and with the default (views from the placed database) the scan shift's dependency on the
+# final databases would rebuild the chip on other views. The target fails unless every level says SIGNOFF
 # PASS and every own check passes, after all have run.
 signoff:
 	$(MAKE) --no-print-directory VIEWS_FROM=final signoff-$(PARTITION)
-	$(MAKE) --no-print-directory VIEWS_FROM=final views-$(PARTITION) signoff-$(ECO12)
-	-$(MAKE) --no-print-directory -k VIEWS_FROM=final own-checks-eco12
-	@fail=0; for block in $(PARTITION) $(ECO12); do \
-		verdict=$$(tail -1 $(BUILD)/signoff-$$block.log); echo "$$block: $$verdict"; \
+	$(MAKE) --no-print-directory VIEWS_FROM=final views-$(PARTITION) signoff-$(TOP)
+	rm -rf $(BUILD)/checks
+	$(MAKE) --no-print-directory -k VIEWS_FROM=final own-checks; echo $$? > $(BUILD)/own-checks.status
+	@$(MAKE) --no-print-directory signoff-gate
+
+# Verdict of the full sign-off
+# Every level must say SIGNOFF PASS, the own checks' make must end with status 0 (a check that stops before
+# its verdict ends with another), and no log of build/checks may hold a failed verdict.
+.PHONY: signoff-gate
+signoff-gate:
+	@fail=0; for block in $(PARTITION) $(TOP); do \
+		verdict=$$(tail -1 $(BUILD)/signoff-$$block.log 2>/dev/null); echo "$$block: $${verdict:-no verdict}"; \
 		case "$$verdict" in "SIGNOFF PASS"*) ;; *) fail=1 ;; esac; \
 	done; \
+	status=$$(cat $(BUILD)/own-checks.status 2>/dev/null); \
+	if [ "$$status" != 0 ]; then echo "own checks: FAIL (make exit status $${status:-unknown})"; fail=1; fi; \
 	grep -h -E ': (PASS|FAIL)' $(BUILD)/checks/*.log 2>/dev/null || { echo "own checks: no result"; fail=1; }; \
 	if grep -q -h -E ': FAIL' $(BUILD)/checks/*.log 2>/dev/null; then fail=1; fi; \
+	if [ $$fail -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
 	exit $$fail
 
 views: $(addprefix views-,$(BLOCKS))
@@ -336,9 +344,6 @@ OWN_CHECKS :=
 SCAN_PARTITION_DB ?= $(BUILD)/$(PARTITION)/final.odb
 SCAN_CHIP_DB ?= $(BUILD)/$(TOP)/final.odb
 -include $(sort $(wildcard tools/*.mk))
--include eco/eco.mk
--include eco/release_1.2/source.mk
--include eco/release_1.2/metal_eco.mk
 
 # Flush every chain of both levels on the final databases
 OWN_CHECKS += check-scan-shift
@@ -346,7 +351,22 @@ OWN_CHECKS += check-scan-shift
 check-scan-shift:
 	@mkdir -p $(BUILD)/checks
 	@$(MAKE) --no-print-directory scan-shift > $(BUILD)/checks/scan-shift.log 2>&1; status=$$?; \
-		grep -E '^scan-shift' $(BUILD)/checks/scan-shift.log || echo "scan-shift: FAIL (no verdict)"; exit $$status
+		if ! grep -q -E '^scan-shift [a-z_]+: (PASS|FAIL)' $(BUILD)/checks/scan-shift.log; then \
+			echo "scan-shift: FAIL (no verdict, exit status $$status)" >> $(BUILD)/checks/scan-shift.log; \
+		elif [ $$status -ne 0 ] && ! grep -q -E '^scan-shift [a-z_]+: FAIL' $(BUILD)/checks/scan-shift.log; then \
+			echo "scan-shift: FAIL (exit status $$status)" >> $(BUILD)/checks/scan-shift.log; \
+		fi; \
+		grep -E '^scan-shift' $(BUILD)/checks/scan-shift.log; exit $$status
+
+# Run the scan check once more with a spare scan flop's D on a functional net, which must fail
+OWN_CHECKS += check-scan-spare-fault
+.PHONY: check-scan-spare-fault
+check-scan-spare-fault:
+	@mkdir -p $(BUILD)/checks $(BUILD)/scan_shift
+	@$(MAKE) --no-print-directory scan-shift-spare-fault > $(BUILD)/scan_shift/spare_fault_run.log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ]; then echo "scan-spare-fault: PASS (an untied spare flop stops the scan check)"; \
+		else echo "scan-spare-fault: FAIL (see $(BUILD)/scan_shift/spare_fault_run.log)"; fi | tee $(BUILD)/checks/scan-spare-fault.log; \
+		exit $$status
 
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
@@ -362,19 +382,12 @@ ci:
 	@echo "ci stage: reference model self-test"
 	python3 -m model.selftest
 	@echo "ci stage passed: reference model self-test"
-	@echo "ci stage: lock, design and bench of release 1.0"
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/ci/$(TOP)
-	@echo "ci stage passed: lock, design and bench of release 1.0"
-	@echo "ci stage: lock, design and bench of release 1.1"
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/$(ECO).toml --only lock,design,bench --out $(BUILD)/ci/$(ECO)
-	@echo "ci stage passed: lock, design and bench of release 1.1"
-	@echo "ci stage: reference model self-test of release 1.2"
-	$(MAKE) --no-print-directory eco12-model
-	@echo "ci stage passed: reference model self-test of release 1.2"
-	@echo "ci stage: lock, design, bench, coverage and mutants of release 1.2"
-	signoff run signoff/$(ECO12).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(ECO12)
-	@echo "ci stage passed: lock, design, bench, coverage and mutants of release 1.2"
+	@echo "ci stage: lock, design, bench, coverage and mutants of the chip"
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(TOP)
+	@echo "ci stage passed: lock, design, bench, coverage and mutants of the chip"
+	@echo "ci stage: late error returns at the partition's ports"
+	$(MAKE) --no-print-directory check-late-error
+	@echo "ci stage passed: late error returns"
 	@echo "ci stage: equivalence proofs of surviving mutants (each with a counterpart that must differ)"
 	$(MAKE) --no-print-directory check-survivor-proof
 	@echo "ci stage passed: survivor proofs"

@@ -212,7 +212,8 @@ class TxFormatter:
     """Per-stream queues of two and five-word frames on tx_div_clk.
 
     tx_pattern is the setting as the core domain holds it. It is sampled at each frame start, and training
-    frames carry the PRBS-15 words in place of the header and the samples.
+    frames carry the PRBS-15 words in place of the header and the samples. Only data frames advance
+    frame_count, so data frames are numbered without a gap across training.
     """
 
     def __init__(self):
@@ -245,8 +246,6 @@ class TxFormatter:
         if self.pattern_on:
             data, self.prbs = prbs_word(self.prbs)
             valid = int(self.word == 0)
-            if self.word == 0:
-                self.frame_count = (self.frame_count + 1) % 4096
         elif self.word == 0:
             flags = 0
             for stream in range(4):

@@ -351,14 +351,46 @@ def output_lane_training():
     training = [word for word, _ in words[55:205]]
     check(training == chipmodel.prbs_words(150), "training words differ from the sequence")
     check([valid for _, valid in words] == [int(cycle % 5 == 0) for cycle in range(400)], "TXVALID rhythm")
-    check(words[205] == (41 << 4, 1), f"first data header {words[205][0]:04x}, expected count 41 and no sample")
+    check(words[205] == (11 << 4, 1), f"first data header {words[205][0]:04x}, expected count 11 and no sample")
     check(not any(formatter.overflow), "overflow while training")
     received = chipmodel.decode_frames(words[:55])
     check(all(received[stream] == before[:len(received[stream])] for stream in range(4)), "samples before training")
     received = chipmodel.decode_frames(words[205:])
     check(all(received[stream] == after[:len(received[stream])] for stream in range(4)), "samples after training")
     check(len(received[0]) >= len(after) - 2, "samples lost after training")
-    return "switch at frame starts, 30 training frames from the seed, first data frame empty"
+    return "switch at frame starts, 30 training frames from the seed, first data frame empty and numbered 11"
+
+
+def frame_headers(formatter, frames, pattern):
+    """Run whole frames with tx_pattern held; returns (training, frame_count) of each."""
+    formatter.tx_pattern = pattern
+    headers = []
+    for _ in range(frames):
+        words = [formatter.clock() for _ in range(5)]
+        headers.append((formatter.pattern_on, words[0][0] >> 4))
+    return headers
+
+
+@test
+def training_frame_numbering():
+    # stretches of 1, 2 and 40 training frames, and one that starts after data frame 4,095
+    formatter = chipmodel.TxFormatter()
+    headers = []
+    for frames, pattern in ((10, 0), (1, 1), (1, 0), (2, 1), (2, 0), (40, 1), (4083, 0), (3, 1), (5, 0)):
+        headers += frame_headers(formatter, frames, pattern)
+    counts = [count for training, count in headers if not training]
+    check(sum(training for training, _ in headers) == 46, "training frames")
+    check(counts == [index % 4096 for index in range(len(counts))], "data frames numbered with a gap")
+    last = [training for training, _ in headers].index(1, 100) - 1
+    check(headers[last] == (0, 4095) and headers[last + 4] == (0, 0), "training after data frame 4095")
+
+    # training from RST_N on, then data
+    formatter = chipmodel.TxFormatter()
+    headers = frame_headers(formatter, 25, 1) + frame_headers(formatter, 3, 0)
+    check([count for training, count in headers if not training] == [0, 1, 2],
+          "first data frame after 25 training frames from RST_N")
+    return (f"{len(counts)} data frames without a gap across 1, 2, 40 and 3 training frames (the last after 4095), "
+            "0 after training from RST_N")
 
 
 @test

@@ -29,6 +29,21 @@ sdc = ["constraints/jarrah_chip.func.sdc"]
 name = "shift"
 sdc = ["constraints/jarrah_chip.shift.sdc"]
 
+# Training pattern run
+# A bench takes twelve runs at most and the released twelve stay as they are, so the pattern run is an
+# extra bench of the same top. Sign-off runs it in coverage and mutants, not in bench, and a release
+# counts it in neither.
+[[extra_bench]]
+top = "jarrah_tb"
+files = [
+  "tb/bench_pkg.sv",
+  "tb/rx_lane_driver.sv",
+  "tb/ring_host.sv",
+  "tb/tx_monitor.sv",
+  "tb/jarrah_tb.sv",
+]
+plusargs = ["+test=pattern +seed=14"]
+
 # Corners with the pad cells
 [[corner]]
 name = "slow_1p08V_125C"
@@ -155,6 +170,13 @@ scheme = "other"
 from = ["u_chip_config/*"]
 to = ["u_chip_config/u_ring_node/*"]
 reason = "status is sampled by the ring update edge while the host holds the ring, and the host leaves two RING_CLK cycles between updates"
+
+# Training pattern status
+[[crossing]]
+scheme = "other"
+from = ["u_tx_formatter/pattern_on*"]
+to = ["u_chip_config/u_ring_node/*"]
+reason = "tx_pattern_on changes only at a frame start and is sampled by the ring update edge as quasi-static status, like the other status bits, while the host holds the ring"
 
 # Scan
 [[crossing]]

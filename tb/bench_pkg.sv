@@ -65,6 +65,7 @@ package bench_pkg;
   localparam int FIFO_AE_B = 10;
   localparam int FIFO_AF_B = 14;
   localparam int CHIP_STATUS_CLEAR = 30;
+  localparam int TX_PATTERN = 31;
 
   // Chip status bits
   localparam int OVERFLOW_A = 0;
@@ -74,6 +75,7 @@ package bench_pkg;
   localparam int FRAME_ERROR_B = 5;
   localparam int PAIR_MISMATCH_A = 10;
   localparam int PAIR_MISMATCH_B = 11;
+  localparam int TX_PATTERN_ON = 31;
 
   // Script operations
   localparam logic [7:0] OP_RING = 8'h01;

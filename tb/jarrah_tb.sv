@@ -8,6 +8,7 @@ module jarrah_tb;
   // Reset lengths and timing rules
   localparam real RST_N_MIN_NS = 30.0;
   localparam int DRAIN_CYCLES = 100;
+  localparam int RESET_RECOVERY_CYCLES = 200;
   localparam int TAP_COMMAND_CYCLES = 2400;
   localparam int EXPECT_DEPTH = 4096;
   localparam int SCRIPT_DEPTH = 4096;
@@ -297,6 +298,39 @@ module jarrah_tb;
   logic [RING_BITS-1:0] config_image;
   longint tap_command_cycle = -100000;
   bit hold_ring_update = 1'b0;
+  bit pattern_hold = 1'b0;
+
+  // Follow the ring updates that the chip takes
+  // The ring domain acts on an update from the third RING_CLK edge after RST_N rises, and the chip segment's
+  // bit 31 then holds the last bit shifted in. Each change of tx_pattern goes to the output lane monitor with
+  // the core edge of its update, and each update records the tx_pattern_on that it loads for the next read.
+  int ring_edges_since_reset = 0;
+  logic ring_last_din = 1'b0;
+  bit pattern_setting = 1'b0;
+  longint pattern_update_cycle = -100000;
+  bit loaded_pattern_on = 1'b0;
+  bit loaded_known = 1'b0;
+
+  always @(negedge RST_N) begin
+    ring_edges_since_reset = 0;
+    pattern_setting = 1'b0;
+  end
+
+  always @(posedge RING_CLK) begin
+    if (RST_N)
+      ring_edges_since_reset++;
+    if (RING_UPDATE) begin
+      loaded_pattern_on = u_tx.training;
+      loaded_known = core_cycle > pattern_update_cycle + 30 && !TEST_MODE;
+      if (ring_edges_since_reset >= 3 && ring_last_din != pattern_setting) begin
+        pattern_setting = ring_last_din;
+        pattern_update_cycle = core_cycle;
+        u_tx.add_switch(core_cycle, ring_last_din);
+      end
+    end else begin
+      ring_last_din = RING_DIN;
+    end
+  end
 
   function automatic bit has_tap_command(input logic [RING_BITS-1:0] image);
     for (int stream = 0; stream < 4; stream++)
@@ -305,13 +339,14 @@ module jarrah_tb;
     return 1'b0;
   endfunction
 
-  // Keep a configuration image free of commands and clears
+  // Keep a configuration image free of commands, clears and the training pattern
   function automatic logic [RING_BITS-1:0] plain(input logic [RING_BITS-1:0] image);
     for (int stream = 0; stream < 4; stream++) begin
       image[stream_base(stream) + TAP_CMD +: 2] = 2'd0;
       image[stream_base(stream) + STATUS_CLEAR] = 1'b0;
     end
     image[CHIP_BASE + CHIP_STATUS_CLEAR] = 1'b0;
+    image[CHIP_BASE + TX_PATTERN] = 1'b0;
     return image;
   endfunction
 
@@ -319,7 +354,7 @@ module jarrah_tb;
   // RING_CLK then stands low before the update, the next transfer starts at once and its status is still at
   // RING_DOUT, so a read-back of every bin costs one transfer per bin and not two.
   always @(posedge CORE_CLK)
-    u_ring.hold_update = hold_ring_update && core_cycle <= tap_command_cycle + TAP_COMMAND_CYCLES;
+    u_ring.hold_update = (hold_ring_update && core_cycle <= tap_command_cycle + TAP_COMMAND_CYCLES) || pattern_hold;
 
   // Transfer, leaving a running tap command its 2,400 core cycles before the next update
   task automatic ring_transfer(input logic [RING_BITS-1:0] image, output logic [RING_BITS-1:0] seen,
@@ -1448,6 +1483,254 @@ module jarrah_tb;
     run_script(1'b0);
   endtask
 
+  // Training pattern
+
+  int pattern_reads [2];
+  bit [4:0] set_words;
+  bit [4:0] clear_words;
+
+  function automatic logic [RING_BITS-1:0] with_pattern(input logic [RING_BITS-1:0] image, input bit value);
+    image[CHIP_BASE + TX_PATTERN] = value;
+    return image;
+  endfunction
+
+  // Transfer, and check the tx_pattern_on that the update before it loaded
+  // Without keep_status the transfer starts at once, and what it reads is not checked.
+  task automatic pattern_transfer(input logic [RING_BITS-1:0] image, input string what, input bit keep_status = 1'b1);
+    logic [RING_BITS-1:0] seen;
+    bit known;
+    bit expected;
+
+    // Let the update edge that ended the last transfer be recorded first
+    #0.01;
+    known = loaded_known && keep_status;
+    expected = loaded_pattern_on;
+    if (!keep_status)
+      u_ring.realign();
+    u_ring.transfer(image, seen);
+    if (known) begin
+      check(seen[CHIP_BASE + TX_PATTERN_ON] === expected, $sformatf("%s: tx_pattern_on reads %b, expected %b", what,
+                                                                   seen[CHIP_BASE + TX_PATTERN_ON], expected));
+      pattern_reads[expected]++;
+    end
+    progress($sformatf("%s%s", what, known ? $sformatf(", tx_pattern_on %b read back", expected) : ""));
+  endtask
+
+  // Hold a transfer's update edge so that the core domain takes it in one cycle of a frame
+  // The update edge comes half a RING_CLK period (3 core edges) after the hold ends, and the core domain takes
+  // it 3 core edges later. Position p is that core edge less the header edge, modulo 10, so the request
+  // arrives in word p / 2 of a frame. The header edge is taken 3 core edges before TXCLK samples the header.
+  // In zero-delay simulation it is 1 edge before, so every position lies 2 cycles later, and ten transfers
+  // still meet each cycle of a frame once. With last_data, the hold lasts until the data frame before the
+  // one of that count has started, and position 4 then makes the frame of that count the last one before
+  // the switch.
+  task automatic pattern_transfer_at(input logic [RING_BITS-1:0] image, input int position, input string what,
+                                     input int last_data = -1);
+    longint taken;
+    int arrived;
+    pattern_hold = 1'b1;
+    u_ring.hold_update = 1'b1;
+    fork
+      pattern_transfer(image, what);
+      begin
+        wait (u_ring.updating);
+        repeat (5) @(posedge CORE_CLK);
+        if (last_data >= 0)
+          wait (u_tx.data_since_reset && !u_tx.training && u_tx.frame_count == 12'(last_data - 1));
+        #0.01;
+        while ((core_cycle + 6 - u_tx.header_edge) % 10 != position) begin
+          @(posedge CORE_CLK);
+          #0.01;
+        end
+        pattern_hold = 1'b0;
+        u_ring.hold_update = 1'b0;
+        @(posedge RING_CLK);
+        #0.001;
+        taken = pattern_update_cycle + 3;
+        arrived = int'((taken - u_tx.header_edge) % 10);
+        check(pattern_update_cycle == core_cycle && arrived == position,
+              $sformatf("%s: request taken in cycle %0d of a frame, not %0d", what, arrived, position));
+        if (image[CHIP_BASE + TX_PATTERN])
+          set_words[arrived / 2] = 1'b1;
+        else
+          clear_words[arrived / 2] = 1'b1;
+      end
+    join
+  endtask
+
+  // Pulse RST_N so that the ring domain leaves reset just before the update edge of a transfer
+  // RST_N rises after shift edge 318, the ring domain's reset ends on edges 319 and 320, and edge 321 updates.
+  task automatic pattern_transfer_over_rst_n(input logic [RING_BITS-1:0] image, input string what);
+    fork
+      pattern_transfer(image, what);
+      begin
+        wait (u_ring.shifting && u_ring.shift_index == RING_BITS - 2);
+        #2.0;
+        RST_N = 1'b0;
+        #(RST_N_MIN_NS);
+        RST_N = 1'b1;
+        tap_command_cycle = -100000;
+        progress("RST_N pulsed during training, two RING_CLK edges before an update");
+      end
+    join
+  endtask
+
+  // Follow an update in one cycle of a frame by a second update two RING_CLK cycles later
+  // The second update takes the opposite tx_pattern and copies the rest of the status, shifted by one bit,
+  // into the configuration, which the next transfer restores.
+  task automatic pattern_pair_at(input bit value, input int position, input string what);
+    u_ring.quick_update = 1'b1;
+    u_ring.quick_bit = !value;
+    pattern_transfer_at(with_pattern(config_image, value), position, what);
+    u_ring.quick_update = 1'b0;
+    u_ring.quick_bit = 1'b0;
+  endtask
+
+  // Find a training stretch by the data frames around it
+  function automatic bit stretch_seen(input int last_count, input int next_count, input int least_frames);
+    foreach (u_tx.stretch_length[index])
+      if (u_tx.stretch_before[index] == last_count && u_tx.stretch_after[index] == next_count &&
+          u_tx.stretch_length[index] >= least_frames)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Training frames switched in mid-traffic, across resets, status clears and carrier resets
+  // Data frames are numbered without a gap across every training stretch, which the output lane monitor checks.
+  task automatic test_pattern();
+    localparam int STRETCHES = 15;
+    int stretches;
+    int frames;
+    int first_frames;
+    deadline_us = 3000.0;
+    power_up();
+    for (int stream = 0; stream < 4; stream++)
+      stream_mode[stream] = IGNORED;
+    u_lane_a.restart();
+    u_lane_b.restart();
+    u_lane_a.send_junk(9000);
+    u_lane_b.send_junk(9000);
+    u_ring.realign();
+    ring_write(config_image);
+    wait (u_lane_a.sent_count >= 300);
+    set_words = '0;
+    clear_words = '0;
+    pattern_reads = '{0, 0};
+
+    // Switch on and off with the request arriving in every cycle of a frame
+    for (int round = 0; round < 10; round++)
+      pattern_transfer_at(with_pattern(config_image, round % 2 == 0), round,
+                          $sformatf("tx_pattern %0d in cycle %0d of a frame", round % 2 == 0, round));
+    check(set_words == 5'h1F && clear_words == 5'h1F,
+          $sformatf("requests met frame words %b (set) and %b (clear)", set_words, clear_words));
+
+    // Set and clear two RING_CLK cycles apart, for one and for two training frames
+    // Positions 2 to 7 give one training frame, and the others two.
+    for (int round = 0; round < 2; round++) begin
+      int length;
+      stretches = u_tx.training_stretches;
+      length = round + 1;
+      pattern_pair_at(1'b1, round == 0 ? 4 : 9,
+                      $sformatf("tx_pattern set and cleared 2 RING_CLK cycles apart for %0d training frames", length));
+      wait_cycles(100);
+      check(u_tx.training_stretches == stretches + 1 && u_tx.stretch_length[$] == length,
+            $sformatf("set and clear 2 RING_CLK cycles apart gave %0d training frames in %0d stretches, expected %0d",
+                      u_tx.stretch_length[$], u_tx.training_stretches - stretches, length));
+    end
+
+    // Clear and set two RING_CLK cycles apart, for one and for two data frames between training stretches
+    for (int round = 0; round < 2; round++) begin
+      int length;
+      length = round + 1;
+      config_image[CHIP_BASE + CHIP_STATUS_CLEAR] = 1'b1;
+      pattern_transfer(with_pattern(config_image, 1'b1), "configuration restored, status cleared and tx_pattern set");
+      config_image[CHIP_BASE + CHIP_STATUS_CLEAR] = 1'b0;
+      wait_cycles(100);
+      stretches = u_tx.training_stretches;
+      pattern_pair_at(1'b0, round == 0 ? 4 : 9,
+                      $sformatf("tx_pattern cleared and set 2 RING_CLK cycles apart for %0d data frames", length));
+      wait_cycles(100);
+      check(u_tx.training_stretches == stretches + 1 && u_tx.data_runs[$] == length,
+            $sformatf("clear and set 2 RING_CLK cycles apart gave %0d data frames and %0d new stretches, expected %0d",
+                      u_tx.data_runs[$], u_tx.training_stretches - stretches, length));
+      pattern_transfer(with_pattern(config_image, 1'b0), "configuration restored and tx_pattern cleared");
+    end
+
+    // Start training after data frame 4,095, so that the next data frame carries 0
+    wait_cycles(100);
+    pattern_transfer_at(with_pattern(config_image, 1'b1), 4, "tx_pattern set after data frame 4095", 4095);
+    pattern_transfer(with_pattern(config_image, 1'b0), "tx_pattern cleared after the wrap");
+    wait_cycles(100);
+    check(stretch_seen(4095, 0, 100), "no training stretch from data frame 4095 to data frame 0");
+
+    // Carrier reset and status_clear during training, then RST_N
+    config_image = with_pattern(config_image, 1'b1);
+    config_image[CHIP_BASE + CHIP_STATUS_CLEAR] = 1'b1;
+    pattern_transfer(config_image, "configuration restored, status cleared and tx_pattern set");
+    config_image[CHIP_BASE + CHIP_STATUS_CLEAR] = 1'b0;
+    u_lane_a.restart();
+    config_image = set_carrier_reset(config_image, 2'b01, 1'b1);
+    config_image[CHIP_BASE + CHIP_STATUS_CLEAR] = 1'b1;
+    pattern_transfer(config_image, "carrier reset A and status_clear during training");
+    config_image[CHIP_BASE + CHIP_STATUS_CLEAR] = 1'b0;
+    config_image = set_carrier_reset(config_image, 2'b01, 1'b0);
+    pattern_transfer(config_image, "carrier reset A released during training");
+    first_frames = u_tx.first_frames;
+    fork
+      begin
+        wait_cycles(RESET_RECOVERY_CYCLES);
+        u_lane_a.send_junk(3000);
+      end
+      begin
+        logic [RING_BITS-1:0] status;
+        wait (u_ring.shifting);
+        wait (!u_ring.shifting);
+        status = u_ring.seen_image;
+        check_clean_status(status, "status after status_clear during training");
+      end
+      pattern_transfer_over_rst_n(config_image, "tx_pattern written in the first RING_CLK cycle after RST_N");
+    join
+    config_image = with_pattern(default_config(), 1'b0);
+    pattern_transfer(config_image, "tx_pattern cleared after RST_N");
+    wait_cycles(100);
+    check(u_tx.first_frames == first_frames + 1,
+          $sformatf("%0d first data frames after RST_N numbered, expected 1", u_tx.first_frames - first_frames));
+
+    // Leave the TX domain in reset while the core domain takes a waiting tx_pattern
+    // RST_N is released with CORE_CLK stopped, and the update crosses once CORE_CLK starts, before the TX
+    // domain leaves reset, so the first frame after reset is a training frame.
+    u_lane_a.restart();
+    u_lane_b.restart();
+    @(posedge CORE_CLK);
+    RST_N = 1'b0;
+    #(RST_N_MIN_NS);
+    core_stopped = 1'b1;
+    @(negedge CORE_CLK);
+    #1.0;
+    RST_N = 1'b1;
+    config_image = default_config();
+    frames = u_tx.training_frames;
+    pattern_transfer(with_pattern(config_image, 1'b1), "tx_pattern written while CORE_CLK stands after RST_N", 1'b0);
+    #(2.0 * u_ring.period_ns);
+    core_stopped = 1'b0;
+    wait_cycles(200);
+    check(u_tx.training_frames - frames >= 19 && u_tx.frames_since_reset == u_tx.training_frames - frames,
+          $sformatf("%0d frames since RST_N, %0d of them training frames", u_tx.frames_since_reset,
+                    u_tx.training_frames - frames));
+    pattern_transfer(config_image, "tx_pattern cleared");
+    wait_cycles(100);
+    check(stretch_seen(-1, 0, 19),
+          "the first data frame after training from before the TX domain left reset does not carry 0");
+
+    check(pattern_reads[0] > 0 && pattern_reads[1] > 0,
+          $sformatf("tx_pattern_on read back as 0 %0d times and as 1 %0d times", pattern_reads[0], pattern_reads[1]));
+    check(u_tx.training_stretches == STRETCHES, $sformatf("%0d training stretches, expected %0d", u_tx.training_stretches,
+                                                          STRETCHES));
+    progress($sformatf("%0d training frames, %0d training words compared", u_tx.training_frames, u_tx.training_words));
+    progress($sformatf("%0d data frames numbered, %0d of them first after RST_N, %0d training stretches ended by data",
+                       u_tx.numbered_frames, u_tx.first_frames, u_tx.stretch_length.size()));
+  endtask
+
   initial begin
     string test;
     int seed;
@@ -1463,12 +1746,17 @@ module jarrah_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     u_ring.running = test != "ring_start";
     progress($sformatf("test %s, core clock %0.3f ns", test, core_period_ns));
+
+    // Load the training words for every run, since a random configuration can also start training
+    check(count_words({CASE_DIR, "pattern_words.hex"}) == u_tx.PATTERN_DEPTH, "training words of the model are missing");
+    $readmemh({CASE_DIR, "pattern_words.hex"}, u_tx.pattern_words);
     case (test)
       "workload": test_workload();
       "resets": test_resets();
       "reset_min": test_reset_min();
       "release_phases": test_release_phases();
       "ring": test_ring();
+      "pattern": test_pattern();
       "fifo": test_fifo();
       "review1": test_review1();
       "ring_start": test_ring_start();

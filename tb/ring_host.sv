@@ -14,6 +14,7 @@ module ring_host (
   bit running = 1'b0;
   bit skip_update = 1'b0;
   bit quick_update = 1'b0;
+  bit quick_bit = 1'b0;
   bit start_now = 1'b0;
   bit quick_pending = 1'b0;
   int quick_step = 0;
@@ -46,6 +47,7 @@ module ring_host (
   endtask
 
   // Follow a transfer's update two RING_CLK cycles later by an update of what one shift leaves
+  // The shift enters quick_bit, which the second update loads into bit 31 of the chip segment.
   task automatic transfer_quick(input logic [RING_BITS-1:0] image, output logic [RING_BITS-1:0] seen);
     quick_update = 1'b1;
     transfer(image, seen);
@@ -77,7 +79,7 @@ module ring_host (
       ring_update = 1'b0;
       if (quick_pending) begin
         ring_update = quick_step == 1;
-        ring_din = 1'b0;
+        ring_din = quick_bit;
       end else if (updating) begin
         ring_update = 1'b1;
         ring_din = 1'($urandom);

@@ -9,10 +9,9 @@ HANDOFF_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 HANDOFF_LEVELS := $(PARTITION) $(TOP)
-# The folder of each level's final database under HANDOFF_FROM: the chip's views come from release 1.2,
-# the metal-only ECO on release 1.1's routed chip (eco/release_1.2/metal_eco.mk); the partition is unchanged.
+# The folder of each level's final database under HANDOFF_FROM
 HANDOFF_DB_$(PARTITION) := $(PARTITION)
-HANDOFF_DB_$(TOP) ?= $(TOP)_metal_eco
+HANDOFF_DB_$(TOP) ?= $(TOP)
 HANDOFF_WRITERS := $(addprefix tools/handoff/,corners.tcl extract.tcl sdc.tcl same_layout.py)
 HANDOFF_READERS := $(addprefix tools/handoff/,corners.tcl readback.sh read_views.tcl read_gds.py)
 

@@ -1,7 +1,7 @@
 # Map of the spare cell clusters
 
 SPARE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-SPARE_DB ?= $(SPARE_ROOT)/build/jarrah_chip_metal_eco/final.odb
+SPARE_DB ?= $(SPARE_ROOT)/build/jarrah_chip/final.odb
 SPARE_MAP ?= $(SPARE_ROOT)/doc/spare_map.rst
 SPARE_LOG ?= $(SPARE_ROOT)/build/spare_map/spare_map.log
 SPARE_THREADS ?= 4

@@ -15,9 +15,8 @@
 #
 # Mutant 90 (core_toggle_q of the chip's ring segment is never reset): all outputs of chip_config equal,
 # with CORE_CLK, RING_CLK, RST_N and every input free at every step, TEST_MODE fixed from the first step,
-# and the chip's reset synchronizers and test-mode ring clock selection in front (m90). Releases 1.1 and 1.2
-# draw the same mutant in the segment as release 1.1's patch leaves it, with tx_pattern_on in and
-# tx_pattern out, so the proof and its counterparts run on release 1.2's patched copy too (m90-pattern).
+# and the chip's reset synchronizers and test-mode ring clock selection in front, on the segment with
+# tx_pattern_on in and tx_pattern out (m90-pattern).
 #
 # Mutant 91 (stream 0's sample_q_q loads when smp_valid is low): the partition with the change and the RTL,
 # each with its SRAM macros cut out and fed the same read data, drive the same values into their macros and
@@ -42,7 +41,6 @@ SURVIVORS_SEQUENCER := $(SURVIVORS_ROOT)/rtl/fde_stream/frame_sequencer.sv
 SURVIVORS_MULTIPLIER := $(SURVIVORS_ROOT)/rtl/fde_stream/bin_multiplier.sv
 SURVIVORS_COMMON := $(SURVIVORS_ROOT)/rtl/common
 SURVIVORS_CONFIG := $(SURVIVORS_ROOT)/rtl/chip/chip_config.sv
-SURVIVORS_CONFIG_PATCHED := $(SURVIVORS_ROOT)/build/jarrah_chip_metal_eco/src/rtl/chip/chip_config.sv
 SURVIVORS_PARTITION := $(SURVIVORS_ROOT)/rtl/fde_stream
 survivors_empty :=
 survivors_space := $(survivors_empty) $(survivors_empty)
@@ -58,9 +56,9 @@ SURVIVORS_SEQUENCER_JOBS := m98:EQUIVALENT:m98:0:1 planted98:DIFFERENT:planted98
 	m94-sequencer:EQUIVALENT:m94:65536:2 m94-short-reset:DIFFERENT:m94:65536:1
 # name:wanted verdict:multiplier change of the second copy
 SURVIVORS_MULTIPLIER_JOBS := m94-multiplier:EQUIVALENT:gated planted94:DIFFERENT:planted94
-# name:wanted verdict:ring node change:TEST_CLOCK_MUX:PATTERN (PATTERN 1 takes the patched segment)
-SURVIVORS_CONFIG_JOBS := m90:EQUIVALENT:m90:1:0 m90-ring-pad-clock:DIFFERENT:m90:0:0 planted90:DIFFERENT:planted90:1:0 \
-	m90-pattern:EQUIVALENT:m90:1:1 m90-pattern-ring-pad-clock:DIFFERENT:m90:0:1 planted90-pattern:DIFFERENT:planted90:1:1
+# name:wanted verdict:ring node change:TEST_CLOCK_MUX:PATTERN (PATTERN 1 takes the segment with the pattern bits)
+SURVIVORS_CONFIG_JOBS := m90-pattern:EQUIVALENT:m90:1:1 m90-pattern-ring-pad-clock:DIFFERENT:m90:0:1 \
+	planted90-pattern:DIFFERENT:planted90:1:1
 # name:wanted verdict:partition change:LANE_READER
 SURVIVORS_PARTITION_JOBS := m91:EQUIVALENT:m91:1 m91-free-samples:DIFFERENT:m91:0 planted91:DIFFERENT:planted91:1
 
@@ -99,7 +97,7 @@ check-survivor-proof:
 	done; \
 	for job in $(SURVIVORS_CONFIG_JOBS); do \
 		IFS=: read -r name wanted change clock_mux pattern <<< "$$job"; work=$(SURVIVORS_OUT)/$$name; mkdir -p $$work; \
-		config=$(SURVIVORS_CONFIG); if [ "$$pattern" = 1 ]; then config=$(SURVIVORS_CONFIG_PATCHED); fi; \
+		config=$(SURVIVORS_CONFIG); \
 		python3 $(SURVIVORS_TOOLS)/mutate.py --rtl $(SURVIVORS_COMMON)/ring_node.sv --change $$change \
 			--out $$work/ring_node_changed.sv \
 		&& python3 $(SURVIVORS_TOOLS)/mutate.py --rtl $$config --change config \

@@ -19,3 +19,7 @@ estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -setup_margin $::env(CHIP_PLACE_SETUP_MARGIN)
 detailed_placement
 estimate_parasitics -placement
+
+# Place the spare cell clusters
+# They go in after legalisation, on free sites near each area's logic, and later stages leave them in place.
+source $::env(FLOW_ROOT)/flow/jarrah_chip/spares.tcl

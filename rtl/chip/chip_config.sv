@@ -13,6 +13,7 @@ module chip_config (
   input  logic [3:0] tx_queue_overflow,
   input  logic       pair_mismatch_a,
   input  logic       pair_mismatch_b,
+  input  logic       tx_pattern_on,
   output logic       carrier_reset_a,
   output logic       carrier_reset_b,
   output logic [3:0] fifo_ae_a,
@@ -22,7 +23,8 @@ module chip_config (
   output logic [1:0] qam_a,
   output logic [1:0] qam_b,
   output logic [3:0] xstep_a,
-  output logic [3:0] xstep_b
+  output logic [3:0] xstep_b,
+  output logic       tx_pattern
 );
 
   // Thresholds fifo_af_a and fifo_af_b start at 6
@@ -76,6 +78,7 @@ module chip_config (
   assign xstep_a         = config_q[25:22];
   assign xstep_b         = config_q[29:26];
   assign status_clear    = config_strobe & config_q[30];
+  assign tx_pattern      = config_q[31];
 
   // Detect lane events
   // Toggles are followed but not counted during a carrier reset, because the lane reset clears them.
@@ -147,6 +150,7 @@ module chip_config (
   assign status[9:6]   = tx_overflow_q;
   assign status[10]    = mismatch_a_q;
   assign status[11]    = mismatch_b_q;
-  assign status[31:12] = '0;
+  assign status[30:12] = '0;
+  assign status[31]    = tx_pattern_on;
 
 endmodule

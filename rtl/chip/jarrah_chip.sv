@@ -74,6 +74,8 @@ module jarrah_chip (
   logic [2:0]  lane_a_event_toggle;
   logic [2:0]  lane_b_event_toggle;
   logic [3:0]  tx_queue_overflow;
+  logic        tx_pattern;
+  logic        tx_pattern_on;
   logic        pair_mismatch_a;
   logic        pair_mismatch_b;
   logic        ring_chip_to_s1;
@@ -488,6 +490,7 @@ module jarrah_chip (
     .tx_queue_overflow   (tx_queue_overflow),
     .pair_mismatch_a     (pair_mismatch_a),
     .pair_mismatch_b     (pair_mismatch_b),
+    .tx_pattern_on       (tx_pattern_on),
     .carrier_reset_a     (carrier_reset_a),
     .carrier_reset_b     (carrier_reset_b),
     .fifo_ae_a           (fifo_ae_a),
@@ -497,7 +500,8 @@ module jarrah_chip (
     .qam_a               (qam_a),
     .qam_b               (qam_b),
     .xstep_a             (xstep_a),
-    .xstep_b             (xstep_b)
+    .xstep_b             (xstep_b),
+    .tx_pattern          (tx_pattern)
   );
 
   // Capture lane A
@@ -796,25 +800,27 @@ module jarrah_chip (
 
   // Format the output lane
   tx_formatter u_tx_formatter (
-    .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
-    .tx_div_clk     (tx_div_clk),
-    .tx_rst_n       (tx_rst_n),
-    .tx_phase       (tx_phase),
-    .a_soft_valid   (soft_valid_a),
-    .a_h_soft_i     (soft_i[0]),
-    .a_h_soft_q     (soft_q[0]),
-    .a_v_soft_i     (soft_i[1]),
-    .a_v_soft_q     (soft_q[1]),
-    .b_soft_valid   (soft_valid_b),
-    .b_h_soft_i     (soft_i[2]),
-    .b_h_soft_q     (soft_q[2]),
-    .b_v_soft_i     (soft_i[3]),
-    .b_v_soft_q     (soft_q[3]),
-    .queue_overflow (tx_queue_overflow),
-    .txclk          (txclk),
-    .txdata         (txdata),
-    .txvalid        (txvalid)
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .tx_div_clk      (tx_div_clk),
+    .tx_rst_n        (tx_rst_n),
+    .tx_phase        (tx_phase),
+    .a_soft_valid    (soft_valid_a),
+    .a_h_soft_i      (soft_i[0]),
+    .a_h_soft_q      (soft_q[0]),
+    .a_v_soft_i      (soft_i[1]),
+    .a_v_soft_q      (soft_q[1]),
+    .b_soft_valid    (soft_valid_b),
+    .b_h_soft_i      (soft_i[2]),
+    .b_h_soft_q      (soft_q[2]),
+    .b_v_soft_i      (soft_i[3]),
+    .b_v_soft_q      (soft_q[3]),
+    .pattern_request (tx_pattern),
+    .pattern_on      (tx_pattern_on),
+    .queue_overflow  (tx_queue_overflow),
+    .txclk           (txclk),
+    .txdata          (txdata),
+    .txvalid         (txvalid)
   );
 
 endmodule

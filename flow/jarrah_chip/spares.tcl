@@ -68,8 +68,7 @@ namespace eval spares {
     lane_b [list $east_edge $lane_bottom [$core xMax] $lane_top]]
 
   # Center each cluster on the cells that its area holds already
-  # The clusters take the free sites nearest to these points, so the ECO's own new cells must be placed
-  # before this file is sourced, or they find those sites taken.
+  # The clusters take the free sites nearest to these points, so the logic must be legally placed first.
   set sums {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE"} {
@@ -128,9 +127,9 @@ namespace eval spares {
   }
 
   # Mark the row space where a pin may not stand
-  # The routing script lists the kept wires of the two lowest metals in ::spare_pin_keep_out. A cell may
-  # stand under them, but none of its signal pins may, or the router could not reach the pin. Each row
-  # keeps its stretches merged and sorted, with their left ends in a list of their own for a binary search.
+  # On a routed database the caller lists the kept wires of the two lowest metals in ::spare_pin_keep_out. A
+  # cell may stand under them, but none of its signal pins may, or the router could not reach the pin. Each
+  # row keeps its stretches merged and sorted, with their left ends in a list of their own for a binary search.
   set pin_keep [dict create]
   if {[info exists ::spare_pin_keep_out]} {
     set spans [dict create]
