@@ -83,7 +83,8 @@ set_false_path -hold -from [get_clocks ring_clk] \
   -to [get_pins u_ring_node/config_q*/D]
 
 # Bound the status words into the ring shift register
-# Status is sampled by the update edge while the host holds the ring, and every field is quasi-static then.
+# The update edge samples status asynchronously. block_count steps in Gray code and tap_rd settles a core
+# cycle before tap_busy clears, so with every bit bounded to one core period a field reads its old or new value.
 set_max_delay 7.272 -ignore_clock_latency -from [get_clocks core_clk] \
   -to [get_pins u_ring_node/shift_q*/D]
 set_false_path -hold -from [get_clocks core_clk] \

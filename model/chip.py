@@ -292,6 +292,11 @@ PARTITION_CONFIG = {
     "adapt_en": (0, 1), "mu_shift": (1, 5), "status_clear": (6, 1), "tap_cmd": (7, 2),
     "tap_bin": (9, 8), "tap_wr_i": (17, 24), "tap_wr_q": (41, 24),
 }
+# block_count reads in Gray code, so that a host sampling it during a step sees the old or the new count
+def gray(value):
+    return value ^ (value >> 1)
+
+
 PARTITION_STATUS = {
     "update_skipped": (0, 1), "zero_5_1": (1, 5), "tap_busy": (6, 1), "zero_8_7": (7, 2),
     "block_count": (9, 8), "tap_rd_i": (17, 24), "tap_rd_q": (41, 24), "zero_71_65": (65, 7),

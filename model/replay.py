@@ -3,7 +3,7 @@
 import os
 
 from . import fde
-from .chip import (Chip, CHIP_BITS, CHIP_CONFIG, CHIP_STATUS, PARTITION_BITS, PARTITION_CONFIG, PARTITION_STATUS,
+from .chip import (gray, Chip, CHIP_BITS, CHIP_CONFIG, CHIP_STATUS, PARTITION_BITS, PARTITION_CONFIG, PARTITION_STATUS,
                    RING_BITS, RING_ORDER, field_mask, pack_fields, ring_image, to_signed, unpack_symbol)
 
 SCRIPT_FIELDS = (("op", 8), ("arg", 24), ("image", RING_BITS), ("expect", RING_BITS), ("mask", RING_BITS))
@@ -86,7 +86,7 @@ def replay(directory, name, width=fde.FFT_WIDTH, output_shift=None, twiddle=None
             # load status, then act on the new configuration
             words = []
             for stream in range(4):
-                values = {"block_count": chip.partitions[stream].block_count % 256,
+                values = {"block_count": gray(chip.partitions[stream].block_count % 256),
                           "tap_rd_i": tap_read[stream][0], "tap_rd_q": tap_read[stream][1]}
                 words.append(pack_fields(PARTITION_STATUS, values))
             loaded = ring_image(0, words)

@@ -49,6 +49,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The partition's bench has its twelve runs, and the chip's XPIC answers every output after a fixed 9 cycles,
+# so the error of output 191 returns 32 cycles late only in a bench that drives the partition's own ports.
+[[extra_bench]]
+top = "fde_stream_tb"
+files = ["tb/fde_stream_tb.sv"]
+plusargs = ["+test=late_error"]
+
 # Port budgets against the mean clock arrival
 # The ring ports get 20 ns outside, since each hop of the ring has that at 20 MHz. Both sides of every other port
 # register at the boundary, so the chip side gets most of the core period. The ring entry comes first, because
@@ -95,9 +102,9 @@ reason = "the shadow copy loads the core configuration only on a change of the s
 
 [[crossing]]
 scheme = "other"
-from = ["u_tap_access/*", "u_sequencer/*"]
+from = ["u_sequencer/skipped_q*", "u_sequencer/block_gray_q*", "u_sequencer/block_count_q*", "u_tap_access/busy_q*", "u_tap_access/read_re_q*", "u_tap_access/read_im_q*"]
 to = ["u_ring_node/shift_q"]
-reason = "status is sampled by the ring update edge while the host holds the ring, and the host leaves two RING_CLK cycles between updates, so every field is quasi-static then"
+reason = "the ring update edge samples status asynchronously; update_skipped and tap_busy are single bits, block_count steps in Gray code (its top bit, equal in both codes, may keep the binary count's name), and tap_rd settles a core cycle before tap_busy clears, with every bit bounded to one core period by the functional constraints, so each field reads its old or its new value"
 
 [[crossing]]
 scheme = "reset"

@@ -34,8 +34,7 @@ scan-shift: scan-shift-fde_stream scan-shift-jarrah_chip
 # Chain lengths of the balanced chains
 # The partition's are exact, in scan input order. A chip chain may lose or gain one flop where a segment cut
 # would fall on a synchronizer's first stage, so the chip's are a range.
-# A layout with other chains, such as the ECO chip, passes its own range.
-SCAN_PARTITION_LENGTHS := 1864 1865
+SCAN_PARTITION_LENGTHS := 1870 1870
 SCAN_CHIP_LENGTHS ?= 2217 2219
 
 # Flush both partition chains, core_clk and ring_clk driven by the shift clock

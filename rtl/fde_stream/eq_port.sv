@@ -206,12 +206,14 @@ module eq_port (
   logic              accept;
   logic              pass_over;
   logic              advance;
+  logic              block_last;
   logic              block_end_q;
 
   assign expire    = history_q[WINDOW-1];
   assign accept    = error_valid & (outstanding_q != 3'd0);
   assign pass_over = expire & (outstanding_q == window_count_q) & ~accept;
   assign advance   = accept | pass_over;
+  assign block_last = advance & (error_index_q == 8'd191);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,6 +249,7 @@ module eq_port (
   logic [1:0]  queue_head_q;
   logic [1:0]  queue_tail_q;
   logic [2:0]  queue_count_q;
+  logic [2:0]  block_pending_q;
   logic        pop;
   logic [24:0] head;
   logic [3:0]  write_enable_q;
@@ -264,14 +267,16 @@ module eq_port (
       queue_head_q   <= 2'd0;
       queue_tail_q   <= 2'd0;
       queue_count_q  <= 3'd0;
-      write_enable_q <= 4'd0;
-      block_end_q    <= 1'b0;
+      write_enable_q  <= 4'd0;
+      block_end_q     <= 1'b0;
+      block_pending_q <= 3'd0;
     end else if (sync_reset) begin
-      queue_head_q   <= 2'd0;
-      queue_tail_q   <= 2'd0;
-      queue_count_q  <= 3'd0;
-      write_enable_q <= 4'd0;
-      block_end_q    <= 1'b0;
+      queue_head_q    <= 2'd0;
+      queue_tail_q    <= 2'd0;
+      queue_count_q   <= 3'd0;
+      write_enable_q  <= 4'd0;
+      block_end_q     <= 1'b0;
+      block_pending_q <= 3'd0;
     end else begin
       // The queue's head is read only with a pop, so an empty queue's unknown entry reaches no enable.
       write_enable_q <= pop ? 4'd1 << head[24:23] : 4'd0;
@@ -282,10 +287,19 @@ module eq_port (
         queue_head_q <= queue_head_q + 2'd1;
       end
       queue_count_q <= queue_count_q + {2'd0, accept} - {2'd0, pop};
-      if (advance && (error_index_q == 8'd191)) begin
-        block_end_q <= 1'b1;
-      end else if (errors_done) begin
-        block_end_q <= 1'b0;
+
+      // Count the writes still due up to the block's last error
+      // Errors of the next block that queue behind it must not hold back the end of the block.
+      if (block_last) begin
+        block_end_q     <= 1'b1;
+        block_pending_q <= queue_count_q + {2'd0, accept} - {2'd0, pop};
+      end else begin
+        if (errors_done) begin
+          block_end_q <= 1'b0;
+        end
+        if (pop && (block_pending_q != 3'd0)) begin
+          block_pending_q <= block_pending_q - 3'd1;
+        end
       end
     end
   end
@@ -301,7 +315,7 @@ module eq_port (
     end
   end
 
-  assign errors_done   = block_end_q & (queue_count_q == 3'd0) & ~accept;
+  assign errors_done   = block_end_q & (block_pending_q == 3'd0);
   assign write_enable  = write_enable_q;
   assign write_address = write_address_q;
   assign write_data    = {write_sample_q, write_sample_q};

@@ -135,6 +135,14 @@ module fde_stream #(
 
   assign status_word = {7'd0, tap_read_im, tap_read_re, block_count, 2'd0, command_busy, 5'd0, update_skipped};
 
+  // Check that every status field reads as its old or new value at an update edge
+  // block_count steps in one bit, except when srst clears it, which only the host requests. The tap result
+  // settles before busy clears.
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !$past(sync_reset_q) |-> ($countones(block_count ^ $past(block_count)) <= 1));
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    ($past(command_busy) && !command_busy) |-> ({tap_read_im, tap_read_re} == $past({tap_read_im, tap_read_re})));
+
   // Clock gates
   logic engine_clk;
   logic multiply_clk;

@@ -53,6 +53,8 @@ module frame_sequencer (
   state_t      state_q;
   logic [2:0]  slot_q;
   logic [7:0]  block_count_q;
+  logic [7:0]  block_next;
+  logic [7:0]  block_gray_q;
   logic        have_block_q;
   logic        update_due_q;
   logic        errors_ready_q;
@@ -96,11 +98,13 @@ module frame_sequencer (
   // Under the interface's sample spacing the engine is always free here; otherwise the frame waits for U.
   assign begin_frame = (frame_start | frame_pending_q) & (state_q != ERROR_TRANSFORM) & (state_q != UPDATE) & (state_q != FORWARD) & (state_q != MULTIPLY) & (state_q != INVERSE);
   assign errors_in   = errors_ready_q | errors_done;
+  assign block_next  = block_count_q + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q          <= IDLE;
       block_count_q    <= 8'd0;
+      block_gray_q     <= 8'd0;
       have_block_q     <= 1'b0;
       update_due_q     <= 1'b0;
       errors_ready_q   <= 1'b0;
@@ -114,6 +118,7 @@ module frame_sequencer (
     end else if (sync_reset) begin
       state_q          <= IDLE;
       block_count_q    <= 8'd0;
+      block_gray_q     <= 8'd0;
       have_block_q     <= 1'b0;
       update_due_q     <= 1'b0;
       errors_ready_q   <= 1'b0;
@@ -142,7 +147,8 @@ module frame_sequencer (
         state_q         <= FORWARD;
         engine_start_q  <= 1'b1;
         engine_mode_q   <= MODE_FORWARD;
-        block_count_q   <= block_count_q + 8'd1;
+        block_count_q   <= block_next;
+        block_gray_q    <= block_next ^ (block_next >> 1);
         have_block_q    <= 1'b1;
         update_due_q    <= have_block_q;
         errors_ready_q  <= 1'b0;
@@ -240,6 +246,9 @@ module frame_sequencer (
   assign update_exponent   = exponent_q[~half_q];
   assign output_ready      = output_ready_q;
   assign update_skipped    = skipped_q;
-  assign block_count       = block_count_q;
+  // Report the count in Gray code
+  // The ring samples status asynchronously, so a field must change in one bit at a time to read as its old or
+  // new value.
+  assign block_count       = block_gray_q;
 
 endmodule

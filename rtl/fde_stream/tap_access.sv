@@ -34,7 +34,7 @@ module tap_access (
   logic [1:0]  command_q;
   logic [7:0]  address_q;
   logic [47:0] word_q;
-  logic [3:0]  read_flight_q;
+  logic [4:0]  read_flight_q;
   logic        read_issued_q;
   logic [23:0] read_re_q;
   logic [23:0] read_im_q;
@@ -50,18 +50,18 @@ module tap_access (
       busy_q        <= 1'b0;
       command_q     <= 2'd0;
       address_q     <= 8'd0;
-      read_flight_q <= 4'd0;
+      read_flight_q <= 5'd0;
       read_issued_q <= 1'b0;
       read_re_q     <= 24'd0;
       read_im_q     <= 24'd0;
     end else begin
-      read_flight_q <= {read_flight_q[2:0], go & command_read};
+      read_flight_q <= {read_flight_q[3:0], go & command_read};
       if (command_valid) begin
         // A new command replaces the one in progress
         busy_q        <= 1'b1;
         command_q     <= command;
         read_issued_q <= 1'b0;
-        read_flight_q <= 4'd0;
+        read_flight_q <= 5'd0;
         if (command == COMMAND_FILL) begin
           address_q <= 8'd0;
         end else begin
@@ -76,10 +76,12 @@ module tap_access (
           address_q <= address_q + 8'd1;
         end
       end else if (read_flight_q[3]) begin
+        read_re_q <= read_data[23:0];
+        read_im_q <= read_data[47:24];
+      end else if (read_flight_q[4]) begin
+        // Clear busy a cycle after the result settles, since the ring samples both asynchronously
         busy_q        <= 1'b0;
         read_issued_q <= 1'b0;
-        read_re_q     <= read_data[23:0];
-        read_im_q     <= read_data[47:24];
       end
     end
   end
