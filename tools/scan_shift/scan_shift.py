@@ -808,11 +808,11 @@ def shift(arguments):
             % (index, order[index], length, compared, mismatches))
         if compared == 0 or mismatches:
             failed.append("chain %d" % index)
-    summary = "%s: %d chains, lengths %s" % (label, len(lengths), " ".join(str(value) for value in lengths))
+    summary = "%d chains, lengths %s" % (len(lengths), " ".join(str(value) for value in lengths))
     if failed:
-        log("%s, FAIL (%s)" % (summary, ", ".join(failed)))
+        log("%s: FAIL (%s; %s)" % (label, ", ".join(failed), summary))
         return None
-    log("%s, PASS" % summary)
+    log("%s: PASS (%s)" % (label, summary))
     return lengths
 
 
