@@ -25,27 +25,26 @@ derates of those constraints, so you can read them directly as time to spare at 
 
 For lanes A and B, data is valid from 3.0 ns before to 3.0 ns after each RXCLK edge at the pins, and
 both edges capture. The setup and hold margins are the worst slack of the lane's six inputs against
-that window. The spread is taken at the capture flops, as data arrival minus the flop's own clock
-arrival, over the six flops that capture on one clock edge. It is given separately for rising and
-falling data, because the input pad's falling output is slower than its rising output and no route
-can make up for that. Rise to fall is the largest difference between an input's falling and rising
-arrival, and the margins already contain it. The RXCLK insertion is the latest clock arrival at a
-capture flop, counted from the RXCLK pin.
+that window. The spread is taken at the capture flops, as late data arrival minus the flop's own
+clock arrival. For each clock edge it is the latest minus the earliest of these arrivals over the
+six inputs, rising and falling data together, and the row gives the worse edge. Rise to fall is the
+largest difference between an input's falling and rising arrival. It is the part of the spread that
+comes from the input pad, whose falling output is slower than its rising output. The RXCLK insertion
+is the latest clock arrival at a capture flop, counted from the RXCLK pin.
 
 For the output lane, every transition of TXDATA and TXVALID must fall within ±1.5 ns of TXCLK's
 falling edge at the pins, with a 10 pF load on each output. The late launch margin is the time by
 which the latest transition comes before the window closes, and the early launch margin is the time
-by which the earliest transition comes after it opens. The spread is the range of the latest
-arrivals over the 17 output pins, for rising and for falling transitions. Rise to fall is the latest
-falling arrival minus the latest rising one, so a negative value means that the falling outputs are
-faster. The TXCLK insertion runs from the clock pin of the divider flop, which toggles on every
-rising CORE_CLK edge, to TXCLK's falling edge at its pin. It contains the divider's clock-to-output
-delay, the TX clock mux, the tree of tx_div_clk, the inverter and the output pad.
+by which the earliest transition comes after it opens. The spread is the range of the latest rising
+and falling arrivals over the 17 output pins. Rise to fall is the latest falling arrival minus the
+latest rising one, so a negative value means that the falling outputs are faster. The TXCLK
+insertion runs from the clock pin of the divider flop, which toggles on every rising CORE_CLK edge,
+to TXCLK's falling edge at its pin. It contains the divider's clock-to-output delay, the TX clock
+mux, the tree of tx_div_clk, the inverter and the output pad.
 
-A lane passes when both of its margins are zero or more. An RX lane must also keep each spread
-within {LANE_SPREAD_NS} ns and its insertion within {LANE_INSERTION_NS} ns. Rise to fall, and the output lane's spread
-and insertion, have no limit of their own, because the margins already judge them against the
-window."""
+A lane passes when both of its margins are zero or more. An RX lane must also keep its spread within
+{LANE_SPREAD_NS} ns and its insertion within {LANE_INSERTION_NS} ns at both corners. Rise to fall, and the output lane's spread
+and insertion, have no limit of their own, because the margins already judge them against the window."""
 ESTIMATE_NOTE = "The parasitics of this table are estimated from placement, so every figure is an estimate."
 
 
@@ -188,10 +187,10 @@ def clock_tree(sessions):
 
 
 def lane_table(sessions, rst_paths, run, command):
-    receive_header = ["lane", "corner", "setup margin", "hold margin", "spread rising", "spread falling",
-                      "rise to fall", "RXCLK insertion from pin", "result"]
-    transmit_header = ["lane", "corner", "late launch margin", "early launch margin", "spread rising",
-                       "spread falling", "rise to fall", "TXCLK insertion from divider", "result"]
+    receive_header = ["lane", "corner", "setup margin", "hold margin", "spread", "rise to fall",
+                      "RXCLK insertion from pin", "result"]
+    transmit_header = ["lane", "corner", "late launch margin", "early launch margin", "spread", "rise to fall",
+                       "TXCLK insertion from divider", "result"]
     names = {"A": "A (RXCLK_A)", "B": "B (RXCLK_B)", "TX": "output (TXCLK)"}
     receive_rows, transmit_rows, misses, faults_planted = [], [], [], set()
     for session in sessions:
@@ -201,20 +200,22 @@ def lane_table(sessions, rst_paths, run, command):
             raise CannotJudge(f"{session[0][2]} lacks a lane")
         for row in lanes:
             lane, corner = row[1], row[2]
-            late, early, spread_rise, spread_fall, rise_to_fall, insertion = (number(value) for value in row[3:9])
+            if len(row) != 8:
+                raise CannotJudge(f"lane {lane} {corner} has {len(row) - 3} figures, not five")
+            late, early, spread, rise_to_fall, insertion = (number(value) for value in row[3:8])
             faults = []
             if late < 0:
                 faults.append("late" if lane == "TX" else "setup")
             if early < 0:
                 faults.append("early" if lane == "TX" else "hold")
             if lane != "TX":
-                if max(spread_rise, spread_fall) > LANE_SPREAD_NS:
-                    faults.append("spread")
+                if spread > LANE_SPREAD_NS:
+                    faults.append(f"spread {spread:.3f} ns")
                 if insertion > LANE_INSERTION_NS:
-                    faults.append("insertion")
+                    faults.append(f"insertion {insertion:.3f} ns")
             misses += [f"{lane} {corner} {fault}" for fault in faults]
             cells = [names[lane], corner] + [f"{value:.3f}" for value in
-                                             (late, early, spread_rise, spread_fall, rise_to_fall, insertion)]
+                                             (late, early, spread, rise_to_fall, insertion)]
             cells.append("fail: " + ", ".join(faults) if faults else "pass")
             (transmit_rows if lane == "TX" else receive_rows).append(cells)
     receive_rows.sort(key=lambda cells: (cells[0], cells[1] != "slow"))

@@ -52,8 +52,8 @@ proc port_delay {port pin transition} {
 
 # Measure each receive lane
 # Each input must reach exactly two capture flops, one for each clock edge. The data arrival at a flop is
-# taken against that flop's own clock arrival, and the spread is the range over the six inputs for one
-# capture edge and one data transition.
+# taken against that flop's own clock arrival. The spread is the range over the six inputs and both data
+# transitions for one capture edge, because one beat can carry a rising and a falling input.
 foreach {lane clock_port data_ports} $receive_lanes {
   set clock ""
   foreach candidate [all_clocks] {
@@ -67,6 +67,9 @@ foreach {lane clock_port data_ports} $receive_lanes {
   set half_period [expr {[get_property $clock period] / 2.0}]
   set fall_pins [lmap pin [all_registers -fall_clock $clock -clock_pins] {get_full_name $pin}]
   set ports [get_ports $data_ports]
+  if {[llength $ports] != 6} {
+    stop "lane $lane has [llength $ports] inputs, not six"
+  }
   set captures {}
   set insertion 0.0
   set rise_to_fall 0.0
@@ -75,6 +78,7 @@ foreach {lane clock_port data_ports} $receive_lanes {
     if {[llength $endpoints] != 2} {
       stop "[get_full_name $port] reaches [llength $endpoints] capture flops, not two"
     }
+    set edges {}
     foreach endpoint $endpoints {
       set flop [get_cells -of_objects $endpoint]
       set clock_pin [get_pins -of_objects $flop -filter "is_clock"]
@@ -82,37 +86,37 @@ foreach {lane clock_port data_ports} $receive_lanes {
         stop "capture flop [get_full_name $flop] is not clocked by [get_name $clock] alone"
       }
       set edge [expr {[get_full_name $clock_pin] in $fall_pins ? "fall" : "rise"}]
+      lappend edges $edge
       set offset [expr {$edge eq "fall" ? $half_period : 0.0}]
       set clock_arrival [expr {[get_property $clock_pin arrival_max_rise] - $offset}]
       set rise [port_delay $port $endpoint rise]
       set fall [port_delay $port $endpoint fall]
       set insertion [expr {max($insertion, $clock_arrival)}]
       set rise_to_fall [expr {max($rise_to_fall, $fall - $rise)}]
-      dict lappend captures $edge,rise [expr {$rise - $clock_arrival}]
-      dict lappend captures $edge,fall [expr {$fall - $clock_arrival}]
+      dict lappend captures $edge [expr {$rise - $clock_arrival}] [expr {$fall - $clock_arrival}]
       puts [format "%s: lane %s %-12s %s edge  clock %.3f  data rise %.3f fall %.3f" \
         $check $lane [get_full_name $port] $edge $clock_arrival $rise $fall]
     }
-  }
-  set spread_rise 0.0
-  set spread_fall 0.0
-  dict for {key values} $captures {
-    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-    if {[string match *,rise $key]} {
-      set spread_rise [expr {max($spread_rise, $spread)}]
-    } else {
-      set spread_fall [expr {max($spread_fall, $spread)}]
+    if {[lsort $edges] ne {fall rise}} {
+      stop "[get_full_name $port] is captured on the edges [lsort $edges], not once on each"
     }
+  }
+
+  # Take the spread of the worse capture edge
+  set spread 0.0
+  dict for {edge arrivals} $captures {
+    set range [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    puts [format "%s: lane %s %s edge spread %.3f over %d arrivals" $check $lane $edge $range [llength $arrivals]]
+    set spread [expr {max($spread, $range)}]
   }
 
   # Take the capture margins from the functional constraints
   set endpoints [endpoints_of $ports]
   set setup [worst_slack max -from $ports -to $endpoints]
   set hold [worst_slack min -from $ports -to $endpoints]
-  record lane $lane $corner $setup $hold [format %.3f $spread_rise] [format %.3f $spread_fall] \
-    [format %.3f $rise_to_fall] [format %.3f $insertion]
-  puts "$check: lane $lane setup $setup hold $hold spread [format %.3f $spread_rise] rising\
-    [format %.3f $spread_fall] falling, rise to fall [format %.3f $rise_to_fall], insertion [format %.3f $insertion]"
+  record lane $lane $corner $setup $hold [format %.3f $spread] [format %.3f $rise_to_fall] [format %.3f $insertion]
+  puts "$check: lane $lane setup $setup hold $hold spread [format %.3f $spread],\
+    rise to fall [format %.3f $rise_to_fall], insertion [format %.3f $insertion]"
 }
 
 # Check the output loads
@@ -140,8 +144,8 @@ foreach port $ports {
     dict lappend arrivals $transition [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
   }
 }
-set spread_rise [expr {[tcl::mathfunc::max {*}[dict get $arrivals rise]] - [tcl::mathfunc::min {*}[dict get $arrivals rise]]}]
-set spread_fall [expr {[tcl::mathfunc::max {*}[dict get $arrivals fall]] - [tcl::mathfunc::min {*}[dict get $arrivals fall]]}]
+set every [concat [dict get $arrivals rise] [dict get $arrivals fall]]
+set spread [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}]
 set rise_to_fall [expr {[tcl::mathfunc::max {*}[dict get $arrivals fall]] - [tcl::mathfunc::max {*}[dict get $arrivals rise]]}]
 
 # Find the divider flop that drives the TX clock mux
@@ -174,10 +178,9 @@ set txclk_fall [sta::time_sta_ui [$path_end target_clk_delay]]
 set insertion [expr {$txclk_fall - $divider_arrival}]
 puts [format "%s: output lane divider %s clock %.3f, TXCLK fall at the pin %.3f" \
   $check [get_full_name $divider_clock] $divider_arrival $txclk_fall]
-record lane TX $corner $late $early [format %.3f $spread_rise] [format %.3f $spread_fall] \
-  [format %.3f $rise_to_fall] [format %.3f $insertion]
-puts "$check: output lane late $late early $early spread [format %.3f $spread_rise] rising\
-  [format %.3f $spread_fall] falling, rise to fall [format %.3f $rise_to_fall], TXCLK insertion [format %.3f $insertion]"
+record lane TX $corner $late $early [format %.3f $spread] [format %.3f $rise_to_fall] [format %.3f $insertion]
+puts "$check: output lane late $late early $early spread [format %.3f $spread],\
+  rise to fall [format %.3f $rise_to_fall], TXCLK insertion [format %.3f $insertion]"
 
 record done
 close $record_stream
