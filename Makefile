@@ -245,7 +245,7 @@ views-$(1): $(BUILD)/$(1)/views/$(1).lef
 $(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/$(VIEWS_FROM).odb FORCE
 	$$(call write_sum,$(1),$(BUILD)/$(1)/$(VIEWS_FROM).odb,echo $(VIEWS_FROM))
 
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.sum
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.sum $(if $(filter final,$(VIEWS_FROM)),$(BUILD)/$(1)/final.gds)
 	@rm -rf $(BUILD)/$(1)/views && mkdir -p $(BUILD)/$(1)/views
 	@if [ $(VIEWS_FROM) = final ]; then \
 		work=$(BUILD)/$(1)/views/orfs; stage=6_final; source=$$$$work/results/ihp-sg13g2/$(1)/base; \
@@ -273,7 +273,7 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.sum
 		fi; \
 	done; \
 	cp $$$$source/$$$$stage.sdc $(BUILD)/$(1)/views/$(1).sdc; \
-	if [ $(VIEWS_FROM) = final ]; then cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).gds; fi; \
+	if [ $(VIEWS_FROM) = final ]; then cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).gds || exit 1; fi; \
 	cp $$$$source/$(1).lef $$@
 endef
 
