@@ -1463,7 +1463,20 @@ module jarrah_tb;
     logic [RING_BITS-1:0] seen;
     deadline_us = 3000.0;
     u_ring.running = 1'b0;
-    power_up();
+
+    // Give RING_CLK one cycle inside RST_N
+    // The simulator applies an asynchronous reset only at its falling edge or at a clock edge. From a random
+    // start the ring domain's reset synchronizer can be low already when RST_N falls, which would leave the
+    // ring flops at random values, where silicon holds them in reset at once.
+    fork
+      power_up();
+      begin
+        #(100.0);
+        u_ring.running = 1'b1;
+        #(u_ring.period_ns);
+        u_ring.running = 1'b0;
+      end
+    join
     #(1000.0 + $urandom % 2000);
     u_ring.realign();
     u_ring.running = 1'b1;
