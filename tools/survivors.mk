@@ -2,8 +2,8 @@
 # tools/survivors/prove.py decides a miter of an RTL module and a changed copy (tools/survivors/mutate.py)
 # with ABC's dprove; every input is free in every cycle after a first cycle with rst_n low.
 #
-# Mutant 98 of the chip's control draw (errors_ready_q of the frame sequencer ignores sync_reset): all
-# outputs of frame_sequencer equal (m98).
+# Mutant 99 of the chip's control draw (errors_ready_q of the frame sequencer ignores sync_reset): all
+# outputs of frame_sequencer equal (m99).
 #
 # Mutant 94 (multiply_start_q of the frame sequencer ignores sync_reset), in two parts that compose:
 #   m94-sequencer   all outputs of frame_sequencer equal, but that multiply_start may differ in a cycle
@@ -24,7 +24,7 @@
 # input free at every step (m91, about 6 minutes).
 #
 # Each proof has a counterpart that must find a difference, or the check fails: a planted change that the
-# ports show (planted98, planted94, planted90), mutant 94 with sync_reset pulses of one cycle allowed
+# ports show (planted99, planted94, planted90), mutant 94 with sync_reset pulses of one cycle allowed
 # (m94-short-reset), which shows that the reset length is what makes 94 equivalent, and mutant 90 with the
 # ring clock from its pad in test mode (m90-ring-pad-clock), which shows that the test-mode clock
 # selection is what makes 90 equivalent, and mutant 91 with stream 0's samples from free inputs in place of
@@ -52,7 +52,7 @@ SURVIVORS_PARTITION_FILES = $(subst $(survivors_space),$(survivors_comma),$(stri
 SURVIVORS_WIDTH = $(shell sed -n 's/.*parameter int FFT_WIDTH = \([0-9][0-9]*\).*/\1/p' $(SURVIVORS_ROOT)/rtl/fde_stream/fde_stream.sv)
 
 # name:wanted verdict:sequencer change:RESET_ONLY:MIN_RESET (RESET_ONLY 65536 is bit 16 of the sequencer miter, multiply_start)
-SURVIVORS_SEQUENCER_JOBS := m98:EQUIVALENT:m98:0:1 planted98:DIFFERENT:planted98:0:1 \
+SURVIVORS_SEQUENCER_JOBS := m99:EQUIVALENT:m99:0:1 planted99:DIFFERENT:planted99:0:1 \
 	m94-sequencer:EQUIVALENT:m94:65536:2 m94-short-reset:DIFFERENT:m94:65536:1
 # name:wanted verdict:multiplier change of the second copy
 SURVIVORS_MULTIPLIER_JOBS := m94-multiplier:EQUIVALENT:gated planted94:DIFFERENT:planted94
@@ -131,6 +131,6 @@ check-survivor-proof:
 		echo "$$name: $${verdict:-no verdict} (wanted $$wanted), logs in $$work" | tee -a $(SURVIVORS_LOG); \
 		case "$$verdict" in "$$wanted"*) ;; *) status=1 ;; esac; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "survivor-proof: PASS (mutants 98, 94, 90 and 91 equivalent, 90 also in the patched segment; each counterpart found)"; \
+	if [ $$status -eq 0 ]; then echo "survivor-proof: PASS (mutants 99, 94, 90 and 91 equivalent; each counterpart found)"; \
 	else echo "survivor-proof: FAIL"; fi | tee -a $(SURVIVORS_LOG); \
 	exit $$status

@@ -4,9 +4,9 @@
 The RTL is only read; the copy gets a new module name and is written to the given path.
 
 Frame sequencer (copy named frame_sequencer_changed):
-m98        the change of mutant 98 of the chip's control draw: errors_ready_q ignores sync_reset, so that
+m99        the change of mutant 99 of the chip's control draw: errors_ready_q ignores sync_reset, so that
            in a sync_reset cycle it takes the value of the functional branch
-planted98  a change that the ports do show: begin_frame no longer clears errors_ready_q
+planted99  a change that the ports do show: begin_frame no longer clears errors_ready_q
 m94        the change of mutant 94: multiply_start_q ignores sync_reset, so that in a sync_reset cycle it
            takes the value of the functional branch (1 after an engine_done in FORWARD without a new frame)
 
@@ -71,7 +71,7 @@ def sequencer(text, change):
     if text.count("module frame_sequencer (") != 1:
         fail("no single module frame_sequencer")
     text = text.replace("module frame_sequencer (", "module frame_sequencer_changed (")
-    if change == "m98":
+    if change == "m99":
         line = "      errors_ready_q   <= 1'b0;\n"
         at = sequencer_reset_line(text, line)
         text = text[:at] + FUNCTIONAL_ERRORS_READY + text[at + len(line):]
@@ -138,12 +138,12 @@ def chip_config(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", required=True)
-    parser.add_argument("--change", choices=["m98", "planted98", "m94", "gated", "planted94", "m90", "planted90", "config"], required=True)
+    parser.add_argument("--change", choices=["m99", "planted99", "m94", "gated", "planted94", "m90", "planted90", "config"], required=True)
     parser.add_argument("--name", default="bin_multiplier_gated")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     text = open(args.rtl).read()
-    if args.change in ("m98", "planted98", "m94"):
+    if args.change in ("m99", "planted99", "m94"):
         text = sequencer(text, args.change)
     elif args.change in ("m90", "planted90"):
         text = ring_node(text, args.change)

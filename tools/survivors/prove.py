@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Prove or refute a miter of an RTL module and its changed copy.
 
-Yosys reads the RTL modules (read_slang) and the miter (read_verilog -formal) and writes the miter as an
+Yosys reads the RTL modules (read_slang, without their assertions) and the miter (read_verilog -formal) and writes the miter as an
 AIGER model with one output (the negated assertion). In a --multiclock miter every clock is a free signal
 at each step of the proof's global clock (clk2fflogic); otherwise every flop steps on one clock. Every
 register without a reset starts at 0 and every undefined value (an index out of range) is a free input.
@@ -46,7 +46,7 @@ def main():
     for item in args.rtl:
         module, paths = item.split("=", 1)
         params = " ".join("-G " + p for p in args.param)
-        lines.append("read_slang %s --top %s %s" % (params, module, " ".join(paths.split(","))))
+        lines.append("read_slang --ignore-assertions %s --top %s %s" % (params, module, " ".join(paths.split(","))))
     if args.drop_rtl_assertions:
         lines.append("chformal -remove")
     lines.append("read_verilog -formal -sv " + args.miter)
