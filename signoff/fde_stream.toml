@@ -102,9 +102,9 @@ reason = "the shadow copy loads the core configuration only on a change of the s
 
 [[crossing]]
 scheme = "other"
-from = ["u_sequencer/skipped_q*", "u_sequencer/block_gray_q*", "u_sequencer/block_count_q*", "u_tap_access/busy_q*", "u_tap_access/read_re_q*", "u_tap_access/read_im_q*"]
-to = ["u_ring_node/shift_q"]
-reason = "the ring update edge samples status asynchronously; update_skipped and tap_busy are single bits, block_count steps in Gray code (its top bit, equal in both codes, may keep the binary count's name), and tap_rd settles a core cycle before tap_busy clears, with every bit bounded to one core period by the functional constraints, so each field reads its old or its new value"
+from = ["u_sequencer.update_skipped", "u_sequencer.block_count", "u_sequencer.block_count_q[7]", "u_tap_access.command_busy", "u_tap_access.read_re", "u_tap_access.read_im"]
+to = ["u_ring_node.shift_q"]
+reason = "the ring update edge samples status asynchronously; update_skipped and tap_busy are single bits, block_count steps in Gray code (synthesis shares its top bit, equal in both codes, with the binary count's register), and tap_rd settles a core cycle before tap_busy clears, with every bit bounded to one core period by the functional constraints, so each field reads its old or its new value"
 
 [[crossing]]
 scheme = "reset"

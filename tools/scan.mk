@@ -35,7 +35,7 @@ scan-shift: scan-shift-fde_stream scan-shift-jarrah_chip
 # The partition's are exact, in scan input order. A chip chain may lose or gain one flop where a segment cut
 # would fall on a synchronizer's first stage, so the chip's are a range.
 SCAN_PARTITION_LENGTHS := 1870 1870
-SCAN_CHIP_LENGTHS ?= 2217 2219
+SCAN_CHIP_LENGTHS ?= 2225 2227
 
 # Flush both partition chains, core_clk and ring_clk driven by the shift clock
 scan-shift-fde_stream: $(SCAN_PARTITION_NETLIST)
