@@ -229,7 +229,7 @@ foreach inst [$block getInsts] {
   }
 }
 # Expect two balanced chains, chain 0 with the ring flops and one lockup latch ahead of its core flops
-set expected_length {0 1864 1 1865}
+set expected_length {0 1870 1 1870}
 set expected_latches {0 1 1 0}
 set chained 0
 foreach chain {0 1} {
