@@ -3,10 +3,10 @@ Design review
 =============
 
 Before design work began, the plan was checked by working concrete cases through it. Each fault below
-was shown with a failing case and fixed in the plan. The next four rows come from a second review, the
-next five from a review of the plan of release 1.1 (the training pattern and spare cells as an ECO on
-release 1.0's routed chip), and the last three from a review of the plan of release 1.2 (data-frame
-numbering as a metal-only ECO on the spare cells).
+was shown with a failing case and fixed in the plan. The next four rows come from a second review, and
+the next eight from the reviews of the plans for the training frames with the spare cells and for the
+data-frame numbering. The last four are faults found in the design after RTL freeze, each with the test
+that now covers it.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ numbering as a metal-only ECO on the spare cells).
      - lane table, clock insertion at both corners
    * - The input pad's fall is 0.55 to 0.68 ns slower than its rise at the slow corner (0.25 to 0.42 ns at fast), so a rising and a falling input cannot meet the 0.4 ns spread however the routes match.
      - serious
-     - Spread is measured per transition direction, and the rise-to-fall difference is carried in the capture margin and reported beside the spread.
+     - None, because the difference is the pad's own. It is carried in the capture margin and reported beside the spread, and the spread is taken over both transitions (last row).
      - lane table at both corners
    * - The SRAM inputs need about 1.0 ns of hold at the slow corner and a register beside the macro gives about 0.33 ns, so about 750 hold cells per partition were missing from the estimate.
      - minor
@@ -82,33 +82,49 @@ numbering as a metal-only ECO on the spare cells).
      - ``workload`` run, frame schedule of the specification
    * - The pattern register was planned on ``tx_div_clk``. Its 15 new sinks either break the fanout limit of 8 on a leaf or add leaves to the tree that sets TXCLK against the output registers, whose late launch margin is +0.300 ns at the slow corner. A mux ahead of the output registers would also make them changed registers, whose cones the ECO reroutes beside the pad nets.
      - serious
-     - The pattern is made in the core domain, where ``word_q`` and the word index live. The TX output registers, their D nets, the ``tx_div_clk`` tree and the TXCLK inverter stay as released and are held while the ECO routes, and the new flops hang on two new core clock leaves in the north band.
-     - lane table of release 1.1 at both corners beside release 1.0's; the ECO's splice, which writes wires only into nets that have none and stops if the scratch layout routed a held or kept net; ``frozen`` and the goal ``nets_rerouted`` in sign-off
+     - The pattern is made in the core domain, where ``word_q`` and the word index live, so the TX output registers, their D nets, the ``tx_div_clk`` tree and the TXCLK inverter serve both kinds of frame, and the pattern flops hang on the core clock tree.
+     - lane table, TX launch margins at both corners
    * - The queue counts of streams 2 and 3 change, so their cones are copied from the new synthesis. Those cones start at ``u_xpic_b/soft_valid``, so the copies would load the flop's own net again, release 1.0's buffer for the far load would be swept as dead, and the -0.128 ns setup miss of chip run 7 on four XPIC B select endpoints would return.
      - serious
-     - Each copied cone reads the net that the replaced cone read, so release 1.0's ECO buffer and diode keep their loads. The patch keeps the hold cells that end a replaced cone and puts new loads that outnumber the lost ones behind a buffer, which mended every endpoint that failed in the first sign-off of the ECO. The ECO has no general timing repair after routing: an endpoint that failed there would stop the release at sign-off.
-     - sign-off slack of release 1.1 in every mode and corner; the ECO record, which lists the nets that the copied cones read
-   * - Each spare cluster holds a scan flop with tied inputs. The scan shift check stops unless every scan flop is in a chain, and holds the chip's chains to 2,217 to 2,219 cycles, which the new chained flops overrun.
+     - The chip is synthesized and laid out from RTL that holds the queue counts, so no cone is copied, and the chip flow repairs the XPIC B select endpoints with every other path.
+     - sign-off slack of the chip in every mode and corner
+   * - Each spare cluster holds a scan flop with tied inputs. The scan shift check stops unless every scan flop is in a chain, and holds the chip's chains to the lengths of the balanced stitching, which chained spare flops would overrun.
      - serious
-     - Spare cells carry the prefix ``spare_``, the scan check leaves out tied scan flops of that prefix and prints how many, and the chain lengths of release 1.1 are in the specification's scan table and the check's targets.
-     - ``check-scan-shift`` on release 1.1, and ``scan-shift-spare-fault``, which must fail on an untied spare flop
+     - Spare cells carry the prefix ``spare_`` and are placed after the chains are stitched. The scan check leaves out tied scan flops of that prefix and prints how many, and holds the chains to the lengths in the specification's section Test.
+     - ``check-scan-shift``, and ``check-scan-spare-fault``, which must fail on an untied spare flop
    * - ``tx_pattern`` and ``tx_pattern_on`` run about 3 mm between the south and north bands. The ECO's router repairs no antenna, and long rerouted nets break the rule again, so both antenna checks would fail on the new GDS.
      - serious
-     - Both nets get repeaters along the center band, and the ECO repairs antennas and routes again until the router's antenna check is clean, before fill.
-     - ``antenna`` in the sign-off of release 1.1 and ``check-antenna-strict`` on its GDS
+     - Both nets are placed, buffered and routed by the chip flow with every other net, and its routing stages repair antennas before fill.
+     - ``antenna`` in the chip's sign-off and ``check-antenna-strict`` on its GDS
    * - A ``[frozen]`` table in the chip's configuration conflicts with rebuilding release 1.0: with the new RTL in ``design.json`` the start no longer rebuilds byte for byte, and with the old one the RTL, bench and gate checks judge the new layout against old RTL.
      - serious
-     - The released RTL, scripts, ``design.json`` and chip configuration stay. The RTL and bench change is a patch in ``eco/`` that make applies to a copy, and ``signoff/jarrah_chip_eco.toml`` includes the chip's limits, names the patched design and holds ``[frozen]`` and the ECO's own goals.
-     - ``make signoff`` from a clean checkout, which checks the rebuilt start against release 1.0's checksum and signs off release 1.1 with the ECO's configuration
+     - The RTL and bench hold the change. The chip is laid out from them and judged by its own configuration, which has no ``[frozen]`` table, and the ECO configurations stay under ``eco/`` outside the build.
+     - ``make signoff`` from a clean checkout, which builds and signs off the partition and the chip
    * - Release 1.1's make rules apply every ``eco/*.patch`` to a copy of ``rtl``, ``tb`` and ``design.json`` only. A release 1.2 patch placed beside it that changes the model stops release 1.1's stage, which has no model in its copy. One that changes only RTL and bench builds release 1.1 with the new count, so its routed chip no longer matches release 1.1's checksum and release 1.2's start check stops.
      - serious
-     - Release 1.2's patch is in ``eco/release_1.2/``, which release 1.1's rules do not read. Its own rules copy the model and the vectors as well and apply release 1.1's patch and then its own. Release 1.1's rules and checksums stay as they are.
-     - ``make signoff`` from a clean checkout, which rebuilds releases 1.0 and 1.1 byte for byte and then makes release 1.2
+     - The RTL, model, bench and vectors hold both changes, and the build applies no patch. The patches and their rules stay under ``eco/`` outside the build.
+     - ``make signoff`` from a clean checkout, which builds and signs off the partition and the chip
    * - A single spare NOR2 driving the twelve ``frame_count_q`` selects has a fanout of 12 against the limit of 8, and with an inverter in series adds about 0.9 to 1.0 ns at the slow corner behind ``header``. Those paths are the chip's tightest (+0.080 ns worst in release 1.1, and one extra load on ``word_index_q[0]`` once gave -0.562 ns on 32 endpoints).
      - serious
-     - The inverter goes on ``pattern_request``, which changes only when a setting is taken. The AND is the north cluster's two ``a21o`` spares with B1 tied low, six selects each, so the header side gains one stage and only the ``frame_count_q`` selects leave the header net. The endpoints' slack is read from release 1.1's sign-off before mapping, and the change moves to a point of the cone that has the slack if it does not cover the stage.
-     - the ECO record with the ``frame_count_q`` endpoints' slack before and after; ``slack`` and ``electrical`` in the sign-off of release 1.2 in every mode and corner
+     - The enable is synthesized with the rest of ``tx_formatter``, so the chip flow sizes and buffers it within the fanout limit and repairs the ``frame_count_q`` paths with every other path.
+     - ``slack`` and ``electrical`` in the chip's sign-off in every mode and corner
    * - The plan took the first frame after RST_N to be a data frame. A host can set ``tx_pattern`` before the TX domain leaves reset, as the released ``pattern`` run does, and the first frames are then training frames, so a model written from the plan numbers the first data frame wrongly.
      - minor
      - The first data frame after RST_N carries ``frame_count`` 0 whether or not training frames come first.
-     - ``pattern`` run of release 1.2, where ``tx_pattern`` is written while CORE_CLK stands after RST_N and the first data frame after the training frames must carry 0; the model's self-test of release 1.2
+     - ``pattern`` run, where ``tx_pattern`` is written while CORE_CLK stands after RST_N and the first data frame after the training frames must carry 0, and the model's self-test
+   * - When the last error of a block (output 191) returns late, errors of the next block queue behind it in ``eq_port``, which raised ``errors_done`` only once its error queue was empty. The update decision then came too late for ``E(n-1)`` and ``U(n-1)`` to fit, and the update was skipped and ``update_skipped`` set, with every error inside the 32 cycles that the port allows.
+     - serious
+     - ``eq_port`` raises ``errors_done`` once the queued writes up to and including the block's last error are done, or that output is passed over, so errors of the next block no longer delay the decision.
+     - ``check-late-error``, a partition bench that returns every block's last error 32 cycles late and checks the outputs and that ``update_skipped`` stays clear, also an extra bench of the partition's sign-off
+   * - The ring samples status asynchronously at its update edge. ``block_count`` counted in binary, so a step that changed several bits could read as neither its old nor its new value, and ``tap_rd`` changed in the cycle in which ``tap_busy`` cleared, so a read could show ``tap_busy`` clear with a torn tap.
+     - serious
+     - ``block_count`` reads in Gray code, and ``tap_rd`` settles one core cycle before ``tap_busy`` clears. Two assertions in ``fde_stream`` check both, and they fire on the RTL before the fix in 12 of 12 bench runs.
+     - the status assertions in every bench run, and the status crossing in the partition's sign-off
+   * - ``make signoff`` passed with a failing scan flush. The check's verdict line ended in ``, FAIL (chain N)``, which the gate's search for ``: FAIL`` missed, its fallback line went to the screen and not to the log, and the gate ignored the exit status of the own checks.
+     - serious
+     - The verdict line reads ``scan-shift BLOCK: FAIL (...)``, the fallback line goes into the log, and the gate, ``make signoff-gate``, also fails when the own checks end with a non-zero status.
+     - ``make signoff-gate`` at the end of every ``make signoff``
+   * - The RX lane spread was judged per transition direction, so a beat that carries a rising and a falling input passed although its arrivals at the capture flops differ by the input pad's rise-to-fall difference, about 0.62 ns at the slow corner.
+     - serious
+     - The spread is taken over the six inputs with both transitions. The slow corner misses 0.4 ns because the input pad's falling output is slower than its rising one, and no route can make up for that, so the miss stands in ``signoff/pending`` with its figure.
+     - ``check-lane-table`` at both corners, and the pending row of the miss

@@ -5,13 +5,10 @@ Hand-off views
 Jarrah-FDE is handed over at two levels: the chip ``jarrah_chip`` and its equalizer partition
 ``fde_stream``, which the chip places four times. ``make handoff`` writes the views of both from
 their final routed databases into ``build/handoff/``, reads every view back and lists each file with
-its size and SHA-256 in the Hand-off manifest of the runs folder. The chip's views come from release
-1.2, the metal-only ECO on release 1.1's routed chip (``build/jarrah_chip_metal_eco/``); the partition is
-the same in every release. Run it after ``make signoff``, whose results it reads. To take the databases
-of another build folder, give ``HANDOFF_FROM=FOLDER``; ``HANDOFF_DB_jarrah_chip=jarrah_chip_eco`` takes
-release 1.1's routed chip instead, and ``HANDOFF_DB_jarrah_chip=jarrah_chip`` release 1.0's. The views
-keep the design's names (``jarrah_chip``) in every release. The target runs OpenROAD on two threads and
-takes about five minutes.
+its size and SHA-256 in the Hand-off manifest of the runs folder. The views come from
+``build/jarrah_chip/`` and ``build/fde_stream/``. Run it after ``make signoff``, whose results it reads.
+To take the databases of another build folder, give ``HANDOFF_FROM=FOLDER``. The target runs OpenROAD
+on two threads and takes about five minutes.
 
 Views
 =====
@@ -57,35 +54,6 @@ Both netlists leave out the cells that have no signal pin: fill, decap, pad fill
 and supply pads. The GDS and its LVS keep them. The kit's Liberty declares no supply pins, so a timer
 that reads ``LEVEL.pg.v`` must take the cells' supply pins from the LEF.
 
-Masks of release 1.2
-====================
-
-The chip's hand-off views come from release 1.2's routed chip. Release 1.2 changes only metal and via
-layers of release 1.1, so a wafer of release 1.2 needs new masks only for the layers that differ from
-release 1.1's GDS. ``make eco12`` compares the two GDS files layer by layer and writes the list to
-``build/jarrah_chip_metal_eco/mask_layers.txt``. In the release run of release 1.2 these layers differ:
-
-.. table:: Mask layers of release 1.2 (GDS layer/datatype)
-
-   ========  ==================================
-   layer     layers that differ
-   ========  ==================================
-   Metal1    8/0, pads of changed Via1 cuts
-   Via1      19/0
-   Metal2    10/0, fill 10/22
-   Via2      29/0
-   Metal3    30/0, fill 30/22
-   Via3      49/0
-   Metal4    50/0, fill 50/22
-   Via4      66/0
-   Metal5    67/0, fill 67/22
-   ========  ==================================
-
-Nine masks change: Metal1 to Metal5 and Via1 to Via4. Metal1's own fill (8/22) is unchanged.
-
-The comparison fails if any other layer differs, among them Activ, GatPoly and their fill, TopMetal1,
-TopMetal2 and their vias. The partition's layers are those of release 1.0.
-
 Parasitics
 ==========
 
@@ -122,7 +90,7 @@ set of port delays as numbers against a stated latency can serve every corner. T
 tracks the corner as the helper does. The means are stated in the header of each partition SDC for
 information:
 
-.. list-table:: Mean clock arrival at the partition's registers (ns)
+.. list-table:: Mean clock arrival at the partition's registers (ns), partition run 8
    :header-rows: 1
 
    * - clock
@@ -130,50 +98,22 @@ information:
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``core_clk``
-     - 2.007
-     - 1.306
-     - 0.915
+     - 2.160
+     - 1.348
+     - 0.942
    * - ``ring_clk``
-     - 0.587
-     - 0.381
-     - 0.265
+     - 0.713
+     - 0.443
+     - 0.307
 
 The reference pins are named as the implementation SDC names its other pins, with the dividers of a
 flat instance name unescaped (``u_multiplier/low_q[1][12]$_DFF_P_/CLK``). OpenSTA finds them so in
 the hand-off netlist and in the OpenROAD database alike, and the escaped form only in the netlist.
 
 The helper chooses its register in each corner's session, while the hand-off SDC names one register
-for all corners. On the hand-off netlist and SPEF of the partition, with one corner per OpenROAD
-session, both SDCs give the same worst setup and hold slack of all paths, to 0.1 ps, at the slow and
-fast corners in both modes. The port paths differ by at most 3 ps:
-
-.. list-table:: Worst slack of the partition's port paths in mode func (ns), implementation SDC against hand-off SDC
-   :header-rows: 1
-
-   * - corner
-     - input setup
-     - input hold
-     - output setup
-     - output hold
-   * - slow_1p08V_125C
-     - 0.4113 / 0.4143
-     - 0.2705 / 0.2678
-     - 1.0931 / 1.0901
-     - 0.6782 / 0.6782
-   * - typ_1p20V_25C
-     - 1.2226 / 1.2200
-     - 0.1799 / 0.1823
-     - 1.6185 / 1.6212
-     - 0.4037 / 0.4036
-   * - fast_1p32V_m40C
-     - 1.6969 / 1.6969
-     - 0.1173 / 0.1173
-     - 1.9359 / 1.9359
-     - 0.2509 / 0.2509
-
-The chip's two SDCs give identical worst slacks at the slow and fast corners in both modes. These
-sessions were run by hand on the hand-off of the final databases that the Hand-off manifest lists,
-and are not sign-off figures. Recovery and removal checks were not compared.
+for all corners. The two SDCs were compared by hand on the hand-off netlist and SPEF of each level of
+release 1.2, with one corner per OpenROAD session. That comparison has not been repeated on this
+layout's hand-off. Recovery and removal checks were not compared.
 
 Read-back
 =========
@@ -190,8 +130,8 @@ The target fails unless every view reads back cleanly:
 * Each SDC is read against the netlist.
 
 Any warning or error fails the view, and each read leaves its log in ``build/handoff/logs/``.
-``make handoff-readback HANDOFF_OUT=FOLDER`` reads a folder back as it stands. A copy of the
-hand-off with five planted faults failed nine of the 22 reads:
+``make handoff-readback HANDOFF_OUT=FOLDER`` reads a folder back as it stands. A copy of a
+hand-off with five planted faults failed nine of its 22 reads:
 
 .. list-table::
    :header-rows: 1

@@ -96,10 +96,12 @@ The sample, output and error ports follow these rules, counted in core cycles at
   of block 0, which goes with sample 292.
 * Each ``eq_valid`` is answered by one ``err_valid`` at most 32 cycles later, in order. The
   partition writes each error over the oldest released output that has no error yet. An output
-  without an error 34 cycles after its ``eq_valid`` is passed over, and an ``err_valid`` with no
-  output waiting is ignored.
-* During ``srst`` the partition ignores ``smp_valid`` and ``err_valid`` and holds ``eq_valid``
-  low. A pulse in the first cycle after ``srst`` ends is accepted.
+  without an error 34 cycles after its ``eq_valid`` is passed over. An output waits from its
+  ``eq_valid`` until its ``err_valid`` arrives or it is passed over, and an ``err_valid`` while
+  no output waits is ignored.
+* During ``srst`` the partition ignores ``smp_valid`` and ``err_valid``, and holds ``eq_valid``
+  low from the third cycle of ``srst`` on. An output due in its first two cycles is still
+  released. A pulse in the first cycle after ``srst`` ends is accepted.
 
 The two partitions of a carrier receive the same ``smp_valid`` and ``srst`` in the same cycle, so
 they release their outputs in the same cycle.
@@ -160,8 +162,10 @@ send. ``new[s]`` is 1 when the word of stream ``s`` carries a new soft sample, a
 otherwise. ``frame_count`` numbers the data frames. It is 0 in the first data frame after reset and one
 more in each data frame after that, modulo 4,096, so a receiver can count lost frames from it. Training
 frames (next section) do not advance it. Soft samples are two's complement and lie within ±127. Each
-stream has a queue of two samples in the core domain. A sample that finds its queue full is dropped and
-``tx_queue_overflow`` of its stream is set.
+stream has a queue of two samples in the core domain. A soft sample leaves in the first frame whose
+header comes after the XPIC hands it over, 9 core cycles after its ``eq_valid``, so the two streams
+of a carrier always carry their samples in the same frame. A sample that finds its queue full is
+dropped and ``tx_queue_overflow`` of its stream is set.
 
 Every transition of TXDATA and TXVALID falls within ±1.5 ns of TXCLK's falling edge at the pins
 with 10 pF loads. A receiver that samples on TXCLK's rising edge therefore sees data stable for at
@@ -172,11 +176,10 @@ of reset.
 Training frames
 ---------------
 
-Release 1.1 adds training frames, which let a receiver deskew and check each TXDATA pin before it
-takes data. While ``tx_pattern`` (bit 31 of the chip segment) is set, every frame is a training
-frame. It keeps the five-word rhythm and TXVALID on word 0 only, and all five words carry a PRBS-15
-sequence in place of the header and the samples. In release 1.0 bit 31 has no function, and the host
-writes it as zero.
+Training frames let a receiver deskew and check each TXDATA pin before it takes data. While
+``tx_pattern`` (bit 31 of the chip segment) is set, every frame is a training frame. It keeps the
+five-word rhythm and TXVALID on word 0 only, and all five words carry a PRBS-15 sequence in place of
+the header and the samples.
 
 .. table:: Words of a training frame
 
@@ -224,8 +227,7 @@ the update edge.
   numbered without a gap across training. A stretch of training frames that starts after data frame
   4,095 is followed by data frame 0. The first data frame after RST_N carries 0 whether or not training
   frames come first, which they do when the core domain takes a ``tx_pattern`` of 1 before the TX domain
-  leaves reset. In release 1.1 training frames advanced the count, and the first data frame after ``n``
-  of them carried the last data frame's count plus ``n + 1``.
+  leaves reset.
 * The partitions and XPICs keep running. Samples that are still queued when the first training frame
   starts, and samples that reach the lane while training frames are sent, are discarded without
   setting ``tx_queue_overflow``. The queues are empty at the first data frame, so its ``new[3:0]`` is
@@ -319,7 +321,7 @@ Chip segment fields
    ``status_clear``                     1      clears the sticky status bits after this update has
                                                loaded them
    ``tx_pattern``                       1      sends training frames on the output lane while set
-                                               (release 1.1, 0 after RST_N)
+                                               (0 after RST_N)
    ===================================  =====  ====================================================
 
 .. table:: Chip segment, status fields
@@ -334,8 +336,8 @@ Chip segment fields
    ``pair_mismatch_a``, ``_b``          one partner released an output without the other
                                         (sticky). The lone output gets no error and no
                                         soft output
-   ``tx_pattern_on``                    the output lane sends training frames (release
-                                        1.1, not sticky)
+   ``tx_pattern_on``                    the output lane sends training frames (not
+                                        sticky)
    ===================================  ================================================
 
 Partition segment fields
@@ -363,17 +365,22 @@ Partition segment fields
    ``update_skipped``     an error transform and update did not fit and were skipped (sticky,
                           cleared by ``status_clear`` and RST_N only)
    ``tap_busy``           a tap command is in progress
-   ``block_count[7:0]``   frames started since the end of ``srst``, wrapping
-   ``tap_rd_i``           I of the tap read by the last read command
-   ``tap_rd_q``           Q of the tap read by the last read command
+   ``block_count[7:0]``   frames started since the end of ``srst``, wrapping, as the Gray code
+                          ``n XOR (n >> 1)`` of the count ``n``. You convert it back to binary
+   ``tap_rd_i``           I of the tap read by the last read command, valid once ``tap_busy``
+                          reads 0
+   ``tap_rd_q``           Q of the tap read by the last read command, valid once ``tap_busy``
+                          reads 0
    =====================  ===================================================================
 
 Status fields are sampled at the update edge as quasi-static values, so a field that changes
-within a few core cycles of that edge can show its old or its new value. ``status_clear`` acts when
-the configuration is taken. A sticky event in the cycle of the clear is kept, but one between the
-update edge and the clear, up to 6 core cycles, is cleared without being reported. Sticky bits are
-cleared only by ``status_clear`` and RST_N. The events of a lane are not recorded while its carrier
-is in reset.
+within a few core cycles of that edge can show its old or its new value. To keep this true of the
+wider fields, ``block_count`` changes in one bit per frame (Gray code) and ``tap_rd`` settles at
+least one core cycle before ``tap_busy`` clears. While ``tap_busy`` reads 1, the bits of ``tap_rd``
+may be in transition. ``status_clear`` acts when the configuration is taken. A sticky event in the
+cycle of the clear is kept, but one between the update edge and the clear, up to 6 core cycles, is
+cleared without being reported. Sticky bits are cleared only by ``status_clear`` and RST_N. The
+events of a lane are not recorded while its carrier is in reset.
 
 When settings take effect
 -------------------------
@@ -386,11 +393,12 @@ When settings take effect
    ``carrier_reset``              in the cycle in which the configuration is taken for the FIFO
                                   read sides, the lane reader and the XPIC, one cycle later for
                                   both partitions, and at once for the lane's rxclk domain, which
-                                  leaves reset 2 RXCLK edges after the bit is cleared
+                                  leaves reset 2 rising RXCLK edges after the bit is cleared. A
+                                  symbol whose beat 0 comes on a later rising edge is received
    ``fifo_ae``                    at the reader's pop decision two cycles later
-   ``fifo_af``                    2 RXCLK edges after the configuration is taken. It crosses
-                                  as a quasi-static value, so change it only while the lane is
-                                  idle
+   ``fifo_af``                    2 rising RXCLK edges after the configuration is taken. It
+                                  crosses as a quasi-static value, so change it only while the
+                                  lane is idle
    ``qam``, ``xstep``             in the next cycle for every stage of the XPIC pipeline. A pair
                                   that is in the pipeline (14 cycles) at that moment can use
                                   both values, so change them while the carrier is idle when
@@ -427,8 +435,9 @@ A command completes within 2,400 core cycles (17.5 us) of being taken, and ``tap
 until it does. A read therefore takes three transfers. The first carries the read command. The
 second, sent after the command has completed, loads ``tap_rd`` into the status at its update, and
 the third shifts it out. You can poll ``tap_busy`` with transfers that carry ``tap_cmd`` = 0.
-Commands are served during ``srst`` and during a carrier reset, when the engine is idle. Tap
-content is undefined after power-up until it is loaded.
+The status loaded by the update that carries a command still shows ``tap_busy`` and ``tap_rd`` as
+they were before the command. Commands are served during ``srst`` and during a carrier reset, when
+the engine is idle. Tap content is undefined after power-up and after RST_N until it is loaded.
 
 
 Where requests meet

@@ -531,13 +531,13 @@ XPIC no closer than 10 core cycles, which is one frame, so a queue of two per st
 overflows. A sample that finds its queue full is dropped and counted in
 ``tx_queue_overflow``.
 
-From release 1.1 the lane can also send training frames, with which the receiver deskews and checks
-its 16 data pins before it takes data. While ``tx_pattern`` is set, every frame keeps the five-word
-rhythm and TXVALID on its first word, but all five words carry a PRBS-15 sequence (x^15 + x^14 + 1)
-in place of the header and the samples. The generator is a 15-flop register, ``prbs_q``, in
-``tx_formatter`` on ``core_clk``. It steps 16 bits at each word and its word goes into the existing
-word register ``word_q``, so the output registers, their clock ``tx_div_clk`` and the TXCLK inverter
-are the same as in release 1.0. The frame kind is chosen where the word index lives. At each header
+The lane can also send training frames, with which the receiver deskews and checks its 16 data pins
+before it takes data. While ``tx_pattern`` is set, every frame keeps the five-word rhythm and TXVALID
+on its first word, but all five words carry a PRBS-15 sequence (x^15 + x^14 + 1) in place of the
+header and the samples. The generator is a 15-flop register, ``prbs_q``, in ``tx_formatter`` on
+``core_clk``. It steps 16 bits at each word and its word goes into the word register ``word_q``, so
+both kinds of frame leave through the same output registers, their clock ``tx_div_clk`` and the TXCLK
+inverter. The frame kind is chosen where the word index lives. At each header
 word the setting is copied into ``pattern_q``, which is ``tx_pattern_on``, and the first training
 frame after data frames restarts the generator from its seed. A switch in either direction therefore
 falls on a frame start and never inside a frame.
@@ -547,13 +547,10 @@ because 16 is a power of two and the period of 32,767 is odd. Each TXDATA pin th
 PRBS-15 sequence at its own phase, so a receiver can lock and check every pin alone. The interface
 specification gives the bit order, the seed and the phases.
 
-Training frames do not send ``frame_count``, and from release 1.2 they do not advance it either.
-``frame_count_q`` is enabled at a header only when ``pattern_request``, the kind of the frame that the
-header starts, is low. Data frames are therefore numbered without a gap across training, and the first
-data frame after RST_N carries 0 also when training frames come first. In release 1.1 the count advanced
-at every header, so a receiver that checks it for lost frames saw a gap of n + 1 after n training
-frames. Release 1.2 builds this enable from release 1.1's spare cells, so that only metal and via layers
-change, and adds no register. The partitions and XPICs keep running. The queue counts ``count_q`` are held at zero for the whole of a training frame,
+Training frames neither send ``frame_count`` nor advance it. ``frame_count_q`` is enabled at a header
+only when ``pattern_request``, the kind of the frame that the header starts, is low. Data frames are
+therefore numbered without a gap across training, and the first data frame after RST_N carries 0 also
+when training frames come first. The partitions and XPICs keep running. The queue counts ``count_q`` are held at zero for the whole of a training frame,
 from its header cycle on, so samples that reach the lane then are discarded without setting
 ``tx_queue_overflow``, and the first data frame after training carries no sample.
 
@@ -617,7 +614,7 @@ and the last in bit 31 of the chip segment.
    5:1    ``mu_shift``        zero                                  0
    6      ``status_clear``    ``tap_busy``                          0
    8:7    ``tap_cmd``         zero                                  0
-   16:9   ``tap_bin``         ``block_count[7:0]``                  0
+   16:9   ``tap_bin``         ``block_count[7:0]`` (Gray code)      0
    40:17  ``tap_wr_i``        ``tap_rd_i``                          0
    64:41  ``tap_wr_q``        ``tap_rd_q``                          0
    71:65  zero                zero                                  0
@@ -634,11 +631,9 @@ TEST_MODE switches every clock domain to CORE_CLK through a clock mux at that cl
 bypasses every ``reset_sync`` so that RST_N controls reset directly. SCAN_EN shifts. The design has
 eight scan chains. Chain ``c`` runs through segment ``c`` of the chip flops and then through chain
 ``c mod 2`` of the partition of stream ``c/2``. Lockup latches join segments on different clock
-trees, and no chain ends on the first stage of a synchronizer. A partition has two chains of equal
-length. Chain 0 runs through the 140 ring flops and then, behind a lockup latch on ``ring_clk``,
-through 1,724 core flops. Chain 1 runs through the other 1,865 core flops. In test mode both clock
-ports of the partition carry CORE_CLK, so the latch only has to bridge the skew between the two
-trees. Shift runs at 25 MHz (40 ns) on the CORE_CLK pad.
+trees, and no chain ends on the first stage of a synchronizer. In test mode both clock ports of the
+partition carry CORE_CLK, so a lockup latch only has to bridge the skew between two trees. Shift runs
+at 25 MHz (40 ns) on the CORE_CLK pad.
 
 In mode ``shift`` the constraints hold TEST_MODE high and leave SCAN_EN free. The capture paths
 between clock domains (Gray pointers, FIFO data, ring shadows and the status crossing) are then
@@ -650,47 +645,36 @@ mux beside the lane, so every flop of the chip shifts and captures on one edge, 
 tester holds until late in its cycle still reach those flops a full cycle ahead of capture. SCAN_OUT
 is held low while SCAN_EN is low, so the 10 pF scan output pads stay quiet in functional operation.
 
-.. table:: Scan chains
+Both flows stitch their chains after global placement. The partition splits its scan flops into two halves,
+the first one flop shorter when the count is odd. Chain 0 takes the ``ring_clk`` flops in the order of a
+Hilbert curve over the core, then a lockup latch on ``ring_clk``, then ``core_clk`` flops up to its half,
+starting from whichever end of their curve lies nearer the last ring flop. Chain 1 takes the other
+``core_clk`` flops.
 
-   ======  =======================================  ================================  ==============
-   chains  chip segment                             partition chain                   shift cycles
-   ======  =======================================  ================================  ==============
-   even    354 or 355 chip flops, by clock tree,    chain 0: 140 ring flops, a        2,218 or 2,219
-           with a lockup latch at each change of    lockup latch, 1,724 core flops
-           tree and before the partition
-   odd     353 or 354 chip flops, as above          chain 1: 1,865 core flops         2,218 or 2,219
-   ======  =======================================  ================================  ==============
+The chip flow replaces every chip flop by its scan twin after the floorplan and balances its
+segments against the partition chains. The segments are sized so that the longest chain, segment and
+partition chain together, is as short as possible, and each keeps at least one chip flop, so that every
+SCAN_IN pad drives a chip flop. The chip flops are ordered clock tree by clock tree along a Hilbert curve
+over the core, with the trees from west to east and every other tree reversed, and each synchronizer's
+first stage is stitched directly ahead of its second stage. The chains take the stretches of this order,
+and each segment the direction, that give the shortest wires from pad to segment and from segment to
+partition. A cut that would end a segment on a first stage moves by one flop, so a chain can be one
+cycle shorter or longer than the others. A lockup latch on the tree before it joins each change of tree
+and the end of each segment to its partition. The flow traces every chain from its pad and stops if a
+chain misses its partition or its SCAN_OUT pad, ends on a first stage, or differs from the longest by
+more than 1%.
 
-The chip's 2,830 scan flops are shared out so that every chain is 2,218 or 2,219 cycles long, against
-3,729 flops in each partition. Each synchronizer's first stage is stitched directly ahead of its second
-stage, so no segment ends on it. Where a cut would fall there, it moves by one flop, so a chain may be
-2,217 cycles long. The scan shift simulation holds the partition's chains at exactly 1,864 and 1,865
-and every chip chain between 2,217 and 2,219 cycles, within 1% of the longest.
+The spare clusters are placed at the end of placement, after the chains are stitched, and their scan
+flops, with every input tied, stay out of the chains. The chains of the layout are:
 
-In release 1.1 the ECO adds 18 scan flops (``pattern_on``, ``prbs_q``, and bit 31 of the ring segment's
-shadow and core copies) and stitches each into a chain beside registers of its own clock tree, without
-moving the release 1.0 cuts. The formatter's 16 go to the three chains that pass through the formatter
-(chains 0, 4 and 5), and the ring segment's two to chain 3. The spare clusters' scan flops have every
-input tied and stay out of the chains.
+- partition chain 0: 140 ``ring_clk`` flops, a lockup latch and 1,730 ``core_clk`` flops
+- partition chain 1: 1,870 ``core_clk`` flops
+- chip: 2,848 scan flops in eight segments of 356 flops, each ahead of a partition chain, so every chain
+  shifts in 2,226 cycles
 
-.. table:: Scan chains of release 1.1
-
-   =====  ===================  ==============
-   chain  new flops            shift cycles
-   =====  ===================  ==============
-   0      6                    2,224
-   1      none                 2,218
-   2      none                 2,218
-   3      2                    2,220
-   4      5                    2,223
-   5      5                    2,223
-   6      none                 2,219
-   7      none                 2,219
-   =====  ===================  ==============
-
-The chains of release 1.1 differ by 6 cycles, 0.27% of the longest, and the scan shift simulation holds
-them between 2,218 and 2,224 cycles. It leaves out scan flops named ``spare_`` whose inputs are all tied,
-and reports how many.
+The scan shift simulation holds the partition's chains at exactly these lengths and every chip chain
+within one cycle of 2,226, since a cut that moves off a first stage changes a segment by one flop. It leaves out scan flops named ``spare_`` whose inputs are all tied, and reports
+how many.
 
 
 Normal operation
@@ -701,8 +685,9 @@ Start-up
 
 #. Hold RST_N low with CORE_CLK running for at least the minimum length given under Resets. RXCLK
    and RING_CLK need not run.
-#. Release RST_N. Each clock domain leaves reset two of its own clock edges later, and the chip
-   releases ``srst`` of all four partitions in one cycle, 4 core cycles after its own core reset.
+#. Release RST_N. Each clock domain leaves reset two rising edges of its own clock later, and the
+   chip releases ``srst`` of all four partitions in one cycle, 4 core cycles after its own core
+   reset.
 #. Start RING_CLK at any time. No shifted bit is lost, because the shift registers have no reset.
 #. Write the settings and the initial (MMSE) taps through the ring. A fill command sets all 256
    taps of a partition to one value, and single writes set one bin each. Tap content is undefined
@@ -723,8 +708,8 @@ Resets
 ------
 
 RST_N resets the whole chip. It is asserted asynchronously in every domain, and each domain leaves
-reset through its own ``reset_sync`` (two flops, asynchronous assertion, release on the second edge
-of its own clock). The ring shadows, the configuration copies in the core domain and the tap
+reset through its own ``reset_sync`` (two flops, asynchronous assertion, release on the second
+rising edge of its own clock). The ring shadows, the configuration copies in the core domain and the tap
 command logic are reset by RST_N alone. No port accepts a transfer while the logic behind it is in
 reset. The partitions ignore ``smp_valid`` and ``err_valid`` during ``srst``, a lane writes nothing
 while its rxclk domain is in reset and a ring update changes nothing while the ring domain is in
@@ -742,8 +727,8 @@ reset.
                      carrier reset one core cycle    core domain, or one core cycle  block former, sequencer, engine,        command logic, taps,
                      later                           after the carrier reset bit     multiplier, update pass, output port,   ``update_skipped``
                                                      clears                          ``block_count``)
-   rxclk domain      RST_N or the lane's carrier     2 RXCLK edges after both are    capture flops, deserializer, FIFO       nothing
-                     reset                           inactive                        write pointers and their read-pointer
+   rxclk domain      RST_N or the lane's carrier     2 rising RXCLK edges after      capture flops, deserializer, FIFO       nothing
+                     reset                           both are inactive               write pointers and their read-pointer
                                                                                      synchronizers
    ring domain       RST_N                           2 RING_CLK edges after RST_N    shadows (to their reset values),        shift registers, which have
                                                      rises                           update toggle                           no reset
@@ -792,7 +777,7 @@ once, and the jump, which is not a Gray step, has to pass the two-flop synchroni
 the core domain before the read side leaves reset. The XPIC, the lane reader and the FIFO read side
 act in the cycle of the bit, and the partitions one cycle later. The ring gives at least 12 core
 cycles, because updates are at least 2 RING_CLK cycles (100 ns, 13.75 core cycles) apart and both
-of them cross with the same synchronizer latency, give or take one core cycle. The rxclk domain leaves reset 2 RXCLK edges after the bit clears, and until then its FIFOs
+of them cross with the same synchronizer latency, give or take one core cycle. The rxclk domain leaves reset 2 rising RXCLK edges after the bit clears, and until then its FIFOs
 read as empty.
 
 
@@ -1022,11 +1007,13 @@ spread at most 0.4 ns at the capture flops, and the forwarded clock's insertion 
 Each lane's test mux stands beside its RXCLK pad in its strip, which keeps the functional clock
 path short.
 
-The input pad's falling output is 0.55 to 0.68 ns slower than its rising output at the slow corner
-(0.25 to 0.42 ns at fast), so no route can match a rising input against a falling one. The spread
-is therefore measured per transition direction, rising against rising and falling against falling,
-as bus skew is. The rise-to-fall difference is carried in the capture margin and reported beside
-the spread.
+The spread is taken for each capture edge. Each data arrival is counted against its capture flop's
+own clock arrival, and the spread is the latest minus the earliest of these arrivals over the six
+inputs and both data transitions, because one beat can carry a rising and a falling input. The
+input pad's falling output is 0.55 to 0.68 ns slower than its rising output at the slow corner
+(0.25 to 0.42 ns at fast), and no route can make up for that. The spread is never smaller than this
+rise-to-fall difference, so it exceeds 0.4 ns at the slow corner with this pad. The rise-to-fall
+difference is reported beside the spread and carried in the capture margin.
 
 A capture flop sees the data edge at the pad delay plus its short route, and the clock at its
 insertion. With ``Dc`` the clock insertion and ``Dd`` the data arrival, both from the pins, the
@@ -1063,7 +1050,9 @@ Crossings
    core, rxclk           FIFO read pointer        Gray code through ``sync_2ff``
    ring, core            configuration            update toggle through ``sync_2ff`` qualifies the
                                                   shadow copy
-   core, ring            status                   quasi-static, sampled at the update edge
+   core, ring            status                   quasi-static, sampled at the update edge.
+                                                  ``block_count`` is in Gray code, and
+                                                  ``tap_rd`` settles before ``tap_busy`` clears
    rxclk, core           lane events (overflow,   toggles through ``sync_2ff``, one per event
                          almost full, frame
                          error)
@@ -1148,17 +1137,26 @@ Changes after the freeze:
      - Sign-off found the FIFO read side 1.31 ns (chip run 2) and 1.76 ns (chip run) short at the slow
        corner, about 20 gates from the write pointer's synchronizer through the pop decision into the
        read pointer. Pops stay 10 cycles apart, so no FIFO is read below its threshold.
-   * - 688b38b, e282685 (release 1.1)
-     - ``tx_formatter`` sends training frames (PRBS-15 on TXDATA) while the new chip segment bit 31,
-       ``tx_pattern``, is set, and status bit 31 reports ``tx_pattern_on``. The change is a patch of
-       the ECO, applied to a copy of the released RTL, which stays as it is.
-     - Functional change of release 1.1. The output lane gets a known pattern, so that the receiver
-       can deskew and check each data pin before it takes data.
-   * - cc4c367 (function), 7c4026c (release 1.2)
+   * - 688b38b, e282685
+     - ``tx_formatter`` sends training frames (PRBS-15 on TXDATA) while chip segment bit 31,
+       ``tx_pattern``, is set, and status bit 31 reports ``tx_pattern_on``. The change is in the
+       released RTL and is laid out with the chip.
+     - A functional change. The output lane gets a known pattern, so that the receiver can deskew and
+       check each data pin before it takes data.
+   * - cc4c367, 7c4026c
      - ``frame_count_q`` in ``tx_formatter`` advances only at the header of a data frame (enable
-       ``header`` and not ``pattern_request``). The change is a second patch, applied after release
-       1.1's to a copy of the released RTL, and is built on release 1.1's routed chip from its spare
-       cells.
-     - Functional change of release 1.2. Training frames advanced the count without sending it, so a
-       receiver that checks ``frame_count`` for lost frames saw a gap of n + 1 after every stretch of
-       n training frames.
+       ``header`` and not ``pattern_request``). The change is in the released RTL and is laid out
+       with the chip.
+     - A functional change. Training frames advanced the count without sending it, so a receiver that
+       checks ``frame_count`` for lost frames saw a gap of n + 1 after every stretch of n training
+       frames.
+   * - b7db355
+     - ``eq_port`` raises ``errors_done`` once the queued writes up to and including the block's last
+       error (output 191) are done, or that output is passed over, instead of when its error queue is
+       empty. The status field ``block_count`` reads in Gray code, and ``tap_rd`` settles one core
+       cycle before ``tap_busy`` clears. The partition is laid out again with these changes.
+     - Errors of the next block that queued behind a block's last error held back the update
+       decision, so the update was skipped when that error came back late within the 32 cycles that
+       the port allows. The ring samples status asynchronously, and a field that changed in several
+       bits at the update edge could read as neither its old nor its new value. The status
+       assertions of ``fde_stream`` fire on the RTL before the change in 12 of 12 bench runs.

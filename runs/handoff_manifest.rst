@@ -4,11 +4,10 @@
 Hand-off manifest
 =================
 
-``make handoff`` wrote these views from the release run of release 1.2 (7c4026c, and c84b6f2 for the mask
-comparison), partition and chip from make signoff in a clean checkout, at commit c84b6f2 with uncommitted
-changes. Their sources are named from ``build``. The SPEF files of a level come from one extraction with
-rcx_patterns.rules, the platform's only rule set, with capacitance times 1.12 at the slow corner and 0.88 at
-the fast corner. Every view was read back: 22 read cleanly, 0 failed.
+``make handoff`` wrote these views from partition run 8 and chip run 10 (be68010), at commit c1a9e4c with
+uncommitted changes. Their sources are named from ``build``. The SPEF files of a level come from one
+extraction with rcx_patterns.rules, the platform's only rule set, with capacitance times 1.12 at the slow
+corner and 0.88 at the fast corner. Every view was read back: 22 read cleanly, 0 failed.
 
 .. list-table::
    :header-rows: 1
@@ -17,11 +16,11 @@ the fast corner. Every view was read back: 22 read cleanly, 0 failed.
      - bytes
      - sha256
    * - ``fde_stream/final.odb``
-     - 117,619,803
-     - ``954c573727e13690238172808e45887ee651e643ef0a970e2d4220fa2751cbf9``
-   * - ``jarrah_chip_metal_eco/final.odb``
-     - 133,358,557
-     - ``83dd66b2a392f9f7fd30d5e4a0fb407268e3a8381eeeabc970686feb1224b592``
+     - 117,523,947
+     - ``726c2b082859542626d746b41c72551d6d9767db0a7fb295b77bc4853a903003``
+   * - ``jarrah_chip/final.odb``
+     - 133,248,952
+     - ``53052dbcb38bf34430bc058249868b9a52d990e6a0c26a7ebfaf906761d81cd6``
 
 .. list-table::
    :header-rows: 1
@@ -31,82 +30,82 @@ the fast corner. Every view was read back: 22 read cleanly, 0 failed.
      - sha256
      - written from
    * - ``fde_stream/fde_stream.fast_1p32V_m40C.lib``
-     - 50,341
-     - ``e84ff426d5b17d2e7161f4e9c9ecc01b2d8992689ab83c14e865a2ba017edb69``
+     - 50,343
+     - ``b4039965dc553796e42b8495973521a9b57ca2f84569d7864cbf7a38c741f4b4``
      - ``fde_stream/views/fast/fde_stream.lib``, copied
    * - ``fde_stream/fde_stream.fast_1p32V_m40C.spef``
-     - 43,492,079
-     - ``5b3265c03fb4808c8e602f998000e61026449e3728f3a7ca3aa2b7cc11537043``
+     - 43,500,780
+     - ``7b3a0da371bc34e78b02626fd8632d76bd1e730ce3ddcbf8cd8aa16e43fde98d``
      - ``fde_stream/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``fde_stream/fde_stream.func.sdc``
-     - 5,535
-     - ``c3a17de780b234d8701c001f3a93e3104f1bd504607e615db5b3b774fb49a0cc``
+     - 5,670
+     - ``df98b77511bfe11bc26d7e3b9af3fd755c1e1813b10e64a65890a8a60cd3b4c4``
      - ``constraints/fde_stream.func.sdc`` and ``fde_stream/final.odb``, tools/handoff/sdc.tcl
    * - ``fde_stream/fde_stream.gds``
-     - 61,279,184
-     - ``eaa897db5ea394ffd5f95995f54ee5f364a54640f0a83de1fc6475c0b9359d32``
+     - 61,230,108
+     - ``eafdf97dfa0626fb492f54584c58aff0763c81bf29c8a26c4000e3e0c1484034``
      - ``fde_stream/final.gds``, copied
    * - ``fde_stream/fde_stream.lef``
-     - 15,531
-     - ``0f57c435c32387749035766de53571934a5e77c9f595c540207e6f56dfe0ef2c``
+     - 15,537
+     - ``458bde4bc26f462f34a1cf527f52ad5a8a3f0b2f83d41954212360d9a52ede7f``
      - ``fde_stream/views/fde_stream.lef``, copied
    * - ``fde_stream/fde_stream.pg.v``
-     - 8,550,424
-     - ``12fe5b02fb1dc2f093b38a88c3962cd7c5e9f2878573ae2f64dad2dac61e18a1``
+     - 8,560,370
+     - ``594cfdb86b69b68acf58d16d6d581305d909e4f1a4748ef2f2a3d3767673b30d``
      - ``fde_stream/final.odb``, write_verilog -include_pwr_gnd
    * - ``fde_stream/fde_stream.shift.sdc``
-     - 3,400
-     - ``02e34d599709bd1f503ce3816ecc4a897018abe41d73ac4f24d9a220d3ff288d``
+     - 3,424
+     - ``7fdd15d33360af8af206746f204a925ff62854a5c35cf207e7b329c101c7a2fc``
      - ``constraints/fde_stream.shift.sdc`` and ``fde_stream/final.odb``, tools/handoff/sdc.tcl
    * - ``fde_stream/fde_stream.slow_1p08V_125C.lib``
-     - 50,340
-     - ``43cfee6ae7bcfa69bb23d33af98ebe8a60a1d02062268b874cc5add61ed9e6e8``
+     - 50,341
+     - ``1ecb59ba48b939e2acde6be98e8182ea3e3abe36df60edd420e728024f9a9ed5``
      - ``fde_stream/views/slow/fde_stream.lib``, copied
    * - ``fde_stream/fde_stream.slow_1p08V_125C.spef``
-     - 43,471,265
-     - ``d4a9c7d5eff8309d9bb5bfdd7d6081aa7941ae830313f065d351ed0b6c07e3b6``
+     - 43,480,613
+     - ``da9717d10573f3fc1f3afff190d262b08d0d09bfe5a7b1af86aa3b5a124a9a1e``
      - ``fde_stream/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``fde_stream/fde_stream.typ_1p20V_25C.lib``
-     - 50,339
-     - ``3d8a58a9630009a559a97e713a10604edda5d734898e10c7b4e114ba75ec25e5``
+     - 50,341
+     - ``4ee812288e245734156771e316a2dda224507d44d0bd539941fbd8df4f567722``
      - ``fde_stream/views/typ/fde_stream.lib``, copied
    * - ``fde_stream/fde_stream.typ_1p20V_25C.spef``
-     - 43,488,102
-     - ``f7a078a05c9141c9802af4967c1c933b113fd8910489f6ddcced1042897577bd``
+     - 43,497,714
+     - ``42a304ea8e393cdfe0ee451a2458b36f55be4a54a7f0b1574bb1f6f47efd349a``
      - ``fde_stream/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``fde_stream/fde_stream.v``
-     - 7,160,067
-     - ``ec6d0796b162e8e13a3c984d1ea31e3bafcc6c21891356378f495ddb110a822c``
+     - 7,168,303
+     - ``265e1c55cdcdca7258e37344e307578f2fbb897547c77a3b9a969fffa021207c``
      - ``fde_stream/final.odb``, write_verilog
    * - ``jarrah_chip/jarrah_chip.fast_1p32V_m40C.spef``
-     - 40,428,449
-     - ``9257e6afefef5c303ac3b8dc26f1fa100a735f28e093964c19b9d51d9422d736``
-     - ``jarrah_chip_metal_eco/final.odb``, extract_parasitics with rcx_patterns.rules
+     - 40,411,371
+     - ``3be5a434d86205fb5f5e12b0b374da899068ee20fd83f4e98318263a52a79039``
+     - ``jarrah_chip/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``jarrah_chip/jarrah_chip.func.sdc``
      - 6,301
      - ``c16ae36a522b661ffd4139b27d7b09886a25af446d6f9d5f580b67f8e759c79c``
-     - ``constraints/jarrah_chip.func.sdc`` and ``jarrah_chip_metal_eco/final.odb``, tools/handoff/sdc.tcl
+     - ``constraints/jarrah_chip.func.sdc`` and ``jarrah_chip/final.odb``, tools/handoff/sdc.tcl
    * - ``jarrah_chip/jarrah_chip.gds``
-     - 404,927,560
-     - ``7b61a3591313c0f0aba9066a4fe8f406346511ebe3284e4d3001c50e37d91863``
-     - ``jarrah_chip_metal_eco/final.gds``, copied
+     - 403,514,488
+     - ``235a29e4426d413455603f511a93249f7994d35b341869c0633ab093b07e9b37``
+     - ``jarrah_chip/final.gds``, copied
    * - ``jarrah_chip/jarrah_chip.pg.v``
-     - 6,399,909
-     - ``4a73eb303b9129f0dfc3096b85343178a39ea1ebd339e49b90b31e887c79835c``
-     - ``jarrah_chip_metal_eco/final.odb``, write_verilog -include_pwr_gnd
+     - 6,404,591
+     - ``e81cd8f8b50cfdb910e9fb2de8f8f836e6a704cc04a904df60d2b50494b74dad``
+     - ``jarrah_chip/final.odb``, write_verilog -include_pwr_gnd
    * - ``jarrah_chip/jarrah_chip.shift.sdc``
      - 2,017
      - ``e84da3dcade2a827742cc9c796c6976e1e8765b284265026f7bd575b33a5660b``
-     - ``constraints/jarrah_chip.shift.sdc`` and ``jarrah_chip_metal_eco/final.odb``, tools/handoff/sdc.tcl
+     - ``constraints/jarrah_chip.shift.sdc`` and ``jarrah_chip/final.odb``, tools/handoff/sdc.tcl
    * - ``jarrah_chip/jarrah_chip.slow_1p08V_125C.spef``
-     - 40,409,876
-     - ``4ec769404df451edb64b2f44cad1ea6d7ffce8bedb8cc0da0f17f1219a9950e9``
-     - ``jarrah_chip_metal_eco/final.odb``, extract_parasitics with rcx_patterns.rules
+     - 40,392,863
+     - ``89d21936962a784b65ea6d034736f249ccd31cf895b1edd0912d7198262e7970``
+     - ``jarrah_chip/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``jarrah_chip/jarrah_chip.typ_1p20V_25C.spef``
-     - 40,425,901
-     - ``0e4e39a299693bbe7c29850fa2f8d5a410d2635ba2a6a416791751534dae0b06``
-     - ``jarrah_chip_metal_eco/final.odb``, extract_parasitics with rcx_patterns.rules
+     - 40,408,739
+     - ``051385fa7dc200a5e1d90911bf12e35d7f95b0ff801186c000f19608aca8b8fb``
+     - ``jarrah_chip/final.odb``, extract_parasitics with rcx_patterns.rules
    * - ``jarrah_chip/jarrah_chip.v``
-     - 5,365,629
-     - ``7c0668a8de582838e0c172907e40298fc453b7abc688bd34ae90848ed50a63eb``
-     - ``jarrah_chip_metal_eco/final.odb``, write_verilog
+     - 5,371,991
+     - ``9e0bed3b48f613b224c85e7051bd63d134abfa6eee5b633582b62cf9ff6eee40``
+     - ``jarrah_chip/final.odb``, write_verilog

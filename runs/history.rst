@@ -2,10 +2,108 @@
 Results and run history
 =======================
 
-This record keeps the figures of every release that the current one has replaced, the state of both levels
+This record keeps the figures of every release that the current layout has replaced, the state of both levels
 before release 1.0 with the runs behind it, and the open items in detail. The README gives the current
 release and its table.
 
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 7c4026c, with c84b6f2 for its mask comparison: release 1.1 with data frames numbered
+without a gap across training frames, made by ``make eco12`` as a metal-only ECO on release 1.1's routed
+chip from its spare cells and judged with ``signoff/jarrah_chip_metal_eco.toml`` (now under ``eco/``). The
+partition is release 1.0's. Its chip ended SIGNOFF OPEN, open only on the two ``tool:`` rows. The figures
+below are those of its release run (`Release 1.2 <release_1.2.rst>`__). The lane spread in the table was
+taken per transition direction. Over the six inputs with both transitions, as the requirement defines it,
+the same lane table gives about 0.63 ns (lane A) and 0.65 ns (lane B) at the slow corner, which misses 0.4 ns.
+On the echo-channel run (``make power-echo``, 60 to 295 us of the bench run ``echo``) release 1.2's layout
+gave 52.89 mW for the partition and 286.32 mW for the chip, with a static IR drop of 0.106% and 0.965%
+(1.071% together) on VDD and 0.123% and 0.620% (0.742% together) on VSS, typical-corner estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - commit, run
+     - state
+   * - sign-off, chip / partition
+     - SIGNOFF PASS
+     - chip SIGNOFF OPEN, 29 checks passed, open ``mutants`` and ``routing``; partition SIGNOFF PASS, 29 checks (30 with ``--release``)
+     - release run 1.2
+     - chip open (``tool:`` rows), partition met
+   * - ECO's own goals and frozen layout
+     - cells added, removed, moved and resized 0; nets rerouted at most 17 (the mapping's count); base layers, pins, pin order, outline and TopVia1 to TopMetal2 as in release 1.1
+     - 0, 0, 0, 0 cells; 17 nets; ``frozen`` 8 of 8
+     - release run 1.2
+     - met
+   * - mask layers that differ from release 1.1
+     - metal and via layers below TopMetal1 only
+     - Metal1 to Metal5, Via1 to Via4; Activ, GatPoly, their fill and TopMetal1/2 unchanged
+     - release run 1.2, ``make eco12``
+     - met
+   * - frame numbering
+     - first data frame after training carries the last count plus one, 0 after RST_N; the release 1.2 bench fails on release 1.1's design
+     - pattern run passes on release 1.2 (4,559 data frames numbered), fails on release 1.1 with 16 count errors
+     - cc4c367, `Release 1.2 bench <release_1.2_bench.rst>`__
+     - met
+   * - ``frame_count_q`` setup slack, slow, release 1.1 / 1.2
+     - at least 0
+     - +2.369 / +1.732 ns (sign-off, func)
+     - release runs 1.1 and 1.2
+     - met
+   * - chip slack and electrical limits, every mode and corner
+     - slack at least 0; no fanout (8), slew or capacitance violation
+     - setup +0.079 ns (func, slow), hold +0.053 ns (func, fast); ``electrical`` 19 of 19
+     - release run 1.2
+     - met
+   * - lanes, slow / fast
+     - TX window at least 0; RX margins at least 0, spread 0.4 ns, insertion 2.5 ns
+     - TX late +0.308 / +0.688 ns; RX setup at least 3.087 / 2.905 ns, hold 1.342 / 2.311 ns; spread 0.021 ns; insertion 2.183 ns
+     - release run 1.2; own lane table
+     - met, but for the spread (per direction only; not met over the six inputs)
+   * - core clock insertion, skew, slow
+     - 6.0 ns, 0.8 ns
+     - 5.034 ns, 0.541 ns
+     - release run 1.2; own clock tree check
+     - met
+   * - static IR drop, partition and chip together; power
+     - 3% (1.0% and 2.0%); reported
+     - VDD 0.856% (0.097% + 0.759%), VSS 0.619%; 220.78 mW
+     - release run 1.2
+     - met, estimate
+   * - DRC (main rules, density), LVS, antennas
+     - clean; none over 200 on the stricter deck
+     - DRC 0, LVS 23 of 23, ``antenna`` pass; stricter deck: no marker
+     - release run 1.2
+     - met
+   * - mutants caught, chip control draw
+     - 14 of 20
+     - 13 of 20; 4 of the 7 survivors proved equivalent by ``make check-survivor-proof``
+     - release run 1.2
+     - open (``tool:``)
+   * - top-level signal routing
+     - Metal5 at most
+     - every signal and clock wire on Metal5 or below (own check; the command's item is a ``tool:`` row)
+     - release run 1.2, ``make check-top-layer``
+     - met by own check
+   * - scan chains, scan shift and four-state simulations
+     - within 1%, every chain flushes, no unknown control after reset
+     - chip chains 2,218 to 2,224 cycles (5 tied spare flops left out), partition 1,864 and 1,865, every chain flushed; no unknown control
+     - release run 1.2
+     - met
+   * - block period per stream
+     - at most 2,112 cycles
+     - 2,112 cycles
+     - release run 1.2
+     - met
+   * - CI
+     - about 20 minutes
+     - 9 stages passed in 19.3 minutes beside the release run (7c4026c) and in 20.7 minutes alone (b4a7419)
+     - 7c4026c and b4a7419, ``.ci/run`` from a clean checkout
+     - met
 
 Release 1.1
 -----------
@@ -127,7 +225,7 @@ hours 56 minutes. It ended:
 Release 1.0's hand-off views came from that run. The hand-off manifest in the runs folder was later
 replaced by release 1.1's, and the release record names the commits that hold release 1.0's.
 
-.. figure:: jarrah_chip_routed.png
+.. figure:: jarrah_chip_release_1.0_routed.png
    :alt: jarrah_chip of release 1.0
 
    The routed chip of release 1.0, chip run 8.
@@ -297,7 +395,7 @@ Of the seven survivors of the control draw, the project's own proofs show four (
 equivalent to the design. The tool's proofs decide none, since they stop at 20 s of CPU
 (`Mutants <mutants.rst>`__).
 
-.. figure:: fde_stream_routed.png
+.. figure:: fde_stream_run6_routed.png
    :alt: fde_stream after routing
 
    The routed partition of run 6, from a clean checkout of 0102ff8 with the balanced scan chains and
