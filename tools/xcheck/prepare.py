@@ -7,10 +7,18 @@ import os
 import sys
 
 # Icarus rejects an enum assigned from a conditional of its own constants, so the copy adds the cast.
+# It cannot parse the implications of the partition's status assertions either, so the copy leaves those
+# two out; they drive nothing.
+STATUS_ASSERTIONS = """  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !$past(sync_reset_q) |-> ($countones(block_count ^ $past(block_count)) <= 1));
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    ($past(command_busy) && !command_busy) |-> ({tap_read_im, tap_read_re} == $past({tap_read_im, tap_read_re})));
+"""
 ICARUS_EDITS = [
     ("rtl/fde_stream/frame_sequencer.sv",
      "state_q        <= update_due_q ? WAIT_ERRORS : IDLE;",
      "state_q        <= state_t'(update_due_q ? WAIT_ERRORS : IDLE);"),
+    ("rtl/fde_stream/fde_stream.sv", STATUS_ASSERTIONS, ""),
 ]
 
 # Planted faults: each leaves one control register without its reset
