@@ -53,6 +53,14 @@ commit with nothing copied in, followed by ``signoff run --release`` on the part
 ``make handoff`` (`Release 1.2 <release_1.2.rst>`__). `Restoring a build <build_restore.rst>`__ records
 how a restored build was shown up to date in a second checkout.
 
+The layout of the partition respin and of the chip from RTL (`Partition respin and chip layout from RTL
+<respin.rst>`__) was built in the working checkout's build folder on eight threads. Partition run 7
+started from 11:10 with the partition's fixes; its sign-off failed four checks, which the commits up to
+be68010 mend. Chip run 9 was built on partition run 7's views and judged with a copy of them. Partition
+run 8 and chip run 10 are one ``make signoff RECORD=--record`` at be68010, started at 13:21 in that build:
+it took partition run 7's stages wherever their sums matched (synthesis to routing), redid the partition
+from its routed ECO and the chip from synthesis, signed off both and ran the own checks.
+
 The results against the targets, the state of every level and the open items are kept in the README and
 in `Results and run history <history.rst>`__.
 
@@ -459,3 +467,37 @@ in `Results and run history <history.rst>`__.
      - 0
      - 0 (main rules and density)
      - die 4140 x 3858.76
+   * - partition run 7
+     - b7db355 to f78169c (working checkout)
+     - fde_stream
+     - GDS, sign-off FAIL on ``crossings`` (entry named registers), ``slack`` (hold on two SCD pins),
+       ``gatesim`` (ring start run from random start 1, a bench artefact) and ``record``
+     - +0.356
+     - 0
+     - -0.018 (func, fast)
+     - 0
+     - 0
+     - die 1509.6 x 1466.64
+   * - chip run 9
+     - f78169c (working checkout), partition run 7's views
+     - jarrah_chip
+     - GDS in 70 minutes; sign-off with a copy of run 7's views: SIGNOFF FAIL on ``levels`` (run 7's
+       report) and ``record``, open only the two ``tool:`` rows, 27 checks pass
+     - +0.164
+     - 0
+     - +0.040 (shift, fast)
+     - 0
+     - 0 (main rules and density)
+     - die 4140 x 3858.76
+   * - partition run 8, chip run 10
+     - be68010 (working checkout, one ``make signoff RECORD=--record``)
+     - both levels
+     - partition SIGNOFF PASS (29); chip SIGNOFF OPEN (28), open only the two ``tool:`` rows; own checks
+       all pass but the lane table (RX spread 0.644 and 0.640 ns at the slow corner) and the four-state
+       check (Icarus could not compile, mended after the run and passed); ``signoff: FAIL``
+     - +0.356 / +0.164
+     - 0
+     - +0.031 / +0.040 (fast)
+     - 0
+     - 0 (main rules and density)
+     - die 1509.6 x 1466.64 / 4140 x 3858.76

@@ -6,69 +6,89 @@ and the modem FPGA. Its core runs at 137.5 MHz. The hardened partition `fde_stre
 and is placed four times in the chip level `jarrah_chip`, which holds the pad ring, lane capture, FIFOs,
 XPICs, output lane and configuration ring.
 
-![jarrah_chip of release 1.2](runs/jarrah_chip_metal_eco_routed.png)
+![jarrah_chip](runs/jarrah_chip_routed.png)
 
-The routed chip of release 1.2, with the partitions around the center band, the lane strips at the west
-and east edges and `tx_formatter` along the north band, where spare cells carry release 1.2's change.
+The routed chip, with the four partitions around the center band, the lane strips at the west and east
+edges and `tx_formatter` along the north band (chip run 10, picture by `flow/lib/picture.tcl`).
 
-## Release 1.2
+## State of the design
 
-**Release 1.2 is commit 7c4026c, with c84b6f2 for its mask comparison. Its chip is not signed off: it ends SIGNOFF OPEN, open only on two `tool:` rows whose own checks stand in and pass.** In it `frame_count` advances only at the header of a data frame, so
-data frames are numbered without a gap across training frames. It is a metal-only ECO on release 1.1's
-routed chip, made from release 1.1's spare cells, so only metal and via layers change (Hand-off views,
-section Masks of release 1.2). The partition is release 1.0's. "Release run 1.2" is the release run of
-release 1.2 ([Release 1.2](runs/release_1.2.rst)), and the ECO record is [Release 1.2 ECO](runs/release_1.2_eco.rst). Power and IR drop rest on the typical corner and are estimates.
+**The layout is commit be68010, built by one `make signoff RECORD=--record` in the working build (partition
+run 8 and chip run 10, [Partition respin and chip layout from RTL](runs/respin.rst)). It is not signed off:
+the partition is SIGNOFF PASS, the chip ends SIGNOFF OPEN on two `tool:` rows, and the RX lane spread
+misses 0.4 ns at the slow corner, so `make signoff` ends with `signoff: FAIL`.** The chip holds the function of release 1.2
+(training frames, and data frames numbered without a gap across them) as written RTL, laid out by its own
+flow with five spare clusters, and the partition holds three fixes: the LMS update is no longer skipped
+when a block's last error returns late, `block_count` reads in Gray code, and the tap read result settles
+before `tap_busy` clears. Power and IR drop rest on the typical corner and are estimates.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| sign-off, chip / partition | SIGNOFF PASS | chip SIGNOFF OPEN, 29 checks passed, open `mutants` and `routing`; partition SIGNOFF PASS, 29 checks (30 with `--release`) | release run 1.2 | chip open (`tool:` rows), partition met |
-| ECO's own goals and frozen layout | cells added, removed, moved and resized 0; nets rerouted at most 17 (the mapping's count); base layers, pins, pin order, outline and TopVia1 to TopMetal2 as in release 1.1 | 0, 0, 0, 0 cells; 17 nets; `frozen` 8 of 8 | release run 1.2 | met |
-| mask layers that differ from release 1.1 | metal and via layers below TopMetal1 only | Metal1 to Metal5, Via1 to Via4; Activ, GatPoly, their fill and TopMetal1/2 unchanged | release run 1.2, `make eco12` | met |
-| frame numbering | first data frame after training carries the last count plus one, 0 after RST_N; the release 1.2 bench fails on release 1.1's design | pattern run passes on release 1.2 (4,559 data frames numbered), fails on release 1.1 with 16 count errors | cc4c367, [Release 1.2 bench](runs/release_1.2_bench.rst) | met |
-| `frame_count_q` setup slack, slow, release 1.1 / 1.2 | at least 0 | +2.369 / +1.732 ns (sign-off, func) | release runs 1.1 and 1.2 | met |
-| chip slack and electrical limits, every mode and corner | slack at least 0; no fanout (8), slew or capacitance violation | setup +0.079 ns (func, slow), hold +0.053 ns (func, fast); `electrical` 19 of 19 | release run 1.2 | met |
-| lanes, slow / fast | TX window at least 0; RX margins at least 0, spread 0.4 ns, insertion 2.5 ns | TX late +0.308 / +0.688 ns; RX setup at least 3.087 / 2.905 ns, hold 1.342 / 2.311 ns; spread 0.021 ns; insertion 2.183 ns | release run 1.2; own lane table | met |
-| core clock insertion, skew, slow | 6.0 ns, 0.8 ns | 5.034 ns, 0.541 ns | release run 1.2; own clock tree check | met |
-| static IR drop, partition and chip together; power | 3% (1.0% and 2.0%); reported | VDD 0.856% (0.097% + 0.759%), VSS 0.619%; 220.78 mW | release run 1.2 | met, estimate |
-| DRC (main rules, density), LVS, antennas | clean; none over 200 on the stricter deck | DRC 0, LVS 23 of 23, `antenna` pass; stricter deck: no marker | release run 1.2 | met |
-| mutants caught, chip control draw | 14 of 20 | 13 of 20; 4 of the 7 survivors proved equivalent by `make check-survivor-proof` | release run 1.2 | open (`tool:`) |
-| top-level signal routing | Metal5 at most | every signal and clock wire on Metal5 or below (own check; the command's item is a `tool:` row) | release run 1.2, `make check-top-layer` | met by own check |
-| scan chains, scan shift and four-state simulations | within 1%, every chain flushes, no unknown control after reset | chip chains 2,218 to 2,224 cycles (5 tied spare flops left out), partition 1,864 and 1,865, every chain flushed; no unknown control | release run 1.2 | met |
-| block period per stream | at most 2,112 cycles | 2,112 cycles | release run 1.2 | met |
-| CI | about 20 minutes | 9 stages passed in 19.3 minutes beside the release run (7c4026c) and in 20.7 minutes alone (b4a7419) | 7c4026c and b4a7419, `.ci/run` from a clean checkout | met |
+| sign-off, chip / partition | SIGNOFF PASS | chip SIGNOFF OPEN, 28 checks passed, open `mutants` and `routing`; partition SIGNOFF PASS, 29 checks | be68010, partition run 8, chip run 10 | chip open (`tool:` rows), partition met |
+| LMS update with a late last error | nothing skipped while errors return within 32 cycles; outputs bit-exact | `make check-late-error`: 2,304 outputs equal to the model, `update_skipped` 0; on the former RTL 313 outputs differ and `update_skipped` is set | b7db355, CI of c1a9e4c and chip run 10 | met |
+| status fields at an asynchronous update edge | each field reads its old or its new value | `block_count` in Gray code, `tap_rd` settled a cycle before `tap_busy` clears; both assertions hold in every bench run and fire in 12 of 12 runs on the former RTL | b7db355, partition run 8, chip run 10 | met |
+| partition slack, every mode and corner | at least 0 | setup +0.356 ns (func, slow), hold +0.031 ns (shift, fast) | partition run 8 | met |
+| chip slack and electrical limits, every mode and corner | slack at least 0; no fanout (8), slew or capacitance violation | setup +0.164 ns (func, slow), hold +0.040 ns (shift, fast); `electrical` 19 of 19 | chip run 10 | met |
+| RX lanes, slow / fast | setup and hold margins at least 0; spread over the six inputs 0.4 ns; insertion 2.5 ns | setup at least 3.123 / 2.907 ns, hold 1.336 / 2.303 ns; spread 0.644 / 0.270 ns (lane A), 0.640 / 0.269 ns (lane B); insertion 2.184 ns | chip run 10, own lane table | **not met** at the slow corner (spread; `signoff/pending`), rest met |
+| TX lane, slow / fast | launch window at least 0 | late +0.336 / +0.695 ns, early +0.721 / +1.168 ns | chip run 10, own lane table | met |
+| core clock insertion, skew, slow | 6.0 ns, 0.8 ns | latest insertion 5.076 ns, skew 0.558 ns | chip run 10, own clock tree check | met |
+| static IR drop, partition and chip together; power | 3% (1.0% and 2.0%); reported | VDD 0.969% (0.124% + 0.846%), VSS 0.542%; chip 223.54 mW, partition 40.29 mW | partition run 8, chip run 10 | met, estimate |
+| DRC (main rules, density), LVS, antennas | clean; none over 200 on the stricter deck | DRC 0 and LVS pass at both levels, `antenna` pass; stricter deck: no marker at either level | partition run 8, chip run 10 | met |
+| mutants caught, chip control draw | 14 of 20 | 13 of 20; 4 of the 7 survivors proved equivalent by `make check-survivor-proof` | chip run 10 | open (`tool:`) |
+| top-level signal routing | Metal5 at most | every signal and clock wire and via on Metal5 or below, the 56 shapes above on bond pads (own check; the command's item is a `tool:` row) | chip run 10, `make check-top-layer` | met by own check |
+| scan chains, scan shift and four-state simulations | within 1%, every chain flushes, no unknown control after reset | chip chains 8 of 2,226 cycles (5 tied spare flops left out), partition 1,870 and 1,870, every chain flushed; four-state run: 5,503 samples, no unknown value, after the fix of its RTL copy (see below) | chip run 10 | met |
+| block period per stream | at most 2,112 cycles | 2,112 cycles | partition run 8 | met |
+| CI | about 20 minutes | 7 stages passed in 26.1 minutes, beside the layout run's routing; not timed alone | c1a9e4c, `.ci/run` from a clean checkout | passes; time over the aim under that load |
 
 ## Closed and open
 
-The partition is signed off in the release runs of releases 1.0, 1.1 and 1.2. In each, every timing,
-clock, lane, power grid, IR drop, DRC, LVS and antenna target is met at both levels and every own check
-passes. These stay open:
+The partition is signed off. Its fixes each have a check that fails on the RTL before them and passes now:
+`make check-late-error` (a partition bench that returns every block's last error 32 cycles late) and the
+status assertions of `fde_stream` in every bench run. These stay open:
 
-- The chips of releases 1.0, 1.1 and 1.2 end SIGNOFF OPEN on two `tool:` rows of `signoff/pending`, so
-  they are not signed off; both rows were tried again with release 1.2's layout. The command's mutant proofs stop at 20 s of CPU, so the control draw stays at 13 of 20
-  (bar 14); `make check-survivor-proof` proves four of the seven survivors equivalent, and 92, 93 and 100
-  are unproved. The top-layer limit counts the bond pads on TopMetal2, so it cannot judge a padded chip,
-  and `make check-top-layer` stands in.
-- The release run of release 1.2 stopped at its mask comparison, whose rule read the stage sum as the
-  GDS; after the fix (c84b6f2) a second `make signoff` in the same checkout gave the verdicts, rebuilding
-  nothing but the mask list. Review row 18 is therefore met in part.
-- Every ECO routes in a scratch layout and splices its wires into the chip. DRC checks the chip, but the
-  scratch layout is not checked on its own. No ECO repairs timing after routing; none needed it.
-- The training pattern run is an extra bench, which a release does not count. Its data frames' sample
-  words are checked for form only, and the TX domain's reset alone is not simulated.
+- The RX lane spread at the slow corner: over the six inputs of a lane with both data transitions it is
+  0.644 ns (lane A) and 0.640 ns (lane B) against 0.4 ns, because the input pad's falling output is
+  slower than its rising one (rise to fall 0.624 and 0.626 ns). It is a row of `signoff/pending` (key `check-lane-table`), and `make
+  signoff` therefore ends with `signoff: FAIL`. No attempt to meet it has been made; a stage whose fall
+  is slower than its rise in each RX input path would be the place to start.
+- The chip ends SIGNOFF OPEN on two `tool:` rows of `signoff/pending`, so it is not signed off; both
+  were tried again on this layout. The command's mutant proofs stop at 20 s of CPU, so the control draw
+  stays at 13 of 20 (bar 14); `make check-survivor-proof` proves four of the seven survivors (90, 91, 94
+  and 99) equivalent, and 92, 93 and 101 are unproved. The top-layer limit counts the bond pads on
+  TopMetal2, so it cannot judge a padded chip, and `make check-top-layer` stands in.
+- The partition's draw leaves two survivors in code that this layout changed, which no bench catches:
+  99 (`errors_done` without the pending-write count, so that the update decision comes up to eight
+  cycles before the block's last error is written) and 103 (`read_issued_q` held at 0 in the branch that
+  clears it anyway). 103 changes nothing by reading. For 99, no bench output changes; whether the error
+  transform can read that word within those eight cycles was not checked, and neither has a proof. The
+  partition's bars are met.
+- In the `make signoff` run the four-state check failed: Icarus could not parse the new status
+  assertions of `fde_stream`. Its RTL copy now leaves those two out, as it already edits one line for
+  Icarus, and `make xcheck` then passed on the same layout. Every other own check passed in the run but
+  the lane table (above).
+- No clean checkout has run `make signoff` on this layout's commit from an empty build. The verdicts
+  come from one `make signoff RECORD=--record` in the working build, whose stage sums matched the
+  commit's content ([Partition respin and chip layout from RTL](runs/respin.rst)).
+- The ring start run gives RING_CLK one cycle inside RST_N: from some random starts the simulator left
+  the ring flops at random values, since it applies an asynchronous reset only at an edge. No run
+  therefore starts RING_CLK only after RST_N from a random start.
+- The late-error bench and the training pattern run are extra benches, which a release does not count.
+  The pattern run's data-frame sample words are checked for form only, and the TX domain's reset alone
+  is not simulated.
 - The DRC deck's extra rules are left out of the chip's sign-off. They ran only on release 1.0's GDS,
   where they passed.
 - Ring updates closer than 5 core clock edges are merged (Jarrah-FDE interface specification, section
   Protocol).
-- Power and IR drop are typical-corner estimates, a third higher per partition on the echo-channel run
-  (`make power-echo`).
+- Power and IR drop are typical-corner estimates.
 
 ## Earlier releases
 
-Release 1.0 is commit b3945e9 and release 1.1 is commit ff8c6c6. Their sources and configurations stay as
-released, so `make final-jarrah_chip` and `make eco` rebuild both byte for byte, and the next release's ECO
-stops unless its start has the MD5 of the release record. `make signoff-jarrah_chip` and `make
-signoff-jarrah_chip_eco` judge them. The run record [Results and run history](runs/history.rst) keeps
-their figures.
+Release 1.0 is commit b3945e9, release 1.1 is ff8c6c6 and release 1.2 is 7c4026c, with c84b6f2 for its mask
+comparison. Releases 1.1 and 1.2 were ECOs on the routed chip of the release before. Their scripts,
+patches and sign-off configurations stay in `eco/`, outside the build and CI, and run at commit 4ddc02a,
+where `make signoff` rebuilds release 1.0, then 1.1 by `make eco` and 1.2 by `make eco12`, and judges
+them with `make signoff-jarrah_chip_eco` and `make signoff-jarrah_chip_metal_eco`. The run record
+[Results and run history](runs/history.rst) keeps their figures.
 
 ## Tools
 
@@ -83,11 +103,12 @@ stages that pass.
 
 | command | what it does |
 |---|---|
-| `make ci` | model self-test, `signoff run --only lock,design,bench` on releases 1.0 and 1.1, the patched model's self-test and `--only lock,design,bench,coverage,mutants` on release 1.2, the survivor proofs, the partition through global placement with the early sign-off of both levels, and the partition floorplan and scan check, also with two planted faults that must fail |
-| `make signoff` | every level to GDS, releases 1.0 and 1.1 as starts, `signoff run` on the partition and release 1.2 and the own checks on release 1.2; it fails unless all pass |
-| `make final-jarrah_chip`, `make eco`, `make eco12` | the chip of release 1.0, 1.1 or 1.2 (Jarrah-FDE integration notes, section Metal-only changes) |
-| `make signoff-jarrah_chip`, `make signoff-jarrah_chip_eco`, `make signoff-jarrah_chip_metal_eco` | the sign-off of release 1.0, 1.1 or 1.2 |
-| `make handoff` | hand-off views in `build/handoff/`, the chip's from release 1.2 |
+| `make ci` | model self-test, `signoff run --only lock,design,bench,coverage,mutants` on the chip, the partition bench with late errors, the survivor proofs, the partition through global placement with the early sign-off of both levels, and the partition floorplan and scan check, also with two planted faults that must fail |
+| `make signoff` | both levels to GDS, `signoff run` on each, the own checks on the chip, and `make signoff-gate`, which fails unless every level says SIGNOFF PASS and every own check passes |
+| `make final-fde_stream`, `make final-jarrah_chip` | one level to GDS |
+| `make signoff-fde_stream`, `make signoff-jarrah_chip` | the sign-off of one level |
+| `make own-checks` | the project's own checks on the final databases |
+| `make handoff` | hand-off views of both levels in `build/handoff/` |
 
 The flow runs on eight threads, because placement and routing repeat exactly only at a fixed thread
 count. A stage is redone when the content of an input changes. `build/` holds all results, and the
