@@ -38,7 +38,7 @@ before `tap_busy` clears. Power and IR drop rest on the typical corner and are e
 | top-level signal routing | Metal5 at most | every signal and clock wire and via on Metal5 or below, the 56 shapes above on bond pads (own check; the command's item is a `tool:` row) | chip run 10, `make check-top-layer` | met by own check |
 | scan chains, scan shift and four-state simulations | within 1%, every chain flushes, no unknown control after reset | chip chains 8 of 2,226 cycles (5 tied spare flops left out), partition 1,870 and 1,870, every chain flushed; four-state run: 5,503 samples, no unknown value, after the fix of its RTL copy (see below) | chip run 10 | met |
 | block period per stream | at most 2,112 cycles | 2,112 cycles | partition run 8 | met |
-| CI | about 20 minutes | 7 stages passed in 26.1 minutes, beside the layout run's routing; not timed alone | c1a9e4c, `.ci/run` from a clean checkout | passes; time over the aim under that load |
+| CI | about 20 minutes | 7 stages passed in 15.0 minutes alone (d600ddc), and in 26.1 minutes beside the layout run's routing (c1a9e4c) | d600ddc and c1a9e4c, `.ci/run` from a clean checkout | met |
 
 ## Closed and open
 
