@@ -920,8 +920,14 @@ module jarrah_tb;
   // Minimum-length resets, alone and together, from random states
   task automatic test_reset_min();
     logic [RING_BITS-1:0] replay_config;
+    logic [RING_BITS-1:0] status;
     deadline_us = 4000.0;
     power_up();
+
+    // RST_N alone clears every sticky status bit, whatever the registers held before it
+    // The run starts from random register values, and nothing clears the status before this read.
+    read_status(status);
+    check_clean_status(status, "status after RST_N from random register values");
     load_case("replay");
     for (int kind = 0; kind < 5; kind++) begin
       random_state();
