@@ -407,3 +407,6 @@ ci:
 		grep '^FAIL' $(BUILD)/ci/planted_$$fault.log | sed "s/^/planted $$fault, as intended: /"; \
 	done
 	@echo "ci stage passed: floorplan check with planted faults"
+	@echo "ci stage: TopMetal2 wide-space deck on planted pairs"
+	$(MAKE) --no-print-directory check-tm2-wide-space-planted
+	@echo "ci stage passed: TopMetal2 wide-space deck"
