@@ -5,8 +5,8 @@ Design review
 Before design work began, the plan was checked by working concrete cases through it. Each fault below
 was shown with a failing case and fixed in the plan. The next four rows come from a second review, and
 the next eight from the reviews of the plans for the training frames with the spare cells and for the
-data-frame numbering. The last four are faults found in the design after RTL freeze, each with the test
-that now covers it.
+data-frame numbering. The last six are faults found in the design or its checks after RTL freeze, each
+with the test that now covers it.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +128,11 @@ that now covers it.
      - serious
      - The spread is taken over the six inputs with both transitions. The slow corner misses 0.4 ns because the input pad's falling output is slower than its rising one, and no route can make up for that, so the miss stands in ``signoff/pending`` with its figure.
      - ``check-lane-table`` at both corners, and the pending row of the miss
+   * - The chip's TopMetal2 ring lines (10 um wide) stood 3.0 um apart and its TopMetal2 strap pairs (6 um wide) 4.0 um apart, over runs of the core's width, against the kit's rule TM2.bR (5.0 um beside a line wider than 5.0 um over a run of more than 50 um): 65 markers. The sign-off's DRC leaves the rule out, and the kit's deck, which holds it among its recommended rules, reports nothing on a pair that breaks it.
+     - serious
+     - The ring and the TopMetal2 strap pairs stand 5.0 um apart. An own deck measures the rule with transparent edges.
+     - ``check-tm2-wide-space`` on both levels' GDS among the own checks, and the deck on planted pairs in CI
+   * - With the reset of the TX queue overflow bits removed from ``chip_config``, every bench run passed: no run read the status after a reset before a ``status_clear`` while one of those bits was set, and they start at 0 in every run that does not start from random register values.
+     - minor
+     - The ``reset_min`` run, which starts from random register values, reads the status right after its first RST_N and wants every sticky bit at 0.
+     - ``reset_min`` run, which fails with the reset removed (chip bit 8 reads 1)

@@ -575,6 +575,11 @@ Some things were not run or are left to other checks:
 
 - The DRC deck's extra rules are not part of the chip's sign-off, which leaves them out for a design of
   over 10,000 cells. They were not run on this layout's GDS.
+- The chip's DRC leaves out the kit's recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider than
+  5.0 um over a run of more than 50 um), and the kit's deck, which holds it, reports nothing on a pair
+  of lines that breaks it. The own check ``make check-tm2-wide-space`` runs the rule on both levels' GDS
+  with its own deck (tools/tm2_space/wide_space.drc), and CI runs that deck on planted pairs. Other
+  recommended rules of the kit were not run.
 - The chip's DRC and LVS take the partitions and the kit's pad cells as black boxes, and the
   partition's DRC takes its SRAMs as black boxes. The partition's own sign-off judges DRC and LVS on the
   GDS that the chip merges. The 1,021 markers where a bond pad meets its pad cell lie inside the kit's

@@ -1069,7 +1069,9 @@ Crossings
 Power
 =====
 
-TopMetal2 and TopMetal1 carry the chip's grid from the pad ring. A partition has Metal1 rails,
+TopMetal2 and TopMetal1 carry the chip's grid from the pad ring: a ring of 10 um lines on both layers and
+strap pairs of 6 um lines, each pair 5.0 um apart, since the kit's rule TM2.bR asks 5.0 um beside a
+TopMetal2 line wider than 5.0 um over a run of more than 50 um. A partition has Metal1 rails,
 Metal5 straps over its SRAMs to reach their Metal4 supply pins and TopMetal1 straps that carry its
 supply pins. The chip connects to those from TopMetal2. Static IR drop must stay within 3% per
 rail, and because the drops of the two levels add, the limit is shared as 1.0% inside a partition

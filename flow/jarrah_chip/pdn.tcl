@@ -9,8 +9,10 @@ global_connect
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # Feed a TopMetal ring from the core supply pads
+# TopMetal2 lines wider than 5.0 um keep 5.0 um apart over a parallel run of more than 50 um (the kit's
+# rule TM2.bR), so the rings and the TopMetal2 strap pairs stand 5.0 um apart.
 define_pdn_grid -name {chip} -voltage_domains {CORE}
-add_pdn_ring -grid {chip} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {3.0} -core_offsets {4.0} \
+add_pdn_ring -grid {chip} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {5.0} -core_offsets {4.0} \
   -connect_to_pads
 
 # Lay the standard-cell rails and the TopMetal mesh across the core
@@ -18,7 +20,7 @@ add_pdn_ring -grid {chip} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings
 add_pdn_stripe -grid {chip} -layer {Metal1} -width {0.44} -followpins -extend_to_core_ring
 add_pdn_stripe -grid {chip} -layer {TopMetal1} -width {6.0} -spacing {4.0} -pitch {60.0} -offset {20.0} \
   -extend_to_core_ring
-add_pdn_stripe -grid {chip} -layer {TopMetal2} -width {6.0} -spacing {4.0} -pitch {50.0} -offset {20.0} \
+add_pdn_stripe -grid {chip} -layer {TopMetal2} -width {6.0} -spacing {5.0} -pitch {50.0} -offset {20.0} \
   -extend_to_core_ring
 add_pdn_connect -grid {chip} -layers {Metal1 TopMetal1}
 add_pdn_connect -grid {chip} -layers {TopMetal1 TopMetal2}
