@@ -256,6 +256,37 @@ if { [env_var_equals ECO_KEEP_NDR_WIRES 1] } {
   }
   puts "eco: [llength $kept] nets with a non-default rule keep their wires"
 }
+# Keep a copy of every other routed net's wires where nets keep their wires
+# The router sees a kept net's old wires by the copy of its rule, and may rework them to clear a marker that
+# it finds on them, moving a neighbour to make room. The kept net then gets its old wires back, and so must
+# any net that the router moved although the ECO did not touch it, or the two break the spacing between them.
+# Nets are compared by their wires' encoding.
+proc wire_code { wire } {
+  set code {}
+  for { set i 0 } { $i < [$wire count] } { incr i } {
+    lappend code [$wire getOpcode $i] [$wire getData $i]
+  }
+  return $code
+}
+set saved {}
+if { [env_var_equals ECO_KEEP_NDR_WIRES 1] } {
+  set skip [dict create]
+  foreach net $touched {
+    dict set skip [$net getName] 1
+  }
+  foreach entry $kept {
+    dict set skip [[lindex $entry 0] getName] 1
+  }
+  foreach net [$block getNets] {
+    if { [dict exists $skip [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    lappend saved [list $net $copy]
+  }
+  puts "eco: copies of the wires of [llength $saved] untouched nets"
+}
 set_propagated_clock [all_clocks]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
@@ -270,6 +301,24 @@ foreach entry $kept {
   odb::dbWire_destroy [$net getWire]
   $wire attach $net
   $net setNonDefaultRule $rule
+}
+set moved 0
+foreach entry $saved {
+  lassign $entry net copy
+  set wire [$net getWire]
+  if { $wire ne "NULL" && [wire_code $wire] eq [wire_code $copy] } {
+    odb::dbWire_destroy $copy
+    continue
+  }
+  puts "eco: [$net getName], moved by the router, gets its wires back"
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  $copy attach $net
+  incr moved
+}
+if { [env_var_equals ECO_KEEP_NDR_WIRES 1] } {
+  puts "eco: $moved untouched nets moved by the router got their wires back"
 }
 
 # Fillers back, supplies joined, antennas as the router sees them
