@@ -61,6 +61,14 @@ run 8 and chip run 10 are one ``make signoff RECORD=--record`` at be68010, start
 it took partition run 7's stages wherever their sums matched (synthesis to routing), redid the partition
 from its routed ECO and the chip from synthesis, signed off both and ran the own checks.
 
+Partition run 9 and chip run 11 (`TopMetal2 spacing, the status reset test and the routed ECO
+<wide_space.rst>`__) were built in the working checkout from an empty build folder on eight threads, by
+the make targets and commands that ``make signoff`` runs: the partition to its views from 23:48, the chip
+with the 5.0 um TopMetal2 spacing from synthesis at 00:19. The chip's first sign-off missed setup by
+0.033 ns and was stopped; the routed ECO list and the ECO script's restoring of moved nets (commits up
+to 1131df4) redid the partition's ECO and finishing, with byte-identical databases and views, and the
+chip's ECO and finishing. Both levels were then signed off with ``--record`` and the own checks run.
+
 The results against the targets, the state of every level and the open items are kept in the README and
 in `Results and run history <history.rst>`__.
 
@@ -498,6 +506,27 @@ in `Results and run history <history.rst>`__.
      - +0.356 / +0.164
      - 0
      - +0.031 / +0.040 (fast)
+     - 0
+     - 0 (main rules and density)
+     - die 1509.6 x 1466.64 / 4140 x 3858.76
+   * - chip run 11, first finish
+     - 8fc748c (working checkout), no routed ECO list
+     - jarrah_chip
+     - GDS in 53 minutes; sign-off stopped after ``slack`` failed (setup -0.033 ns, 2 endpoints)
+     - -0.033
+     - -0.066
+     -
+     - 0
+     -
+     - die 4140 x 3858.76
+   * - partition run 9, chip run 11
+     - 1131df4 (working checkout, from an empty build folder)
+     - both levels
+     - partition SIGNOFF PASS (29); chip SIGNOFF OPEN (28), open only the two ``tool:`` rows; own checks
+       all pass but the lane table (RX spread 0.639 and 0.644 ns at the slow corner); ``signoff: FAIL``
+     - +0.356 / +0.109
+     - 0
+     - +0.031 / +0.012 (fast)
      - 0
      - 0 (main rules and density)
      - die 1509.6 x 1466.64 / 4140 x 3858.76

@@ -2,9 +2,41 @@
 Results and run history
 =======================
 
-This record keeps the figures of every release that the current layout has replaced, the state of both levels
-before release 1.0 with the runs behind it, and the open items in detail. The README gives the current
-release and its table.
+This record keeps the figures of every release and layout that the current layout has replaced, the state of
+both levels before release 1.0 with the runs behind it, and the open items in detail. The README gives the
+current layout and its table.
+
+
+Layout from RTL of be68010
+--------------------------
+
+Partition run 8 and chip run 10, one ``make signoff RECORD=--record`` at be68010 in the working build
+(`Partition respin and chip layout from RTL <respin.rst>`__). The chip's power grid held TopMetal2 lines
+3.0 um (ring) and 4.0 um (strap pairs) apart, against the 5.0 um of the kit's rule TM2.bR, which no check
+of the project judged then; the current layout's grid keeps the rule
+(`TopMetal2 spacing, the status reset test and the routed ECO <wide_space.rst>`__).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition run 8
+     - chip run 10
+   * - verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF OPEN, 28 checks, open on the two ``tool:`` rows
+   * - setup / hold slack
+     - +0.356 / +0.031 ns
+     - +0.164 / +0.040 ns
+   * - power, IR drop VDD / VSS (typical, estimate)
+     - 40.29 mW, 0.124% / 0.107%
+     - 223.54 mW, 0.846% / 0.435%
+   * - RX spread, slow corner
+     -
+     - 0.644 / 0.640 ns (lanes A / B, not met)
+   * - core clock insertion, skew (slow)
+     -
+     - 5.076 ns, 0.558 ns
 
 
 Release 1.2

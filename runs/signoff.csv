@@ -14,20 +14,20 @@ fde_stream,synth_cells,37817
 fde_stream,timed_endpoints,20679
 fde_stream,wire_length_um,1.79027e+06
 jarrah_chip,bench_block_cycles,2112
-jarrah_chip,cell_area_um2,499818
+jarrah_chip,cell_area_um2,499871
 jarrah_chip,core_area_um2,1.0786e+07
 jarrah_chip,die_area_um2,1.59753e+07
 jarrah_chip,excepted_endpoints,6188
 jarrah_chip,exceptions,23
-jarrah_chip,hold_slack_ns,0.040031
+jarrah_chip,hold_slack_ns,0.012137
 jarrah_chip,max_delays_ns,47
 jarrah_chip,multicycles,-1
 jarrah_chip,period_ns,7.272
-jarrah_chip,power_mw,223.541
-jarrah_chip,setup_slack_ns,0.163676
+jarrah_chip,power_mw,223.54
+jarrah_chip,setup_slack_ns,0.108864
 jarrah_chip,synth_cells,29288
 jarrah_chip,timed_endpoints,16112
-jarrah_chip,wire_length_um,1.80977e+06
+jarrah_chip,wire_length_um,1.8074e+06
 jarrah_chip_eco,bench_block_cycles,2112
 jarrah_chip_eco,cell_area_um2,499388
 jarrah_chip_eco,core_area_um2,1.0786e+07
