@@ -40,7 +40,7 @@ clears. Power and IR drop rest on the typical corner and are estimates.
 | top-level signal routing | Metal5 at most | every signal and clock wire and via on Metal5 or below, the 56 shapes above on bond pads (own check; the command's item is a `tool:` row) | chip run 11, `make check-top-layer` | met by own check |
 | scan chains, scan shift and four-state simulations | within 1%, every chain flushes, no unknown control after reset | chip chains 8 of 2,226 cycles (5 tied spare flops left out), partition 1,870 and 1,870, every chain flushed; four-state run: 5,503 samples, no unknown value | chip run 11 | met |
 | block period per stream | at most 2,112 cycles | 2,112 cycles | partition run 9 | met |
-| CI | about 20 minutes | 8 stages passed in 21.6 minutes beside the chip's sign-off | 1131df4, `.ci/run` from a clean checkout | met |
+| CI | about 20 minutes | 8 stages passed in 25.1 minutes alone (c11abd5), and in 21.6 minutes beside the chip's sign-off (1131df4); the survivor proofs took 8.5 minutes and the partition's placement with the early sign-off 7.5 | c11abd5 and 1131df4, `.ci/run` from a clean checkout | **not met** alone (25.1 minutes against about 20; well inside the 180-minute limit) |
 
 ## Closed and open
 
